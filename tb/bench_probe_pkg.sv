@@ -1,0 +1,11 @@
+// ============================================================================
+// bench_probe_pkg.sv : figures that the macro models report to the bench
+// ============================================================================
+
+package bench_probe_pkg;
+
+  // Factor bank read-modify-write, counted at the bank pins
+  int unsigned rmw_cycles_max = 0;
+  int unsigned rmw_writes     = 0;
+
+endpackage
