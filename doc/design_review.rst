@@ -1,0 +1,142 @@
+============================
+Nulling engine design review
+============================
+
+1. Review of the plan
+=====================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. The faults shown are listed below with the
+fix now in the specification and the testbench run or flow run that covers
+each. Section numbers refer to the Nulling engine specification.
+
+==== ============================================== ========= ======================================== ==============================
+Id   Failing case                                   Severity  Fix                                      Covered by
+==== ============================================== ========= ======================================== ==============================
+DR1  Factors carried over between re-estimates. A   serious   The first update job of each subband     workload (two bursts of
+     burst for beam 5 after one for beam 0 at b2 =            takes R = 0 and d = DIAG_INIT (section   different EST_BEAM,
+     0.99 keeps 85% of the old statistics (residual           3.3).                                    bit-exact), zero_and_silent,
+     +1.7 dB instead of -44 dB). At b2 = 1 with                                                        forget_extremes and flush
+     full-scale pilots d leaves its 40-bit range                                                       (cases back to back). The 40
+     after 33 bursts.                                                                                  full-scale bursts at b2 = 1
+                                                                                                       are checked in the reference
+                                                                                                       model only (section 4.8).
+DR2  A burst that never completes. One lost pilot   serious   BURST_GAP close. Full subbands are       partial_burst (one pilot
+     leaves a subband at 15 snapshots, the start              estimated, the others keep their words   short, a surplus pilot, gap
+     never fires, the next burst is dropped, and              and are counted. Early pilots are        close off), quiet_time (next
+     the estimate runs about 60,000 cycles late on            dropped and counted, and the least       burst just inside and just
+     mixed bursts. A reset in mid-burst hangs it              spacing is stated (section 6).           outside the quiet time), reset
+     the same way.                                                                                     (mid-burst)
+DR3  Zero input to a boundary cell. An idle subband serious   c = 1, s = 0 and delta_out = delta       zero_and_silent,
+     at b2 = 0.25 truncates d to zero in 16                   exactly when the update term is zero,    forget_extremes (bit-exact)
+     snapshots, and c = 0 then clears all 28                  and d floored at one LSB (section 3.2).
+     entries. A silent auxiliary beam gives
+     delta_out = 0 and stops every row below from
+     learning.
+DR4  Configuration word lost at reset. cfg_in_ready serious   Port registers enter reset one cycle     reset (mid-packet and
+     is still 1 at the edge where the decoder                 before the logic and leave it one cycle  mid-burst, first access after
+     enters reset, so the sender counts a word that           after. The sender restarts with a new    the reset)
+     is dropped and later payload is read as a                packet (section 11).
+     header.
+DR5  Clock insertion. A trunk to a central root and serious   Tree rooted at the pin, double-width M7  Trial tree at the first
+     a balanced tree from there take at least 310             trunk with SLVT repeaters that the       placement, clock report at
+     ps before detours, SRAM clock pins and gates,            branches tap. Estimate about 330 ps      every corner, recorded in the
+     so a real tree lands at 340 to 380 ps against            (section 13.6).                          runs table
+     350 ps.
+DR6  Flush overflow in a chain. Couplings u(i) =    moderate  x format Q7.16 with a range of [-128,    flush (flush_chain case,
+     z(i) + 2 z(i-1) with weights near 1 drive                128), which holds the chain (68.5 in the bit-exact). Against floating
+     flush x values to 84, 43 and 21. An x path               model). Saturation applies only at the   point in the reference model
+     that saturates at 16 returns w1 to w3 as about           weight output (section 4.1).             (section 4.8).
+     0.01 instead of 1.
+DR7  History after power-up. A strobe to a beam not moderate  Valid bits cleared by reset, zero words  empty_history (every beam
+     yet estimated sends 32 random words, which               for clear bits. Refined to one bit per   before any estimate gives zero
+     drive the auxiliary beams with weights up to             word by SR2.                             words)
+     full scale.
+DR8  Freeze as one unit-level signal. Raised when   moderate  Each job carries its kind through every  workload (all 32 subbands
+     the first flush job enters, it cuts the last             row and the write of d (section 3.4).    bit-exact)
+     updates of jobs 506 to 511 in rows 2 to 7, and
+     subbands 30 and 31 get wrong weights.
+DR9  Update stream against a running restore. A     moderate  The update stream waits for the restore  strobe_race (strobe about 30
+     strobe to the beam under re-estimate just                to end and then sends all 32 words       cycles before the last history
+     before the last flush writes makes the restore           (section 6.6).                           write)
+     read old words for subbands 30 and 31, and the
+     precoder keeps them if the update stream is
+     dropped.
+DR10 Unequal bank latency. Near banks that return   moderate  Every bank has the same pipeline depth,  workload (FIGURE rmw_cycles)
+     one cycle before the far bank make two results           and the latency is counted at the bank   on RTL and netlist, at most 10
+     meet at one operand register. Counted from the           pins (section 13.2).
+     scheduler address register, the far bank also
+     reaches exactly 10 cycles.
+==== ============================================== ========= ======================================== ==============================
+
+The review found the following sound: the update and flush equations against
+least squares (to 1e-15 with the specification's conjugation), the bank
+rotation at one and two internal PEs, every memory mapping against its macro
+depth, the re-estimate count, the 3-cycle restore path, the 8-cycle
+read-modify-write with the macro's 218 ps access, the pin counts per edge and
+the macro fit at 50% utilization on 408 um by 136 um.
+
+2. Second review
+================
+
+A second review of the fixed plan worked the cases below.
+
+==== ============================================== ========= ======================================== ==============================
+Id   Failing case                                   Severity  Fix                                      Covered by
+==== ============================================== ========= ======================================== ==============================
+SR1  A burst at the permitted least spacing. With   serious   Pilots are dropped until the last flush  quiet_time (probes bracket the
+     the quiet time ending at the last snapshot               job has been issued, and the least       end of the quiet time, next
+     read (about 14,400 cycles), the next burst               spacing is restated as that quiet time   burst right after it),
+     closes while the previous flush still runs.              (section 6.3).                           workload (bursts at the least
+     Its re-estimate either overwrites factors that                                                    spacing)
+     are being flushed or waits and misses the
+     24,000-cycle limit.
+SR2  An incomplete first burst. With a subband      moderate  One valid bit for each beam and subband, partial_burst (never-written
+     short of pilots, the update stream sends all             zero words for clear bits in restore and words as zero, good words
+     32 words of the beam, and that subband's word            update streams (section 6.5).            kept)
+     is whatever the SRAM held at power-up.
+SR3  Flush x path sized from observed values. Legal moderate  Overflow flagged at every row of a       flush (flush_overflow case,
+     factors with R(r, r+1) = -2.5 and weights of             flush. The history word is kept and      words kept, mask set)
+     0.9 drive x to 244, beyond any x range chosen            OVERFLOW_MASK reports the subband
+     from the model's cases, and the saturated                (section 3.5).
+     flush gives wrong weights without notice.
+SR4  Update stream across a strobe. An update       moderate  Every strobe cancels any running or      strobe_race (a strobe cancels
+     stream that a strobe interrupted, or that                waiting update stream (section 6.6).     a waiting stream), workload (a
+     waits behind the restore, later sends the old                                                     strobe cuts a running stream)
+     beam's words to a precoder that now serves
+     another beam.
+SR5  Settings not tied to a burst. A write to       moderate  EST_BEAM, FORGET and DIAG_INIT are       zero_and_silent,
+     EST_BEAM during a re-estimate splits its words           copied at the burst close (section 6.2). forget_extremes and flush
+     between two beams, and a write to FORGET or                                                       (settings written again during
+     DIAG_INIT mixes two settings in one estimate.                                                     the second re-estimate)
+==== ============================================== ========= ======================================== ==============================
+
+3. Cases found in the design work
+=================================
+
+The cases below came up while the units were designed.
+
+==== ============================================== ========= ======================================== ==============================
+Id   Failing case                                   Severity  Fix                                      Covered by
+==== ============================================== ========= ======================================== ==============================
+DC1  A burst that closes while the previous         moderate  The close waits in the scheduler with    Not covered by a run yet. It
+     re-estimate drains. A BURST_GAP close within             its own copies and starts when the       needs a gap close within 200
+     about 200 cycles of the end of the quiet time            scheduler is idle (section 6.3).         cycles of the end of the quiet
+     would replace the settings and the subband set                                                    time.
+     that the last flush jobs still use.
+DC2  DIAG_INIT is written in two packets. A burst   minor     None in hardware, because the 40-bit     Not covered by a run. The rule
+     that closes between them copies one new and              value does not fit one data word. The    is stated in the interface
+     one old half.                                            sender writes both halves while no burst datasheet, section 7.3.
+                                                              can close.
+DC3  Clock trunk on M7 along the spine. M7 is a     moderate  The trunk runs north on M7 and east on   Trial tree at the first
+     vertical layer in the kit, and the router                M6, which has about the same resistance. placement, clock report at
+     keeps each layer to its direction, so the                The estimate is unchanged (section 9).   every corner
+     east-west trunk of DR5 cannot be built on M7.
+DC4  Read wiring of the macro channels. The two     moderate  Open. The banks of each channel half are Not covered yet. Congestion
+     banks that face a channel half put their read            to be combined inside the channel, by    report of the first global
+     data into it, which fills about 77% of its               placement or by splitting the            route.
+     tracks before local wiring, and a flat 8-to-1            multiplexer in the RTL (Nulling engine
+     capture read multiplexer can pull up to 1,024            bus plan, section 6).
+     read wires across the capture spine (92% of
+     its tracks).
+==== ============================================== ========= ======================================== ==============================

@@ -1,0 +1,950 @@
+============================
+Nulling engine specification
+============================
+
+1. Design
+=========
+
+The nulling engine (``nulling_engine``) estimates, for each of 32 subbands, how
+the repeater's own transmit signal leaks into the donor receiver, and computes
+the seven weights that null the leak. It is a flat ASAP7 block of about 52,000
+standard cells and 21 SRAM macros with one clock of 1.1 GHz (909 ps). The
+repeater chip contains two, one for each polarization.
+
+Pilot snapshots enter on the west edge from the donor-receiver FFT. Weight words
+leave on the east edge for the precoder. The configuration link and the
+beam-switch strobe enter on the south edge. The block has one clock and one
+reset, has no partition and is signed off as one level.
+
+The units are listed below in the order of the data flow from west to east.
+
+================== ==================== ===========================================================
+Unit               Instance             Function
+================== ==================== ===========================================================
+``capture_buffer`` ``u_capture_buffer`` Pilot port registers, eight 64x256 SRAMs holding one burst,
+                                        snapshot counts, burst close, snapshot reads
+``scheduler``      ``u_scheduler``      Job stream, row buffers, factor addresses, end of a
+                                        re-estimate
+``boundary_pe``    ``u_boundary_pe``    Diagonal update, reciprocal, rotation parameters
+``internal_pe``    ``u_internal_pe``    x_out and R' of one internal cell per cycle
+                                        (INTERNAL_PES copies)
+``factor_store``   ``u_factor_store``   Nine 128x64 factor banks with the crossbar and its stations
+``flush_unit``     ``u_flush_unit``     Weight conversion, overflow flags, history writes
+``weight_history`` ``u_weight_history`` Four 64x256 SRAMs for eight beams, strobe registers,
+                                        restore and update streams, weight port registers
+``config_port``    ``u_config_port``    Packet decoder, register file, responses
+``reset_sync``     ``u_reset_sync``     Reset synchronizer, port and core resets
+================== ==================== ===========================================================
+
+SRAMs, clock gates and the reset synchronizer are reached only through the
+wrappers ``sram_64x256``, ``regfile_128x64``, ``clock_gate`` and ``reset_sync``.
+
+The parameter INTERNAL_PES sets the number of internal PEs. The plan is 1 and 2
+is accepted. The value is fixed at the first synthesis to the one whose cell
+count comes nearest 52,000. Ports, packets, registers and the collisions seen
+at the ports are specified in the Nulling engine interface datasheet.
+
+2. Function
+===========
+
+2.1 Estimation problem
+----------------------
+
+Each pilot snapshot carries eight complex values x0 to x7 of one subband.
+Element 0 is the coupling through the main transmit beam and is the desired
+signal. Elements 1 to 7 are the couplings through the seven auxiliary beams.
+For each subband the engine finds the weights w1 to w7 that minimize the sum of
+``b2^(n-k) |e(k)|^2`` over the snapshots k = 1 to n of a burst, with the residual
+below and the forgetting factor b2 (beta squared) set by FORGET.
+
+::
+
+   e = x0 - (conj(w1) x1 + ... + conj(w7) x7)
+
+The precoder applies the weights to the auxiliary beams, which nulls the leak
+through the main beam.
+
+2.2 Normal operation
+--------------------
+
+Normal operation repeats four steps.
+
+1. Capture. The capture buffer stores one burst of 16 snapshots for each of the
+   32 subbands, 512 snapshots in all.
+2. Re-estimate. When the burst closes, the scheduler copies FORGET, DIAG_INIT
+   and EST_BEAM and runs 16 update jobs for each subband that holds 16
+   snapshots, each subband starting from the initial factors.
+3. Flush. Seven flush jobs for each of those subbands read the weights out of
+   the factors. The flush unit converts each subband's seven weights into a
+   224-bit word and writes it into the weight history at (EST_BEAM, subband).
+4. Update stream. If EST_BEAM is the active beam, the 32 words of that beam
+   leave the east port as an update stream.
+
+A beam strobe makes ``beam_index`` the active beam and sends its 32 words to the
+east port as a restore stream. Bursts that do not complete, flush overflow and
+strobes that meet streams are treated in section 6.
+
+3. Algorithm
+============
+
+3.1 Triangular array
+--------------------
+
+The engine uses QR-decomposition RLS with square-root-free Givens rotations
+and serial weight flushing, as described in A Systolic Array RLS Processor
+(T. Asai and T. Matsumoto, IEICE Transactions on Communications, E84-B(5),
+2001), section 2.1.
+
+The triangular array has seven rows and eight columns. Columns 1 to 7 carry the
+auxiliary elements x1 to x7 and column 8 carries element 0. Row r (1 to 7)
+contains one boundary cell with the real diagonal value d(r) and internal cells
+(r, j) for j = r+1 to 8 with the complex factor entries R(r, j). A subband
+has 7 boundary cells and 28 internal cells, stored as 35 entries.
+
+A snapshot enters row 1 with x(j) = xj for j = 1 to 7, x(8) = x0 and delta = 1.
+Row r passes x_out(j) for j = r+1 to 8 and delta_out to row r+1. The row input
+in the boundary column is written x(r).
+
+3.2 Update
+----------
+
+The update of row r by one snapshot is given in the table below. Both cells use
+the stored values from before the update.
+
+========== ==========================================
+Cell       Update
+========== ==========================================
+Boundary   ``d' = b2 d + delta |x(r)|^2``
+           ``c = b2 d / d'``
+           ``s = delta conj(x(r)) / d'``
+           ``delta_out = c delta``
+Internal   ``x_out(j) = x(j) - x(r) R(r,j)``
+           ``R'(r,j) = c R(r,j) + s x(j)``
+========== ==========================================
+
+When ``delta |x(r)|^2`` is zero, the boundary cell outputs exactly c = 1,
+s = 0 and delta_out = delta, and d' is never allowed below one LSB (section
+4.4). A silent auxiliary beam then leaves the factors and the rows below it
+unchanged, as exact arithmetic does, and an idle subband cannot drive d to
+zero.
+
+3.3 Start of a re-estimate
+--------------------------
+
+Every re-estimate starts from the initial factors. The first update job of each
+subband takes R(r, j) = 0 and d(r) = DIAG_INIT in place of the stored values in
+all rows. The stored values are still read, and no cycle is lost. No state
+carries over from an earlier burst or from another beam, and d stays below
+DIAG_INIT plus 16 full-scale updates.
+
+3.4 Flush
+---------
+
+To read the weights, updates are frozen and the unit vectors e1 to e7 enter
+row 1 with a desired value of zero. Flush job i has x(i) = 1 and all other
+columns, column 8 included, at 0. The output of column 8 after row 7 is then the
+a-priori residual, which equals -conj(wi) (A Systolic Array RLS Processor,
+section 2.1, equations (2) and (3)). A flush job uses only x(r) and the stored R in the
+internal cells. It needs no reciprocal, skips the boundary PE, writes no
+factor entry and leaves d unchanged. The x format represents 1 exactly.
+
+Each job carries its kind (update or flush) through all rows and through the
+write of d. The freeze acts on each job, and update jobs that are
+still in the lower rows when the first flush job enters row 1 complete
+normally.
+
+3.5 Flush overflow
+------------------
+
+The x values inside a flush follow the rows of the inverse factor and can
+exceed both the inputs and the weights many times over. Couplings
+u(i) = z(i) + 2 z(i-1) with weights near 1 reach 68.5 in the reference model,
+which the x format holds. Legal factors with R(r, r+1) = -2.5 in rows 1 to 6
+and weights of 0.9 reach 2.5^6 = 244. No finite x format holds every legal
+case.
+
+The internal PE flags each x_out that saturates, in any row and column. The
+flush unit ORs the flags of all operations of a subband's seven flush jobs, and
+ignores those of update jobs (section 4.9). A
+subband whose flush overflowed gets no history write. Its old word and its
+valid bit stay, its bit is set in OVERFLOW_MASK, and STATUS.OVERFLOW is set. Saturation of a weight at
+the output format is not an overflow.
+
+4. Number formats
+=================
+
+4.1 Formats
+-----------
+
+Values are two's complement unless marked unsigned. A format Qm.n has m integer
+bits and n fraction bits besides the sign. A complex value has an I and a Q
+component of the width given. The formats are listed below.
+
+================== ===== ======================= ================== =============
+Value              Bits  Format                  Range              LSB
+================== ===== ======================= ================== =============
+Pilot, I and Q     16    Q0.15                   [-1, 1)            2^-15
+x, I and Q         24    Q7.16                   [-128, 128)        2^-16
+R(r, j), I and Q   20    Q6.13                   [-64, 64)          2^-13
+d                  40    unsigned Q8.32          [2^-32, 256)       2^-32
+DIAG_INIT          40    unsigned Q8.32          [0, 256)           2^-32
+FORGET code F      16    b2 = (F + 1) / 2^16     [2^-16, 1]         2^-16
+delta              24    floating (section 4.2)  0, [2^-63, 1]      relative 2^-17
+c                  18    unsigned Q1.17          [0, 1]             2^-17
+s mantissa, I, Q   18    Q0.17                   [-1, 1)            2^-17
+s exponent         7     signed integer          [-64, 63]
+Weight, I and Q    16    Q3.12                   [-8, 8)            2^-12
+================== ===== ======================= ================== =============
+
+A pilot code p becomes the x code 2p, which keeps its value. The unit value of
+a flush vector is the x code ``24'h010000``. FORGET = ``16'hFFFF`` gives b2 = 1
+exactly.
+
+4.2 Scale and rotation
+----------------------
+
+The scale delta is a product of cosines and can fall to 1e-7 and below in the
+first snapshots of a subband, where a fixed-point format would lose its
+relative precision. It is held as a mantissa M in bits 17:0 and an exponent E
+in bits 23:18, with delta = (M / 2^17) 2^-E and M in [2^17, 2^18). M = 0 stands
+for delta = 0, and delta = 1 is the code ``24'h020000``.
+
+The rotation bundle from the boundary PE to the internal PEs holds c in bits
+17:0, the I and Q mantissas of s in bits 35:18 and 53:36, and the s exponent k
+in bits 60:54. The value of s is S 2^(k - 17) for the mantissa code S.
+
+4.3 Rounding
+------------
+
+Each rounding step adds half an LSB of the result and shifts right
+arithmetically (round half up). Saturation clamps to the most positive or most
+negative code of the result format. The rules of sections 4.4 to 4.6 are
+bit-exact, and the fixed-point reference model implements each as written.
+
+4.4 Boundary operation
+----------------------
+
+From d (DIAG_INIT on the first update job), the x(r) codes X_re and X_im, the
+delta mantissa M and exponent E, and the FORGET code F, the boundary PE computes
+the following integers.
+
+1. b2d = (d F + d + 2^15) >> 16.
+2. P = (X_re^2 + X_im^2) >> E, and g = (M P + 2^16) >> 17.
+3. d' = b2d + g, floored at 1 and saturated at 2^40 - 1. This value is written
+   back as d.
+4. If M = 0, or X_re = X_im = 0, the outputs are c = 2^17, s = 0 with exponent
+   0, and delta_out equal to the input delta code (zero-input rule).
+5. Otherwise x(r) is normalized by lx, the common count of redundant sign bits
+   of X_re and X_im, and delta conj(x(r)) is formed as
+   D_re = (M X_re 2^lx + 2^20) >> 21 and D_im = (-(M X_im 2^lx) - 1 + 2^20) >> 21.
+6. The reciprocal of d' is taken from its normalized form N = d' 2^lz, whose
+   bit 39 is set. A 512-entry table indexed by bits 38:30 of N gives the seed
+   y0 = round(2^22 / (1025 + 2i)), which is 2 / (a + b) for the interval [a, b)
+   of index i. With T = bits 39:16 of N, one Newton-Raphson step gives
+   y1 = y0 ((2^36 - 1 - T y0) >> 12) and the 20-bit inverse I = y1 >> 16, with
+   I / 2^19 close to 2^39 / N. The ones' complement in place of 2 - d y0 costs
+   one LSB. I never exceeds 2^19, and its relative error is below 4.4e-6 for
+   all 2^23 values of T.
+7. b2d is normalized in the same way (B = bits 39:20 of b2d 2^lb), Q = B I and
+   c = ((Q >> (lb - lz)) + 2^20) >> 21. c never exceeds 2^17.
+8. The s mantissas are (D I 2^ls + 2^21) >> 22, saturated to 18 bits, where ls
+   (0 to 3) normalizes the larger component. The exponent is
+   lz - E - lx - ls - 2, clamped below at -64. The clamp changes no result,
+   because an exponent of -42 already shifts every product s x(j) to 0 or -1.
+9. delta_out keeps 18 significant bits of Q M after normalization, with the
+   exponent E + lb - lz + 1 - h - p, where h is bit 38 of Q and p is bit 35 of
+   the product. An exponent above 63 gives delta_out = 0. b2d = 0 gives c = 0
+   and delta_out = 0.
+
+4.5 Internal operation
+----------------------
+
+From the codes of x(r), x(j), R (zero on the first update job) and the rotation
+bundle, the internal PE computes the following integers, with complex products.
+
+1. x_out = ((X_j 2^13 - X_r R) + 2^12) >> 13, saturated to 24 bits. The
+   overflow flag is set when either component saturates.
+2. The product S X_j is shifted left by k, or right arithmetically for a
+   negative k, to the fraction of c R.
+3. R' = (c R + S X_j 2^k + 2^16) >> 17, saturated to 20 bits.
+
+For a flush job R' is computed but not written, and the rotation bundle is
+ignored.
+
+4.6 Weight conversion
+---------------------
+
+Weight i is the negated conjugate of the residual E of flush job i, rounded to
+Q3.12 and saturated to 16 bits.
+
+::
+
+   w_re = (-E_re + 8) >> 4
+   w_im = ( E_im + 8) >> 4
+
+The intermediate values have 26 bits, so the negation of the most negative code
+is exact. Weight i (1 to 7) occupies bits 32(i-1)+15 to 32(i-1) (w_re) and
+32(i-1)+31 to 32(i-1)+16 (w_im) of the weight word. Weight saturation is not
+reported.
+
+4.7 Pipeline depths
+-------------------
+
+Both PEs accept one operation per cycle. Operands presented in cycle t give
+results in cycle t + latency, driven from registers. The stages are listed
+below.
+
+=============== =============== ======= ==================================================
+PE              Output          Cycles  Stages
+=============== =============== ======= ==================================================
+``internal_pe`` x_out, R', flag 5       Operands, half products, complex sums, x_out
+                                        saturation and alignment of s x(j), R' sum
+``boundary_pe`` d'              5       Operands, products of b2 d and abs(x)^2, sums,
+                                        delta abs(x)^2, floor and saturation of d'
+``boundary_pe`` c, s, delta_out 14      The five above, then normalization, seed, two
+                                        Newton-Raphson stages, quotient halves, joined
+                                        quotients, rounding of c and s, c delta,
+                                        delta_out and zero-input rule
+=============== =============== ======= ==================================================
+
+Each multiplier larger than about 24 by 12 bits is split into two halves whose
+sum is formed in the next stage, so that no stage holds a full product and its
+sum.
+
+4.8 Error budget
+----------------
+
+The formats were chosen from the fixed-point model's error against a
+double-precision run of the same recursion. The figures below were printed by
+``python3 model/nulling_model.py`` on the generated test cases. Suppression is
+the power of element 0 left after the weights over its power, across the 16
+snapshots of a subband, as the median over the estimated subbands. The rounded
+column applies the floating-point weights rounded to the weight format, which
+isolates the cost of that format. Loss is fixed against floating point.
+
+=============== ========= ========= ========= ======== ========= ============
+Case            Fixed     Float     Rounded   Loss     Worst     Weight error
+                                              median   loss      (LSB)
+=============== ========= ========= ========= ======== ========= ============
+random_b2_099   -66.1 dB  -71.0 dB  -68.5 dB  5.1 dB   7.1 dB    1.9
+two_beams, 1st  -65.6 dB  -71.0 dB  -68.3 dB  5.7 dB   8.9 dB    2.0
+two_beams, 2nd  -69.4 dB  -76.8 dB  -73.1 dB  7.5 dB   13.1 dB   3.0
+zero_subband    -65.0 dB  -70.2 dB  -67.6 dB  5.1 dB   12.3 dB   1.8
+silent_beam     -64.2 dB  -69.6 dB  -67.2 dB  4.0 dB   9.1 dB    2.4
+forget_max      -65.9 dB  -70.9 dB  -68.7 dB  4.2 dB   8.6 dB    1.9
+flush_chain     -78.5 dB  -87.0 dB  -80.8 dB  8.0 dB   12.2 dB   83.8
+flush_overflow  -64.7 dB  -69.8 dB  -67.5 dB  5.0 dB   10.8 dB   2.0
+partial_burst   -66.1 dB  -70.5 dB  -68.4 dB  4.9 dB   7.5 dB    1.7
+=============== ========= ========= ========= ======== ========= ============
+
+The random cases carry noise 80 dB below the auxiliary beams, so the
+floating-point figure is the noise floor. About half of the fixed-point loss
+comes from the 16-bit weight format alone. The chain case is ill-conditioned.
+Its weight error is large along directions that the snapshots do not excite,
+while its suppression stays within 9 dB of floating point.
+
+The R format is set by the first snapshots of a subband, when the factors solve
+an underdetermined problem and can reach 57 in floating point. With R in Q4.15
+the model saturated these transients and the chain case came out at -6 dB.
+Q6.13 keeps every case within the losses above for DIAG_INIT from 2^-24 to
+2^-8.
+
+Two cases are checked for exactness only. At FORGET = 0 (b2 = 2^-16) each
+update all but erases the previous ones, the seven weights rest on fewer than
+seven effective snapshots, and the fixed-point result (+3.0 dB) has no meaning
+against the floating-point one (-59.5 dB). Useful settings have b2 of 0.9 or
+more. In the full_scale case element 0 is independent of the auxiliary beams,
+and no weights can suppress it (-2.8 dB in both models). Forty different
+full-scale bursts at b2 = 1 reach a largest d of 32.0 against the limit of 256,
+with no saturation of d.
+
+4.9 Accepted limits
+-------------------
+
+The following behaviour is accepted and not reported.
+
+* An x value that saturates in an update job is clamped without a flag. No
+  test case saturates x, R or d in an update job.
+* A delta_out exponent above 63 flushes delta to zero, which the zero-input
+  rule then treats as a silent job.
+* The regularization by DIAG_INIT biases the weights. The test cases use
+  DIAG_INIT = 2^-16, and 2^-24 for the chain cases.
+
+5. Job stream and schedule
+==========================
+
+5.1 Jobs
+--------
+
+A job is one snapshot update or one flush vector of one subband. A re-estimate
+of n subbands runs 16 n update jobs and then 7 n flush jobs. The scheduler takes
+the subbands in pairs (A, B) and interleaves their jobs as A0, B0, A1, B1 and so
+on to A15, B15. It then moves to the next pair. The flush jobs follow in the
+same pairs. When n is odd, the last subband runs alone. Subbands that are not
+estimated get no jobs.
+
+5.2 Beats
+---------
+
+The array is folded onto one boundary PE and INTERNAL_PES internal PEs. One job
+enters per beat. In each beat the internal PEs perform 28 internal operations
+and the boundary PE performs up to seven boundary operations, each for a
+different job.
+
+The beat at each PE count is given below.
+
+================================ ================= =================
+Item                             One internal PE   Two internal PEs
+================================ ================= =================
+Beat                             28 cycles         14 cycles
+Rows that one job advances       1 per beat        1 per two beats
+Jobs in flight in rows 1 to 7    7                 14
+Operation n of a beat runs       cycle n           cycle n div 2,
+                                                   internal PE n mod 2
+================================ ================= =================
+
+Before row 1, a job spends one beat on its row 1 boundary operation. Operations
+are numbered n = 0 to 27 within a beat. Row 1 comes first and row 7 last, and
+within row r the operation of column r+1 comes first, so that the x_out that
+the next row's boundary cell needs leaves the internal PE early.
+
+5.3 Row buffers
+---------------
+
+The scheduler holds the x values of each job between rows and the rotation,
+x(r) and delta_out of each row. Each x_out of rows 1 to 6 passes one return
+station into a buffer entry numbered by its operation. At one internal PE one
+set of entries serves, because with the operation order of section 5.2 a row
+reads each entry before the job behind it overwrites the entry. At two internal
+PEs each row gap needs two sets, used by alternate jobs, because the next job
+writes a row's outputs before the current job's next row has read them.
+
+5.4 Factor bank access
+----------------------
+
+Operation n of a beat uses bank R(n mod 7) at address 4 s + (n div 7), where s
+is the subband. Diagonal d(r) is held in bank D(r mod 2) at address
+4 s + (r div 2). One internal PE thus reads R0 to R6 in rotation and writes
+them in the same rotation a fixed latency later. At two internal PEs operations
+2m and 2m+1 run together and fall in different banks. No bank sees two reads or
+two writes in one cycle.
+
+Consecutive jobs of one subband enter two beats apart within a pair, and one
+beat apart for an unpaired subband. The next access to a factor entry
+comes at least 28 cycles later at one internal PE and 14 at two, while the
+read-modify-write takes 8 cycles (section 13.2). No read can see an entry that
+an earlier job has yet to write.
+
+6. Bursts, re-estimates and streams
+===================================
+
+6.1 Burst close
+---------------
+
+A burst opens with its first accepted snapshot. It closes when all 32 subbands
+hold 16 snapshots, or when BURST_GAP cycles pass without a snapshot. At the
+close the capture buffer passes the set of subbands that hold 16 snapshots to
+the scheduler, and the re-estimate starts. A subband with fewer snapshots gets
+no jobs and keeps its history words and valid bits, and its bit stays clear in
+ESTIMATED_MASK. A burst that closes with no full subband starts no
+re-estimate. The counting at the pins is given in the interface datasheet,
+section 4.
+
+6.2 Copied settings
+-------------------
+
+At the close the scheduler copies FORGET, DIAG_INIT and EST_BEAM and uses the
+copies until the last history write of the re-estimate. A register write during
+a re-estimate applies to the next burst.
+
+6.3 Quiet time
+--------------
+
+From the burst close until the scheduler has issued the last flush job, the
+capture buffer drops and counts the snapshots that arrive. The capture SRAMs
+are not written while the re-estimate reads them, and a new burst cannot restart
+the factors while the flush of the previous one still reads them. The quiet time
+(section 13.1) is the least spacing of two bursts. Beams switch at most every
+four symbols at 120 kHz subcarrier spacing, which is 35.7 us or about 39,000
+cycles. One burst per beam fits, with room for its 512 snapshots.
+
+The last flush jobs still pass rows 2 to 7 for about 200 cycles after the quiet
+time ends. A burst that closes in that time waits in the scheduler with its own
+copies of the settings, taken at its close, and starts when the scheduler is
+idle. Its REESTIMATE_CYCLES count starts at its close.
+
+6.4 End of a re-estimate
+------------------------
+
+Each estimated subband's word is written into the history at (EST_BEAM copy,
+subband), unless its flush overflowed (section 3.5). After the last history
+write the flush unit pulses ``estimate_done``, BUSY falls, and
+REESTIMATE_CYCLES, OVERFLOW_MASK and ESTIMATED_MASK describe the re-estimate.
+
+6.5 Valid bits
+--------------
+
+The history keeps one valid bit for each beam and subband, 256 in all. Reset
+clears them, and each bit is set by the flush write of its own word. Restore
+and update streams and the configuration window send zero for a word whose bit
+is clear. The history SRAMs hold random data after power-up, and a word that no
+flush has written must not reach the precoder.
+
+6.6 Streams and strobes
+-----------------------
+
+The active beam is the beam of the last strobe, and beam 0 after reset. A
+strobe starts a restore stream of the 32 words of its beam, subband 0 first.
+A strobe during a restore abandons it and starts the new one.
+
+An update stream runs only when the beam of a finished re-estimate equals the
+active beam. It waits for a running restore to end, so that the precoder holds
+the newest words. A strobe cancels any running or waiting update stream.
+The history already holds the new words, and a later strobe to that beam
+restores them. The word timing at the east port and the order of history
+accesses are given in the interface datasheet, sections 5 and 8.
+
+7. Memories
+===========
+
+The 21 macros are the platform's fakeram models. Their use and the mapping of
+words to macros are listed below.
+
+====================== ===== ======================= =========================== ==========================
+Macro                  Count Instances               Contents                    Mapping
+====================== ===== ======================= =========================== ==========================
+``fakeram7_64x256``    8     C0 to C7                One snapshot a word,        Slot (s, k) in C(s mod 8),
+                                                     512 slots                   address {s div 8, k}
+``fakeregfile_128x64`` 7     R0 to R6                Entries R(r, j), 28 for     Operation n in R(n mod 7),
+                                                     each subband                address 4 s + n div 7
+``fakeregfile_128x64`` 2     D0, D1                  Diagonal d(r), 7 for each   d(r) in D(r mod 2),
+                                                     subband                     address 4 s + r div 2
+``fakeram7_64x256``    4     H0 to H3                Weight words, 8 beams x 32  Word (b, s) in H(s mod 4),
+                                                     subbands                    address {b, s div 4}
+====================== ===== ======================= =========================== ==========================
+
+The instance paths, which the layout scripts find by pattern, are listed below.
+
+========= ================================================
+Macros    Instance path
+========= ================================================
+C0 to C7  ``u_capture_buffer.g_bank[k].u_sram.u_macro``
+R0 to R6  ``u_factor_store.g_rbank[k].u_regfile.u_macro``
+D0, D1    ``u_factor_store.g_dbank[k].u_regfile.u_macro``
+H0 to H3  ``u_weight_history.g_bank[k].u_sram.u_macro``
+========= ================================================
+
+A factor word holds one entry: R as I in bits 19 to 0 and Q in bits 51 to 32,
+each sign-extended to 32 bits, or d in bits 39 to 0. A history word holds the
+224-bit weight word in bits 223 to 0, and bits 255 to 224 are written as zero.
+
+The capture SRAMs are written by pilots and read by the scheduler, not both in
+one cycle (section 6.3). The history banks serve, in this order of priority,
+the restore stream, the flush write, the update stream and configuration reads.
+Because a stream reads H0 to H3 in rotation, a flush write waits at most two
+cycles.
+
+The platform ships no model for ``fakeram7_64x256`` and a model with wrong ports
+for ``fakeregfile_128x64``. The testbench uses the project's models of both,
+with the LEF's pins. The SRAM model writes the whole word and does not
+reproduce the platform model's OR-write. The factor-bank model records the read cycle of each
+address and reports the read-modify-write latency to the testbench.
+
+The macro timing used in this document comes from the platform's Liberty views,
+which exist only for the typical corner (0.7 V, 25 C) and are derated by 10%.
+The figures that rest on them are estimates. The values are listed below.
+
+==================================== ===========
+Item                                 Value
+==================================== ===========
+Clock to read data                   218 ps
+Setup and hold of address and data   50 ps each
+==================================== ===========
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a 3:1 rectangle with the short edges west and east, fixed at RTL
+freeze from a starting utilization of 50% (cells, taps and macros over the
+core). The derivation is given in section 13.5. The first estimate is a core of
+408 um by 136 um.
+
+8.2 Regions
+-----------
+
+The macros stand in rows against the north and south core edges, flush with
+them. The 46.8 um tall ``fakeram7_64x256`` rows leave a logic spine of about
+42 um through the middle, which runs the length of the block. The regions from
+west to east are listed below, with x as a share of the core length and in um
+for the first estimate.
+
+============ ============ ======================================================
+x            um           Contents
+============ ============ ======================================================
+0 to 0.04    0 to 16      Pilot input registers, first station of the pilot
+                          write bus
+0.04 to 0.45 16 to 184    C0 to C7 in four columns of two facing pairs, capture
+                          control and read multiplexer in the spine
+0.45 to 0.55 184 to 224   Scheduler and row buffers
+0.55 to 0.75 224 to 306   Internal PE and boundary PE in the spine, R0 to R6 and
+                          D0, D1 in columns beside them, pin edges toward the PEs
+0.75 to 0.80 306 to 326   Flush unit, weight bus station
+0.80 to 1.00 326 to 408   H0 to H3 as one facing pair of columns, restore
+                          control, weight output registers along the east edge
+============ ============ ======================================================
+
+8.3 Macro placement
+-------------------
+
+All signal pins of both macro types are on M4 at the macro's west edge. Each
+macro faces a logic channel with that edge, and the macros of one group are
+mirrored in pairs so that two pin edges share one channel. Only M1 to M4 are
+blocked over the macros, and buses cross them on M5 to M7. The macros keep a
+halo for hold buffers, because each SRAM input has a hold requirement of 50 ps
+(estimate) at all corners.
+
+8.4 Pins
+--------
+
+The pins are placed by edge as listed below. The order along each edge is
+given in the Nulling engine integration notes.
+
+=================== ============================================ ===============================
+Edge                Ports                                        Position
+=================== ============================================ ===============================
+West, south end     ``clk``, ``rst_n``                           Beside the southwest corner
+West                ``pilot_valid``, ``pilot_subband``,          Rest of the edge
+                    ``pilot_data``
+East                ``weight_valid``, ``weight_beam``,           Between the history rows, at
+                    ``weight_subband``, ``weight_data``          the spine
+South               ``cfg_in_*``, ``cfg_out_*``                  x 0.46 to 0.54, below the
+                                                                 scheduler
+South               ``beam_strobe``, ``beam_index``              Below the history channel
+North               ``scan_in[k]``, ``scan_out[k]``              Above the k-th eighth of the
+                                                                 block
+North               ``scan_en``                                  x 0.45 to 0.55
+=================== ============================================ ===============================
+
+Signals use M1 to M7. M8 and M9 carry the power grid.
+
+9. Clocking
+===========
+
+``clk`` is the only clock. Its pin is at the southwest corner, beside the chip's
+clock generator, and the tree is rooted there. A trunk with a double-width rule
+and SLVT repeaters (``BUFx12f``, ``BUFx16f``) runs from the corner into the
+spine and along it to the east edge, on the top signal layers. M7 is a vertical
+layer in this kit, so the trunk runs north on M7 and east along the spine on
+M6, whose resistance per um is about the same (11.9 against 12.5 ohm). The
+branches tap the trunk along its length, and the fan-out levels overlap the
+wire instead of following it. The farthest sink is about 510 um of wire from the pin.
+
+The SRAM clock pins hang on the register tree and not on a separate macro tree.
+A macro tree arrives apart from the registers that feed and capture the SRAMs,
+which costs hold buffers at the SRAM inputs.
+
+Clock gating is applied throughout through ``clock_gate`` (``ICGx1``), whose
+test enable is tied to ``scan_en``. Synthesis may infer further gates.
+
+The clock targets are listed below. The insertion estimate is derived in
+section 13.6.
+
+===================================== =================== ===========
+Item                                  Plan                Limit
+===================================== =================== ===========
+Insertion delay, slow corner          about 330 ps        350 ps
+Skew                                  under 60 ps         80 ps
+Port registers from the mean arrival  within 30 ps        30 ps
+===================================== =================== ===========
+
+The insertion estimate is close to its limit. A trial tree at the first
+placement measures insertion and skew at each corner before the floorplan is
+frozen.
+
+10. Power
+=========
+
+The grid has M1 and M2 rails, straps on M5 and M6, M5 straps over each macro
+to reach its M4 supply pins, sparse M7 straps, and a mesh on M8 and M9. The M9
+straps are the block's supply pins (VDD, VSS).
+
+The power estimate is given below. The SRAM figures are the fixed per-macro
+estimates with which the IR drop is judged.
+
+======================================= =============
+Item                                    Power
+======================================= =============
+12 ``fakeram7_64x256`` at 2.5 mW        30.0 mW
+9 ``fakeregfile_128x64`` at 1.2 mW      10.8 mW
+Logic and clock tree                    40 to 60 mW
+Total                                   81 to 101 mW
+======================================= =============
+
+At 0.7 V each rail carries 116 to 144 mA over 0.055 mm2, or 1.5 to 1.8 W/mm2.
+The static IR drop of each rail must stay within 3% (21 mV), counted from the
+block's M9 pins. The plan is under 2% (14 mV). The drop from the chip's bumps to
+those pins belongs to the chip's budget and adds to the block's.
+
+11. Reset
+=========
+
+``rst_n`` is asserted low and asynchronously at the pin. ``reset_sync`` passes
+it through a plain two-flop synchronizer and gives two synchronous active-high
+resets. ``reset_port`` serves the port registers (``cfg_in_ready``, both valid
+outputs, and the pilot, strobe and configuration input registers). It enters
+reset one cycle before ``reset_core`` and leaves it one cycle after, and no port
+can accept a transfer that the logic behind it then loses.
+
+No flop other than the two synchronizer stages uses ``rst_n``. All other
+registers with a reset use ``reset_port`` or ``reset_core`` synchronously,
+because the kit's scan flops have no asynchronous reset. Datapath registers
+have no reset.
+
+The block has one clock domain, and a reset acts on all of it. It discards a
+burst being collected and a re-estimate in progress, clears the valid bits and
+returns the active beam to 0. The SRAM contents survive. The edge-by-edge
+sequence and the state of each port and register after reset are given in the
+interface datasheet, section 3. After a reset the configuration sender starts
+with a new packet.
+
+12. Modes and scan
+==================
+
+The modes are listed below.
+
+====== ======== ============= =================================================
+Mode   Period   ``scan_en``   Use
+====== ======== ============= =================================================
+func   909 ps   0             Normal operation
+shift  10 ns    1             Scan shift at 100 MHz
+====== ======== ============= =================================================
+
+Both modes have 30 ps setup and 8 ps hold uncertainty. Scan replaces all
+flip-flops after the floorplan and stitches eight chains by location after the
+first global placement. Chain k covers the k-th eighth of the block from west to
+east and has its ports on the north edge above it. Chain lengths differ by at
+most one flop, and no chain ends on the first stage of ``reset_sync``.
+``scan_en`` gets a buffer tree. ``scan_out`` is tied low in the RTL and driven by
+the last flop of each chain in the layout.
+
+13. Sizes and margins
+=====================
+
+13.1 Re-estimate
+----------------
+
+The re-estimate is counted from the edge that samples the last snapshot of a
+full burst to the edge after which the last word of the update stream is
+presented (interface datasheet, section 9). The count for a full burst is given
+below.
+
+============================================ =============== ===============
+Item                                         One internal PE Two internal PEs
+============================================ =============== ===============
+Burst close and scheduler start              about 10        about 10
+Update jobs, 512 beats                       14,336          7,168
+Flush jobs, 224 beats                        6,272           3,136
+Drain, rows 1 to 7 of the last job           196             196
+Last result, conversion, history write       about 15        about 15
+Update stream, 32 words                      about 37        about 37
+Total                                        about 20,870    about 10,560
+Limit                                        24,000          24,000
+============================================ =============== ===============
+
+The margin at one internal PE is about 3,130 cycles (13%). The scheduler must
+issue an internal operation in each cycle of the stream. One idle cycle in
+each of the 743 beats would cost 743 cycles.
+
+The quiet time runs from the burst close until the last flush job is issued,
+which is the start-up and one beat for each update and flush job: about
+20,610 cycles at one internal PE and 10,330 at two.
+
+13.2 Factor read-modify-write
+-----------------------------
+
+The read-modify-write is counted at the bank pins, from the edge that samples
+the read address to the edge that samples the write. All banks have the same
+pipeline depth, near or far, and no two results can meet at one operand
+register. The stages are listed below.
+
+===== ======================================================================
+Edge  Stage
+===== ======================================================================
+0     Bank samples the read address from its request station
+1     Read station beside the bank captures the data (218 ps, estimate)
+2     PE operand register, after the crossbar
+3     Internal PE half products
+4     Internal PE complex sums
+5     Internal PE x_out saturation, alignment of s x(j)
+6     Internal PE R' sum, result register (LAT_INTERNAL = 5 from edge 2)
+7     Write station beside the bank
+8     Bank samples the write address and data
+===== ======================================================================
+
+The result is 8 cycles against the limit of 10. The diagonal banks follow the
+same stages with LAT_DIAG = 5. Counted from the scheduler's address register,
+which is two edges ahead of the bank, the figure would be 10.
+
+13.3 Restore
+------------
+
+The restore latency is counted from the edge that samples ``beam_strobe`` high
+to the edge after which the first word of the restore is at the east port. The
+stages are listed below.
+
+===== ======================================================================
+Edge  Stage
+===== ======================================================================
+0     Strobe input register samples ``beam_strobe`` and ``beam_index``
+1     Bank address register of H0 loads {beam, 0}
+2     H0 samples the address
+3     Weight output register captures the word (218 ps, estimate), zeroed
+      if its valid bit is clear
+===== ======================================================================
+
+The result is 3 cycles against the limit of 5. A restore that had to wait
+behind a flush write on H0 would take 4. The history gives the restore
+priority, so the flush write waits instead and 3 is the bound.
+
+13.4 Boundary row-to-row latency
+--------------------------------
+
+The boundary result of row r+1 must be ready before that row's first internal
+operation of the same job, which comes one beat later at one internal PE and
+two beats later at two. Both are 28 cycles. The path is listed below, counted
+from the cycle in which row r's first operation (column r+1) is presented to
+the internal PE.
+
+============================================================= ========
+Step                                                          Cycles
+============================================================= ========
+x_out(r+1) from the internal PE (LAT_INTERNAL)                5
+Boundary operand register                                     1
+Boundary PE to c, s and delta_out (LAT_BOUNDARY)              14
+Row hold register                                             1
+Internal operand register of row r+1                          1
+Total                                                         22
+Budget                                                        28
+============================================================= ========
+
+The margin is 6 cycles. With the operation order of section 5.2 the next row's
+first operation comes 8 - r slots later in its beat, which adds to the margin.
+
+13.5 Cells, area and outline
+----------------------------
+
+The plan is about 52,000 cells at one internal PE, about 1,000 of them hold
+buffers at SRAM inputs, for about 7,000 um2 of cell area. The first synthesis
+corrects this estimate. The outline follows from the areas below.
+
+=========================================== ==============
+Item                                        Area
+=========================================== ==============
+12 ``fakeram7_64x256``, 33.25 x 46.80 um    18,673 um2
+9 ``fakeregfile_128x64``, 8.36 x 33.60 um   2,528 um2
+Standard cells and taps                     about 7,000 um2
+Total                                       about 28,200 um2
+Core at 50% utilization                     about 56,400 um2
+3:1 core                                    about 411 x 137 um
+First estimate                              408 x 136 um (51%)
+=========================================== ==============
+
+The macro columns fit the first estimate with the channels listed below.
+
+================ ====================== ============== ==================
+Region           Macros across          Macro width    Left for channels
+================ ====================== ============== ==================
+Capture, 167 um  4 columns              133.0 um       34 um, 2 channels
+Factor, 82 um    5 north, 4 south       41.8 um        40 um
+History, 82 um   2 columns              66.5 um        15 um, 1 channel
+================ ====================== ============== ==================
+
+Two 46.8 um macro rows leave 136 - 93.6 = 42.4 um of spine.
+
+13.6 Clock insertion
+--------------------
+
+The estimate below follows the farthest sink, an east-end register behind a
+clock gate. Cell delays are the slow-corner Liberty's (0.63 V, 100 C, SLVT) at
+the loads given, with about 25 ps input slew. Wire delays are Elmore delays
+from the platform's resistance and capacitance per um.
+
+============================================================= ===========
+Stage                                                         Delay
+============================================================= ===========
+First repeater at the pin, ``BUFx16f``, 26 fF                 27 ps
+Four trunk repeaters, ``BUFx16f``, 100 um of trunk and taps   112 ps
+Trunk wire, five 100 um segments on M6 and M7, double width   37 ps
+Two branch levels, ``BUFx12f``, 21 fF each                    52 ps
+Branch wire, two runs of 40 um on M5                          19 ps
+Clock gate, ``ICGx1``                                         39 ps
+Leaf buffer, ``BUFx12f``, 24 flops and 25 um                  30 ps
+Sum                                                           316 ps
+5% late derate                                                16 ps
+Estimate                                                      about 330 ps
+Limit                                                         350 ps
+============================================================= ===========
+
+The skew comes mainly from the gated and ungated leaves (one ``ICGx1``, about
+40 ps) and from the position along the trunk, both balanced by the tree. The
+near taps get added delay, which does not raise the insertion.
+
+13.7 Stage timing
+-----------------
+
+The period leaves the logic of one stage about 600 ps in LVT at the slow corner,
+as listed below.
+
+============================================================= ===========
+Item                                                          Time
+============================================================= ===========
+Period                                                        909 ps
+Setup uncertainty                                             -30 ps
+Clock to output, ``DFFHQNx1`` LVT                             -72 ps
+Setup time                                                    -20 ps
+Local skew                                                    -40 ps
+5% derate on the path                                         -35 ps
+Left for logic and wire                                       712 ps
+Plan for logic                                                600 ps
+============================================================= ===========
+
+An SRAM read stage has 218 ps of access (estimate, 240 ps with the 10% derate)
+in place of the clock to output, which leaves about 550 ps for the wire to its
+station.
+
+13.8 IR drop and SLVT share
+---------------------------
+
+The IR budget is given in section 10. SLVT cells are limited to 35% of the
+cells, because the outdoor unit is passively cooled. Synthesis maps LVT first,
+then RVT and SLVT where timing needs them, and the clock tree repeaters are
+SLVT. The plan is under 25%.
+
+13.9 Summary
+------------
+
+The budgets, their limits and the check that measures each are listed below.
+
+=================================== =============== =========== ===================================
+Budget                              Plan            Limit       Checked by
+=================================== =============== =========== ===================================
+Re-estimate                         about 20,870    24,000      testbench ``reestimate_cycles``
+Factor read-modify-write            8 cycles        10          testbench ``rmw_cycles``
+Strobe to first restored word       3 cycles        5           testbench ``restore_cycles``
+Boundary row-to-row latency         22 cycles       28          re-estimate bit-exact in the
+                                                                testbench
+Period, slow corner                 909 ps          909 ps      sign-off timing
+Clock insertion, slow corner        about 330 ps    350 ps      clock report at each corner 
+Clock skew                          under 60 ps     80 ps       clock report, sign-off timing
+Standard cells                      about 52,000    104,000     synthesis, sign-off placement
+                                                    (ceiling)
+SLVT cells                          under 25%       35%         cell report of the routed netlist
+Static IR drop per rail             under 14 mV     21 mV       sign-off power grid check
+Power                               81 to 101 mW                sign-off power on the workload run
+=================================== =============== =========== ===================================
+
+No figure in this section has been measured on the design yet. Measured values
+are recorded in the runs table.
