@@ -19,15 +19,33 @@ package nulling_pkg;
   localparam int D_W          = 40;
   localparam int C_W          = 18;
   localparam int S_W          = 18;
-  localparam int DELTA_W      = 18;
+  localparam int S_EXP_W      = 7;
+  localparam int DELTA_MANT_W = 18;
+  localparam int DELTA_EXP_W  = 6;
+  localparam int DELTA_W      = DELTA_MANT_W + DELTA_EXP_W;
   localparam int FORGET_W     = 16;
   localparam int WEIGHT_W     = 16;
-  localparam int ROT_W        = C_W + 2 * S_W;
+  localparam int ROT_W        = C_W + 2 * S_W + S_EXP_W;
+
+  // Fraction bits
+  localparam int PILOT_FRAC   = 15;
+  localparam int X_FRAC       = 16;
+  localparam int R_FRAC       = 13;
+  localparam int D_FRAC       = 32;
+  localparam int C_FRAC       = 17;
+  localparam int S_FRAC       = 17;
+  localparam int DELTA_FRAC   = 17;
+  localparam int WEIGHT_FRAC  = 12;
+
+  // Exact unit codes
+  localparam logic [X_W-1:0]     X_ONE     = 24'h010000;
+  localparam logic [DELTA_W-1:0] DELTA_ONE = 24'h020000;
+  localparam logic [C_W-1:0]     C_ONE     = 18'h20000;
 
   // Pipeline depths in cycles
   localparam int LAT_INTERNAL = 5;
   localparam int LAT_DIAG     = 5;
-  localparam int LAT_BOUNDARY = 16;
+  localparam int LAT_BOUNDARY = 14;
   localparam int LAT_CAPTURE  = 4;
 
 endpackage
