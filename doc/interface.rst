@@ -161,9 +161,10 @@ starts the re-estimate, and the snapshot counts are cleared.
 
 From the burst close until the last flush job of the re-estimate has been
 issued, the capture buffer is in its quiet time (STATUS.QUIET). Every snapshot
-sampled in this time is dropped and counted in EARLY_DROPS. At one internal PE
-the quiet time lasts about 20,610 cycles, which is the least spacing of two
-bursts. The first snapshot sampled after the quiet time opens the next burst.
+sampled in this time is dropped and counted in EARLY_DROPS. The quiet time is
+set by the job stream of the re-estimate. At one internal PE it lasts about
+20,620 cycles from the close, which is the least spacing of two bursts. The
+first snapshot sampled after the quiet time opens the next burst.
 
 Each snapshot that is not accepted is counted in exactly one counter, chosen
 in the order of the table below.
@@ -498,4 +499,5 @@ restore_cycles     From the edge that samples ``beam_strobe`` high to the edge a
                    which the restore's first word is presented
 ================== ==================================================================== =======
 
-The design gives a restore_cycles of 3 (section 5.2).
+The restore path gives restore_cycles = 3 by design (section 5.2), and the
+testbench runs on the RTL print the same value.

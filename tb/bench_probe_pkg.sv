@@ -5,7 +5,10 @@
 package bench_probe_pkg;
 
   // Factor bank read-modify-write, counted at the bank pins
-  int unsigned rmw_cycles_max = 0;
-  int unsigned rmw_writes     = 0;
+  int unsigned rmw_cycles_max  = 0;
+  int unsigned rmw_writes      = 0;
+
+  // Factor bank reads and writes of one word at the same edge
+  int unsigned bank_collisions = 0;
 
 endpackage
