@@ -1,0 +1,331 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_shift.py : scan shift simulation through every chain
+# ============================================================================
+
+import argparse
+import collections
+import json
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cell_models
+
+HARNESS_TOP  = "scan_shift_tb"
+MACRO_MODELS = ["tb/bench_probe_pkg.sv", "tb/models/fakeram7_64x256.sv",
+                "tb/models/fakeregfile_128x64.sv"]
+EXTRA_CYCLES = 64
+
+INSTANCE   = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+ASSIGN     = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
+SCAN_FLOP  = re.compile(r"^SDFH\w*_ASAP7_75t_(R|L|SL)$")
+BUFFER     = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER   = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
+
+
+def arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", help="scan-stitched netlist")
+    parser.add_argument("--chains", type=int, default=int(os.environ.get("SCAN_CHAINS", 8)))
+    parser.add_argument("--build", default="build/checks_own/scan")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
+    parser.add_argument("--simulator", default="tools/sim_check.sh")
+    return parser.parse_args()
+
+
+# ============================================================================
+# Netlist structure
+# ============================================================================
+
+def clean(net):
+    net = net.strip()
+    return net[1:].strip() if net.startswith("\\") else net
+
+
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    cells = {}
+    sinks = collections.defaultdict(list)
+    for master, name, body in INSTANCE.findall(text):
+        if master in ("module", "input", "output", "inout", "wire"):
+            continue
+        pins = {pin: clean(net) for pin, net in CONNECTION.findall(body)}
+        cells[clean(name)] = (master, pins)
+        for pin, net in pins.items():
+            if pin in ("SI", "A") and net:
+                sinks[net].append((clean(name), pin))
+    for target, source in ASSIGN.findall(text):
+        sinks[clean(source)].append((clean(target), "assign"))
+    return cells, sinks
+
+
+def follow(net, cells, sinks, ports):
+    """Scan inputs and scan outputs reached from a net through buffers and inverters."""
+    reached = []
+    queue = [(net, 0)]
+    seen = set()
+    while queue:
+        current, inversions = queue.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current in ports:
+            reached.append(("port", current, inversions))
+        for name, pin in sinks.get(current, []):
+            if pin == "assign":
+                queue.append((name, inversions))
+                continue
+            master, pins = cells[name]
+            if pin == "SI" and SCAN_FLOP.match(master):
+                reached.append(("flop", name, inversions))
+            elif pin == "A" and BUFFER.match(master) and "Y" in pins:
+                queue.append((pins["Y"], inversions))
+            elif pin == "A" and INVERTER.match(master) and "Y" in pins:
+                queue.append((pins["Y"], inversions + 1))
+    return reached
+
+
+def trace_chains(cells, sinks, chains):
+    """Walk each chain from scan_in to scan_out and return its length and polarity."""
+    ports = {"scan_out[%d]" % chain for chain in range(chains)}
+    results = []
+    for chain in range(chains):
+        length = 0
+        inversions = 0
+        error = None
+        net = "scan_in[%d]" % chain
+        members = set()
+        while True:
+            reached = follow(net, cells, sinks, ports)
+            if len(reached) != 1:
+                names = ", ".join(item[1] for item in reached[:4]) or "nothing"
+                error = "net %s after %d flops reaches %s" % (net, length, names)
+                break
+            kind, name, steps = reached[0]
+            inversions += steps
+            if kind == "port":
+                if name != "scan_out[%d]" % chain:
+                    error = "ends at %s" % name
+                break
+            if name in members:
+                error = "loops at %s" % name
+                break
+            members.add(name)
+            length += 1
+            inversions += 1
+            net = cells[name][1].get("QN", "")
+        results.append({"length": length, "inversions": inversions, "error": error, "members": members})
+    return results
+
+
+# ============================================================================
+# Simulation harness
+# ============================================================================
+
+HARNESS = """\
+// Generated by scripts/scan_shift.py, do not edit
+module scan_shift_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int CYCLES = {cycles};
+
+  logic         clk   = 1'b0;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic         weight_valid;
+  logic [2:0]   weight_beam;
+  logic [4:0]   weight_subband;
+  logic [223:0] weight_data;
+  logic         cfg_in_ready;
+  logic         cfg_out_valid;
+  logic [31:0]  cfg_out_data;
+  int unsigned  state = 32'h{seed:08x};
+
+  nulling_engine dut (
+    .clk            (clk),
+    .rst_n          (1'b1),
+    .pilot_valid    (1'b0),
+    .pilot_subband  (5'd0),
+    .pilot_data     (256'd0),
+    .weight_valid   (weight_valid),
+    .weight_beam    (weight_beam),
+    .weight_subband (weight_subband),
+    .weight_data    (weight_data),
+    .cfg_in_valid   (1'b0),
+    .cfg_in_ready   (cfg_in_ready),
+    .cfg_in_data    (32'd0),
+    .cfg_out_valid  (cfg_out_valid),
+    .cfg_out_ready  (1'b0),
+    .cfg_out_data   (cfg_out_data),
+    .beam_strobe    (1'b0),
+    .beam_index     (3'd0),
+    .scan_en        (1'b1),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  always #5 clk = ~clk;
+
+  function automatic logic [7:0] next_word();
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state[7:0];
+  endfunction
+
+  // Word m is shifted in at rising edge m+1, and the output is read at the
+  // falling edge after m rising edges.
+  initial begin
+    scan_in = next_word();
+    $display("IN 0 %b", scan_in);
+    for (int cycle = 1; cycle <= CYCLES; cycle++) begin
+      @(negedge clk);
+      $display("OUT %0d %b", cycle, scan_out);
+      scan_in = next_word();
+      $display("IN %0d %b", cycle, scan_in);
+    end
+    $display("SHIFT DONE");
+    $finish;
+  end
+
+endmodule
+"""
+
+
+def simulate(options, netlist, cycles, known_modules):
+    """Shift on every chain at once and return the words, or an error text."""
+    os.makedirs(options.build, exist_ok=True)
+    harness = os.path.join(options.build, "scan_shift_tb.sv")
+    with open(harness, "w") as handle:
+        handle.write(HARNESS.format(cycles=cycles, seed=0x2545F491 + options.seed))
+    wrappers = os.path.join(options.build, "flavours.v")
+    missing = cell_models.write_flavour_wrappers(netlist, wrappers, known_modules)
+    if missing:
+        return None, "no model for cells %s" % ", ".join(missing[:10])
+
+    file_list = os.path.join(options.build, "files.f")
+    sources = [netlist, wrappers] + ["-v " + path for path in cell_models.model_paths()]
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(sources + MACRO_MODELS + [harness]) + "\n")
+
+    log_path = os.path.join(options.build, "sim.log")
+    command = [options.simulator, file_list, HARNESS_TOP, str(options.seed)]
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True, timeout=options.timeout)
+    except subprocess.TimeoutExpired:
+        return None, "simulation timed out after %d s" % options.timeout
+    except OSError as error:
+        return None, "simulator did not start: %s" % error
+    with open(log_path, "w") as handle:
+        handle.write(result.stdout)
+    if result.returncode != 0:
+        return None, "simulator exit %d, see %s" % (result.returncode, log_path)
+
+    words = {"IN": {}, "OUT": {}}
+    done = False
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if len(fields) == 3 and fields[0] in words:
+            words[fields[0]][int(fields[1])] = fields[2].lower()
+        elif line.strip() == "SHIFT DONE":
+            done = True
+    if not done or len(words["OUT"]) != cycles:
+        return None, "incomplete simulation output, see %s" % log_path
+    return words, None
+
+
+def check_chain(chain, words, cycles, expected_length, inversions):
+    """Compare scan_out with scan_in delayed by the chain's length."""
+    column = 7 - chain
+    outputs = [words["OUT"][cycle][column] for cycle in range(1, cycles + 1)]
+    known = [cycle for cycle, bit in enumerate(outputs, start=1) if bit in "01"]
+    if not known:
+        return None, "scan_out[%d] stays unknown for %d cycles" % (chain, cycles)
+    length = known[0]
+    invert = inversions % 2
+    mismatches = 0
+    for cycle in range(length, cycles + 1):
+        bit = outputs[cycle - 1]
+        source = words["IN"][cycle - length][column]
+        if bit not in "01" or int(bit) != int(source) ^ invert:
+            mismatches += 1
+    if mismatches:
+        return length, "%d of %d bits differ from scan_in[%d] delayed by %d" % (
+            mismatches, cycles - length + 1, chain, length)
+    if expected_length is not None and length != expected_length:
+        return length, "pattern arrives after %d cycles, the netlist holds %d flops" % (
+            length, expected_length)
+    return length, None
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    options = arguments()
+    verdicts = []
+
+    if not os.path.isfile(options.netlist):
+        print("FAIL netlist: %s not found" % options.netlist)
+        print("0 passed, 1 failed")
+        return 1
+    with open("design.json") as handle:
+        macros = json.load(handle)["macros"]
+
+    cells, sinks = read_netlist(options.netlist)
+    scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    plain_flops = [name for name, (master, _) in cells.items() if re.match(r"^(DFF|DHL|DLL)", master)]
+    traces = trace_chains(cells, sinks, options.chains)
+
+    chained = set()
+    for trace in traces:
+        chained |= trace["members"]
+    outside = scan_flops - chained
+    if plain_flops:
+        verdicts.append(("structure", "%d flops or latches without scan" % len(plain_flops)))
+    elif not scan_flops:
+        verdicts.append(("structure", "no scan flops in %s" % options.netlist))
+    elif outside:
+        verdicts.append(("structure", "%d of %d scan flops on no chain, e.g. %s" % (
+            len(outside), len(scan_flops), sorted(outside)[0])))
+    else:
+        verdicts.append(("structure", None))
+
+    longest = max([trace["length"] for trace in traces] + [-(-len(scan_flops) // options.chains)])
+    cycles = longest + EXTRA_CYCLES
+    words, error = simulate(options, options.netlist, cycles, macros)
+
+    print("%s: %d scan flops, %d chains, %d shift cycles" % (
+        options.netlist, len(scan_flops), options.chains, cycles))
+    print("chain  traced  shifted  inverting")
+    for chain, trace in enumerate(traces):
+        expected = None if trace["error"] else trace["length"]
+        shifted = None
+        chain_error = error
+        if words is not None:
+            shifted, chain_error = check_chain(chain, words, cycles, expected, trace["inversions"])
+        print("%5d  %6s  %7s  %9d" % (chain, "-" if expected is None else expected,
+                                      "-" if shifted is None else shifted, trace["inversions"]))
+        if trace["error"]:
+            chain_error = "trace: %s%s" % (trace["error"], "; " + chain_error if chain_error else "")
+        verdicts.append(("chain %d" % chain, chain_error))
+
+    for item, problem in verdicts:
+        print("FAIL %s: %s" % (item, problem) if problem else "PASS %s" % item)
+    failed = sum(1 for _, problem in verdicts if problem)
+    print("%d passed, %d failed" % (len(verdicts) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
