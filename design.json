@@ -17,21 +17,63 @@
     "rtl/nulling_engine.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "nulling_engine_tb",
-    "files": ["tb/bench_probe_pkg.sv", "tb/nulling_engine_tb.sv"],
+    "files": [
+      "tb/bench_probe_pkg.sv",
+      "tb/nulling_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=empty_history",
+      "+test=partial_burst",
+      "+test=quiet_time",
+      "+test=zero_and_silent",
+      "+test=forget_extremes",
+      "+test=flush",
+      "+test=strobe_race"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/nulling_model.py",
-  "macros": ["fakeram7_64x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_max_reestimate_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["T. Asai and T. Matsumoto, A Systolic Array RLS Processor, IEICE Transactions on Communications, E84-B(5)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_reestimate_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "T. Asai and T. Matsumoto, A Systolic Array RLS Processor, IEICE Transactions on Communications, E84-B(5)"
+    ]
+  }
 }

@@ -1,0 +1,1733 @@
+// ============================================================================
+// nulling_engine_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+module nulling_engine_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Sizes, limits and register map
+  // ==========================================================================
+
+  localparam int SUBBANDS          = 32;
+  localparam int BEAMS             = 8;
+  localparam int SNAPSHOTS         = 16;
+  localparam int BURST_WORDS       = 1056;
+  localparam int CASE_SLOTS        = 4;
+  localparam int MAX_FAILURES      = 20;
+
+  localparam int REESTIMATE_LIMIT  = 24000;
+  localparam int RMW_LIMIT         = 10;
+  localparam int RESTORE_LIMIT     = 5;
+  localparam int RESTORE_DELAY     = 3;
+  localparam int REGISTER_RESPONSE = 2;
+  localparam int HISTORY_RESPONSE  = 10;
+  localparam int FACTOR_RESPONSE   = 12;
+  localparam int LINK_TIMEOUT      = 30000;
+
+  localparam logic [7:0] ADDR_CONTROL           = 8'h00;
+  localparam logic [7:0] ADDR_FORGET            = 8'h01;
+  localparam logic [7:0] ADDR_DIAG_INIT_LOW     = 8'h02;
+  localparam logic [7:0] ADDR_DIAG_INIT_HIGH    = 8'h03;
+  localparam logic [7:0] ADDR_EST_BEAM          = 8'h04;
+  localparam logic [7:0] ADDR_BURST_GAP         = 8'h05;
+  localparam logic [7:0] ADDR_STATUS            = 8'h08;
+  localparam logic [7:0] ADDR_OVERFLOW_MASK     = 8'h09;
+  localparam logic [7:0] ADDR_ESTIMATED_MASK    = 8'h0A;
+  localparam logic [7:0] ADDR_REESTIMATE_CYCLES = 8'h0B;
+  localparam logic [7:0] ADDR_SURPLUS_DROPS     = 8'h0C;
+  localparam logic [7:0] ADDR_EARLY_DROPS       = 8'h0D;
+  localparam logic [7:0] ADDR_DISABLED_DROPS    = 8'h0E;
+  localparam logic [7:0] ADDR_HISTORY_SELECT    = 8'h10;
+  localparam logic [7:0] ADDR_HISTORY_DATA      = 8'h11;
+  localparam logic [7:0] ADDR_FACTOR_SELECT     = 8'h12;
+  localparam logic [7:0] ADDR_FACTOR_DATA       = 8'h13;
+
+  localparam int COMMAND_WRITE     = 1;
+  localparam int COMMAND_READ      = 2;
+  localparam int RESPONSE_WRITTEN  = 1;
+  localparam int RESPONSE_DATA     = 2;
+  localparam int RESPONSE_ERROR    = 3;
+
+  localparam int STATUS_BUSY       = 0;
+  localparam int STATUS_QUIET      = 1;
+
+  localparam logic [31:0] CONTROL_CAPTURE_ENABLE  = 32'h0000_0001;
+  localparam logic [31:0] CONTROL_CLEAR_SURPLUS   = 32'h0000_0100;
+  localparam logic [31:0] CONTROL_CLEAR_EARLY     = 32'h0000_0200;
+  localparam logic [31:0] CONTROL_CLEAR_DISABLED  = 32'h0000_0400;
+  localparam logic [31:0] CONTROL_CLEAR_DISCARDED = 32'h0000_0800;
+
+  // ==========================================================================
+  // Engine
+  // ==========================================================================
+
+  logic         clk           = 1'b0;
+  logic         sample        = 1'b0;
+  logic         rst_n         = 1'b1;
+  logic         pilot_valid   = 1'b0;
+  logic [4:0]   pilot_subband = '0;
+  logic [255:0] pilot_data    = '0;
+  logic         weight_valid;
+  logic [2:0]   weight_beam;
+  logic [4:0]   weight_subband;
+  logic [223:0] weight_data;
+  logic         cfg_in_valid = 1'b0;
+  logic         cfg_in_ready;
+  logic [31:0]  cfg_in_data = '0;
+  logic         cfg_out_valid;
+  logic         cfg_out_ready = 1'b1;
+  logic [31:0]  cfg_out_data;
+  logic         beam_strobe = 1'b0;
+  logic [2:0]   beam_index  = '0;
+  logic         scan_en     = 1'b0;
+  logic [7:0]   scan_in     = '0;
+  logic [7:0]   scan_out;
+
+  nulling_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pilot_valid    (pilot_valid),
+    .pilot_subband  (pilot_subband),
+    .pilot_data     (pilot_data),
+    .weight_valid   (weight_valid),
+    .weight_beam    (weight_beam),
+    .weight_subband (weight_subband),
+    .weight_data    (weight_data),
+    .cfg_in_valid   (cfg_in_valid),
+    .cfg_in_ready   (cfg_in_ready),
+    .cfg_in_data    (cfg_in_data),
+    .cfg_out_valid  (cfg_out_valid),
+    .cfg_out_ready  (cfg_out_ready),
+    .cfg_out_data   (cfg_out_data),
+    .beam_strobe    (beam_strobe),
+    .beam_index     (beam_index),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Clock, edge count and watchdog
+  // ==========================================================================
+
+  // Inputs change at the falling edge. The monitor looks a quarter period
+  // after the rising edge (sample), so it never races the drivers or the
+  // registers of a netlist.
+  real         period_ns;
+  int unsigned period_ps;
+  int unsigned edge_count     = 0;
+  int unsigned watchdog_edges = 200000;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    forever begin
+      #(real'(period_ps - period_ps / 2) / 1000.0);
+      clk = 1'b1;
+      #(real'(period_ps / 4) / 1000.0);
+      sample = 1'b1;
+      #(real'(period_ps / 2 - period_ps / 4) / 1000.0);
+      clk    = 1'b0;
+      sample = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+  end
+
+  always @(negedge clk) begin
+    if (edge_count > watchdog_edges) begin
+      $display("BENCH FAIL watchdog: run still going at edge %0d", edge_count);
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Failures and random numbers
+  // ==========================================================================
+
+  int          failures     = 0;
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures > MAX_FAILURES) begin
+      return;
+    end
+    $display("BENCH FAIL edge %0d: %s", edge_count, message);
+    if (failures == MAX_FAILURES) begin
+      $display("BENCH FAIL stopped after %0d failed checks", failures);
+      $finish;
+    end
+  endfunction
+
+  // xorshift32, so the stimulus does not depend on the simulator's $urandom
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic logic [255:0] random_wide();
+    logic [255:0] value;
+    for (int part = 0; part < 8; part++) begin
+      value[32*part +: 32] = random_word();
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  localparam int MAX_PILOTS = BURST_WORDS - 33;
+
+  logic [263:0] burst_file          [0:BURST_WORDS-1];
+  string        case_folder = "tests/cases";
+  string        case_name           [CASE_SLOTS];
+  logic [15:0]  case_forget         [CASE_SLOTS];
+  logic [39:0]  case_diag_init      [CASE_SLOTS];
+  int           case_pilots         [CASE_SLOTS];
+  logic [223:0] case_weight         [CASE_SLOTS][SUBBANDS];
+  bit           case_not_estimated  [CASE_SLOTS][SUBBANDS];
+  bit           case_overflow       [CASE_SLOTS][SUBBANDS];
+  logic [255:0] case_pilot_data     [CASE_SLOTS][MAX_PILOTS];
+  logic [4:0]   case_pilot_subband  [CASE_SLOTS][MAX_PILOTS];
+
+  function automatic void load_burst_work(input int slot, input string name, input int burst);
+    string path;
+    path = $sformatf("%s/%s/burst%0d.hex", case_folder, name, burst);
+    for (int index = 0; index < BURST_WORDS; index++) begin
+      burst_file[index] = '1;
+    end
+    $readmemh(path, burst_file);
+    case_name[slot]      = $sformatf("%s/burst%0d", name, burst);
+    case_forget[slot]    = burst_file[0][15:0];
+    case_diag_init[slot] = burst_file[0][55:16];
+    case_pilots[slot]    = int'(burst_file[0][79:64]);
+    if (burst_file[0] === '1 || case_pilots[slot] == 0 || case_pilots[slot] > MAX_PILOTS) begin
+      fail($sformatf("case file %s missing or unreadable", path));
+      case_pilots[slot] = 0;
+    end
+    for (int subband = 0; subband < SUBBANDS; subband++) begin
+      case_weight[slot][subband]        = burst_file[1 + subband][223:0];
+      case_not_estimated[slot][subband] = burst_file[1 + subband][224];
+      case_overflow[slot][subband]      = burst_file[1 + subband][225];
+    end
+    for (int index = 0; index < case_pilots[slot]; index++) begin
+      case_pilot_data[slot][index]    = burst_file[33 + index][255:0];
+      case_pilot_subband[slot][index] = burst_file[33 + index][260:256];
+    end
+  endfunction
+
+  // ==========================================================================
+  // Expected history and streams
+  // ==========================================================================
+
+  // Word that the port must show for each beam and subband, zero while
+  // its valid bit is clear
+  logic [223:0] history_word   [BEAMS][SUBBANDS];
+
+  // Re-estimate between burst close and the point where the bench knows
+  // that its last history write is done
+  bit           estimate_pending   = '0;
+  bit           estimate_unchecked = '0;
+  int           estimate_beam      = '0;
+  logic [223:0] estimate_word  [SUBBANDS];
+  bit           estimate_write [SUBBANDS];
+  int unsigned  estimate_last_pilot_edge = '0;
+  int           estimates_done           = '0;
+
+  // East port state
+  int           active_beam            = '0;
+  bit           restore_running        = '0;
+  int           restore_beam           = '0;
+  int unsigned  restore_strobe_edge    = '0;
+  int           restore_next           = '0;
+  bit           restore_first_seen     = '0;
+  int           restore_new_words      = '0;
+  int           restore_old_words      = '0;
+  int unsigned  last_strobe_edge       = '0;
+  bit           strobe_seen            = '0;
+  bit           update_allowed         = '0;
+  bit           update_running         = '0;
+  int           update_next            = '0;
+  int unsigned  update_previous_edge   = '0;
+  int           update_beam            = '0;
+  bit           update_full            = '0;
+  int unsigned  update_last_pilot_edge = '0;
+  bit           stream_full            = '0;
+  int unsigned  stream_last_pilot_edge = '0;
+  int           update_streams         = '0;
+  int           restores_done          = '0;
+  logic [223:0] delivered_word [SUBBANDS];
+  int           delivered_beam [SUBBANDS];
+  int           words_seen = '0;
+
+  // Figures
+  int unsigned  reestimate_figure   = '0;
+  bit           reestimate_measured = '0;
+  int unsigned  restore_figure      = '0;
+  bit           restore_measured    = '0;
+  int unsigned  update_start_cycles = '0;
+
+  // Strobe handed from the driver to the monitor
+  bit           strobe_request      = '0;
+  int unsigned  strobe_request_edge = '0;
+  int           strobe_request_beam = '0;
+
+  // During a re-estimate a word of its beam may already hold the new value.
+  function automatic bit word_allowed(input int beam, input int subband, input logic [223:0] data);
+    if (data === history_word[beam][subband]) begin
+      return 1'b1;
+    end
+    return estimate_pending && beam == estimate_beam && estimate_write[subband] && data === estimate_word[subband];
+  endfunction
+
+  function automatic void clear_history();
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      for (int subband = 0; subband < SUBBANDS; subband++) begin
+        history_word[beam][subband] = '0;
+      end
+    end
+  endfunction
+
+  function automatic void commit_estimate();
+    if (!estimate_pending) begin
+      return;
+    end
+    for (int subband = 0; subband < SUBBANDS; subband++) begin
+      if (estimate_write[subband]) begin
+        history_word[estimate_beam][subband] = estimate_word[subband];
+      end
+    end
+    estimate_pending = 1'b0;
+    estimates_done++;
+  endfunction
+
+  function automatic void clear_streams();
+    active_beam     = 0;
+    restore_running = 1'b0;
+    update_allowed  = 1'b0;
+    update_running  = 1'b0;
+    strobe_request  = 1'b0;
+    strobe_seen     = 1'b0;
+    for (int subband = 0; subband < SUBBANDS; subband++) begin
+      delivered_beam[subband] = -1;
+      delivered_word[subband] = '0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Reset window
+  // ==========================================================================
+
+  // F is the first edge that samples rst_n low and R the first that samples
+  // it high again. The ports are quiet from F+3 to R+3.
+  bit          judging         = '0;
+  bit          reset_low       = '0;
+  int unsigned reset_fall_edge = '0;
+  int unsigned reset_rise_edge = '0;
+  int          resets_applied  = '0;
+
+  function automatic bit in_reset_window(input int unsigned edge_number);
+    if (resets_applied == 0 || edge_number < reset_fall_edge + 3) begin
+      return 1'b0;
+    end
+    return reset_low || edge_number <= reset_rise_edge + 3;
+  endfunction
+
+  task automatic apply_reset(input int low_edges);
+    @(negedge clk);
+    rst_n           = 1'b0;
+    reset_low       = 1'b1;
+    reset_fall_edge = edge_count + 1;
+    resets_applied++;
+    repeat (low_edges) @(negedge clk);
+    rst_n           = 1'b1;
+    reset_rise_edge = edge_count + 1;
+    reset_low       = 1'b0;
+  endtask
+
+  // Returns at the falling edge before R+4, the first edge that samples
+  // pilot_valid and beam_strobe again.
+  task automatic wait_reset_done();
+    while (reset_low || edge_count + 1 < reset_rise_edge + 4) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // East port and link monitor
+  // ==========================================================================
+
+  logic [2:0]   previous_weight_beam    = '0;
+  logic [4:0]   previous_weight_subband = '0;
+  logic [223:0] previous_weight_data    = '0;
+  logic         previous_cfg_in_ready   = '0;
+  logic         previous_cfg_out_valid  = '0;
+  logic [31:0]  previous_cfg_out_data   = '0;
+  bit           cfg_expecting           = '0;
+  bit           previous_in_window      = '0;
+
+  function automatic void start_restore(input int beam, input int unsigned strobe_edge);
+    restore_new_words   = 0;
+    restore_old_words   = 0;
+    restore_running     = 1'b1;
+    restore_beam        = beam;
+    restore_strobe_edge = strobe_edge;
+    restore_next        = 0;
+    restore_first_seen  = 1'b0;
+    last_strobe_edge    = strobe_edge;
+    strobe_seen         = 1'b1;
+    active_beam         = beam;
+    update_running      = 1'b0;
+    update_allowed      = estimate_pending && beam == estimate_beam;
+  endfunction
+
+  function automatic void record_word(input int subband);
+    delivered_word[subband] = weight_data;
+    delivered_beam[subband] = int'(weight_beam);
+    words_seen++;
+  endfunction
+
+  function automatic void check_restore_word(input int unsigned edge_number);
+    int subband;
+    subband = int'(edge_number - restore_strobe_edge) - RESTORE_DELAY;
+    if (!restore_first_seen) begin
+      restore_first_seen = 1'b1;
+      if (!restore_measured || edge_number - restore_strobe_edge > restore_figure) begin
+        restore_figure = edge_number - restore_strobe_edge;
+      end
+      restore_measured = 1'b1;
+      if (edge_number - restore_strobe_edge > RESTORE_LIMIT) begin
+        fail($sformatf("restore of beam %0d began %0d edges after the strobe, limit %0d", restore_beam,
+                       edge_number - restore_strobe_edge, RESTORE_LIMIT));
+      end
+    end
+    if (subband != restore_next || int'(weight_subband) != restore_next || int'(weight_beam) != restore_beam) begin
+      fail($sformatf("restore word beam %0d subband %0d after edge %0d, expected beam %0d subband %0d after edge %0d",
+                     weight_beam, weight_subband, edge_number, restore_beam, restore_next,
+                     restore_strobe_edge + RESTORE_DELAY + restore_next));
+      restore_running = 1'b0;
+      return;
+    end
+    if (!word_allowed(restore_beam, restore_next, weight_data)) begin
+      fail($sformatf("restore beam %0d subband %0d: data %h, expected %h", restore_beam, restore_next,
+                     weight_data, history_word[restore_beam][restore_next]));
+    end else if (estimate_pending && restore_beam == estimate_beam && estimate_write[restore_next] &&
+                 estimate_word[restore_next] !== history_word[restore_beam][restore_next]) begin
+      if (weight_data === estimate_word[restore_next]) begin
+        restore_new_words++;
+      end else begin
+        restore_old_words++;
+      end
+    end
+    record_word(restore_next);
+    restore_next++;
+    if (restore_next == SUBBANDS) begin
+      restore_running = 1'b0;
+      restores_done++;
+    end
+  endfunction
+
+  function automatic void check_update_word(input int unsigned edge_number);
+    if (!update_running) begin
+      if (!update_allowed || weight_beam != 3'(active_beam) || weight_subband != 0) begin
+        fail($sformatf("unexpected word beam %0d subband %0d (active beam %0d, update stream %s)", weight_beam,
+                       weight_subband, active_beam, update_allowed ? "allowed" : "not expected"));
+        return;
+      end
+      update_running         = 1'b1;
+      update_next            = 0;
+      update_beam            = active_beam;
+      update_full            = stream_full;
+      update_last_pilot_edge = stream_last_pilot_edge;
+      if (update_full) begin
+        update_start_cycles = edge_number - update_last_pilot_edge;
+      end
+      commit_estimate();
+    end else if (edge_number - update_previous_edge > 2) begin
+      fail($sformatf("update stream paused %0d cycles before subband %0d", edge_number - update_previous_edge - 1,
+                     update_next));
+    end
+    if (int'(weight_subband) != update_next || int'(weight_beam) != update_beam) begin
+      fail($sformatf("update word beam %0d subband %0d, expected beam %0d subband %0d", weight_beam, weight_subband,
+                     update_beam, update_next));
+      update_running = 1'b0;
+      update_allowed = 1'b0;
+      return;
+    end
+    if (weight_data !== history_word[update_beam][update_next]) begin
+      fail($sformatf("update beam %0d subband %0d: data %h, expected %h", update_beam, update_next, weight_data,
+                     history_word[update_beam][update_next]));
+    end
+    record_word(update_next);
+    update_previous_edge = edge_number;
+    update_next++;
+    if (update_next == SUBBANDS) begin
+      update_running = 1'b0;
+      update_allowed = 1'b0;
+      update_streams++;
+      if (update_full) begin
+        if (!reestimate_measured || edge_number - update_last_pilot_edge > reestimate_figure) begin
+          reestimate_figure = edge_number - update_last_pilot_edge;
+        end
+        reestimate_measured = 1'b1;
+        if (edge_number - update_last_pilot_edge > REESTIMATE_LIMIT) begin
+          fail($sformatf("re-estimate took %0d cycles, limit %0d", edge_number - update_last_pilot_edge,
+                         REESTIMATE_LIMIT));
+        end
+      end
+      update_full = 1'b0;
+    end
+  endfunction
+
+  always @(posedge sample) begin
+    int unsigned edge_number;
+    bit          in_window;
+    edge_number = edge_count;
+    in_window   = in_reset_window(edge_number);
+
+    if (resets_applied > 0 && edge_number == reset_fall_edge + 3) begin
+      judging = 1'b1;
+      clear_streams();
+      clear_history();
+      estimate_pending   = 1'b0;
+      estimate_unchecked = 1'b0;
+    end
+
+    if (judging && in_window) begin
+      if (cfg_in_ready !== 1'b0 || weight_valid !== 1'b0 || cfg_out_valid !== 1'b0) begin
+        fail($sformatf("port active in reset: cfg_in_ready %b weight_valid %b cfg_out_valid %b", cfg_in_ready,
+                       weight_valid, cfg_out_valid));
+      end
+      if (weight_beam !== '0 || weight_subband !== '0 || cfg_out_data !== '0) begin
+        fail("weight_beam, weight_subband or cfg_out_data not cleared by reset");
+      end
+    end else if (judging) begin
+      if ($isunknown({weight_valid, cfg_in_ready, cfg_out_valid})) begin
+        fail($sformatf("control output unknown: weight_valid %b cfg_in_ready %b cfg_out_valid %b", weight_valid,
+                       cfg_in_ready, cfg_out_valid));
+      end
+      if (previous_in_window && cfg_in_ready !== 1'b1) begin
+        fail("cfg_in_ready did not rise at edge R+4");
+      end
+
+      // Weight port
+      if (weight_valid === 1'b1) begin
+        if (restore_running && edge_number >= restore_strobe_edge + RESTORE_DELAY) begin
+          check_restore_word(edge_number);
+        end else if (strobe_seen && edge_number > last_strobe_edge &&
+                     edge_number < last_strobe_edge + RESTORE_DELAY) begin
+          fail($sformatf("word presented %0d edges after a strobe", edge_number - last_strobe_edge));
+        end else begin
+          check_update_word(edge_number);
+        end
+      end else if (weight_valid === 1'b0) begin
+        if (restore_running && edge_number >= restore_strobe_edge + RESTORE_DELAY) begin
+          fail($sformatf("restore word for subband %0d missing after edge %0d", restore_next, edge_number));
+          restore_running = 1'b0;
+        end
+        if (!previous_in_window && (weight_beam !== previous_weight_beam || weight_subband !== previous_weight_subband ||
+                                    weight_data !== previous_weight_data)) begin
+          fail("weight port changed while weight_valid is low");
+        end
+      end
+
+      // Configuration link
+      if (previous_cfg_in_ready === 1'b1 && cfg_in_valid === 1'b1 && cfg_in_ready !== 1'b0) begin
+        fail("cfg_in_ready stayed high after a transfer");
+      end
+      if (cfg_out_valid === 1'b1 && !cfg_expecting) begin
+        fail($sformatf("response word %h without a packet", cfg_out_data));
+      end
+      if (previous_cfg_out_valid === 1'b1 && cfg_out_ready === 1'b0 &&
+          (cfg_out_valid !== 1'b1 || cfg_out_data !== previous_cfg_out_data)) begin
+        fail("response word changed before it was taken");
+      end
+    end
+
+    // Strobe sampled at this edge
+    if (strobe_request && strobe_request_edge == edge_number) begin
+      strobe_request = 1'b0;
+      if (judging && !in_window) begin
+        start_restore(strobe_request_beam, edge_number);
+      end
+    end
+
+    previous_weight_beam    = weight_beam;
+    previous_weight_subband = weight_subband;
+    previous_weight_data    = weight_data;
+    previous_cfg_in_ready   = cfg_in_ready;
+    previous_cfg_out_valid  = cfg_out_valid;
+    previous_cfg_out_data   = cfg_out_data;
+    previous_in_window      = in_window;
+  end
+
+  // ==========================================================================
+  // Configuration link
+  // ==========================================================================
+
+  bit          link_busy         = '0;
+  bit          link_backpressure = '0;
+  int unsigned link_tag          = '0;
+
+  task automatic link_acquire();
+    while (link_busy) begin
+      @(negedge clk);
+    end
+    link_busy = 1'b1;
+  endtask
+
+  task automatic link_send(input logic [31:0] word, output int unsigned transfer_edge);
+    int unsigned waited;
+    waited = 0;
+    @(negedge clk);
+    cfg_in_valid = 1'b1;
+    cfg_in_data  = word;
+    while (cfg_in_ready !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > LINK_TIMEOUT) begin
+        fail($sformatf("cfg_in_ready low for %0d cycles with word %h waiting", waited, word));
+        break;
+      end
+    end
+    transfer_edge = edge_count + 1;
+    @(negedge clk);
+    cfg_in_valid = 1'b0;
+    cfg_in_data  = random_word();
+  endtask
+
+  // Takes one response word. Starts and ends at a falling edge.
+  task automatic link_receive(input int unsigned deadline, input bit timed, output logic [31:0] word);
+    int unsigned waited;
+    bit          seen;
+    waited = 0;
+    seen   = 1'b0;
+    word   = 'x;
+    forever begin
+      if (cfg_in_ready !== 1'b0) begin
+        fail("cfg_in_ready high before the response was taken");
+      end
+      cfg_out_ready = (link_backpressure && random_word() % 4 == 0) ? 1'b0 : 1'b1;
+      if (cfg_out_valid === 1'b1) begin
+        if (!seen && timed && !link_backpressure && edge_count > deadline) begin
+          fail($sformatf("response presented after edge %0d, due by edge %0d", edge_count, deadline));
+        end
+        seen = 1'b1;
+        if (cfg_out_ready) begin
+          word = cfg_out_data;
+          @(negedge clk);
+          cfg_out_ready = 1'b1;
+          return;
+        end
+      end
+      @(negedge clk);
+      waited++;
+      if (waited > LINK_TIMEOUT) begin
+        fail("no response on the return link");
+        cfg_out_ready = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // One process carries every packet, so the packet code exists once.
+  bit          link_go         = '0;
+  int          link_go_command = '0;
+  logic [7:0]  link_go_address = '0;
+  logic [31:0] link_go_data    = '0;
+  int          link_go_words   = '0;
+  bit          link_go_timed   = '0;
+  logic [31:0] link_got_header = '0;
+  logic [31:0] link_got_value  = '0;
+
+  task automatic link_serve();
+    logic [31:0] request;
+    int unsigned last_edge;
+    int unsigned deadline;
+    link_tag      = (link_tag + 1) % 256;
+    request       = {2'(link_go_command), 14'(random_word()), 8'(link_tag), link_go_address};
+    cfg_expecting = 1'b1;
+    link_send(request, last_edge);
+    if (link_go_words == 2) begin
+      link_send(link_go_data, last_edge);
+    end
+    deadline = last_edge + REGISTER_RESPONSE;
+    if (link_go_command == COMMAND_READ && link_go_address == ADDR_HISTORY_DATA) begin
+      deadline = last_edge + HISTORY_RESPONSE;
+    end else if (link_go_command == COMMAND_READ && link_go_address == ADDR_FACTOR_DATA) begin
+      deadline = last_edge + FACTOR_RESPONSE;
+    end
+    link_receive(deadline, link_go_timed, link_got_header);
+    if (link_got_header[15:8] !== 8'(link_tag) || link_got_header[7:0] !== link_go_address ||
+        link_got_header[29:20] !== '0) begin
+      fail($sformatf("response header %h does not match packet %h", link_got_header, request));
+    end
+    link_got_value = 'x;
+    if (link_got_header[31:30] == 2'(RESPONSE_DATA)) begin
+      link_receive(0, 1'b0, link_got_value);
+    end
+    cfg_expecting = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      wait (link_go);
+      link_serve();
+      link_go = 1'b0;
+    end
+  end
+
+  // Sends one packet of 1 or 2 words and takes its response
+  task automatic link_packet(input int command, input logic [7:0] address, input logic [31:0] data, input int words,
+                             input bit timed, output logic [31:0] header, output logic [31:0] value);
+    link_acquire();
+    link_go_command = command;
+    link_go_address = address;
+    link_go_data    = data;
+    link_go_words   = words;
+    link_go_timed   = timed;
+    link_go         = 1'b1;
+    wait (!link_go);
+    header    = link_got_header;
+    value     = link_got_value;
+    link_busy = 1'b0;
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] header;
+    logic [31:0] unused;
+    link_packet(COMMAND_WRITE, address, value, 2, 1'b1, header, unused);
+    if (header[31:30] !== 2'(RESPONSE_WRITTEN) || header[19:16] !== '0) begin
+      fail($sformatf("write of %h to register %h answered %h", value, address, header));
+    end
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] value);
+    logic [31:0] header;
+    link_packet(COMMAND_READ, address, '0, 1,
+                !(address == ADDR_FACTOR_DATA), header, value);
+    if (header[31:30] !== 2'(RESPONSE_DATA) || header[19:16] !== '0) begin
+      fail($sformatf("read of register %h answered %h", address, header));
+    end
+  endtask
+
+  task automatic register_expect(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                 input string name);
+    logic [31:0] value;
+    register_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s reads %h, expected %h (mask %h)", name, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_error(input int command, input logic [7:0] address, input int words, input int cause);
+    logic [31:0] header;
+    logic [31:0] unused;
+    link_packet(command, address, random_word(), words, 1'b1, header, unused);
+    if (header[31:30] !== 2'(RESPONSE_ERROR) || header[19:16] !== 4'(cause)) begin
+      fail($sformatf("packet command %0d address %h answered %h, expected error cause %0d", command, address, header,
+                     cause));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    register_read(ADDR_STATUS, status);
+    if (status[31:6] !== '0) begin
+      fail($sformatf("STATUS reserved bits set: %h", status));
+    end
+  endtask
+
+  task automatic check_history_window(input int beam, input int subband, input int part);
+    logic [31:0]  value;
+    logic [223:0] new_word;
+    logic [31:0]  old_part;
+    logic [31:0]  new_part;
+    register_write(ADDR_HISTORY_SELECT, {13'b0, 3'(beam), 3'b0, 5'(subband), 5'b0, 3'(part)});
+    register_read(ADDR_HISTORY_DATA, value);
+    old_part = part == 7 ? 32'b0 : history_word[beam][subband][32*(part % 7) +: 32];
+    new_word = estimate_word[subband];
+    new_part = part == 7 ? 32'b0 : new_word[32*(part % 7) +: 32];
+    if (value !== old_part &&
+        !(estimate_pending && beam == estimate_beam && estimate_write[subband] && value === new_part)) begin
+      fail($sformatf("HISTORY_DATA beam %0d subband %0d part %0d reads %h, expected %h", beam, subband, part, value,
+                     old_part));
+    end
+  endtask
+
+  // Entries of R banks are sign-extended from 20 bits, d is zero-extended
+  // from 40 bits. Only the format is checked, since the bench has no model
+  // of the factors.
+  task automatic check_factor_window(input int bank, input int address, input int part);
+    logic [31:0] header;
+    logic [31:0] value;
+    register_write(ADDR_FACTOR_SELECT, {12'b0, 4'(bank), 1'b0, 7'(address), 7'b0, 1'(part)});
+    link_packet(COMMAND_READ, ADDR_FACTOR_DATA, '0, 1, 1'b1, header, value);
+    if (header[31:30] !== 2'(RESPONSE_DATA) || header[19:16] !== '0) begin
+      fail($sformatf("FACTOR_DATA bank %0d address %0d answered %h", bank, address, header));
+    end else if (bank < 7 && value[31:20] !== {12{value[19]}}) begin
+      fail($sformatf("FACTOR_DATA bank %0d address %0d part %0d reads %h, not a 20-bit entry", bank, address, part,
+                     value));
+    end else if (bank >= 7 && part == 1 && value[31:8] !== '0) begin
+      fail($sformatf("FACTOR_DATA bank %0d address %0d reads %h above bit 39 of d", bank, address, value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Pilot port and strobe
+  // ==========================================================================
+
+  int          sent_count [SUBBANDS];
+  int unsigned last_pilot_edge   = '0;
+  int unsigned full_edge         = '0;
+  bit          burst_full        = '0;
+  int          surplus_sent      = '0;
+  int          subbands_complete = '0;
+
+  task automatic drive_pilot(input int subband, input logic [255:0] data, output int unsigned sample_edge);
+    @(negedge clk);
+    pilot_valid   = 1'b1;
+    pilot_subband = 5'(subband);
+    pilot_data    = data;
+    sample_edge   = edge_count + 1;
+  endtask
+
+  // Pilot data and subband change while pilot_valid is low, so that a design
+  // which samples them without pilot_valid fails.
+  task automatic pilot_idle(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      pilot_valid   = 1'b0;
+      pilot_subband = 5'(random_word());
+      pilot_data    = random_wide();
+    end
+  endtask
+
+  task automatic drive_strobe(input int beam);
+    @(negedge clk);
+    beam_strobe         = 1'b1;
+    beam_index          = 3'(beam);
+    strobe_request      = 1'b1;
+    strobe_request_edge = edge_count + 1;
+    strobe_request_beam = beam;
+    @(negedge clk);
+    beam_strobe = 1'b0;
+    beam_index  = 3'(random_word());
+  endtask
+
+  task automatic wait_restore();
+    int unsigned waited;
+    waited = 0;
+    while (strobe_request || restore_running) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail("restore stream did not end");
+        break;
+      end
+    end
+  endtask
+
+  // Sends the pilots of a case in its order, one per cycle unless max_gap
+  // asks for idle cycles. first and count select part of the list, and
+  // skip_subband drops the first pilot of one subband (-1 for none).
+  task automatic send_pilots(input int slot, input int first, input int count, input int skip_subband,
+                             input int max_gap);
+    bit           skipped;
+    int           subband;
+    int unsigned  sample_edge;
+    skipped = 1'b0;
+    for (int index = first; index < first + count && index < case_pilots[slot]; index++) begin
+      subband = int'(case_pilot_subband[slot][index]);
+      if (subband == skip_subband && !skipped) begin
+        skipped = 1'b1;
+        continue;
+      end
+      if (max_gap > 0) begin
+        pilot_idle(random_range(0, max_gap));
+      end
+      drive_pilot(subband, case_pilot_data[slot][index], sample_edge);
+      last_pilot_edge = sample_edge;
+      if (sent_count[subband] < SNAPSHOTS) begin
+        sent_count[subband]++;
+        if (sent_count[subband] == SNAPSHOTS) begin
+          subbands_complete++;
+        end
+        if (subbands_complete == SUBBANDS && !burst_full) begin
+          burst_full = 1'b1;
+          full_edge  = sample_edge;
+        end
+      end else begin
+        surplus_sent++;
+      end
+    end
+  endtask
+
+  task automatic new_burst();
+    for (int subband = 0; subband < SUBBANDS; subband++) begin
+      sent_count[subband] = 0;
+    end
+    burst_full        = 1'b0;
+    surplus_sent      = 0;
+    subbands_complete = 0;
+  endtask
+
+  task automatic send_burst(input int slot, input int skip_subband, input int max_gap);
+    new_burst();
+    send_pilots(slot, 0, case_pilots[slot], skip_subband, max_gap);
+    pilot_idle(1);
+  endtask
+
+  // ==========================================================================
+  // Re-estimates
+  // ==========================================================================
+
+  logic [31:0] estimated_mask    = '0;
+  logic [31:0] overflow_mask     = '0;
+  logic [31:0] est_beam_register = '0;
+
+  // Called once the burst's pilots are sent. A gap close follows later,
+  // which the expectations allow for.
+  function automatic void close_burst_work(input int slot, input int beam, input bit modified);
+    if (estimate_pending || estimate_unchecked) begin
+      fail("a burst closed before the previous re-estimate was checked");
+      commit_estimate();
+    end
+    estimated_mask = '0;
+    overflow_mask  = '0;
+    for (int subband = 0; subband < SUBBANDS; subband++) begin
+      estimated_mask[subband] = sent_count[subband] == SNAPSHOTS;
+      overflow_mask[subband]  = estimated_mask[subband] && case_overflow[slot][subband];
+      estimate_word[subband]  = case_weight[slot][subband];
+      estimate_write[subband] = estimated_mask[subband] && !overflow_mask[subband];
+      if (!modified && case_not_estimated[slot][subband] == estimated_mask[subband]) begin
+        fail($sformatf("case %s: subband %0d flag disagrees with its pilot count", case_name[slot], subband));
+      end
+    end
+    if (estimated_mask == '0) begin
+      return;
+    end
+    estimate_beam            = beam;
+    estimate_last_pilot_edge = burst_full ? full_edge : last_pilot_edge;
+    stream_full              = burst_full;
+    stream_last_pilot_edge   = estimate_last_pilot_edge;
+    estimate_pending         = 1'b1;
+    estimate_unchecked       = 1'b1;
+    update_allowed           = beam == active_beam;
+  endfunction
+
+  task automatic configure_burst(input int slot, input int beam);
+    register_write(ADDR_FORGET, 32'(case_forget[slot]));
+    register_write(ADDR_DIAG_INIT_LOW, case_diag_init[slot][31:0]);
+    register_write(ADDR_DIAG_INIT_HIGH, 32'(case_diag_init[slot][39:32]));
+    register_write(ADDR_EST_BEAM, 32'(beam));
+    est_beam_register = 32'(beam);
+  endtask
+
+  task automatic wait_quiet_end();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 20000) begin
+        fail("STATUS.QUIET never cleared");
+        break;
+      end
+    end while (status[STATUS_QUIET]);
+  endtask
+
+  // Waits for the end of the pending re-estimate, through its update stream
+  // or through STATUS.BUSY, then checks the result registers.
+  task automatic finish_estimate(input bit expect_stream);
+    logic [31:0] status;
+    logic [31:0] cycles;
+    int          streams_before;
+    int unsigned deadline;
+    if (!estimate_unchecked) begin
+      fail("no re-estimate is waiting for its result check");
+      return;
+    end
+    estimate_unchecked = 1'b0;
+    deadline = estimate_last_pilot_edge + REESTIMATE_LIMIT + 4096;
+    if (expect_stream) begin
+      streams_before = update_streams;
+      while (update_streams == streams_before && edge_count < deadline) begin
+        @(negedge clk);
+      end
+      if (update_streams == streams_before) begin
+        fail($sformatf("no update stream for beam %0d", estimate_beam));
+        commit_estimate();
+      end
+    end
+    do begin
+      read_status(status);
+      if (status[STATUS_BUSY]) begin
+        repeat (64) @(negedge clk);
+      end
+    end while (status[STATUS_BUSY] && edge_count < deadline);
+    if (status[STATUS_BUSY]) begin
+      fail("STATUS.BUSY still set after the re-estimate limit");
+    end
+    commit_estimate();
+    register_expect(ADDR_ESTIMATED_MASK, estimated_mask, '1, "ESTIMATED_MASK");
+    register_expect(ADDR_OVERFLOW_MASK, overflow_mask, '1, "OVERFLOW_MASK");
+    register_expect(ADDR_STATUS, {26'b0, 1'b0, estimated_mask != '1, overflow_mask != '0, 3'b0},
+                    32'h0000_0019, "STATUS");
+    register_read(ADDR_REESTIMATE_CYCLES, cycles);
+    if (cycles[31:16] !== '0 || cycles == 0 || cycles >= REESTIMATE_LIMIT) begin
+      fail($sformatf("REESTIMATE_CYCLES reads %h", cycles));
+    end else if (expect_stream && stream_full && (cycles > update_start_cycles || cycles + 64 < update_start_cycles)) begin
+      fail($sformatf("REESTIMATE_CYCLES %0d does not fit an update stream %0d cycles after the last pilot", cycles,
+                     update_start_cycles));
+    end
+  endtask
+
+  // The last word delivered for every subband is the active beam's.
+  function automatic void check_precoder_work(input string when);
+    for (int subband = 0; subband < SUBBANDS; subband++) begin
+      if (delivered_beam[subband] != active_beam ||
+          delivered_word[subband] !== history_word[active_beam][subband]) begin
+        fail($sformatf("%s: precoder holds beam %0d word %h for subband %0d, expected beam %0d word %h", when,
+                       delivered_beam[subband], delivered_word[subband], subband, active_beam,
+                       history_word[active_beam][subband]));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Bookkeeping process
+  // ==========================================================================
+
+  // Case loads, burst closes and precoder checks run in this one process,
+  // so that their loops are not copied into every caller.
+  localparam int SERVICE_LOAD     = 1;
+  localparam int SERVICE_CLOSE    = 2;
+  localparam int SERVICE_PRECODER = 3;
+
+  int    service_request = '0;
+  int    service_slot    = '0;
+  int    service_number  = '0;
+  bit    service_flag    = '0;
+  string service_text;
+
+  initial begin
+    forever begin
+      wait (service_request != 0);
+      case (service_request)
+        SERVICE_LOAD:  load_burst_work(service_slot, service_text, service_number);
+        SERVICE_CLOSE: close_burst_work(service_slot, service_number, service_flag);
+        default:       check_precoder_work(service_text);
+      endcase
+      service_request = 0;
+    end
+  end
+
+  task automatic service(input int request, input int slot, input int number, input bit flag, input string text);
+    while (service_request != 0) begin
+      @(negedge clk);
+    end
+    service_slot    = slot;
+    service_number  = number;
+    service_flag    = flag;
+    service_text    = text;
+    service_request = request;
+    wait (service_request == 0);
+  endtask
+
+  task automatic load_burst(input int slot, input string name, input int burst);
+    service(SERVICE_LOAD, slot, burst, 1'b0, name);
+  endtask
+
+  task automatic close_burst(input int slot, input int beam, input bit modified);
+    service(SERVICE_CLOSE, slot, beam, modified, "");
+  endtask
+
+  task automatic check_precoder(input string when);
+    service(SERVICE_PRECODER, 0, 0, 1'b0, when);
+  endtask
+
+  task automatic strobe_and_check(input int beam);
+    drive_strobe(beam);
+    wait_restore();
+    check_precoder($sformatf("restore of beam %0d", beam));
+  endtask
+
+  task automatic start_up();
+    pilot_idle(1);
+    apply_reset(4);
+    wait_reset_done();
+  endtask
+
+  // ==========================================================================
+  // Background configuration traffic
+  // ==========================================================================
+
+  bit          traffic_stop = '0;
+
+  task automatic background_traffic();
+    logic [31:0] value;
+    while (!traffic_stop) begin
+      repeat (random_range(30, 300)) @(negedge clk);
+      if (traffic_stop) begin
+        break;
+      end
+      case (random_range(0, 8))
+        0, 1: read_status(value);
+        2: check_history_window(random_range(0, BEAMS - 1), random_range(0, SUBBANDS - 1), random_range(0, 7));
+        3: register_expect(ADDR_SURPLUS_DROPS, '0, '1, "SURPLUS_DROPS");
+        4: register_expect(ADDR_EARLY_DROPS, '0, '1, "EARLY_DROPS");
+        5: register_expect(ADDR_EST_BEAM, est_beam_register, '1, "EST_BEAM");
+        6: begin
+          register_write(ADDR_BURST_GAP, 32'h0000_1000);
+          register_expect(ADDR_BURST_GAP, 32'h0000_1000, '1, "BURST_GAP");
+        end
+        7: register_expect(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE, '1, "CONTROL");
+        default: begin
+          case (random_range(0, 2))
+            0: expect_error(COMMAND_READ, 8'(random_range(8'h14, 8'hFF)), 1, 2);
+            1: expect_error(COMMAND_WRITE, ADDR_STATUS, 2, 3);
+            default: expect_error(random_range(0, 1) * 3, 8'(random_word()), 1, 1);
+          endcase
+        end
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic wait_update_word(input int subband);
+    int unsigned waited;
+    waited = 0;
+    while (!(update_running && update_next >= subband)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > REESTIMATE_LIMIT + 4096) begin
+        fail("update stream did not start");
+        break;
+      end
+    end
+  endtask
+
+  // Sustained bursts at the least spacing, beam switches and link traffic
+  task automatic run_workload();
+    watchdog_edges = 130000;
+    start_up();
+    load_burst(0, "random_b2_099", 0);
+    load_burst(1, "two_beams", 0);
+    load_burst(2, "two_beams", 1);
+    load_burst(3, "full_scale", 0);
+    link_backpressure = 1'b1;
+    fork
+      background_traffic();
+      begin
+        // Active beam 0, with restores of beams 6 and 0 during the re-estimate
+        configure_burst(0, 0);
+        send_burst(0, -1, 0);
+        close_burst(0, 0, 1'b0);
+        repeat (2000) @(negedge clk);
+        strobe_and_check(6);
+        repeat (2000) @(negedge clk);
+        strobe_and_check(0);
+
+        // Two bursts of different EST_BEAM, each configured during the
+        // previous re-estimate
+        configure_burst(1, 2);
+        wait_quiet_end();
+        fork
+          send_burst(1, -1, 0);
+          begin
+            finish_estimate(1'b1);
+            strobe_and_check(2);
+          end
+        join
+        close_burst(1, 2, 1'b0);
+
+        configure_burst(2, 5);
+        wait_quiet_end();
+        fork
+          send_burst(2, -1, 0);
+          finish_estimate(1'b1);
+        join
+        close_burst(2, 5, 1'b0);
+
+        // Full-scale burst for beam 2, whose update stream a strobe cuts
+        configure_burst(3, 2);
+        wait_quiet_end();
+        fork
+          send_burst(3, -1, 0);
+          begin
+            finish_estimate(1'b0);
+            strobe_and_check(5);
+            strobe_and_check(2);
+          end
+        join
+        close_burst(3, 2, 1'b0);
+        wait_update_word(12);
+        strobe_and_check(5);
+        finish_estimate(1'b0);
+        strobe_and_check(2);
+        for (int check = 0; check < 8; check++) begin
+          check_history_window(random_range(0, BEAMS - 1), random_range(0, SUBBANDS - 1), random_range(0, 7));
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    if (!reestimate_measured || !restore_measured) begin
+      fail("workload measured no re-estimate or restore figure");
+    end
+  endtask
+
+  // Reset in mid-packet, mid-burst and mid-restore, then in a re-estimate
+  // with a response held on the return link
+  task automatic run_reset();
+    logic [31:0]  header;
+    logic [31:0]  value;
+    int unsigned  transfer_edge;
+    int unsigned  sample_edge;
+    watchdog_edges = 70000;
+    start_up();
+    load_burst(0, "random_b2_099", 0);
+    load_burst(1, "two_beams", 0);
+
+    register_expect(ADDR_CONTROL, 32'h0000_0001, '1, "CONTROL after reset");
+    register_expect(ADDR_FORGET, 32'h0000_FFFF, '1, "FORGET after reset");
+    register_expect(ADDR_DIAG_INIT_LOW, 32'h0001_0000, '1, "DIAG_INIT_LOW after reset");
+    register_expect(ADDR_DIAG_INIT_HIGH, '0, '1, "DIAG_INIT_HIGH after reset");
+    register_expect(ADDR_EST_BEAM, '0, '1, "EST_BEAM after reset");
+    register_expect(ADDR_BURST_GAP, 32'h0000_1000, '1, "BURST_GAP after reset");
+    register_expect(ADDR_STATUS, 32'h0000_0010, '1, "STATUS after reset");
+    register_expect(ADDR_OVERFLOW_MASK, '0, '1, "OVERFLOW_MASK after reset");
+    register_expect(ADDR_ESTIMATED_MASK, '0, '1, "ESTIMATED_MASK after reset");
+    register_expect(ADDR_REESTIMATE_CYCLES, '0, '1, "REESTIMATE_CYCLES after reset");
+    register_expect(ADDR_SURPLUS_DROPS, '0, '1, "SURPLUS_DROPS after reset");
+    register_expect(ADDR_EARLY_DROPS, '0, '1, "EARLY_DROPS after reset");
+    register_expect(ADDR_DISABLED_DROPS, '0, '1, "DISABLED_DROPS after reset");
+    register_expect(ADDR_HISTORY_SELECT, '0, '1, "HISTORY_SELECT after reset");
+    register_expect(ADDR_FACTOR_SELECT, '0, '1, "FACTOR_SELECT after reset");
+
+    // Half a burst of other pilots, a restore and the header of a write
+    // packet, then rst_n falls with all three in flight.
+    new_burst();
+    fork
+      send_pilots(1, 0, 200, -1, 0);
+      begin
+        repeat (195) @(negedge clk);
+        drive_strobe(0);
+      end
+      begin
+        link_acquire();
+        cfg_expecting = 1'b1;
+        link_send({2'(COMMAND_WRITE), 14'b0, 8'h55, ADDR_BURST_GAP}, transfer_edge);
+      end
+    join
+    fork
+      apply_reset(12);
+      for (int index = 200; index < 210; index++) begin
+        drive_pilot(int'(case_pilot_subband[1][index]), case_pilot_data[1][index], sample_edge);
+      end
+      begin
+        // The next packet's header waits from F+4 on, when cfg_in_ready is
+        // already low.
+        repeat (5) @(negedge clk);
+        cfg_in_valid = 1'b1;
+        cfg_in_data  = {2'(COMMAND_READ), 14'b0, 8'h66, ADDR_BURST_GAP};
+      end
+    join
+
+    // Pilots and strobes are driven through R+3 and must all be ignored.
+    do begin
+      drive_pilot(int'(case_pilot_subband[1][edge_count % 512]), case_pilot_data[1][edge_count % 512], sample_edge);
+      beam_strobe = 1'b1;
+      beam_index  = 3'(edge_count);
+    end while (sample_edge < reset_rise_edge + 3);
+
+    // First cycle after the reset on every port: pilot and strobe sampled
+    // at R+4, configuration header transferred at R+5
+    fork
+      send_burst(0, -1, 0);
+      drive_strobe(0);
+      begin
+        @(negedge clk);
+        @(negedge clk);
+        if (cfg_in_ready !== 1'b1) begin
+          fail("cfg_in_ready low after edge R+4");
+        end
+        transfer_edge = edge_count + 1;
+        @(negedge clk);
+        cfg_in_valid = 1'b0;
+        if (transfer_edge != reset_rise_edge + 5) begin
+          fail($sformatf("first configuration word transferred at edge R+%0d", transfer_edge - reset_rise_edge));
+        end
+        link_receive(transfer_edge + REGISTER_RESPONSE, 1'b1, header);
+        link_receive(0, 1'b0, value);
+        cfg_expecting = 1'b0;
+        link_busy     = 1'b0;
+        if (header !== {2'(RESPONSE_DATA), 14'b0, 8'h66, ADDR_BURST_GAP} || value !== 32'h0000_1000) begin
+          fail($sformatf("read after reset answered %h %h, expected BURST_GAP 00001000", header, value));
+        end
+
+        // The reset restored FORGET and DIAG_INIT, so the burst is
+        // configured again before it closes.
+        configure_burst(0, 0);
+      end
+    join
+    if (restores_done == 0) begin
+      fail("no restore after the strobe at R+4");
+    end
+    check_precoder("restore at R+4");
+    register_expect(ADDR_SURPLUS_DROPS, '0, '1, "SURPLUS_DROPS");
+    register_expect(ADDR_EARLY_DROPS, '0, '1, "EARLY_DROPS");
+    close_burst(0, 0, 1'b0);
+    finish_estimate(1'b1);
+    check_precoder("update stream after reset");
+
+    // Second reset in the middle of a re-estimate, with a read response
+    // held back on the return link. No history write may follow it.
+    configure_burst(1, 0);
+    send_burst(1, -1, 0);
+    close_burst(1, 0, 1'b0);
+    repeat (8000) @(negedge clk);
+    link_acquire();
+    cfg_expecting = 1'b1;
+    link_send({2'(COMMAND_READ), 14'b0, 8'h77, ADDR_STATUS}, transfer_edge);
+    cfg_out_ready = 1'b0;
+    repeat (6) @(negedge clk);
+    if (cfg_out_valid !== 1'b1) begin
+      fail("held response not presented");
+    end
+    apply_reset(3);
+    wait_reset_done();
+    cfg_out_ready = 1'b1;
+    cfg_expecting = 1'b0;
+    link_busy     = 1'b0;
+    register_expect(ADDR_STATUS, 32'h0000_0010, '1, "STATUS after reset in a re-estimate");
+    repeat (REESTIMATE_LIMIT - 6000) @(negedge clk);
+    register_expect(ADDR_STATUS, 32'h0000_0010, '1, "STATUS after the abandoned re-estimate");
+    strobe_and_check(0);
+    for (int check = 0; check < 4; check++) begin
+      check_history_window(0, random_range(0, SUBBANDS - 1), random_range(0, 6));
+    end
+  endtask
+
+  // DR7 and the register file: every beam empty after reset, restores cut by
+  // strobes, capture disable and the counter clears
+  task automatic run_empty_history();
+    logic [31:0] header;
+    logic [31:0] value;
+    int          order [BEAMS];
+    int unsigned sample_edge;
+    watchdog_edges = 20000;
+    start_up();
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      order[beam] = beam;
+    end
+    for (int beam = BEAMS - 1; beam > 0; beam--) begin
+      int other;
+      int swap;
+      other        = random_range(0, beam);
+      swap         = order[beam];
+      order[beam]  = order[other];
+      order[other] = swap;
+    end
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      strobe_and_check(order[beam]);
+      check_history_window(order[beam], random_range(0, SUBBANDS - 1), random_range(0, 7));
+    end
+    for (int cut = 0; cut < 12; cut++) begin
+      drive_strobe(random_range(0, BEAMS - 1));
+      repeat (random_range(0, 36)) @(negedge clk);
+    end
+    wait_restore();
+    check_precoder("restores cut by strobes");
+
+    // Register read-back
+    register_write(ADDR_FORGET, 32'h0000_A5C3);
+    register_expect(ADDR_FORGET, 32'h0000_A5C3, 32'h0000_FFFF, "FORGET");
+    register_write(ADDR_DIAG_INIT_LOW, 32'h89AB_CDEF);
+    register_expect(ADDR_DIAG_INIT_LOW, 32'h89AB_CDEF, '1, "DIAG_INIT_LOW");
+    register_write(ADDR_DIAG_INIT_HIGH, 32'hFFFF_FF5A);
+    register_expect(ADDR_DIAG_INIT_HIGH, 32'h0000_005A, '1, "DIAG_INIT_HIGH");
+    register_write(ADDR_EST_BEAM, 32'hFFFF_FFFE);
+    register_expect(ADDR_EST_BEAM, 32'h0000_0006, '1, "EST_BEAM");
+    register_write(ADDR_BURST_GAP, 32'hFFFF_1234);
+    register_expect(ADDR_BURST_GAP, 32'h0000_1234, '1, "BURST_GAP");
+    register_write(ADDR_HISTORY_SELECT, '1);
+    register_expect(ADDR_HISTORY_SELECT, 32'h0007_1F07, '1, "HISTORY_SELECT");
+    register_write(ADDR_FACTOR_SELECT, '1);
+    register_expect(ADDR_FACTOR_SELECT, 32'h000F_7F01, '1, "FACTOR_SELECT");
+    expect_error(COMMAND_READ, ADDR_FACTOR_DATA, 1, 4);
+    register_write(ADDR_FACTOR_SELECT, 32'h0008_7F01);
+    link_packet(COMMAND_READ, ADDR_FACTOR_DATA, '0, 1, 1'b1, header, value);
+    if (header[31:30] !== 2'(RESPONSE_DATA)) begin
+      fail($sformatf("FACTOR_DATA read while idle answered %h", header));
+    end
+    expect_error(COMMAND_READ, 8'h06, 1, 2);
+    expect_error(COMMAND_READ, 8'h07, 1, 2);
+    expect_error(COMMAND_WRITE, 8'h14, 2, 2);
+    expect_error(COMMAND_WRITE, ADDR_STATUS, 2, 3);
+    expect_error(COMMAND_WRITE, ADDR_HISTORY_DATA, 2, 3);
+    expect_error(COMMAND_WRITE, ADDR_EARLY_DROPS, 2, 3);
+    expect_error(0, ADDR_CONTROL, 1, 1);
+    expect_error(3, ADDR_STATUS, 1, 1);
+    register_expect(ADDR_BURST_GAP, 32'h0000_1234, '1, "BURST_GAP after errors");
+
+    // Capture disabled: pilots counted in DISABLED_DROPS, no burst opens
+    register_write(ADDR_CONTROL, 32'h0000_0000);
+    register_expect(ADDR_CONTROL, 32'h0000_0000, '1, "CONTROL");
+    for (int pilot = 0; pilot < 5; pilot++) begin
+      drive_pilot(random_range(0, SUBBANDS - 1), random_wide(), sample_edge);
+    end
+    pilot_idle(1);
+    register_expect(ADDR_DISABLED_DROPS, 32'd5, '1, "DISABLED_DROPS");
+    register_expect(ADDR_STATUS, 32'h0000_0010, '1, "STATUS with capture disabled");
+    register_write(ADDR_CONTROL, CONTROL_CLEAR_DISABLED | CONTROL_CLEAR_SURPLUS | CONTROL_CLEAR_EARLY);
+    register_expect(ADDR_DISABLED_DROPS, '0, '1, "DISABLED_DROPS after clear");
+    register_expect(ADDR_CONTROL, 32'h0000_0000, '1, "CONTROL after clear");
+
+    // Enabled again: three pilots open a burst that the gap close discards
+    register_write(ADDR_BURST_GAP, 32'd40);
+    register_write(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE);
+    for (int pilot = 0; pilot < 3; pilot++) begin
+      drive_pilot(pilot, random_wide(), sample_edge);
+    end
+    pilot_idle(1);
+    register_expect(ADDR_STATUS, 32'h0000_0014, '1, "STATUS with a burst open");
+    repeat (60) @(negedge clk);
+    register_expect(ADDR_STATUS, 32'h0000_0030, '1, "STATUS after a discarded burst");
+    register_expect(ADDR_DISABLED_DROPS, '0, '1, "DISABLED_DROPS");
+    register_write(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE | CONTROL_CLEAR_DISCARDED);
+    register_expect(ADDR_STATUS, 32'h0000_0010, '1, "STATUS after CLEAR_DISCARDED");
+    check_precoder("after register traffic");
+  endtask
+
+  // DR2 and the incomplete first burst: a subband one pilot short, a surplus
+  // pilot, a later burst one pilot short, and the gap close switched off
+  task automatic run_partial_burst();
+    int unsigned sample_edge;
+    watchdog_edges = 60000;
+    start_up();
+    load_burst(0, "partial_burst", 0);
+    load_burst(1, "random_b2_099", 0);
+    register_write(ADDR_BURST_GAP, 32'd64);
+    configure_burst(0, 1);
+    strobe_and_check(1);
+
+    // Subbands never written must arrive as zero words
+    send_burst(0, -1, 0);
+    close_burst(0, 1, 1'b0);
+    if (estimated_mask == '1 || surplus_sent == 0) begin
+      fail($sformatf("case %s is not a partial burst with a surplus pilot", case_name[0]));
+    end
+    finish_estimate(1'b1);
+    check_precoder("incomplete first burst");
+    register_expect(ADDR_SURPLUS_DROPS, 32'(surplus_sent), '1, "SURPLUS_DROPS");
+    register_expect(ADDR_EARLY_DROPS, '0, '1, "EARLY_DROPS");
+
+    // Subband 20 one pilot short keeps the word of the first burst
+    configure_burst(1, 1);
+    send_burst(1, 20, 0);
+    close_burst(1, 1, 1'b1);
+    finish_estimate(1'b1);
+    check_precoder("burst one pilot short");
+    check_history_window(1, 20, random_range(0, 6));
+    for (int check = 0; check < 8; check++) begin
+      check_factor_window(random_range(0, 8), 4 * random_range(0, 19) + random_range(0, 3), random_range(0, 1));
+    end
+
+    // With BURST_GAP at 0 a burst stays open. Setting it again applies to
+    // the running gap count, which has long passed 64.
+    register_write(ADDR_BURST_GAP, 32'd0);
+    for (int pilot = 0; pilot < 10; pilot++) begin
+      drive_pilot(pilot % 3, random_wide(), sample_edge);
+    end
+    pilot_idle(1);
+    repeat (400) @(negedge clk);
+    register_expect(ADDR_STATUS, 32'h0000_0014, '1, "STATUS with the gap close off");
+    register_write(ADDR_BURST_GAP, 32'd64);
+    repeat (8) @(negedge clk);
+    register_expect(ADDR_STATUS, 32'h0000_0030, '1, "STATUS after the gap close");
+    register_expect(ADDR_ESTIMATED_MASK, estimated_mask, '1, "ESTIMATED_MASK after a discarded burst");
+    register_expect(ADDR_SURPLUS_DROPS, 32'(surplus_sent + 1), '1, "SURPLUS_DROPS");
+    repeat (100) @(negedge clk);
+    check_precoder("after a discarded burst");
+  endtask
+
+  // DR2 and the least spacing: surplus and early pilots at the close, probes
+  // through the quiet time, and a full burst sent right after it
+  task automatic run_quiet_time();
+    logic [31:0] value;
+    int unsigned surplus_edge;
+    int unsigned early_edge;
+    int unsigned inside_edge;
+    int unsigned outside_edge;
+    int unsigned close_edge;
+    int          early;
+    int          probes;
+    watchdog_edges = 60000;
+    start_up();
+    load_burst(0, "random_b2_099", 0);
+    load_burst(1, "two_beams", 0);
+    configure_burst(0, 0);
+
+    // A pilot at e+1 after the completing one is surplus, at e+2 early
+    new_burst();
+    send_pilots(0, 0, case_pilots[0], -1, 0);
+    drive_pilot(3, random_wide(), surplus_edge);
+    drive_pilot(17, random_wide(), early_edge);
+    pilot_idle(1);
+    if (!burst_full || surplus_edge != full_edge + 1 || early_edge != full_edge + 2) begin
+      fail("bench did not place the surplus and early pilots at e+1 and e+2");
+    end
+    close_edge = full_edge;
+    close_burst(0, 0, 1'b0);
+    register_expect(ADDR_SURPLUS_DROPS, 32'd1, '1, "SURPLUS_DROPS after a pilot at e+1");
+    register_expect(ADDR_EARLY_DROPS, 32'd1, '1, "EARLY_DROPS after a pilot at e+2");
+    register_expect(ADDR_STATUS, 32'h0000_0003, 32'h0000_0007, "STATUS in the quiet time");
+    configure_burst(1, 2);
+
+    // Probe with the next burst's first pilot until one is accepted
+    early       = 1;
+    probes      = 0;
+    inside_edge = 0;
+    forever begin
+      new_burst();
+      send_pilots(1, 0, 1, -1, 0);
+      pilot_idle(4);
+      register_read(ADDR_EARLY_DROPS, value);
+      probes++;
+      if (value == 32'(early + 1)) begin
+        early++;
+        inside_edge = last_pilot_edge;
+      end else if (value == 32'(early)) begin
+        outside_edge = last_pilot_edge;
+        break;
+      end else begin
+        fail($sformatf("EARLY_DROPS reads %0d after probe %0d, expected %0d or %0d", value, probes, early, early + 1));
+        outside_edge = last_pilot_edge;
+        break;
+      end
+      if (probes > 5000) begin
+        fail("quiet time did not end");
+        break;
+      end
+    end
+    $display("quiet time: last pilot dropped %0d and first accepted %0d edges after the close, %0d probes",
+             inside_edge - close_edge, outside_edge - close_edge, probes);
+    if (inside_edge == 0 || outside_edge - inside_edge > 24) begin
+      fail("probes do not bracket the end of the quiet time");
+    end
+
+    // Rest of the burst at once, beside the first burst's update stream
+    fork
+      begin
+        send_pilots(1, 1, case_pilots[1] - 1, -1, 0);
+        pilot_idle(1);
+      end
+      begin
+        finish_estimate(1'b1);
+        if (outside_edge - close_edge > update_start_cycles || outside_edge - close_edge + 1000 < update_start_cycles) begin
+          fail($sformatf("quiet time of %0d cycles does not end with the flush jobs (update stream %0d cycles after close)",
+                         outside_edge - close_edge, update_start_cycles));
+        end
+        strobe_and_check(2);
+      end
+    join
+    close_burst(1, 2, 1'b0);
+    finish_estimate(1'b1);
+    check_precoder("burst at the least spacing");
+    register_expect(ADDR_EARLY_DROPS, 32'(early), '1, "EARLY_DROPS after the probes");
+    register_expect(ADDR_SURPLUS_DROPS, 32'd1, '1, "SURPLUS_DROPS after the probes");
+  endtask
+
+  // Two cases back to back at the least spacing, the second configured
+  // during the first one's re-estimate. The first configuration is written
+  // again during the second re-estimate, which must keep its copies.
+  task automatic run_pair(input string first, input string second, input int first_beam, input int second_beam);
+    watchdog_edges = 60000;
+    start_up();
+    load_burst(0, first, 0);
+    load_burst(1, second, 0);
+    configure_burst(0, first_beam);
+    strobe_and_check(first_beam);
+    send_burst(0, -1, 0);
+    close_burst(0, first_beam, 1'b0);
+    repeat (100) @(negedge clk);
+    configure_burst(1, second_beam);
+    register_expect(ADDR_EST_BEAM, 32'(second_beam), '1, "EST_BEAM written during a re-estimate");
+    wait_quiet_end();
+    fork
+      send_burst(1, -1, 0);
+      begin
+        finish_estimate(1'b1);
+        check_precoder($sformatf("%s for beam %0d", first, first_beam));
+        strobe_and_check(second_beam);
+      end
+    join
+    close_burst(1, second_beam, 1'b0);
+    repeat (100) @(negedge clk);
+    configure_burst(0, first_beam == second_beam ? (first_beam + 1) % BEAMS : first_beam);
+    finish_estimate(1'b1);
+    check_precoder($sformatf("%s for beam %0d", second, second_beam));
+    if (first_beam != second_beam) begin
+      strobe_and_check(first_beam);
+    end
+    for (int check = 0; check < 4; check++) begin
+      check_history_window(second_beam, random_range(0, SUBBANDS - 1), random_range(0, 6));
+    end
+  endtask
+
+  task automatic strobe_at(input int unsigned sample_edge, input int beam);
+    while (edge_count + 1 < sample_edge) begin
+      @(negedge clk);
+    end
+    if (edge_count + 1 > sample_edge) begin
+      fail($sformatf("strobe for edge %0d came too late", sample_edge));
+    end
+    beam_strobe         = 1'b1;
+    beam_index          = 3'(beam);
+    strobe_request      = 1'b1;
+    strobe_request_edge = edge_count + 1;
+    strobe_request_beam = beam;
+    @(negedge clk);
+    beam_strobe = 1'b0;
+  endtask
+
+  // DR9 and strobes against update streams: a strobe to the beam being
+  // estimated while its last words are flushed, one whose restore spans the
+  // last history write, and one that cancels a waiting update stream
+  task automatic run_strobe_race();
+    int unsigned stream_delay;
+    watchdog_edges = 100000;
+    start_up();
+    load_burst(0, "random_b2_099", 0);
+    load_burst(1, "two_beams", 0);
+    load_burst(2, "silent_beam", 0);
+    load_burst(3, "two_beams", 1);
+
+    // Undisturbed re-estimate: time from the last pilot to the update stream
+    configure_burst(0, 0);
+    send_burst(0, -1, 0);
+    close_burst(0, 0, 1'b0);
+    configure_burst(1, 2);
+    wait_quiet_end();
+    fork
+      send_burst(1, -1, 0);
+      finish_estimate(1'b1);
+    join
+    stream_delay = update_start_cycles;
+
+    // Strobe 80 cycles before the update stream would start, so that the
+    // restore reads subbands 30 and 31 before their flush writes.
+    close_burst(1, 2, 1'b0);
+    strobe_at(estimate_last_pilot_edge + stream_delay - 80, 2);
+    finish_estimate(1'b1);
+    check_precoder("strobe before the last flush writes");
+    $display("restore during the flush writes: %0d old and %0d new words", restore_old_words, restore_new_words);
+    if (restore_old_words == 0) begin
+      fail("restore did not meet the last flush writes");
+    end
+
+    // Strobe about 30 cycles before the last history write, so that the
+    // restore spans it: the update stream waits and then sends all 32 words.
+    configure_burst(2, 3);
+    send_burst(2, -1, 0);
+    close_burst(2, 3, 1'b0);
+    strobe_at(estimate_last_pilot_edge + stream_delay - 34, 3);
+    finish_estimate(1'b1);
+    check_precoder("update stream after a restore");
+
+    // Same, but a strobe to beam 0 cancels the waiting update stream.
+    configure_burst(3, 5);
+    send_burst(3, -1, 0);
+    close_burst(3, 5, 1'b0);
+    strobe_at(estimate_last_pilot_edge + stream_delay - 25, 5);
+    strobe_at(estimate_last_pilot_edge + stream_delay + 5, 0);
+    wait_restore();
+    finish_estimate(1'b0);
+    repeat (200) @(negedge clk);
+    check_precoder("waiting update stream cancelled");
+    strobe_and_check(5);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  task automatic end_run();
+    repeat (200) @(negedge clk);
+    if (estimates_done > 0) begin
+      if (bench_probe_pkg::rmw_writes == 0) begin
+        fail("factor bank model recorded no read-modify-write");
+      end else begin
+        $display("FIGURE rmw_cycles %0d", bench_probe_pkg::rmw_cycles_max);
+        if (bench_probe_pkg::rmw_cycles_max > RMW_LIMIT) begin
+          fail($sformatf("factor read-modify-write took %0d cycles, limit %0d", bench_probe_pkg::rmw_cycles_max,
+                         RMW_LIMIT));
+        end
+      end
+    end
+    if (reestimate_measured) begin
+      $display("FIGURE reestimate_cycles %0d", reestimate_figure);
+    end
+    if (restore_measured) begin
+      $display("FIGURE restore_cycles %0d", restore_figure);
+    end
+    $display("run: %0d edges, %0d re-estimates, %0d update streams, %0d restores, %0d words checked", edge_count,
+             estimates_done, update_streams, restores_done, words_seen);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", failures);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    string       test;
+    int unsigned seed;
+    clear_streams();
+    clear_history();
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = seed * 32'h9E37_79B9 + 32'h2545_F491;
+      if (random_state == 0) begin
+        random_state = 1;
+      end
+    end
+    void'($value$plusargs("cases=%s", case_folder));
+    case (test)
+      "workload":        run_workload();
+      "reset":           run_reset();
+      "empty_history":   run_empty_history();
+      "partial_burst":   run_partial_burst();
+      "quiet_time":      run_quiet_time();
+      "zero_and_silent": run_pair("zero_subband", "silent_beam", 7, 3);
+      "forget_extremes": run_pair("forget_min", "forget_max", 4, 6);
+      "flush":           run_pair("flush_chain", "flush_overflow", 7, 7);
+      "strobe_race":     run_strobe_race();
+      default:           fail($sformatf("unknown test %s", test));
+    endcase
+    end_run();
+  end
+
+endmodule
