@@ -1,0 +1,233 @@
+# ============================================================================
+# Makefile : build of the nulling engine from RTL to GDS
+# ============================================================================
+
+DESIGN_TOP ?= nulling_engine
+BUILD      ?= build
+FLOW_HOME  ?= /opt/orfs/flow
+
+export DESIGN_TOP FLOW_HOME
+
+include flow/config.mk
+include tools/tools.mk
+
+RTL_FILES ?= rtl/nulling_pkg.sv $(sort $(filter-out rtl/nulling_pkg.sv,$(wildcard rtl/*.sv)))
+export RTL_FILES
+export RTL_INCLUDE    ?= rtl
+export SDC_FUNC        = constraints/func.sdc
+export SDC_SHIFT       = constraints/shift.sdc
+export SDC_HELPER_DIR  = /opt/signoff
+export THREADS
+
+SYNTH_DIR     = $(BUILD)/synth
+FLOORPLAN_DIR = $(BUILD)/floorplan
+PLACE_DIR     = $(BUILD)/place
+CTS_DIR       = $(BUILD)/cts
+ROUTE_DIR     = $(BUILD)/route
+ECO_DIR       = $(BUILD)/eco
+FINISH_DIR    = $(BUILD)/final
+CHECK_DIR     = $(BUILD)/checks
+EQUIV_DIR     = $(BUILD)/equiv
+
+NETLIST   = $(SYNTH_DIR)/$(DESIGN_TOP).v
+FLOORPLAN = $(FLOORPLAN_DIR)/floorplan.odb
+PLACED    = $(PLACE_DIR)/place.odb
+CLOCKED   = $(CTS_DIR)/cts.odb
+ROUTED    = $(ROUTE_DIR)/route.odb
+ECOED     = $(ECO_DIR)/eco.odb
+FINAL     = $(FINISH_DIR)/$(DESIGN_TOP).odb
+GDS       = $(FINISH_DIR)/$(DESIGN_TOP).gds
+
+export SYNTH_NETLIST = $(NETLIST)
+export SYNTH_STAGES  = $(SYNTH_DIR)/stages
+export SYNTH_REPORTS = $(SYNTH_DIR)/reports
+
+.PHONY: all flow synth floorplan place cts route eco finish picture early checks equiv \
+        four-state scan-shift own-checks ci signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: flow
+flow: finish checks
+
+# ----------------------------------------------------------------------------
+# Input hashes
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the hash of its inputs changes: files,
+# previous results and the values of its settings.
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(foreach v,$(1),echo '$(v)=$($(v))';) } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $(@D)"; fi
+endef
+
+FLOW_COMMON = flow/common.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(SYNTH_SETTINGS) RTL_FILES)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_STAGES)
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/cell_share.py $(NETLIST) --max-slvt $(SLVT_MAX_SHARE) > $(SYNTH_REPORTS)/share.rpt; \
+	  status=$$?; cat $(SYNTH_REPORTS)/share.rpt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, macros, taps, power grid, pins, scan swap
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOORPLAN)
+
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
+
+$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN): $(FLOORPLAN_DIR)/inputs.sha
+	STAGE_DIR=$(FLOORPLAN_DIR) $(PNR_RUN) $(PNR_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Placement: global, scan stitch, incremental, detailed
+# ----------------------------------------------------------------------------
+
+place: $(PLACED)
+
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(PLACE_SETTINGS))
+
+$(PLACED): $(PLACE_DIR)/inputs.sha
+	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN) $(PNR_RUN) $(PNR_LOG) $(PLACE_DIR)/place.log flow/place.tcl
+	$(LOG_CHECK) $(FLOORPLAN_DIR)/floorplan.log $(PLACE_DIR)/place.log
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+cts: $(CLOCKED) $(CHECK_DIR)/clock.rpt
+
+$(CTS_DIR)/inputs.sha: $(PLACED) flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(CTS_SETTINGS))
+
+$(CLOCKED): $(CTS_DIR)/inputs.sha
+	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACED) $(PNR_RUN) $(PNR_LOG) $(CTS_DIR)/cts.log flow/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+route: $(ROUTED)
+
+$(ROUTE_DIR)/inputs.sha: $(CLOCKED) flow/route.tcl $(FLOW_COMMON) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(ROUTE_SETTINGS))
+
+$(ROUTED): $(ROUTE_DIR)/inputs.sha
+	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CLOCKED) $(PNR_RUN) $(PNR_LOG) $(ROUTE_DIR)/route.log flow/route.tcl
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database: repair on extracted parasitics
+# ----------------------------------------------------------------------------
+
+eco: $(ECOED)
+
+$(ECO_DIR)/inputs.sha: $(ROUTED) flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(CTS_SETTINGS))
+
+$(ECOED): $(ECO_DIR)/inputs.sha
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTED) $(PNR_RUN) $(PNR_LOG) $(ECO_DIR)/eco.log flow/eco.tcl
+
+# ----------------------------------------------------------------------------
+# Fill, final views and GDS
+# ----------------------------------------------------------------------------
+
+finish: $(GDS)
+
+$(FINISH_DIR)/inputs.sha: $(ECOED) flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(FINISH_SETTINGS))
+
+$(FINAL): $(FINISH_DIR)/inputs.sha
+	STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(ECOED) $(PNR_RUN) $(PNR_LOG) $(FINISH_DIR)/finish.log flow/finish.tcl
+
+$(GDS): $(FINAL)
+	$(KLAYOUT) -zz -r flow/merge_gds.py \
+	  -rd design_def=$(FINISH_DIR)/$(DESIGN_TOP).def -rd out=$@ -rd layer_map=$(LAYER_MAP) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)"
+
+# The picture is drawn by OpenROAD from the DEF.
+picture: $(FINISH_DIR)/$(DESIGN_TOP).png
+
+$(FINISH_DIR)/$(DESIGN_TOP).png: $(FINAL) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINISH_DIR)/$(DESIGN_TOP).def PICTURE=$@ \
+	  PICTURE_RESOLUTION=0.5 $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINISH_DIR)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+checks: $(CHECK_DIR)/targets.rpt $(CHECK_DIR)/constrained.rpt $(CHECK_DIR)/clock.rpt
+
+$(CHECK_DIR)/targets.rpt: $(PLACED) scripts/target_check.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(PLACED) REPORT=$@ $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/targets.log scripts/target_check.tcl
+
+$(CHECK_DIR)/clock.rpt: $(CLOCKED) scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(CLOCKED) REPORT=$@ $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/clock.log scripts/clock_report.tcl
+
+# An endpoint that both modes leave untimed fails the check.
+$(CHECK_DIR)/constrained.rpt: $(PLACED) $(SDC_FUNC) $(SDC_SHIFT) scripts/unconstrained.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(PLACED) SDC_MODE=$(SDC_FUNC) REPORT=$(CHECK_DIR)/untimed_func.txt \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/untimed_func.log scripts/unconstrained.tcl
+	INPUT_DB=$(PLACED) SDC_MODE=$(SDC_SHIFT) REPORT=$(CHECK_DIR)/untimed_shift.txt \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/untimed_shift.log scripts/unconstrained.tcl
+	LC_ALL=C comm -12 $(CHECK_DIR)/untimed_func.txt $(CHECK_DIR)/untimed_shift.txt > $@
+	@if [ -s $@ ]; then echo "FAIL endpoints untimed in every mode:"; head -20 $@; exit 1; \
+	  else echo "PASS every endpoint is timed in some mode"; fi
+
+equiv: $(PLACED)
+	$(EQUIV_RUN) $(PLACE_DIR)/place.v $(EQUIV_DIR)
+
+early: $(PLACED)
+	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACE_DIR)/place.def
+
+# ----------------------------------------------------------------------------
+# Own simulations: four-state after reset, scan shift through every chain
+# ----------------------------------------------------------------------------
+
+four-state: $(NETLIST)
+	python3 scripts/four_state.py --netlist $(NETLIST) --build $(BUILD)/checks_own/four_state
+
+scan-shift: $(PLACED)
+	python3 scripts/scan_shift.py $(PLACE_DIR)/place.v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan
+
+# The same checks on the final netlist, with the SLVT share and the clock report
+own-checks: $(GDS) checks
+	python3 scripts/four_state.py --no-rtl --netlist $(FINISH_DIR)/$(DESIGN_TOP).v --build $(BUILD)/checks_own/four_state_final
+	python3 scripts/scan_shift.py $(FINISH_DIR)/$(DESIGN_TOP).v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan_final
+	python3 scripts/cell_share.py $(FINISH_DIR)/$(DESIGN_TOP).v --max-slvt $(SLVT_MAX_SHARE)
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+
+# The test command of the repository: function checks of the sign-off, the
+# flow through placement with its checks, and both own simulations.
+ci:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	bash scripts/ci_flow.sh
+	$(MAKE) four-state scan-shift
+	@echo "ci: 4 passed, 0 failed"
+
+# A full rebuild to GDS, the own checks, then the whole sign-off run.
+signoff: own-checks picture
+	signoff run signoff/$(DESIGN_TOP).toml
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINISH_DIR) \
+	       $(CHECK_DIR) $(EQUIV_DIR) $(ECO_DIR)

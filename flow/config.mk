@@ -1,0 +1,148 @@
+# ============================================================================
+# config.mk : layout settings of the block, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+export PLATFORM      = asap7
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR              = $(PLATFORM_DIR)/lib/NLDM
+
+export TECH_LEF   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS = $(LIB_DIR)/fakeram7_64x256.lib \
+                    $(LIB_DIR)/fakeregfile_128x64.lib
+export GDS_FILES  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export LAYER_MAP  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Liberty of one threshold flavour at one corner
+corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+
+export LIB_SLOW_LVT  = $(call corner_libs,LVT,SS)
+export LIB_SLOW_RVT  = $(call corner_libs,RVT,SS)
+export LIB_SLOW_SLVT = $(call corner_libs,SLVT,SS)
+export LIB_SLOW      = $(LIB_SLOW_LVT) $(LIB_SLOW_RVT) $(LIB_SLOW_SLVT)
+export LIB_TYPICAL   = $(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),TT))
+export LIB_FAST      = $(foreach vt,LVT RVT SLVT,$(call corner_libs,$(vt),FF))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export SLVT_MAX_SHARE  = 0.35
+
+# DFFHQx4 has no scan twin. Scan flops come in at the scan swap.
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* \
+                         DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
+                         ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PLACE_SITE        = asap7sc7p5t
+export CORE_UTILIZATION  = 50
+export CORE_ASPECT_RATIO = 3
+export CORE_MARGIN       = 2.16
+export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE      = 25
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Macro columns as shares of the core length
+export CAPTURE_SPAN      = 0.04 0.45
+export FACTOR_SPAN       = 0.55 0.75
+export HISTORY_SPAN      = 0.80 1.00
+export CAPTURE_CHANNEL   = 16.2
+export FACTOR_CHANNEL    = 9.72
+export HISTORY_CHANNEL   = 14.04
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export PDN_M7_PITCH = 43.2
+export PDN_M8_PITCH = 21.6
+export PDN_M9_PITCH = 43.2
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY     = 0.62
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SCAN_CHAINS       = 8
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Times in ps
+export CTS_TRUNK_BUFFERS  = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_TRUNK_LAYER    = M7
+export CTS_TRUNK_LEVELS   = 3
+export CTS_BUF_LIST       = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_GATE_CELL      = ICGx4_ASAP7_75t_SL
+export CTS_MACRO_BUFFER   = BUFx8_ASAP7_75t_SL
+export CTS_MACRO_LEVELS   = 2
+export CTS_WIRE_LAYER     = M5
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER  = M4
+export ROUTE_LAYER_ADJUSTMENT = 0.25
+export FILL_CELLS             = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                                  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                                  DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# Targets held by the target check and the clock report
+# ----------------------------------------------------------------------------
+
+# Clock times in ps
+export UTILIZATION_MAX       ?= 70
+export MACRO_CHANNEL_MIN     ?= 8
+export CLOCK_INSERTION_MAX   ?= 350
+export CLOCK_SKEW_MAX        ?= 80
+export CLOCK_PORT_SPREAD_MAX ?= 30
+
+# ----------------------------------------------------------------------------
+# Settings that each stage's input hash covers
+# ----------------------------------------------------------------------------
+
+COMMON_SETTINGS    = PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LIB_SLOW LIB_TYPICAL \
+                     LIB_FAST DONT_USE_CELLS SYNTH_RUN PNR_RUN
+SYNTH_SETTINGS     = CLOCK_GATE_CELL SYNTH_EFFORT
+FLOORPLAN_SETTINGS = PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN TAP_CELL_NAME \
+                     TAP_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CAPTURE_SPAN FACTOR_SPAN \
+                     HISTORY_SPAN CAPTURE_CHANNEL FACTOR_CHANNEL HISTORY_CHANNEL IO_PLACER_H \
+                     IO_PLACER_V PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH SCAN_CHAINS
+PLACE_SETTINGS     = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
+CTS_SETTINGS       = CTS_TRUNK_BUFFERS CTS_TRUNK_LAYER CTS_TRUNK_LEVELS CTS_BUF_LIST CTS_GATE_CELL \
+                     CTS_MACRO_BUFFER CTS_MACRO_LEVELS CTS_WIRE_LAYER CTS_TOOL_OPTIONS \
+                     HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+ROUTE_SETTINGS     = MIN_CLK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+FINISH_SETTINGS    = FILL_CELLS

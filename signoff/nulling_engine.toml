@@ -1,0 +1,110 @@
+# ============================================================================
+# nulling_engine.toml : sign-off configuration of the nulling engine
+# ============================================================================
+
+include  = "signoff/nulling_engine.limits.toml"
+design   = "design.json"
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Implementation views
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/nulling_engine.v"
+def   = "build/final/nulling_engine.def"
+gds   = "build/final/nulling_engine.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros: own models, since the platform's are wrong or empty
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, added in the layout
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into eight chains after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets in the other mode, so that every port is timed in both
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+
+[[timing.port]]
+name     = ["pilot_*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.364]
+
+[[timing.port]]
+name      = ["weight_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.455]
+load_ff   = 10
+
+[[timing.port]]
+name      = ["cfg_*", "beam_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.409]
+output_ns = [0.0, 0.409]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously at the pin and taken through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in scan shift the synchroniser flops are chain members and shift like any other flop"
+
+# ----------------------------------------------------------------------------
+# Own checks, each planted with a fault that it must catch
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "four_state_valid_reset"
+patch   = "tests/faults/weight_valid_reset.patch"
+command = "python3 scripts/four_state.py"
+says    = "FAIL rtl"
+
+[[fault]]
+name    = "scan_link_cut"
+build   = "sed -i '0,/\\.SI(_[0-9]*_)/s//.SI()/' build/final/nulling_engine.v"
+command = "python3 scripts/scan_shift.py build/final/nulling_engine.v"
+says    = "FAIL chain"
+needs   = ["build/final/nulling_engine.v"]
