@@ -56,9 +56,9 @@ DR8  Freeze as one unit-level signal. Raised when   moderate  Each job carries i
      the first flush job enters, it cuts the last             row and the write of d (section 3.4).    bit-exact)
      updates of jobs 506 to 511 in rows 2 to 7, and
      subbands 30 and 31 get wrong weights.
-DR9  Update stream against a running restore. A     moderate  The update stream waits for the restore  strobe_race (strobe about 30
-     strobe to the beam under re-estimate just                to end and then sends all 32 words       cycles before the last history
-     before the last flush writes makes the restore           (section 6.6).                           write)
+DR9  Update stream against a running restore. A     moderate  The update stream waits for the restore  strobe_race (strobes 80 and 34
+     strobe to the beam under re-estimate just                to end and then sends all 32 words       cycles before the update stream,
+     before the last flush writes makes the restore           (section 6.6).                           and a waiting stream cancelled)
      read old words for subbands 30 and 31, and the
      precoder keeps them if the update stream is
      dropped.

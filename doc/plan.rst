@@ -40,9 +40,19 @@ SRAMs, clock gates and the reset synchronizer are reached only through the
 wrappers ``sram_64x256``, ``regfile_128x64``, ``clock_gate`` and ``reset_sync``.
 
 The parameter INTERNAL_PES sets the number of internal PEs. The plan is 1 and 2
-is accepted. The value is fixed at the first synthesis to the one whose cell
-count comes nearest 52,000. Ports, packets, registers and the collisions seen
-at the ports are specified in the Nulling engine interface datasheet.
+is accepted. The value was fixed at the first synthesis to the one whose cell
+count comes nearest 52,000, which is 1. The counts are given below (synthesis at
+SS, 909 ps, before scan and layout).
+
+============ ================ ========== =============
+INTERNAL_PES Standard cells   Registers  Chosen
+============ ================ ========== =============
+1            53,115           11,744     yes
+2            73,654           15,569     no
+============ ================ ========== =============
+
+Ports, packets, registers and the collisions seen at the ports are specified in
+the Nulling engine interface datasheet.
 
 2. Function
 ===========

@@ -16,8 +16,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Parasitics of the routed design
 # ----------------------------------------------------------------------------
 
+# Extraction reaches the timer only through a SPEF that is read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/routed.spef
+read_spef $stage_dir/routed.spef
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -83,4 +86,6 @@ global_connect
 
 save_stage eco
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/eco.spef
+read_spef $stage_dir/eco.spef
 report_stage eco

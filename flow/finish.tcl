@@ -24,4 +24,5 @@ save_stage $top
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$top.spef
+read_spef $stage_dir/$top.spef
 report_stage $top
