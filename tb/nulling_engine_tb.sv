@@ -14,6 +14,8 @@ module nulling_engine_tb;
   localparam int SUBBANDS          = 32;
   localparam int BEAMS             = 8;
   localparam int SNAPSHOTS         = 16;
+  localparam int ROWS              = 7;
+  localparam int CELLS             = 28;
   localparam int BURST_WORDS       = 1056;
   localparam int CASE_SLOTS        = 4;
   localparam int MAX_FAILURES      = 20;
@@ -769,21 +771,66 @@ module nulling_engine_tb;
     end
   endtask
 
+  task automatic read_factor(input int bank, input int address, input int part, output logic [31:0] value,
+                             output bit answered);
+    logic [31:0] header;
+    register_write(ADDR_FACTOR_SELECT, {12'b0, 4'(bank), 1'b0, 7'(address), 7'b0, 1'(part)});
+    link_packet(COMMAND_READ, ADDR_FACTOR_DATA, '0, 1, 1'b1, header, value);
+    answered = header[31:30] === 2'(RESPONSE_DATA) && header[19:16] === '0;
+    if (!answered) begin
+      fail($sformatf("FACTOR_DATA bank %0d address %0d answered %h", bank, address, header));
+    end
+  endtask
+
   // Entries of R banks are sign-extended from 20 bits, d is zero-extended
   // from 40 bits. Only the format is checked, since the bench has no model
   // of the factors.
   task automatic check_factor_window(input int bank, input int address, input int part);
-    logic [31:0] header;
     logic [31:0] value;
-    register_write(ADDR_FACTOR_SELECT, {12'b0, 4'(bank), 1'b0, 7'(address), 7'b0, 1'(part)});
-    link_packet(COMMAND_READ, ADDR_FACTOR_DATA, '0, 1, 1'b1, header, value);
-    if (header[31:30] !== 2'(RESPONSE_DATA) || header[19:16] !== '0) begin
-      fail($sformatf("FACTOR_DATA bank %0d address %0d answered %h", bank, address, header));
-    end else if (bank < 7 && value[31:20] !== {12{value[19]}}) begin
+    bit          answered;
+    read_factor(bank, address, part, value, answered);
+    if (answered && bank < 7 && value[31:20] !== {12{value[19]}}) begin
       fail($sformatf("FACTOR_DATA bank %0d address %0d part %0d reads %h, not a 20-bit entry", bank, address, part,
                      value));
-    end else if (bank >= 7 && part == 1 && value[31:8] !== '0) begin
+    end else if (answered && bank >= 7 && part == 1 && value[31:8] !== '0) begin
       fail($sformatf("FACTOR_DATA bank %0d address %0d reads %h above bit 39 of d", bank, address, value));
+    end
+  endtask
+
+  // Both parts of every R(r, j) and d(r) of one subband, placed as in the
+  // bank mapping of the specification
+  localparam int FACTOR_PARTS = 2 * (CELLS + ROWS);
+
+  logic [31:0] factor_kept [SUBBANDS][FACTOR_PARTS];
+
+  task automatic sweep_factors(input logic [31:0] mask, input bit compare);
+    int          row;
+    int          bank;
+    int          address;
+    int          index;
+    logic [31:0] value;
+    bit          answered;
+    for (int subband = 0; subband < SUBBANDS; subband++) begin
+      for (int entry = 0; entry < CELLS + ROWS && mask[subband]; entry++) begin
+        if (entry < CELLS) begin
+          bank    = entry % 7;
+          address = 4 * subband + entry / 7;
+        end else begin
+          row     = entry - CELLS + 1;
+          bank    = 7 + row % 2;
+          address = 4 * subband + row / 2;
+        end
+        for (int part = 0; part < 2; part++) begin
+          index = 2 * entry + part;
+          read_factor(bank, address, part, value, answered);
+          if (!compare) begin
+            factor_kept[subband][index] = value;
+          end else if (answered && value !== factor_kept[subband][index]) begin
+            fail($sformatf("FACTOR_DATA bank %0d address %0d part %0d reads %h, held %h before", bank, address,
+                           part, value, factor_kept[subband][index]));
+          end
+        end
+      end
     end
   endtask
 
@@ -889,6 +936,23 @@ module nulling_engine_tb;
   task automatic send_burst(input int slot, input int skip_subband, input int max_gap);
     new_burst();
     send_pilots(slot, 0, case_pilots[slot], skip_subband, max_gap);
+    pilot_idle(1);
+  endtask
+
+  // First 16 pilots of each subband in the mask, in the case's order and
+  // without gaps
+  task automatic send_subbands(input int slot, input logic [31:0] mask);
+    int          subband;
+    int unsigned sample_edge;
+    new_burst();
+    for (int index = 0; index < case_pilots[slot]; index++) begin
+      subband = int'(case_pilot_subband[slot][index]);
+      if (mask[subband] && sent_count[subband] < SNAPSHOTS) begin
+        drive_pilot(subband, case_pilot_data[slot][index], sample_edge);
+        last_pilot_edge = sample_edge;
+        sent_count[subband]++;
+      end
+    end
     pilot_idle(1);
   endtask
 
@@ -1196,13 +1260,15 @@ module nulling_engine_tb;
   endtask
 
   // Reset in mid-packet, mid-burst and mid-restore, then in a re-estimate
-  // with a response held on the return link
+  // with a response held on the return link, then in the update jobs of a
+  // short burst with the factors of other subbands read before and after
   task automatic run_reset();
     logic [31:0]  header;
     logic [31:0]  value;
     int unsigned  transfer_edge;
     int unsigned  sample_edge;
-    watchdog_edges = 70000;
+    logic [31:0]  kept_mask;
+    watchdog_edges = 80000;
     start_up();
     load_burst(0, "random_b2_099", 0);
     load_burst(1, "two_beams", 0);
@@ -1325,6 +1391,34 @@ module nulling_engine_tb;
     for (int check = 0; check < 4; check++) begin
       check_history_window(0, random_range(0, SUBBANDS - 1), random_range(0, 6));
     end
+
+    // Burst of subbands 6 and 25 and a read of their factors, then a third
+    // reset in the update jobs of a burst of subbands 13 and 18. A pair runs
+    // 32 update jobs of one 28-cycle beat each, so the reset 400 cycles after
+    // the gap close lands in them. The factors of 6 and 25 must read as
+    // before, because SRAM contents survive a reset.
+    kept_mask = (32'd1 << 6) | (32'd1 << 25);
+    register_write(ADDR_BURST_GAP, 32'd64);
+    configure_burst(0, 0);
+    send_subbands(0, kept_mask);
+    close_burst(0, 0, 1'b1);
+    finish_estimate(1'b1);
+    check_precoder("burst of subbands 6 and 25");
+    sweep_factors(kept_mask, 1'b0);
+
+    configure_burst(1, 0);
+    send_subbands(1, (32'd1 << 13) | (32'd1 << 18));
+    close_burst(1, 0, 1'b1);
+    while (edge_count < last_pilot_edge + 64 + 300) begin
+      @(negedge clk);
+    end
+    register_expect(ADDR_STATUS, 32'h0000_0001, 32'h0000_0001, "STATUS.BUSY before the third reset");
+    while (edge_count < last_pilot_edge + 64 + 400) begin
+      @(negedge clk);
+    end
+    apply_reset(3);
+    wait_reset_done();
+    sweep_factors(kept_mask, 1'b1);
   endtask
 
   // DR7 and the register file: every beam empty after reset, restores cut by
