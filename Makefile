@@ -43,7 +43,7 @@ export SYNTH_STAGES  = $(SYNTH_DIR)/stages
 export SYNTH_REPORTS = $(SYNTH_DIR)/reports
 
 .PHONY: all flow synth floorplan place cts route eco finish picture early checks equiv \
-        four-state scan-shift own-checks ci signoff clean FORCE
+        four-state scan-shift own-checks views ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -166,6 +166,52 @@ $(FINISH_DIR)/$(DESIGN_TOP).png: $(FINAL) flow/picture.tcl
 	  PICTURE_RESOLUTION=0.5 $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINISH_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Hand-off views: LEF abstract, Liberty per corner and copies
+# ----------------------------------------------------------------------------
+
+VIEW_DIR     = $(BUILD)/views
+VIEW_WORK    = $(BUILD)/views_work
+VIEW_CORNERS = slow typical fast
+VIEW_SDC     = $(VIEW_DIR)/$(DESIGN_TOP)_func_model.sdc
+FINAL_SPEF   = $(FINISH_DIR)/$(DESIGN_TOP).spef
+
+VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef \
+        $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+        $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.v .spef .gds _func.sdc _shift.sdc)
+
+views: $(VIEWS)
+
+# The netlist and the SPEF come from the same stage as the final database.
+$(FINISH_DIR)/$(DESIGN_TOP).v $(FINAL_SPEF): $(FINAL)
+
+# The timing models are written from the functional constraints without
+# set_driving_cell, so that no port driver enters their arcs.
+$(VIEW_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@if grep -q set_driving_cell $@; then echo "FAIL set_driving_cell left in $@"; exit 1; fi
+
+$(VIEW_WORK)/inputs.sha: $(FINAL) $(FINAL_SPEF) $(VIEW_SDC) flow/views.tcl FORCE
+	$(call input_hash,$(COMMON_SETTINGS))
+
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(VIEW_WORK)/inputs.sha
+	VIEW=abstract STAGE_DIR=$(VIEW_DIR) INPUT_DB=$(FINAL) \
+	  $(PNR_RUN) $(PNR_LOG) $(VIEW_WORK)/abstract.log flow/views.tcl
+
+# Each corner is written in a session of its own.
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(VIEW_WORK)/inputs.sha
+	VIEW=$* STAGE_DIR=$(VIEW_DIR) INPUT_DB=$(FINAL) INPUT_SPEF=$(FINAL_SPEF) VIEW_SDC=$(VIEW_SDC) \
+	  $(PNR_RUN) $(PNR_LOG) $(VIEW_WORK)/$*.log flow/views.tcl
+
+$(VIEW_DIR)/$(DESIGN_TOP).%: $(FINISH_DIR)/$(DESIGN_TOP).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -225,9 +271,9 @@ ci:
 	@echo "ci: 4 passed, 0 failed"
 
 # A full rebuild to GDS, the own checks, then the whole sign-off run.
-signoff: own-checks picture
+signoff: own-checks picture views
 	signoff run signoff/$(DESIGN_TOP).toml
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINISH_DIR) \
-	       $(CHECK_DIR) $(EQUIV_DIR) $(ECO_DIR)
+	       $(CHECK_DIR) $(EQUIV_DIR) $(ECO_DIR) $(VIEW_DIR) $(VIEW_WORK)

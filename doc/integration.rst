@@ -137,26 +137,58 @@ low, and a chip simulation on the RTL sees zeros there.
 6. Hand-off views
 =================
 
-The Makefile builds the views below from the routed database. Each Liberty view
-is written in a session of its own for one corner, from the constraints without
-the port driving cells, so that no view carries another corner's clock to
-output or the driver's delay in its arcs.
+The views of the routed block are built by ``make views`` from the final
+database and are collected in ``build/views/``. The LEF abstract and the
+Liberty views are written from the database, and the other files are copies of
+the final results and of the constraints. The files are listed below.
 
-=========== ============================================== ===================================
-View        Contents                                       File
-=========== ============================================== ===================================
-GDS         Layout merged with the kit's cells             ``build/finish/nulling_engine.gds``
-LEF         Outline, pins, obstructions                    ``build/views/nulling_engine.lef``
-Liberty     Timing at the slow, typical and fast corners   ``build/views/nulling_engine_*.lib``
-Netlist     Routed netlist with scan chains                ``build/views/nulling_engine.v``
-SPEF        Parasitics for each corner                     ``build/views/nulling_engine_*.spef``
-SDC         Constraints of modes ``func`` and ``shift``    ``constraints/func.sdc``,
-                                                           ``constraints/shift.sdc``
-=========== ============================================== ===================================
+=========== ================================================ ==========================================
+View        Contents                                         File
+=========== ================================================ ==========================================
+GDS         Layout merged with the kit's cells               ``nulling_engine.gds``
+LEF         Outline, signal pins, M9 supply pins, and        ``nulling_engine.lef``
+            obstructions on every layer in use
+Liberty     Timing model at the slow, typical and fast       ``nulling_engine_slow.lib``,
+            corners, mode ``func``                           ``nulling_engine_typical.lib``,
+                                                             ``nulling_engine_fast.lib``
+Netlist     Routed netlist with the scan chains              ``nulling_engine.v``
+SPEF        Extracted parasitics of the routed block         ``nulling_engine.spef``
+SDC         Constraints of modes ``func`` and ``shift``      ``nulling_engine_func.sdc``,
+                                                             ``nulling_engine_shift.sdc``
+SDC         Mode ``func`` without ``set_driving_cell``, as   ``nulling_engine_func_model.sdc``
+            read for the Liberty views
+=========== ================================================ ==========================================
 
-The netlist instantiates the SRAM macros ``fakeram7_64x256`` and
-``fakeregfile_128x64``. A chip simulation needs the block's own models of them
-(``tb/models/``), because the kit ships none for the first and one with wrong
-ports for the second. At present the build produces the GDS and the routed
-database only. The target that writes the LEF, Liberty, netlist and SPEF views
-is not yet in the Makefile.
+Each Liberty view is written in a session that loads only its own corner, with
+the SPEF read back and the clock propagated. The arcs therefore include the
+clock tree of the block. The models are written from the constraints without
+the port driving cells, so that no driver delay enters their arcs.
+
+Note that the derates of mode ``func`` enter the setup and hold checks and the
+minimum period of the models, but not their clock to output arcs or clock tree
+delays. At the fast corner the hold at ``pilot_data[0]`` reads 115.0 ps with the
+derates and 101.3 ps without them. A chip that derates the block's checks again
+counts them twice.
+
+The SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for the port
+budgets, which must be present wherever they are read.
+
+The figures below were read from the views of run R2 (``make views``, then
+OpenSTA on each Liberty view with 20 ps input slew and 4 fF output load). The outline is 423.954 um by 144.180 um (61,126 um2) at
+every corner.
+
+============================================ ========== ========== ==========
+Figure                                       Slow       Typical    Fast
+============================================ ========== ========== ==========
+Signal pins                                  586        586        586
+Minimum period of ``clk`` (ps)               893.9      643.0      511.9
+Clock tree insertion, late, 0 ps slew (ps)   291.7      229.9      196.9
+``clk`` to ``weight_valid``, late (ps)       406.7      308.0      254.7
+``clk`` to ``weight_valid``, early (ps)      382.7      292.4      242.5
+Hold at ``pilot_data[0]`` (ps)               113.9      111.8      115.0
+============================================ ========== ========== ==========
+
+The input hold values are positive because the arcs are referred to the
+``clk`` pin, ahead of the clock tree of the block. A chip that clocks the
+block must hold its inputs for that time after the edge at the pin.
+

@@ -150,13 +150,13 @@ dict for {name pins} $by_macro {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
     set parent [[$driver findITerm A] getNet]
   }
-  set buffer [odb::dbInst_create $block $macro_clock_cell clock_macro_$count]
+  set buffer [odb::dbInst_create $block $macro_clock_cell clock_macro_buffer_$count]
   set macro [[lindex $pins 0] getInst]
   set west_pins [expr {$x < [[$macro getBBox] xMin] + [$block micronsToDbu 0.1]}]
   $buffer setLocation [expr {$x + [$block micronsToDbu [expr {$west_pins ? -2.0 : 1.0}]]}] $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block clock_macro_$count]
+  set net [odb::dbNet_create $block clock_macro_net_$count]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach iterm $pins { $iterm connect $net }

@@ -35,6 +35,10 @@ foreach inst [$block getInsts] {
 # timing resizes and swaps the threshold of most cells for area and leakage.
 remove_fillers
 global_route -start_incremental
+
+# Slew and capacitance first: hold buffers on long wires broke the slew limit
+# at the slow corner once the wires were extracted.
+repair_design
 if {[worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
