@@ -43,7 +43,7 @@ export SYNTH_STAGES  = $(SYNTH_DIR)/stages
 export SYNTH_REPORTS = $(SYNTH_DIR)/reports
 
 .PHONY: all flow synth floorplan place cts route eco finish picture early checks equiv \
-        four-state scan-shift own-checks views ci signoff clean FORCE
+        four-state scan-shift own-checks views bus-slack ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -236,6 +236,15 @@ $(CHECK_DIR)/constrained.rpt: $(PLACED) $(SDC_FUNC) $(SDC_SHIFT) scripts/unconst
 	@if [ -s $@ ]; then echo "FAIL endpoints untimed in every mode:"; head -20 $@; exit 1; \
 	  else echo "PASS every endpoint is timed in some mode"; fi
 
+bus-slack: $(CHECK_DIR)/bus_slack.rpt
+
+# Slack is reported here and judged by the sign-off. The check fails only
+# when a segment matches no register or has no timed path.
+$(CHECK_DIR)/bus_slack.rpt: $(FINAL) $(FINAL_SPEF) $(SDC_FUNC) scripts/bus_slack.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(FINAL) INPUT_SPEF=$(FINAL_SPEF) REPORT=$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/bus_slack.log scripts/bus_slack.tcl
+
 equiv: $(PLACED)
 	$(EQUIV_RUN) $(PLACE_DIR)/place.v $(EQUIV_DIR)
 
@@ -253,7 +262,7 @@ scan-shift: $(PLACED)
 	python3 scripts/scan_shift.py $(PLACE_DIR)/place.v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan
 
 # The same checks on the final netlist, with the SLVT share and the clock report
-own-checks: $(GDS) checks
+own-checks: $(GDS) checks bus-slack
 	python3 scripts/four_state.py --no-rtl --netlist $(FINISH_DIR)/$(DESIGN_TOP).v --build $(BUILD)/checks_own/four_state_final
 	python3 scripts/scan_shift.py $(FINISH_DIR)/$(DESIGN_TOP).v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan_final
 	python3 scripts/cell_share.py $(FINISH_DIR)/$(DESIGN_TOP).v --max-slvt $(SLVT_MAX_SHARE)

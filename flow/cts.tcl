@@ -109,6 +109,24 @@ if {[info exists ::env(CTS_TRUNK_HOOK)]} { source $::env(CTS_TRUNK_HOOK) }
 # CTS_MACRO_LEVELS levels above the nearest leaf, so that the macro is
 # clocked a little ahead of the registers. That eases the 50 ps hold of its
 # inputs, which otherwise takes several buffers on each of the 4,464 pins.
+# Only leaves that the free-running clock reaches through buffers alone may
+# feed a macro. A leaf behind a clock gate would clock the macro only while
+# that gate is enabled.
+proc ungated {inst} {
+  global clock_net
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[$net getName] eq [$clock_net getName]} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set inst $driver
+  }
+}
+
 set leaf_drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -120,10 +138,11 @@ foreach net [$block getNets] {
       set drives_registers 1
     }
   }
-  if {$drives_registers && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+  if {$drives_registers && $driver ne "" && [string match BUF* [[$driver getMaster] getName]] && [ungated $driver]} {
     lappend leaf_drivers $driver
   }
 }
+if {[llength $leaf_drivers] == 0} { error "cts: no ungated leaf of the register tree for the macros" }
 
 set macro_clock_cell [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
 set by_macro {}

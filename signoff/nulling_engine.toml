@@ -86,12 +86,6 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "asserted asynchronously at the pin and taken through a two-flop synchroniser"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "in scan shift the synchroniser flops are chain members and shift like any other flop"
-
 # ----------------------------------------------------------------------------
 # Own checks, each planted with a fault that it must catch
 # ----------------------------------------------------------------------------
