@@ -579,8 +579,11 @@ Setup and hold of address and data   50 ps each
 
 The outline is a 3:1 rectangle with the short edges west and east, fixed at RTL
 freeze from a starting utilization of 50% (cells, taps and macros over the
-core). The derivation is given in section 13.5. The first estimate is a core of
-408 um by 136 um.
+core). The derivation is given in section 13.5. The first estimate was a core of
+408 um by 136 um. The floorplan stage recomputes the core from the synthesized
+area, and RTL freeze fixes it at 419.634 um by 139.860 um, with a die of
+423.954 um by 144.180 um (61,126 um2). From RTL freeze on, an RTL change needs
+a reason from a report, a review or a failing test.
 
 8.2 Regions
 -----------
@@ -654,7 +657,16 @@ wire instead of following it. The farthest sink is about 510 um of wire from the
 
 The SRAM clock pins hang on the register tree and not on a separate macro tree.
 A macro tree arrives apart from the registers that feed and capture the SRAMs,
-which costs hold buffers at the SRAM inputs.
+which costs hold buffers at the SRAM inputs. Each macro gets a buffer of its own
+beside its clock pins, fed one level above the nearest leaf that buffers alone
+connect to the clock pin. A leaf behind a clock gate must never feed a macro,
+because the SRAM would then be clocked only while that gate is enabled.
+
+As built, the tree builder balances the whole tree from the pin, and its top
+three levels form the trunk with SLVT buffers and a double-width, double-spacing
+rule. The trunk nets are asked for M7, and the router leaves that layer where
+the run is east to west. The measured figures are those of the clock report of
+the flow (section 13.6).
 
 Clock gating is applied throughout through ``clock_gate`` (``ICGx1``), whose
 test enable is tied to ``scan_en``. Synthesis may infer further gates.
@@ -901,6 +913,20 @@ Limit                                                         350 ps
 The skew comes mainly from the gated and ungated leaves (one ``ICGx1``, about
 40 ps) and from the position along the trunk, both balanced by the tree. The
 near taps get added delay, which does not raise the insertion.
+
+The clock report of the flow (``make checks``) measured the built tree of run
+R4 as listed below, with the clock gates sized to ``ICGx4``. Insertion is the
+latest register arrival with the 5% late derate. The port registers are the 570
+registers on port paths, and their spread is the largest distance from the
+mean arrival.
+
+========= =========== =========== ======== =============== =================
+Corner    Mean ps     Latest ps   Skew ps  Port spread ps  Macros ps
+========= =========== =========== ======== =============== =================
+Slow      284.2       326.5       37.1     14.2            -37 to -5
+Typical   226.4       258.5       28.2     11.1            -28 to -3
+Fast      196.5       225.4       26.4     10.0            -23 to -2
+========= =========== =========== ======== =============== =================
 
 13.7 Stage timing
 -----------------

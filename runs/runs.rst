@@ -20,4 +20,5 @@ R0    dfb881f   synthesis, both PE      n/a     n/a    n/a    n/a      n/a   n/a
                 counts
 R1    38b8485   GDS, no sign-off        +12.3   0      +10.0  0        0     31,216     ``r1_first_pass.rst``
 R2    7338e65   GDS and whole sign-off  +15.1   0      +7.7   0        0     31,216     ``r2_first_signoff.rst``
+R3    282ece7   GDS, sign-off stopped   +15.2   0      +12.5  0        0     31,358     ``r3_gated_macro_clocks.rst``
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ================================

@@ -1,0 +1,39 @@
+.. ============================================================================
+.. own_checks_failing.rst : each own check seen to fail once
+.. ============================================================================
+
+=================================================
+Own checks seen to fail on a bad input
+=================================================
+
+Every check that the project writes was run once on a bad input made for the
+purpose in a scratch copy under ``build/``, and failed. The four-state and scan
+checks are also planted by the sign-off's fault check at every whole run
+(``[[fault]]`` in the sign-off configuration). The trials are listed below.
+
+==================================== ============================================ ==========================================================
+Check                                Bad input                                    What it printed
+==================================== ============================================ ==========================================================
+Four-state (``four_state.py``)       ``weight_valid`` without its reset           ``unknown weight_valid = x after edge F+3``,
+                                     (``tests/faults``)                           ``0 passed, 1 failed``
+Scan shift (``scan_shift.py``)       One SI pin of a chain left open              ``FAIL chain``, chain 6 ``after 580 flops reaches nothing``
+Scan shift                           SE of one clock gate tied to 0               chain 4 ``stays unknown`` in the simulation
+Target check (``target_check.tcl``)  Capture macro C1 turned to MX                ``2 macros face no partner``
+Target check                         45% starting utilization                     utilization FAIL
+Clock report (``clock_report.tcl``)  Insertion limit set to 250 ps                exit 1 on insertion
+Timing coverage (``unconstrained``)  ``weight_*`` output delays removed in both   233 endpoints untimed in every mode
+                                     modes
+Constraint log scan                  A constraint on a port that does not exist   FAIL on the unmatched object
+SLVT share (``cell_share.py``)       Trial netlist at the stock leakage price     ``FAIL`` at 47.6% SLVT
+Bus slack (``bus_slack.tcl``)        Wrong register name in one segment           ``FAIL C1 - matches nothing at its end``
+Bus slack                            Segment C3 reversed                          ``FAIL C3 - has no timed path``
+Bus slack                            Routed wires deleted in memory               ``FAIL P1 - has routed wire on 0 of its 1459 nets``
+Testbench                            One weight bit flipped in a case             ``BENCH FAIL ... update beam 0 subband 13``
+Testbench                            ``cfg_in_ready`` one edge late into reset    ``port active in reset``
+Array unit bench                     One expected word flipped                    ``UNIT FAIL``
+PE unit benches                      One corrupted vector                         ``BENCH FAIL`` on exactly that vector
+==================================== ============================================ ==========================================================
+
+The scratch copies are not kept in the repository. The LEF read-back of the
+hand-off views was also seen to fail on a LEF without ``scan_out[7]``, but it is
+not yet a committed script.
