@@ -79,9 +79,12 @@ export IO_PLACER_V = M5
 # Power grid
 # ----------------------------------------------------------------------------
 
-export PDN_M7_PITCH = 43.2
-export PDN_M8_PITCH = 21.6
-export PDN_M9_PITCH = 43.2
+# At 43.2 um of M7 pitch the register files of the factor region, 8.4 um wide,
+# mostly had no M7 above them and drew their current along thin M6 straps:
+# 7.2% of static drop at R3 against the limit of 3% (run R4).
+export PDN_M7_PITCH = 10.8
+export PDN_M8_PITCH = 10.8
+export PDN_M9_PITCH = 21.6
 
 # ----------------------------------------------------------------------------
 # Placement and scan
