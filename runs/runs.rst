@@ -8,7 +8,8 @@ Runs
 
 Every layout run that decided something is listed below, with its record
 beside this file. Slacks are in ps at the slow corner for setup and at the
-worst corner for hold. WNS and TNS are setup figures. Overflow is the global
+worst corner for hold, taken from the sign-off where one ran to its end and
+from the flow's final report otherwise. WNS and TNS are setup figures. Overflow is the global
 router's count of gcell edges over capacity without free tracks, and DRC the
 detailed router's count after its last pass. Area is the standard-cell and
 macro area reported by the stage.
@@ -19,6 +20,7 @@ Run   Commit    Stage reached           WNS     TNS    Hold   Overflow DRC   Are
 R0    dfb881f   synthesis, both PE      n/a     n/a    n/a    n/a      n/a   n/a        ``r0_internal_pes.rst``
                 counts
 R1    38b8485   GDS, no sign-off        +12.3   0      +10.0  0        0     31,216     ``r1_first_pass.rst``
-R2    7338e65   GDS and whole sign-off  +15.1   0      +7.7   0        0     31,216     ``r2_first_signoff.rst``
+R2    7338e65   GDS and whole sign-off  +25.4   0      +7.1   0        0     31,216     ``r2_first_signoff.rst``
 R3    282ece7   GDS, sign-off stopped   +15.2   0      +12.5  0        0     31,358     ``r3_gated_macro_clocks.rst``
+R4    22f911f   GDS and whole sign-off  +26.4   0      +11.8  0        0     31,102     ``r4_ir_drop.rst``
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ================================
