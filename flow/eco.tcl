@@ -37,8 +37,13 @@ remove_fillers
 global_route -start_incremental
 
 # Slew and capacitance first: hold buffers on long wires broke the slew limit
-# at the slow corner once the wires were extracted.
+# at the slow corner once the wires were extracted. scan_en is held by case
+# analysis in both modes, so the timer gave its tree no slew and the repair
+# passed it by, while the sign-off found 0.46 ns at clock gate SE pins (run
+# R5). The case is lifted for this repair alone.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 if {[worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
