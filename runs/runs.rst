@@ -24,5 +24,5 @@ R2    7338e65   GDS and whole sign-off  +25.4   0      +7.1   0        0     31,
 R3    282ece7   GDS, sign-off stopped   +15.2   0      +12.5  0        0     31,358     ``r3_gated_macro_clocks.rst``
 R4    22f911f   GDS and whole sign-off  +26.4   0      +11.8  0        0     31,102     ``r4_ir_drop.rst``
 R5    93961a4   GDS, sign-off stopped   +14.4   0      +12.2  0        0     31,553     ``r5_grid_and_scan_enable.rst``
-R6    36b6e77   GDS, sign-off running   +14.4   0      +12.2  0        0     31,553     ``r6_scan_enable_eco.rst``
+R6    36b6e77   SIGNOFF PASS            +14.4   0      +12.2  0        0     31,553     ``r6_scan_enable_eco.rst``
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ================================

@@ -21,18 +21,14 @@ and the integration notes and hand-off views are in `doc/integration.rst`.
 
 ## Status
 
-**Not signed off.** The last whole sign-off run, R6, had passed 27 checks
-(lock, size, placement, design, structure, bench, grid, coverage, macros,
-crossings, equiv, electrical, parasitics, slack, corners, gatesim, lvs, power,
-routing, ir, exceptions, constrained, clocks, sdc, mutants, drc) with no
-failure when this version landed, but its register comparison with the RTL
-(rtl), faults, goals and record had not yet reported, so it gave no verdict.
-The run before it, R4, passed 27 checks and failed two (static drop and the
-register comparison), both since addressed. RTL freeze is declared (see below).
+**Signed off.** Run R6 (`signoff run signoff/nulling_engine.toml --record` on
+the layout built at commit 36b6e77) gave SIGNOFF PASS: 29 checks passed, and
+frozen, antenna, rebuilt, levels and record had nothing to judge. Its figures
+are recorded in `runs/signoff.csv`. RTL freeze is declared (see below).
 
 The targets of the specification and the measured results are given below.
 The figures come from run R6 (the layout built at commit 36b6e77, whole
-sign-off with the configuration of that commit, not finished when this landed)
+sign-off with the configuration of that commit, SIGNOFF PASS)
 unless the last column says otherwise. Every
 run is listed in `runs/runs.rst`.
 
@@ -59,11 +55,6 @@ run is listed in `runs/runs.rst`.
 
 Open items:
 
-- R6 did not finish before this landed: the register comparison with the RTL
-  (rtl), which failed in R4 on 693 registers that synthesis restructures and
-  which are now listed as retimed, the planted faults, the goals and the record
-  check had not reported. `runs/signoff.csv` still holds the figures recorded
-  by R4. The next step is to let `make signoff` finish and record it.
 - Power is 160 mW, of which 132 mW is the macros': the sign-off adds the
   specification's 2.5 mW and 1.2 mW SRAM estimates to the platform Liberty's
   own macro power (91.6 mW), so the drop is computed with about three times
