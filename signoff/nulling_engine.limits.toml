@@ -73,3 +73,9 @@ max    = 10
 [[goal]]
 figure = "bench_max_restore_cycles"
 max    = 5
+
+# Outline fixed at RTL freeze: 3:1, from 50% starting utilization
+# (die 423.954 um x 144.180 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 61126
