@@ -2,7 +2,8 @@
 # tools.mk : tool commands and their options
 # ============================================================================
 
-THREADS ?= 4
+# Layout results repeat exactly only at one thread count.
+THREADS ?= 8
 
 # ----------------------------------------------------------------------------
 # Synthesis (gatesyn)
