@@ -43,7 +43,7 @@ export SYNTH_STAGES  = $(SYNTH_DIR)/stages
 export SYNTH_REPORTS = $(SYNTH_DIR)/reports
 
 .PHONY: all flow synth floorplan place cts route eco finish picture early checks equiv \
-        four-state scan-shift own-checks views bus-slack ci signoff clean FORCE
+        equiv-final four-state scan-shift own-checks views clock-final bus-slack ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -236,6 +236,19 @@ $(CHECK_DIR)/constrained.rpt: $(PLACED) $(SDC_FUNC) $(SDC_SHIFT) scripts/unconst
 	@if [ -s $@ ]; then echo "FAIL endpoints untimed in every mode:"; head -20 $@; exit 1; \
 	  else echo "PASS every endpoint is timed in some mode"; fi
 
+# The clock report again on the routed tree, and the trunk's wires per layer
+clock-final: $(CHECK_DIR)/clock_final.rpt $(CHECK_DIR)/trunk_layers.rpt
+
+$(CHECK_DIR)/clock_final.rpt: $(FINAL) $(FINAL_SPEF) scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(FINAL) INPUT_SPEF=$(FINAL_SPEF) REPORT=$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/clock_final.log scripts/clock_report.tcl
+
+$(CHECK_DIR)/trunk_layers.rpt: $(FINAL) scripts/trunk_layers.py
+	@mkdir -p $(@D)
+	python3 scripts/trunk_layers.py $(FINISH_DIR)/$(DESIGN_TOP).def > $@ || { cat $@; exit 1; }
+	cat $@
+
 bus-slack: $(CHECK_DIR)/bus_slack.rpt
 
 # Slack is reported here and judged by the sign-off. The check fails only
@@ -247,6 +260,10 @@ $(CHECK_DIR)/bus_slack.rpt: $(FINAL) $(FINAL_SPEF) $(SDC_FUNC) scripts/bus_slack
 
 equiv: $(PLACED)
 	$(EQUIV_RUN) $(PLACE_DIR)/place.v $(EQUIV_DIR)
+
+# The final routed netlist against the RTL, scan outputs off and scan_en at 0
+equiv-final: $(FINAL)
+	$(EQUIV_RUN) $(FINISH_DIR)/$(DESIGN_TOP).v $(EQUIV_DIR)/final
 
 early: $(PLACED)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACE_DIR)/place.def
@@ -262,7 +279,7 @@ scan-shift: $(PLACED)
 	python3 scripts/scan_shift.py $(PLACE_DIR)/place.v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan
 
 # The same checks on the final netlist, with the SLVT share and the clock report
-own-checks: $(GDS) checks bus-slack
+own-checks: $(GDS) checks clock-final bus-slack equiv-final
 	python3 scripts/four_state.py --no-rtl --netlist $(FINISH_DIR)/$(DESIGN_TOP).v --build $(BUILD)/checks_own/four_state_final
 	python3 scripts/scan_shift.py $(FINISH_DIR)/$(DESIGN_TOP).v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan_final
 	python3 scripts/cell_share.py $(FINISH_DIR)/$(DESIGN_TOP).v --max-slvt $(SLVT_MAX_SHARE)
@@ -280,8 +297,11 @@ ci:
 	@echo "ci: 4 passed, 0 failed"
 
 # A full rebuild to GDS, the own checks, then the whole sign-off run.
+# SIGNOFF_OPTIONS passes --record or --release to the sign-off.
+SIGNOFF_OPTIONS ?=
+
 signoff: own-checks picture views
-	signoff run signoff/$(DESIGN_TOP).toml
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_OPTIONS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINISH_DIR) \

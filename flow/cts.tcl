@@ -53,8 +53,8 @@ puts "cts: $upsized clock gates upsized to $::env(CTS_GATE_CELL)"
 # ----------------------------------------------------------------------------
 
 # The tree is rooted at the southwest pin. Its upper levels, from the pin
-# along the spine, are the trunk: SLVT repeaters and M7 at double width and
-# spacing. On a trial netlist, a hand-built fishbone of repeaters with taps
+# along the spine, are the trunk: SLVT repeaters on wide wires at double
+# spacing, M6 for the east-west run and M7 for the north-south legs. On a trial netlist, a hand-built fishbone of repeaters with taps
 # every 51 um had its taps 205 ps apart before any balancing, so the tree
 # builder balances the whole tree from the pin instead.
 lassign $::env(CTS_TRUNK_BUFFERS) root_cell trunk_cell
@@ -90,11 +90,20 @@ for {set level 1} {$level < $::env(CTS_TRUNK_LEVELS)} {incr level} {
   set level_nets $next
 }
 
-create_ndr -name clock_trunk \
-  -width   [list $::env(CTS_TRUNK_LAYER) *2] \
-  -spacing [list $::env(CTS_TRUNK_LAYER) *2]
+# The rule names each trunk layer, so that the run in either direction gets
+# it. With M7 alone (run R6) the east-west run went on M6 at normal width.
+# Twice the least width is not in the width table of M6 and M7, and the
+# router then drew the whole trunk at the least width, so the rule takes the
+# next width of the table.
+set trunk_width {}
+set trunk_spacing {}
+foreach layer $::env(CTS_TRUNK_LAYERS) {
+  lappend trunk_width $layer $::env(CTS_TRUNK_WIDTH)
+  lappend trunk_spacing $layer *2
+}
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
-puts "cts: [llength $trunk_nets] trunk nets on $::env(CTS_TRUNK_LAYER) at double width"
+puts "cts: [llength $trunk_nets] trunk nets on $::env(CTS_TRUNK_LAYERS), $::env(CTS_TRUNK_WIDTH) um wide"
 
 if {[info exists ::env(CTS_TRUNK_HOOK)]} { source $::env(CTS_TRUNK_HOOK) }
 

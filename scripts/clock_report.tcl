@@ -5,7 +5,8 @@
 # Every register clock pin is taken at the middle of its early and late
 # arrival. Insertion is the latest late arrival, skew the spread of the
 # middles, and the port registers are held to their distance from the mean
-# of all registers. Macro clock pins are reported apart.
+# of all registers. Macro clock pins are reported apart. The tree is timed on
+# placement estimates, or on the extracted wires of INPUT_SPEF once routed.
 
 source flow/common.tcl
 load_design
@@ -13,8 +14,12 @@ load_design
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-estimate_parasitics -placement
+if {[info exists ::env(INPUT_SPEF)]} {
+  read_spef $::env(INPUT_SPEF)
+} else {
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  estimate_parasitics -placement
+}
 
 set insertion_max $::env(CLOCK_INSERTION_MAX)
 set skew_max      $::env(CLOCK_SKEW_MAX)
