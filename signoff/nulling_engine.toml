@@ -77,18 +77,22 @@ input_ns  = [0.0, 0.409]
 output_ns = [0.0, 0.409]
 
 # ----------------------------------------------------------------------------
-# Registers that synthesis restructures
+# Registers of unpacked arrays
 # ----------------------------------------------------------------------------
 
-# The register-by-register comparison with the RTL left 693 registers
-# unmatched in these units (run R4): the multiplier stages of the internal
-# PE, the snapshot and row registers of the scheduler and the word registers
-# of the flush unit. The equivalence tool of the flow proves the placed
-# netlist equal to the RTL (make equiv, in CI), and the equivalence check of
-# the sign-off proves the final netlist equal to the synthesized one.
+# Synthesis keeps every register and its name, but names the bits of an
+# unpacked array by element and bit (xr_re_r_re_2[1][33]), where the
+# register comparison reads the RTL with the bits counted over the whole
+# array (xr_re_r_re_2[66]). In run R4 these array registers found no partner
+# (981 of the RTL, 970 of the netlist), and 693 registers that they feed,
+# such as g_pe[0].u_internal_pe.s_xj_im_3, were reported as differing. The
+# groups below are those arrays. The equivalence tool proves the placed and
+# the final netlist equal to the RTL (make equiv in CI, make signoff).
 [[retimed]]
-registers = ["u_scheduler.*", "g_pe[0].u_internal_pe.*", "u_flush_unit.*"]
-reason    = "synthesis merges and restructures these pipeline registers; the placed netlist is proved equal to the RTL by the flow's equivalence check"
+registers = ["g_pe[0].u_internal_pe.xr_*_2*", "g_pe[0].u_internal_pe.s_*_xj_*_2*",
+             "u_scheduler.operation*", "u_scheduler.jobs*", "u_scheduler.boundary*",
+             "u_flush_unit.tag_delay*"]
+reason    = "synthesis names the bits of these unpacked arrays by element, the RTL reading counts them over the whole array; the netlists are proved equal to the RTL by the equivalence tool"
 
 # ----------------------------------------------------------------------------
 # Crossings
