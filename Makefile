@@ -43,7 +43,7 @@ export SYNTH_STAGES  = $(SYNTH_DIR)/stages
 export SYNTH_REPORTS = $(SYNTH_DIR)/reports
 
 .PHONY: all flow synth floorplan place cts route eco finish picture early checks equiv \
-        four-state scan-shift own-checks views bus-slack ci signoff clean FORCE
+        four-state scan-shift own-checks views bus-slack worst-paths utilization ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -245,6 +245,28 @@ $(CHECK_DIR)/bus_slack.rpt: $(FINAL) $(FINAL_SPEF) $(SDC_FUNC) scripts/bus_slack
 	INPUT_DB=$(FINAL) INPUT_SPEF=$(FINAL_SPEF) REPORT=$@ \
 	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/bus_slack.log scripts/bus_slack.tcl
 
+worst-paths: $(CHECK_DIR)/worst_paths.rpt
+
+# Each section is timed in a session of its own, with one corner loaded. The
+# stem of a section is check_mode_corner.
+PATH_SECTIONS = setup_func_slow hold_func_fast hold_shift_fast
+
+$(CHECK_DIR)/paths_%.rpt: $(FINAL) $(FINAL_SPEF) $(SDC_FUNC) $(SDC_SHIFT) scripts/worst_paths.tcl
+	@mkdir -p $(@D)
+	TIMING_CHECK=$(word 1,$(subst _, ,$*)) TIMING_MODE=$(word 2,$(subst _, ,$*)) \
+	  TIMING_CORNER=$(word 3,$(subst _, ,$*)) INPUT_DB=$(FINAL) INPUT_SPEF=$(FINAL_SPEF) REPORT=$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/paths_$*.log scripts/worst_paths.tcl
+
+$(CHECK_DIR)/worst_paths.rpt: $(foreach section,$(PATH_SECTIONS),$(CHECK_DIR)/paths_$(section).rpt)
+	cat $^ > $@
+	@grep -h '^PASS' $^
+
+utilization: $(CHECK_DIR)/utilization.rpt
+
+$(CHECK_DIR)/utilization.rpt: $(FINAL) scripts/utilization.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(FINAL) REPORT=$@ $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/utilization.log scripts/utilization.tcl
+
 equiv: $(PLACED)
 	$(EQUIV_RUN) $(PLACE_DIR)/place.v $(EQUIV_DIR)
 
@@ -261,8 +283,9 @@ four-state: $(NETLIST)
 scan-shift: $(PLACED)
 	python3 scripts/scan_shift.py $(PLACE_DIR)/place.v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan
 
-# The same checks on the final netlist, with the SLVT share and the clock report
-own-checks: $(GDS) checks bus-slack
+# The same checks on the final netlist, with the SLVT share, the clock report,
+# the bus and worst path reports and the utilization
+own-checks: $(GDS) checks bus-slack worst-paths utilization
 	python3 scripts/four_state.py --no-rtl --netlist $(FINISH_DIR)/$(DESIGN_TOP).v --build $(BUILD)/checks_own/four_state_final
 	python3 scripts/scan_shift.py $(FINISH_DIR)/$(DESIGN_TOP).v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan_final
 	python3 scripts/cell_share.py $(FINISH_DIR)/$(DESIGN_TOP).v --max-slvt $(SLVT_MAX_SHARE)
