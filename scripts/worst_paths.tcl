@@ -86,8 +86,8 @@ proc classify {start end} {
 # data pin. Scan, gate and macro pins are kept.
 proc short_name {pin} {
   set name [get_full_name $pin]
-  regsub {\$_[A-Za-z0-9_]*/(D|Q|QN)$} $name {} name
-  regsub {\$_[A-Za-z0-9_]*/} $name {/} name
+  regsub {\$_[A-Z][A-Za-z0-9_]*/(D|Q|QN)$} $name {} name
+  regsub {\$_[A-Z][A-Za-z0-9_]*/} $name {/} name
   return $name
 }
 
