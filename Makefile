@@ -239,11 +239,17 @@ $(CHECK_DIR)/constrained.rpt: $(PLACED) $(SDC_FUNC) $(SDC_SHIFT) scripts/unconst
 bus-slack: $(CHECK_DIR)/bus_slack.rpt
 
 # Slack is reported here and judged by the sign-off. The check fails only
-# when a segment matches no register or has no timed path.
-$(CHECK_DIR)/bus_slack.rpt: $(FINAL) $(FINAL_SPEF) $(SDC_FUNC) scripts/bus_slack.tcl
+# when a segment matches no register, has no timed path, or has wire that
+# does not join a driver to its load. Each corner is a session of its own.
+$(CHECK_DIR)/bus_%.tsv: $(FINAL) $(FINAL_SPEF) $(SDC_FUNC) scripts/bus_slack.tcl
 	@mkdir -p $(@D)
-	INPUT_DB=$(FINAL) INPUT_SPEF=$(FINAL_SPEF) REPORT=$@ \
-	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/bus_slack.log scripts/bus_slack.tcl
+	TIMING_CORNER=$* INPUT_DB=$(FINAL) INPUT_SPEF=$(FINAL_SPEF) REPORT=$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/bus_$*.log scripts/bus_slack.tcl > /dev/null
+
+# The report ends with the tables of the bus plan, ready to paste.
+$(CHECK_DIR)/bus_slack.rpt: $(CHECK_DIR)/bus_slow.tsv $(CHECK_DIR)/bus_fast.tsv scripts/bus_tables.py
+	python3 scripts/bus_tables.py $(CHECK_DIR)/bus_slow.tsv $(CHECK_DIR)/bus_fast.tsv > $@; \
+	  status=$$?; tail -1 $@; exit $$status
 
 worst-paths: $(CHECK_DIR)/worst_paths.rpt
 
