@@ -159,7 +159,7 @@ proc wire_pieces {net} {
   set pieces {}
   set vias {}
   set wire [$net getWire]
-  if {$wire eq "NULL"} { return {} }
+  if {$wire eq "NULL"} { return {{} {}} }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set previous {}
@@ -300,6 +300,7 @@ proc routed {driver load} {
   set name [$net getName]
   if {![dict exists $::routes $name]} {
     set graph [wire_graph {*}[wire_pieces $net]]
+    if {[dict size $graph] == 0} { return -1 }
     set source [pin_node $graph [box_of $driver]]
     dict set ::routes $name [list $graph [distances $graph $source]]
   }
