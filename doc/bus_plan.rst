@@ -9,56 +9,114 @@ Four buses run across a large part of the block: the pilot write bus from the
 west pins into the capture channels, the capture read bus from the capture
 SRAMs to the scheduler, the crossbar between the scheduler, the processing
 elements and the nine factor banks, and the weight bus from the flush unit
-through the history to the east pins. Their widths and lengths for the first
-floorplan estimate (408 um by 136 um) are listed below. The length is the
-wire path from the first register of the bus to its last register or pin,
-with the climb along a channel to the farthest macro pin. Each exceeds a third
-of the block (136 um).
+through the history to the east pins. Their widths and stations are listed
+below.
 
-================== ======================================= ============ =============
-Bus                Width                                   Length       Share of 408
-================== ======================================= ============ =============
-Pilot write        256 data, 6 address, 8 bank enables     about 190 um 0.47
-Capture read       256 data                                about 190 um 0.47
-Crossbar           40 data each way (one 64-bit word with  about 150 um 0.37
-                   20-bit I and Q, or a 40-bit d), 7
+================== ======================================= =========================================
+Bus                Width                                   Stations
+================== ======================================= =========================================
+Pilot write        256 data, 6 address, 3 bank select and  Pilot input registers, write station
+                   1 valid, decoded into the write and
+                   chip enables of the 8 SRAMs
+Capture read       256 data from each of the 8 SRAMs       Select register, read station
+Crossbar           40 data each way (one 64-bit word with  Request, read and write station beside
+                   20-bit I and Q, or a 40-bit d), 7       each bank
                    address and 1 enable, for each of 9
                    banks
-Weight             224 data, 8 beam and subband, through   about 190 um 0.46
-                   the history SRAMs to the east pins
-================== ======================================= ============ =============
+Weight             224 data, 8 beam and subband, 1 valid,  History write station, weight output
+                   through the history SRAMs to the east   registers
+                   pins
+================== ======================================= =========================================
 
-Every segment ends at a register or an SRAM pin. A segment runs east-west in
-the spine on M4 and M6, and over the macro rows on M6 only, because M1 to M4
-are blocked over the macros. It runs north-south in a channel on M3, M5 and M7.
-M8 and M9 carry power only.
+The routed length of a path is followed along the drawn wire of each of its
+nets, from the driving pin to the pin that the path enters. The length of a
+bus is the sum over its segments of the median and of the longest of these
+paths, as listed below for the final layout of run R6 (die 423.954 um by
+144.180 um). The longest figure adds the longest path of each segment, which
+may belong to different bits, so it is an upper bound. A crossbar row gives the
+bank and direction with the longest median.
 
-The last column of each segment table gives the worst slack of the paths
-from the registers, pins or ports at the start of the segment to those at its
-end, in ps. The first figure is the setup slack at the slow corner and the
-second the hold slack at the fast corner, both with the extracted parasitics of
-the final layout of run R2. A crossbar entry is the worst of the nine banks.
-The figures are reported and not judged here, because the sign-off judges
-slack. Section 7 gives the routed length and layers of each segment.
+================ =========== ====== =======
+Bus              Segments    Median Longest
+================ =========== ====== =======
+Pilot write bus  P1+P2+P3    177.4  851.0
+Capture read bus C1+C2+C3    132.9  252.7
+Crossbar         X3+X4 R5    165.8  200.1
+Weight bus       H1+H2+H3+H4 173.7  321.7
+================ =========== ====== =======
+
+Every bus exceeds a third of the block (141 um) on its longest path. On the
+median path the capture read bus (132.9 um) falls just short of it, since
+the placer put its select register and read station beside the western
+capture channel (section 3).
+The longest figure of the pilot write bus comes from 16 control registers that
+were placed far to the east (section 2), and its data bits follow the median.
+
+Every segment ends at a register or an SRAM pin. The plan runs a segment
+east-west in the spine on M4 and M6, north-south in a channel on M3, M5 and
+M7, and over the macro rows on M6 only, because M1 to M4 are blocked over the
+macros. M8 and M9 carry power only. The router was given no layer rules for the
+bus nets, and the final layout of run R6 differs from the plan as follows:
+
+- Every segment also uses some M2. The short segments (C2, C3, H1, H4) run
+  mostly on M2 to M4.
+- Over the macros, east-west wire stays on M6 as planned, and no wire on M1 to
+  M4 lies more than 1 um inside a macro edge. North-south wire crosses the
+  macros on M5 and M7 instead of keeping to the channels. It is 71% of the
+  wire of C1 over the macros, 86% of H2 and 90% of H3.
+- M7 carries 16% to 35% of the wire of the long segments (P3, C1, H2, H3).
+
+The segment tables of sections 2 to 5 give, for each segment, the median and
+longest routed path in um, the layers that hold 10% or more of the drawn wire
+of its nets, the same for the part of that wire that lies over a macro, and
+the worst slack in ps of the paths from the registers, pins or ports at its
+start to those at its end. Setup slack is taken at the slow corner and hold
+slack at the fast corner, each in a timing session with only that corner
+loaded and the final extraction of the flow read for it. The figures are
+reported and not judged here, because the sign-off judges slack. The sign-off
+extracts the layout again, and its slack differs by a few ps. For the block
+as a whole, the flow's extraction gives +14.4 ps of setup slack and +12.2 ps of
+hold slack in run R6, against +20.1 ps and +11.5 ps from the sign-off's.
 
 2. Pilot write bus
 ==================
 
 The pilot input registers sit right behind the west pins, where the 364 ps
-input delay leaves them 545 ps of the cycle. The write station sits in the spine midway
-between the two capture channels (x about 0.14 and 0.35), so that both are
-reached within one cycle. Each bit has eight SRAM loads, four in each channel.
-The segments are listed below.
+input delay leaves them 545 ps of the cycle. The write station sits in the
+spine midway between the two capture channels (x about 0.14 and 0.35), so that
+both are reached within one cycle. Each bit has eight SRAM loads, four in each
+channel. The segments are listed below.
 
-==== ============================== ================================== =========== ============ ====================== ===============
-Seg  From                           To                                 Length um   Layers       Station at the end     Slack ps, R2
-==== ============================== ================================== =========== ============ ====================== ===============
-P1   West pins                      Pilot input registers, x 0 to 0.04 up to 16    M4           Input register         +138.4 / +18.7
-P2   Pilot input registers          Write station in the spine, x      about 90    M4, M6       Write station          +192.9 / +19.2
+==== ============================== ================================== ======================
+Seg  From                           To                                 Station at the end
+==== ============================== ================================== ======================
+P1   West pins                      Pilot input registers, x 0 to 0.04 Input register
+P2   Pilot input registers          Write station in the spine, x      Write station
                                     about 0.25
-P3   Write station                  wd_in pins of C0 to C7 in the two  45 + 47     M4, M6, then SRAM (50 ps setup,     +179.5 / +21.4
-                                    capture channels                               M3, M5       estimate)
-==== ============================== ================================== =========== ============ ====================== ===============
+P3   Write station                  wd_in pins of C0 to C7 in the two  SRAM
+                                    capture channels
+==== ============================== ================================== ======================
+
+The segments measured on the final layout of run R6 are listed below.
+
+=== ========= ========== ============================== ====================== ============ ===========
+Seg Median um Longest um Layers                         Layers over the macros Setup ps, SS Hold ps, FF
+=== ========= ========== ============================== ====================== ============ ===========
+P1  31.4      305.1      M2 39%, M4 36%, M6 14%         none                   +153.7       +35.2
+P2  9.2       215.6      M4 48%, M2 25%, M6 13%, M3 12% none                   +254.9       +24.3
+P3  136.8     330.3      M6 44%, M7 16%, M4 14%, M5 13% M6 85%                 +211.4       +24.9
+=== ========= ========== ============================== ====================== ============ ===========
+
+The placer did not put the registers where the plan puts them. The 256 data
+registers of the pilot input lie at x 20 to 32 um, just east of 0.04 of the
+core (19 um), but the valid and subband registers were placed at x 134 to
+297 um, near the logic that reads them. The longest P1 path (305.1 um, to
+``pilot_subband_q[3]``) runs to one of them. The data registers of the write
+station lie at x 29 to 49 um, beside the input registers and not midway
+between the channels. P2 is therefore short and P3 carries the whole run to
+both channels. The address, bank and valid registers of the write station lie
+at x 140 to 283 um, which gives P2 and P3 their longest paths. Every segment
+keeps at least 153 ps of setup slack.
 
 3. Capture read bus
 ===================
@@ -66,43 +124,106 @@ P3   Write station                  wd_in pins of C0 to C7 in the two  45 + 47  
 The bus carries one snapshot from the SRAM that holds it to the scheduler,
 LAT_CAPTURE (4) cycles after the scheduler's request: request station, SRAM,
 select register and read station. Segment C1 starts at the SRAM clock, so it
-has 218 ps of access (estimate) before the wire. The segments are listed below.
+has 218 ps of access (estimate, 240 ps with the derate of the macro view)
+before the wire. The segments are listed below.
 
-==== ============================== ================================== =========== ============ ====================== ===============
-Seg  From                           To                                 Length um   Layers       Station at the end     Slack ps, R2
-==== ============================== ================================== =========== ============ ====================== ===============
-C1   rd_out pins of C0 to C7        Select register in the spine at    47 + 85     M3, M5, then Select register        +365.7 / +202.5
-                                    the eastern channel, x about 0.35              M4, M6
-C2   Select register                Read station, x about 0.45         about 40    M4, M6       Read station           +624.6 / +32.3
-C3   Read station                   Snapshot register in the           up to 40    M4, M6       Snapshot register      +657.5 / +20.7
+==== ============================== ================================== ======================
+Seg  From                           To                                 Station at the end
+==== ============================== ================================== ======================
+C1   rd_out pins of C0 to C7        Select register in the spine at    Select register
+                                    the eastern channel, x about 0.35
+C2   Select register                Read station, x about 0.45         Read station
+C3   Read station                   Snapshot register in the           Snapshot register
                                     scheduler, x 0.45 to 0.55
-==== ============================== ================================== =========== ============ ====================== ===============
+==== ============================== ================================== ======================
+
+The segments measured on the final layout of run R6 are listed below.
+
+=== ========= ========== ====================================== ====================== ============ ===========
+Seg Median um Longest um Layers                                 Layers over the macros Setup ps, SS Hold ps, FF
+=== ========= ========== ====================================== ====================== ============ ===========
+C1  125.4     216.8      M5 32%, M3 19%, M7 16%, M6 16%, M4 14% M5 54%, M6 29%, M7 17% +338.1       +215.1
+C2  3.7       12.7       M2 44%, M4 30%, M3 24%                 none                   +663.5       +21.4
+C3  3.8       23.2       M2 48%, M3 29%, M4 21%                 none                   +643.9       +24.7
+=== ========= ========== ====================================== ====================== ============ ===========
+
+The select register lies at x 61 to 88 um, at the western capture channel
+(x 52 to 68 um) and not at the eastern one (x 142 to 158 um). The read station
+(x 63 to 91 um) and the snapshot registers of the scheduler (x 69 to 143 um)
+lie beside it, not at x 0.45 to 0.55 of the core. C1 therefore carries the read
+data of the eastern banks about 80 um west, and C2 and C3 are short. C1 keeps
+338 ps of setup slack.
 
 4. Crossbar
 ===========
 
 Every bank has the same stations, near or far, which fixes the factor
-read-modify-write at 8 cycles (Nulling engine specification, section 13.2). The
-request and write stations sit beside each bank in its channel, and the read
-station at the bank's read pins. Only segments X1, X4 and X5 are long. The
-segments of one bank are listed below. Banks R0 to R6 and D0, D1 have the same
-segments.
+read-modify-write at 8 cycles (Nulling engine specification, section 13.2).
+The request and write stations sit beside each bank in its channel, and the
+read station at the bank's read pins. In the plan only segments X1, X4 and X5
+are long. The segments of one bank are listed below. Banks R0 to R6 and D0, D1
+have the same segments.
 
-==== ============================== ================================== =========== ============ ====================== ===============
-Seg  From                           To                                 Length um   Layers       Station at the end     Slack ps, R2
-==== ============================== ================================== =========== ============ ====================== ===============
-X1   Request registers in the       Request station beside each bank   up to 130   M4, M6, then Request station        +291.3 / +52.0
-     scheduler, x about 0.5                                                        M3, M5
-X2   Request station                raddr_in pins of the bank          up to 10    M3, M4       SRAM (50 ps setup,     +485.6 / +18.1
-                                                                                                estimate)
-X3   rdata_out pins of the bank     Read station beside the bank       up to 10    M3, M4       Read station           +568.2 / +158.1
-X4   Read station                   Operand register of the PE in the  up to 100   M3, M5, then PE operand register    +347.4 / +22.6
-                                    spine                                          M4, M6
-X5   Result register of the PE      Write station beside each bank     up to 100   M4, M6, then Write station          +440.9 / +39.8
-                                                                                   M3, M5
-X6   Write station                  waddr_in and wdata_in pins of the  up to 10    M3, M4       SRAM (50 ps setup,     +433.9 / +16.3
-                                    bank                                                        estimate)
-==== ============================== ================================== =========== ============ ====================== ===============
+==== ============================== ================================== ======================
+Seg  From                           To                                 Station at the end
+==== ============================== ================================== ======================
+X1   Request registers in the       Request station beside each bank   Request station
+     scheduler, x about 0.5
+X2   Request station                raddr_in pins of the bank          SRAM
+X3   rdata_out pins of the bank     Read station beside the bank       Read station
+X4   Read station                   Operand register of the PE in the  PE operand register
+                                    spine
+X5   Result register of the PE      Write station beside each bank     Write station
+X6   Write station                  waddr_in and wdata_in pins of the  SRAM
+                                    bank
+==== ============================== ================================== ======================
+
+The segments measured on the final layout of run R6 are listed below. Each
+row gives the range over the nine banks, the layer shares of the wire of all
+nine, and the bank with the worst slack.
+
+=== ============= ============= ============================================== ====================== ============ ===========
+Seg Median um     Longest um    Layers                                         Layers over the macros Setup ps, SS Hold ps, FF
+=== ============= ============= ============================================== ====================== ============ ===========
+X1  13.9 to 71.7  18.3 to 75.7  M5 34%, M3 24%, M6 17%, M4 13%                 M6 67%, M5 33%         +285.0 (R0)  +51.7 (R0)
+X2  9.0 to 65.5   9.6 to 68.1   M5 26%, M3 21%, M7 18%, M4 15%, M2 11%, M6 10% M6 72%, M5 18%         +548.1 (D1)  +20.0 (R5)
+X3  6.7 to 91.2   11.4 to 97.5  M5 49%, M7 18%, M6 16%, M3 10%                 M5 51%, M6 46%         +562.1 (R4)  +164.6 (D1)
+X4  13.6 to 112.1 33.8 to 122.0 M4 32%, M5 21%, M6 19%, M3 13%                 M6 95%                 +306.4 (R5)  +31.3 (D1)
+X5  29.8 to 101.3 37.4 to 107.7 M5 29%, M6 22%, M7 18%, M4 15%, M3 12%         M6 99%                 +415.9 (R4)  +33.7 (D1)
+X6  7.4 to 29.1   15.5 to 35.1  M3 34%, M2 22%, M4 19%, M6 15%, M5 10%         M6 100%                +518.4 (R6)  +17.8 (R4)
+=== ============= ============= ============================================== ====================== ============ ===========
+
+The longest routed path and the setup slack of the long segments of each bank
+are listed below, with the centre of the bank's read pins in um.
+
+==== ====== ====== ============= ============= ============== ============== =============
+Bank Pins x Pins y X1            X2            X4             X5             X6
+==== ====== ====== ============= ============= ============== ============== =============
+D0   274.2  23.2   60.2 / +484.5 19.9 / +578.5 39.0 / +569.0  51.0 / +589.3  22.3 / +542.0
+D1   284.0  23.2   63.5 / +484.0 42.6 / +548.1 33.8 / +584.2  37.4 / +584.3  22.3 / +524.8
+R0   241.3  120.9  61.3 / +285.0 14.7 / +575.6 122.0 / +377.1 47.0 / +550.4  15.9 / +537.5
+R1   251.1  120.9  56.2 / +303.0 9.6 / +571.8  112.2 / +374.3 52.1 / +548.3  17.6 / +540.0
+R2   274.2  120.9  59.0 / +369.1 13.4 / +578.1 116.8 / +418.5 81.4 / +547.7  15.5 / +522.4
+R3   284.0  120.9  62.4 / +346.7 12.8 / +567.3 104.6 / +412.7 86.4 / +537.7  21.2 / +519.9
+R4   241.3  23.2   18.3 / +432.7 68.1 / +564.3 88.1 / +419.5  107.1 / +415.9 23.5 / +550.6
+R5   251.1  23.2   61.0 / +389.3 64.6 / +551.2 114.4 / +306.4 107.7 / +421.7 31.7 / +536.1
+R6   307.1  120.9  75.7 / +367.7 38.7 / +566.7 120.6 / +405.7 85.7 / +539.3  35.1 / +518.4
+==== ====== ====== ============= ============= ============== ============== =============
+
+The far banks are reached within the read-modify-write bound with one station
+each way. Every bank has the request, read and write station of the plan and
+no other register between the scheduler or the PE and its pins, and every
+crossbar segment of every bank meets setup at the slow corner with at least
+285 ps to spare (X1 of R0). The read-modify-write therefore stays at 8 cycles,
+as the testbench measured on the RTL and both netlists of run R6. The longest
+read, from bank R5 through its read station to the PE operand register (X3 and
+X4), is 165.8 um of wire on the median bit and at most 200.1 um.
+
+The request and read stations of banks R4 and R5 were placed in the spine and
+not beside their banks in the south row (the read station of R4 at y 72 to
+87 um, its read pins at y 23 um). The longest paths of X2 and X3 of these
+banks are 65 to 98 um where the plan allows 10 um. X2 of R6 and D1 and X3 of R3, R6, D0 and D1 are 37
+to 47 um long. The setup slack of X2 and X3 stays above 548 ps in every bank.
 
 5. Weight bus
 =============
@@ -112,18 +233,36 @@ The history write station holds the flush unit's word until a bank is free
 also zero a word whose valid bit is not set. The restore path of 3 cycles
 leaves no room for a further station on it. The segments are listed below.
 
-==== ============================== ================================== =========== ============ ====================== ===============
-Seg  From                           To                                 Length um   Layers       Station at the end     Slack ps, R2
-==== ============================== ================================== =========== ============ ====================== ===============
-H1   Word register of the flush     History write station, x about     up to 20    M4, M6       Write station          +609.3 / +14.2
+==== ============================== ================================== ======================
+Seg  From                           To                                 Station at the end
+==== ============================== ================================== ======================
+H1   Word register of the flush     History write station, x about     Write station
      unit, x 0.75 to 0.80           0.80
-H2   History write station          wd_in pins of H0 to H3 in the      40 + 47     M4, M6, then SRAM (50 ps setup,     +497.9 / +20.9
-                                    history channel                                M3, M5       estimate)
-H3   rd_out pins of H0 to H3        Weight output registers at the     50 + 47     M3, M5, then Output register        +429.4 / +183.8
-                                    east edge                                      M4, M6
-H4   Weight output registers        East pins                          up to 5     M4           Port (455 ps output    +212.4 / +42.4
-                                                                                                budget)
-==== ============================== ================================== =========== ============ ====================== ===============
+H2   History write station          wd_in pins of H0 to H3 in the      SRAM
+                                    history channel
+H3   rd_out pins of H0 to H3        Weight output registers at the     Output register
+                                    east edge
+H4   Weight output registers        East pins                          Port (455 ps output
+                                                                       budget)
+==== ============================== ================================== ======================
+
+The segments measured on the final layout of run R6 are listed below.
+
+=== ========= ========== ====================================== ====================== ============ ===========
+Seg Median um Longest um Layers                                 Layers over the macros Setup ps, SS Hold ps, FF
+=== ========= ========== ====================================== ====================== ============ ===========
+H1  2.1       41.0       M2 42%, M3 38%, M4 16%                 none                   +596.6       +23.0
+H2  58.9      106.1      M7 35%, M5 23%, M4 13%, M6 13%, M3 11% M7 57%, M5 29%, M6 14% +496.0       +20.3
+H3  99.3      140.4      M5 35%, M3 26%, M7 19%                 M5 60%, M7 30%, M6 10% +418.3       +189.4
+H4  13.4      34.2       M2 44%, M4 36%, M3 14%                 none                   +199.8       +39.2
+=== ========= ========== ====================================== ====================== ============ ===========
+
+The history write station lies at x 368 to 398 um, at the history channel
+(x 375 to 389 um), and the word register of the flush unit beside it, so H1 is
+short. The weight output registers lie at x 391 to 419 um in the spine, up to
+33 um from the east edge, and H4 is longer than the 5 um of the plan. H4 keeps
+199.8 ps of setup slack within the output budget. The restore took 3 cycles in
+the testbench on the RTL and both netlists of run R6.
 
 6. Routing tracks
 =================
@@ -163,59 +302,24 @@ the banks of each channel half inside the channel keeps both crossings near
 half full. The placement must show that, or the multiplexer is split by
 channel in the RTL.
 
-7. Routed segments
-==================
+These estimates were not measured again on the final layout. In run R6 the
+global router left no gcell edge short of tracks.
 
-The segments were measured on the final layout of run R2 (423.954 um by
-144.180 um). The routed length is the distance in x plus y between the centre
-of the group at the start of the segment and the centre of the group at its
-end, where a group is the registers, macro pins or ports of that end. A
-segment that reaches several macros is therefore measured to the centre of all
-their pins, not to the farthest one. The layers are the shares of drawn wire
-on the nets that lie between the start and the end of the segment. A net that
-feeds several banks (X1, X5) is counted in full for each of them. The figures
-are listed below, with the planned length beside them. A crossbar row gives
-the range over the nine banks, and its layer shares are taken over the wire of
-all nine.
+7. Measurement
+==============
 
-==== ============ ============== ================ ======================================
-Seg  Plan um      Routed um      Wire um          Layers with 10% or more of the wire
-==== ============ ============== ================ ======================================
-P1   up to 16     30.2           8,898            M2 40%, M4 36%, M6 16%
-P2   about 90     11.8           4,522            M4 50%, M2 24%, M6 13%, M3 11%
-P3   45 + 47      65.1           100,306          M6 44%, M7 17%, M4 14%, M5 13%
-C1   47 + 85      31.6           200,286          M5 32%, M3 18%, M7 17%, M6 15%, M4 14%
-C2   about 40     4.1            1,460            M2 45%, M4 31%, M3 23%
-C3   up to 40     3.8            1,291            M2 47%, M3 28%, M4 22%
-X1   up to 130    11.3 to 66.5   550 to 779       M5 36%, M3 23%, M6 17%, M4 12%
-X2   up to 10     5.7 to 63.6    65 to 524        M5 25%, M3 21%, M7 19%, M4 13%, M2 13%
-X3   up to 10     6.5 to 88.9    281 to 3,608     M5 48%, M7 20%, M6 17%, M3 10%
-X4   up to 100    16.7 to 111.5  852 to 4,565     M4 32%, M6 20%, M5 19%, M3 14%
-X5   up to 100    23.1 to 99.2   1,265 to 5,062   M5 31%, M6 22%, M4 17%, M7 15%, M3 12%
-X6   up to 10     3.3 to 25.9    330 to 1,500     M3 32%, M2 21%, M4 19%, M6 16%, M5 12%
-H1   up to 20     1.6            886              M2 44%, M3 40%, M4 13%
-H2   40 + 47      12.6           29,274           M7 38%, M5 23%, M4 13%, M6 13%
-H3   50 + 47      38.8           73,335           M5 34%, M3 26%, M7 20%, M4 10%
-H4   up to 5      13.6           3,659            M2 45%, M4 34%, M3 14%
-==== ============ ============== ================ ======================================
+The figures of sections 1 to 5 are written by the bus slack check of the flow
+(``make bus-slack``). It times setup at the slow corner and hold at the fast
+corner in sessions of their own, follows the wire of every timed path of each
+segment and bank, and fails when a segment matches no register, has no timed
+path, or has a net whose drawn wire does not join the driver to the load. Its
+report lists every segment of every bank and ends with the tables of this
+plan, ready to paste.
 
-The placer did not put every station where the plan puts it. The pilot write
-station lies at x 27 to 50 um, beside the pilot input registers (x 19 to
-30 um), and not midway between the capture channels. P2 is short as a result
-and P3 carries the whole run to both channels. The select register lies at x
-62 to 87 um rather than at the eastern capture channel, and the centres of the
-read station and the snapshot register lie within 5 um of its centre. The
-request and read stations of banks R4 and R5 were placed mostly in the spine
-and not beside their banks in the south row (the read station of R4 at y 72 to
-87 um, the bank at y 2 to 36 um). X2 and X3 of these two banks are 48 to 89 um
-long where the plan allows 10 um, although their setup slack stays above
-540 ps.
-
-The router was given no layer rules for the bus nets, so the layer plan of
-section 1 holds only in part. Short segments run mostly on M2 to M4, and M7
-carries up to 43% of the wire of one bank's segment (X2 of R4).
-
-The per-bank figures are written by the bus slack check of the flow (make
-bus-slack). Hold slack was taken at the fast corner only, and setup slack at
-the slow corner only. The 50 ps setup estimate of the SRAM pins in the segment
-tables was not compared with the macro views.
+The layer shares count the drawn wire of every net between the start and the
+end of a segment. A net that feeds several banks (X1, X5) is counted in full
+for each of them. Wire over a macro is wire more than 1 um inside the macro's
+outline, which leaves out the M4 stubs to the pins on its edge. Hold slack was
+taken at the fast corner only, and setup slack at the slow corner only. The
+macro views give 50 ps of hold time at the SRAM inputs. Their setup time was
+not compared with the 50 ps estimate of the plan.
