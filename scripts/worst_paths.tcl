@@ -173,7 +173,8 @@ proc terms {path} {
 
 # What limits the path, as one phrase. The shares follow the order in which a
 # designer would look: a port budget, a macro access, skew, one long net, wire
-# as a whole, one slow cell, and otherwise the depth of the logic.
+# as a whole, one slow cell, and otherwise the depth of the logic. Skew of
+# more than 20 ps against a setup path is named as well.
 proc limit {terms} {
   dict with terms {}
   set words {}
@@ -206,6 +207,9 @@ proc limit {terms} {
     lappend words [format "cell %s %.0f ps" $cell_name $cell_step]
   } else {
     lappend words [format "logic depth %d cells" $cells]
+  }
+  if {$skew ne "" && $skew < -20.0 && ![string match "clock skew*" [lindex $words end]]} {
+    lappend words [format "clock skew %.1f ps" $skew]
   }
   return [join $words ", "]
 }
@@ -275,7 +279,7 @@ foreach {class heading} $classes {
     }
     continue
   }
-  lappend lines [format "%-8s %8s %7s %5s %7s %7s %6s  %-34s %s" \
+  lappend lines [format "%-8s %8s %7s %5s %7s %7s %6s  %-44s %s" \
     class slack data cells wire skew check limit "start -> end"]
   set seen {}
   foreach path $list {
@@ -284,7 +288,7 @@ foreach {class heading} $classes {
     dict set seen [bus_of $end] 1
     set terms [terms $path]
     set skew [dict get $terms skew]
-    lappend lines [format "%-8s %+8.1f %7.1f %5d %7.1f %7s %6.1f  %-34s %s -> %s" \
+    lappend lines [format "%-8s %+8.1f %7.1f %5d %7.1f %7s %6.1f  %-44s %s -> %s" \
       $class [get_property $path slack] [dict get $terms data] [dict get $terms cells] \
       [dict get $terms wire] [expr {$skew eq "" ? "-" : [format %+.1f $skew]}] [dict get $terms margin] \
       [limit $terms] [short_name [get_property $path startpoint]] $end]
