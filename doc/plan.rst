@@ -647,11 +647,13 @@ Signals use M1 to M7. M8 and M9 carry the power grid.
 ===========
 
 ``clk`` is the only clock. Its pin is at the southwest corner, beside the chip's
-clock generator, and the tree is rooted there. A trunk with a double-width rule
-and SLVT repeaters (``BUFx12f``, ``BUFx16f``) runs from the corner into the
-spine and along it to the east edge, on the top signal layers. M7 is a vertical
+clock generator, and the tree is rooted there. A trunk with a wide rule and
+SLVT repeaters (``BUFx12f``, ``BUFx16f``) runs from the corner into the spine
+and along it to the east edge, on the top signal layers. M7 is a vertical
 layer in this kit, so the trunk runs north on M7 and east along the spine on
 M6, whose resistance per um is about the same (11.9 against 12.5 ohm). The
+width tables of M6 and M7 allow 0.032 um and then 0.16 um, so the trunk is
+drawn 0.16 um wide at twice the spacing. The
 branches tap the trunk along its length, and the fan-out levels overlap the
 wire instead of following it. The farthest sink is about 510 um of wire from the pin.
 
@@ -663,10 +665,9 @@ connect to the clock pin. A leaf behind a clock gate must never feed a macro,
 because the SRAM would then be clocked only while that gate is enabled.
 
 As built, the tree builder balances the whole tree from the pin, and its top
-three levels form the trunk with SLVT buffers and a double-width, double-spacing
-rule. The trunk nets are asked for M7, and the router leaves that layer where
-the run is east to west. The measured figures are those of the clock report of
-the flow (section 13.6).
+three levels form the trunk with SLVT buffers and the wide rule on M6 and M7.
+The router draws the east-west run on M6 and the north-south legs on M7. The
+measured figures are those of the clock report of the flow (section 13.6).
 
 Clock gating is applied throughout through ``clock_gate`` (``ICGx1``), whose
 test enable is tied to ``scan_en``. Synthesis may infer further gates.
