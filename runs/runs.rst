@@ -11,18 +11,22 @@ beside this file. Slacks are in ps at the slow corner for setup and at the
 worst corner for hold, taken from the sign-off where one ran to its end and
 from the flow's final report otherwise. WNS and TNS are setup figures. Overflow is the global
 router's count of gcell edges over capacity without free tracks, and DRC the
-detailed router's count after its last pass. Area is the standard-cell and
-macro area reported by the stage.
+detailed router's count after its last pass. Area is the standard-cell, tap
+and macro area of the final database. Utilization is the project's own
+figure, that area over the core area (``make utilization``), since the
+sign-off's figures count the bounding box. R2 and R3 are computed from their
+recorded area and core, R4 to R6 from their final databases (R4's record gave
+31,102 um2 without the taps). R0 and R1 recorded no core.
 
-===== ========= ======================= ======= ====== ====== ======== ===== ========== ================================
-Run   Commit    Stage reached           WNS     TNS    Hold   Overflow DRC   Area um2   Record
-===== ========= ======================= ======= ====== ====== ======== ===== ========== ================================
-R0    dfb881f   synthesis, both PE      n/a     n/a    n/a    n/a      n/a   n/a        ``r0_internal_pes.rst``
+===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
+Run   Commit    Stage reached           WNS     TNS    Hold   Overflow DRC   Area um2   Util % Record
+===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
+R0    dfb881f   synthesis, both PE      n/a     n/a    n/a    n/a      n/a   n/a        n/a    ``r0_internal_pes.rst``
                 counts
-R1    38b8485   GDS, no sign-off        +12.3   0      +10.0  0        0     31,216     ``r1_first_pass.rst``
-R2    7338e65   GDS and whole sign-off  +25.4   0      +7.1   0        0     31,216     ``r2_first_signoff.rst``
-R3    282ece7   GDS, sign-off stopped   +15.2   0      +12.5  0        0     31,358     ``r3_gated_macro_clocks.rst``
-R4    22f911f   GDS and whole sign-off  +26.4   0      +11.8  0        0     31,102     ``r4_ir_drop.rst``
-R5    93961a4   GDS, sign-off stopped   +14.4   0      +12.2  0        0     31,553     ``r5_grid_and_scan_enable.rst``
-R6    36b6e77   SIGNOFF PASS            +14.4   0      +12.2  0        0     31,553     ``r6_scan_enable_eco.rst``
-===== ========= ======================= ======= ====== ====== ======== ===== ========== ================================
+R1    38b8485   GDS, no sign-off        +12.3   0      +10.0  0        0     31,216     n/a    ``r1_first_pass.rst``
+R2    7338e65   GDS and whole sign-off  +25.4   0      +7.1   0        0     31,216     53.2   ``r2_first_signoff.rst``
+R3    282ece7   GDS, sign-off stopped   +15.2   0      +12.5  0        0     31,358     53.4   ``r3_gated_macro_clocks.rst``
+R4    22f911f   GDS and whole sign-off  +26.4   0      +11.8  0        0     31,357     53.4   ``r4_ir_drop.rst``
+R5    93961a4   GDS, sign-off stopped   +14.4   0      +12.2  0        0     31,553     53.8   ``r5_grid_and_scan_enable.rst``
+R6    36b6e77   SIGNOFF PASS            +20.1   0      +11.5  0        0     31,553     53.8   ``r6_scan_enable_eco.rst``
+===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
