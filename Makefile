@@ -166,23 +166,29 @@ $(FINISH_DIR)/$(DESIGN_TOP).png: $(FINAL) flow/picture.tcl
 	  PICTURE_RESOLUTION=0.5 $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINISH_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
-# Hand-off views: LEF abstract, Liberty per corner and copies
+# Hand-off views: LEF, Liberty per corner and standalone SDC
 # ----------------------------------------------------------------------------
 
 VIEW_DIR     = $(BUILD)/views
 VIEW_WORK    = $(BUILD)/views_work
 VIEW_CORNERS = slow typical fast
-VIEW_SDC     = $(VIEW_DIR)/$(DESIGN_TOP)_func_model.sdc
+VIEW_MODES   = func shift
+VIEW_SDC     = $(VIEW_WORK)/$(DESIGN_TOP)_func_model.sdc
 FINAL_SPEF   = $(FINISH_DIR)/$(DESIGN_TOP).spef
+FINAL_DEF    = $(FINISH_DIR)/$(DESIGN_TOP).def
+
+VIEW_MODE_CORNERS = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+STANDALONE_SDC    = $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(name).sdc)
 
 VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef \
         $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) \
-        $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.v .spef .gds _func.sdc _shift.sdc)
+        $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.v .spef .gds) \
+        $(STANDALONE_SDC)
 
-views: $(VIEWS)
+views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt
 
-# The netlist and the SPEF come from the same stage as the final database.
-$(FINISH_DIR)/$(DESIGN_TOP).v $(FINAL_SPEF): $(FINAL)
+# The netlist, the DEF and the SPEF come from the same stage as the final database.
+$(FINISH_DIR)/$(DESIGN_TOP).v $(FINAL_DEF) $(FINAL_SPEF): $(FINAL)
 
 # The timing models are written from the functional constraints without
 # set_driving_cell, so that no port driver enters their arcs.
@@ -207,9 +213,28 @@ $(VIEW_DIR)/$(DESIGN_TOP).%: $(FINISH_DIR)/$(DESIGN_TOP).%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Standalone SDC, one for each mode and corner: the port budgets are resolved
+# against the mean clock arrival measured on the final layout, in a session a
+# corner as the sign-off reads them.
+$(STANDALONE_SDC): $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_DEF) $(FINAL_SPEF) \
+                   scripts/standalone_sdc.tcl
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
+	MODE_SDC=constraints/$(firstword $(subst _, ,$*)).sdc VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	  OUTPUT_SDC=$@ INPUT_DEF=$(FINAL_DEF) INPUT_SPEF=$(FINAL_SPEF) \
+	  $(OPENROAD) -threads $(THREADS) -no_init -exit scripts/standalone_sdc.tcl \
+	  > $(VIEW_WORK)/standalone_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/standalone_$*.log; exit 1; }
+	@grep '^standalone_sdc:' $(VIEW_WORK)/standalone_$*.log
+
+# Each standalone SDC is read back in a fresh session on the netlist and SPEF
+# of the views. The log stays in the work folder, also when the check fails.
+$(VIEW_WORK)/readback_%.rpt: $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_DIR)/$(DESIGN_TOP).v \
+                             $(VIEW_DIR)/$(DESIGN_TOP).spef scripts/sdc_readback.tcl scripts/sdc_readback.py
+	python3 scripts/sdc_readback.py --timer "$(OPENROAD) -threads $(THREADS) -no_init -exit" --sdc $< \
+	  --corner $(lastword $(subst _, ,$*)) --views $(VIEW_DIR) --log $(VIEW_WORK)/readback_$*.log > $@; \
+	  status=$$?; cat $@; exit $$status
+
+$(VIEW_WORK)/sdc_readback.rpt: $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_WORK)/readback_$(name).rpt)
+	cat $^ > $@
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+# ============================================================================
+# sdc_readback.py : verdict on a standalone SDC read back
+# ============================================================================
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "sdc_readback.tcl")
+COMPLAINT = re.compile(r"warning|error|not found|unknown|invalid|ignored", re.IGNORECASE)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Read a standalone SDC back on the hand-off views.")
+    parser.add_argument("--timer", required=True, help="timer command, without the script")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--corner", required=True, choices=["slow", "typical", "fast"])
+    parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--log", required=True)
+    args = parser.parse_args()
+
+    name = os.path.basename(args.sdc)
+    if not os.path.isfile(args.sdc):
+        print(f"FAIL {name}: file not found")
+        return 1
+
+    environment = dict(os.environ, SDC_FILE=args.sdc, VIEW_CORNER=args.corner, VIEW_DIR=args.views)
+    with open(args.log, "w") as log:
+        status = subprocess.call(shlex.split(args.timer) + [SCRIPT], stdout=log,
+                                 stderr=subprocess.STDOUT, env=environment)
+    with open(args.log) as log:
+        lines = log.read().splitlines()
+
+    # Lines between the markers belong to the SDC.
+    inside = False
+    began = ended = False
+    complaints = []
+    records = []
+    for line in lines:
+        if line.startswith("sdc_readback: begin"):
+            inside = began = True
+            continue
+        if line.startswith("sdc_readback: end"):
+            inside = False
+            ended = True
+            continue
+        if line.startswith("sdc_readback: error"):
+            complaints.append(line)
+            continue
+        if inside and COMPLAINT.search(line):
+            complaints.append(line)
+        if line.startswith("sdc_readback: ") and ("slack" in line or "no timed path" in line):
+            records.append(line.split("sdc_readback: ", 1)[1])
+
+    problems = []
+    if status != 0:
+        problems.append(f"timer exit {status}")
+    if not began or not ended:
+        problems.append("SDC read did not finish")
+    if len(records) != 4:
+        problems.append(f"{len(records)} of 4 port path reports")
+    problems += complaints
+
+    if problems:
+        print(f"FAIL {name} ({args.corner}): " + "; ".join(problems[:5]))
+        return 1
+    print(f"PASS {name} ({args.corner}): read with no error or warning; " + "; ".join(records))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
