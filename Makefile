@@ -166,7 +166,7 @@ $(FINISH_DIR)/$(DESIGN_TOP).png: $(FINAL) flow/picture.tcl
 	  PICTURE_RESOLUTION=0.5 $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINISH_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
-# Hand-off views: LEF, Liberty per corner and standalone SDC
+# Hand-off views: LEF, Liberty per corner, standalone SDC, pin and macro tables
 # ----------------------------------------------------------------------------
 
 VIEW_DIR     = $(BUILD)/views
@@ -179,11 +179,12 @@ FINAL_DEF    = $(FINISH_DIR)/$(DESIGN_TOP).def
 
 VIEW_MODE_CORNERS = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 STANDALONE_SDC    = $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(name).sdc)
+VIEW_TABLES       = $(VIEW_DIR)/$(DESIGN_TOP)_pins.csv $(VIEW_DIR)/$(DESIGN_TOP)_macros.csv
 
 VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef \
         $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) \
         $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.v .spef .gds) \
-        $(STANDALONE_SDC)
+        $(STANDALONE_SDC) $(VIEW_TABLES)
 
 views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt
 
@@ -235,6 +236,12 @@ $(VIEW_WORK)/readback_%.rpt: $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_DIR)/$(DESIG
 
 $(VIEW_WORK)/sdc_readback.rpt: $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_WORK)/readback_$(name).rpt)
 	cat $^ > $@
+
+# Pin order and macro placement, read from the final database
+$(VIEW_TABLES) &: $(FINAL) scripts/handoff_tables.tcl
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
+	INPUT_DB=$(FINAL) VIEW_DIR=$(VIEW_DIR) \
+	  $(PNR_RUN) $(PNR_LOG) $(VIEW_WORK)/tables.log scripts/handoff_tables.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
