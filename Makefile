@@ -186,7 +186,7 @@ VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef \
         $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.v .spef .gds) \
         $(STANDALONE_SDC) $(VIEW_TABLES)
 
-views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt
+views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt $(VIEW_WORK)/figures.txt
 
 # The netlist, the DEF and the SPEF come from the same stage as the final database.
 $(FINISH_DIR)/$(DESIGN_TOP).v $(FINAL_DEF) $(FINAL_SPEF): $(FINAL)
@@ -242,6 +242,12 @@ $(VIEW_TABLES) &: $(FINAL) scripts/handoff_tables.tcl
 	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	INPUT_DB=$(FINAL) VIEW_DIR=$(VIEW_DIR) \
 	  $(PNR_RUN) $(PNR_LOG) $(VIEW_WORK)/tables.log scripts/handoff_tables.tcl
+
+# Figures of the integration notes, read from the views
+$(VIEW_WORK)/figures.txt: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt scripts/view_figures.py
+	python3 scripts/view_figures.py --views $(VIEW_DIR) --top $(DESIGN_TOP) \
+	  --readback $(VIEW_WORK)/sdc_readback.rpt > $@; \
+	  status=$$?; cat $@; exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks
