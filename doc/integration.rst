@@ -34,29 +34,53 @@ North  Scan                                  Scan access
 2.1 Pin order
 -------------
 
-Each group below stands together on its edge, in the order listed. West and
-east pins are on M4, north and south pins on M5. The hand-off LEF gives every
-pin's position.
+The pins of run R6 stand on the edges as listed below. Positions are the
+centres of the pin shapes, measured along the edge from its south end (west and
+east edges) or its west end (south and north edges), and pins are numbered in
+the same direction. The hand-off file ``nulling_engine_pins.csv`` gives every
+pin with its layer, edge, order and position, and the table is printed from it
+by ``scripts/view_figures.py``.
 
-========= ============================= =====================================================
-Edge      Span                          Pins in order
-========= ============================= =====================================================
-West      2.5 to 4.0 um from the south  ``clk``, ``rst_n``
-          end
-West      6 um from the south end to    ``pilot_valid``, ``pilot_subband[0]`` to ``[4]``,
-          2 um from the north end       ``pilot_data[0]`` to ``[255]``
-East      Between the two history macro ``weight_valid``, ``weight_beam[0]`` to ``[2]``,
-          rows (the spine)              ``weight_subband[0]`` to ``[4]``, ``weight_data[0]``
-                                        to ``[223]``
-South     x 0.46 to 0.54 of the core    ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data[0]``
-          length                        to ``[31]``, ``cfg_out_valid``, ``cfg_out_ready``,
-                                        ``cfg_out_data[0]`` to ``[31]``
-South     Below the history channel     ``beam_strobe``, ``beam_index[0]`` to ``[2]``
-          (east end)
-North     Above the k-th eighth of the  ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 7
-          block
-North     x 0.45 to 0.55                ``scan_en``
-========= ============================= =====================================================
+===== ======================== ===== ===== ================== =========
+Edge  Pins                     Layer Count Span (um)          Order
+===== ======================== ===== ===== ================== =========
+West  rst_n                    M4    1     3.852              1
+West  clk                      M4    1     3.948              2
+West  pilot_valid              M4    1     60.204             3
+West  pilot_subband[0] to [4]  M4    5     60.300 to 60.684   4 to 8
+West  pilot_data[0] to [255]   M4    256   60.780 to 85.260   9 to 264
+South cfg_in_valid             M5    1     222.252            1
+South cfg_in_ready             M5    1     222.348            2
+South cfg_in_data[0] to [31]   M5    32    222.444 to 225.420 3 to 34
+South cfg_out_valid            M5    1     225.516            35
+South cfg_out_ready            M5    1     225.612            36
+South cfg_out_data[0] to [31]  M5    32    225.708 to 228.684 37 to 68
+South beam_strobe              M5    1     376.524            69
+South beam_index[0] to [2]     M5    3     376.620 to 376.812 70 to 72
+East  weight_valid             M4    1     52.140             1
+East  weight_beam[0] to [2]    M4    3     52.236 to 52.428   2 to 4
+East  weight_subband[0] to [4] M4    5     52.524 to 52.908   5 to 9
+East  weight_data[0] to [223]  M4    224   53.004 to 74.412   10 to 233
+North scan_in[0]               M5    1     3.180              1
+North scan_out[0]              M5    1     53.580             2
+North scan_in[1]               M5    1     55.692             3
+North scan_out[1]              M5    1     105.228            4
+North scan_in[2]               M5    1     108.108            5
+North scan_out[2]              M5    1     154.668            6
+North scan_in[3]               M5    1     160.524            7
+North scan_en                  M5    1     204.492            8
+North scan_out[3]              M5    1     210.732            9
+North scan_out[4]              M5    1     213.036            10
+North scan_in[4]               M5    1     213.132            11
+North scan_out[5]              M5    1     265.452            12
+North scan_in[5]               M5    1     265.548            13
+North scan_out[6]              M5    1     317.964            14
+North scan_in[6]               M5    1     318.060            15
+North scan_in[7]               M5    1     370.380            16
+North scan_out[7]              M5    1     371.052            17
+===== ======================== ===== ===== ================== =========
+
+The scan pins of chain k stand above the k-th eighth of the block.
 
 The meaning, width and timing of every port are given in the Nulling engine
 interface datasheet, section 2. The pilot and weight ports have no ready
@@ -84,13 +108,46 @@ Ports                            Mode   Input delay  Output delay  Driver       
 The lower figure of each range is the least external delay that the hold
 check allows. An input may therefore change right at the clock edge.
 
+2.3 Port delays in the hand-off SDC
+-----------------------------------
+
+The hand-off SDC files give the budgets of section 2.2 as plain delays counted
+from the edge at the ``clk`` pin, with the clock propagated through the block's
+own tree. The reference is the mean clock arrival L at the block's registers,
+which is the average over every register clock pin (macros and clock gates
+left out) of the midpoint between its early and late arrival, with the derates
+of the constraints. An input with budget B then gets an input delay of B + L,
+and an output with budget B gets an output delay of B - L. The least delays
+follow from a budget of 0, as L for an input and -L for an output.
+
+L is measured on the final layout with its extracted parasitics, in one timer
+session for each mode and corner, so there is one SDC for each pair. The
+values of run R6 are listed below, as ``scripts/view_figures.py`` reads them
+from the SDC headers.
+
+===== ===== ======= =====
+Mode  Slow  Typical Fast
+===== ===== ======= =====
+func  260.0 208.4   181.9
+shift 262.1 209.3   182.0
+===== ===== ======= =====
+
+At the slow corner in mode ``func``, for example, the pilot inputs get
+``-max`` 624.0 ps and ``-min`` 260.0 ps, and the weight outputs get ``-max``
+195.0 ps and ``-min`` -260.0 ps. The sign-off counts the same budgets
+from the one register nearest the mean, with that register's own early or late
+arrival. Its port slacks can therefore differ from those seen with the hand-off
+SDC by up to the derate on the tree (5% of L), which was not compared port by
+port.
+
 3. Clock and reset
 ==================
 
 ``clk`` is the only clock: 909 ps (1.1 GHz) in mode ``func`` and 10 ns in mode
 ``shift``, with 30 ps setup and 8 ps hold uncertainty. The tree is rooted at the
-pin. Its insertion delay is at most 350 ps at the slow corner (estimate about
-330 ps) and its skew at most 80 ps. The chip's clock tree to the FFT and the
+pin. Its insertion delay is at most 350 ps at the slow corner and its skew at
+most 80 ps. The slow Liberty view of run R6 gives 227.5 to 293.1 ps from the pin to
+the registers (section 6.3). The chip's clock tree to the FFT and the
 precoder must match this insertion, because the port budgets of section 2.2
 count from the clock at the block's registers.
 
@@ -104,9 +161,9 @@ starts again with a new packet. SRAM contents survive a reset.
 4. Power
 ========
 
-The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid, at a
-pitch of 43.2 um in the present grid settings. The chip's grid connects to
-them from above. The figures below are estimates (section 10 of the Nulling
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid. The
+LEF of run R6 has 19 straps of ``VDD`` and 20 of ``VSS``, at a pitch of 21.6 um
+for each rail. The chip's grid connects to them from above. The figures below are estimates (section 10 of the Nulling
 engine specification gives their basis).
 
 ========================================== =====================
@@ -137,10 +194,14 @@ low, and a chip simulation on the RTL sees zeros there.
 6. Hand-off views
 =================
 
+6.1 Files
+---------
+
 The views of the routed block are built by ``make views`` from the final
-database and are collected in ``build/views/``. The LEF abstract and the
-Liberty views are written from the database, and the other files are copies of
-the final results and of the constraints. The files are listed below.
+database and are collected in ``build/views/``. The LEF abstract, the Liberty
+views and the pin and macro tables are written from the database, the SDC files
+are resolved from the constraints on the final layout, and the netlist, SPEF
+and GDS are copies of the final results. The files are listed below.
 
 =========== ================================================ ==========================================
 View        Contents                                         File
@@ -153,42 +214,146 @@ Liberty     Timing model at the slow, typical and fast       ``nulling_engine_sl
                                                              ``nulling_engine_fast.lib``
 Netlist     Routed netlist with the scan chains              ``nulling_engine.v``
 SPEF        Extracted parasitics of the routed block         ``nulling_engine.spef``
-SDC         Constraints of modes ``func`` and ``shift``      ``nulling_engine_func.sdc``,
-                                                             ``nulling_engine_shift.sdc``
-SDC         Mode ``func`` without ``set_driving_cell``, as   ``nulling_engine_func_model.sdc``
-            read for the Liberty views
+SDC         Constraints of modes ``func`` and ``shift`` at   ``nulling_engine_MODE_CORNER.sdc``, for
+            each corner, standalone (section 2.3)            MODE ``func`` or ``shift`` and CORNER
+                                                             ``slow``, ``typical`` or ``fast``
+Pins        Every signal pin with direction, layer, edge,    ``nulling_engine_pins.csv``
+            order along the edge and centre (um)
+Macros      Every macro with placement name, instance,       ``nulling_engine_macros.csv``
+            master, bounding box (um), orientation
 =========== ================================================ ==========================================
+
+Both tables are comma-separated, with a title line that names the script
+(``scripts/handoff_tables.tcl``) and the database that wrote them, then a line
+of column names.
 
 Each Liberty view is written in a session that loads only its own corner, with
 the SPEF read back and the clock propagated. The arcs therefore include the
-clock tree of the block. The models are written from the constraints without
-the port driving cells, so that no driver delay enters their arcs.
+clock tree of the block. The models are written from the functional
+constraints without the port driving cells, so that no driver delay enters
+their arcs. That copy of the constraints stays in ``build/views_work/`` and is
+not handed off.
 
 Note that the derates of mode ``func`` enter the setup and hold checks and the
 minimum period of the models, but not their clock to output arcs or clock tree
-delays. At the fast corner the hold at ``pilot_data[0]`` reads 115.0 ps with the
-derates and 101.3 ps without them. A chip that derates the block's checks again
-counts them twice.
+delays. A chip that derates the block's checks again counts them twice.
 
-The SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for the port
-budgets, which must be present wherever they are read.
+6.2 SDC read-back
+-----------------
 
-The figures below were read from the views of run R2 (``make views``, then
-OpenSTA on each Liberty view with 20 ps input slew and 4 fF output load). The outline is 423.954 um by 144.180 um (61,126 um2) at
-every corner.
+``make views`` reads each hand-off SDC back in a fresh timer session that
+loads only the kit's LEF and its Liberty of that corner (cells and macros), the
+hand-off netlist and the hand-off SPEF (``scripts/sdc_readback.py`` with
+``scripts/sdc_readback.tcl``). The check fails on any error or warning printed
+while the SDC is read, on a crash, and on a session that ends before its port
+reports. It then reports the worst slack of the paths from the inputs and to
+the outputs. The log of each session stays in
+``build/views_work/readback_MODE_CORNER.log`` and the verdicts are collected in
+``build/views_work/sdc_readback.rpt``. For run R6 every SDC was read without an
+error or warning, with the port slacks below (ps).
 
-============================================ ========== ========== ==========
-Figure                                       Slow       Typical    Fast
-============================================ ========== ========== ==========
-Signal pins                                  586        586        586
-Minimum period of ``clk`` (ps)               893.9      643.0      511.9
-Clock tree insertion, late, 0 ps slew (ps)   291.7      229.9      196.9
-``clk`` to ``weight_valid``, late (ps)       406.7      308.0      254.7
-``clk`` to ``weight_valid``, early (ps)      382.7      292.4      242.5
-Hold at ``pilot_data[0]`` (ps)               113.9      111.8      115.0
-============================================ ========== ========== ==========
+===== ======= =========== ========== ============ ===========
+Mode  Corner  Input setup Input hold Output setup Output hold
+===== ======= =========== ========== ============ ===========
+func  slow    274.9       92.4       181.2        81.2
+func  typical 346.6       56.9       273.8        54.3
+func  fast    385.1       38.7       312.4        38.5
+shift slow    274.9       99.3       5649.8       120.1
+shift typical 346.6       63.0       5748.4       80.2
+shift fast    385.1       41.5       5800.4       57.8
+===== ======= =========== ========== ============ ===========
+
+6.3 Figures of the views
+------------------------
+
+The figures below were read from the views of run R6 by
+``scripts/view_figures.py`` (``make views`` writes its output to
+``build/views_work/figures.txt``). The script fails when the LEF, the GDS, the
+Liberty views and the pin and macro tables disagree on the outline, the pins
+or the macros. The layout figures are listed first.
+
+==================================== ========================================= =========
+Figure                               Value                                     Read from
+==================================== ========================================= =========
+Outline (um)                         423.954 x 144.180                         LEF
+Die in the GDS (um)                  423.954 x 144.180                         GDS
+Top cells in the GDS                 nulling_engine and 392 unreferenced cells GDS
+Signal pins                          586                                       LEF
+Supply pins                          2                                         LEF
+Pin layers                           M4 M5 M9                                  LEF
+Obstructed metal layers              M1 M2 M3 M4 M5 M6 M7 M8 M9                LEF
+VDD straps, pitch (um)               19, 21.6                                  LEF
+VSS straps, pitch (um)               20, 21.6                                  LEF
+Instances                            206,632                                   netlist
+Fill, decap and tap cells among them 139,558                                   netlist
+Macros                               21                                        netlist
+Nets with parasitics                 75,184                                    SPEF
+==================================== ========================================= =========
+
+The Liberty figures are read from the tables at 20 ps of clock and data slew
+and at the loads of the constraints (10 fF on ``weight_*``, 4 fF elsewhere).
+A setup or hold figure is the worst over the pins of its group and over rise
+and fall, and the clock to output figures are the latest and the earliest arc
+of the group. The figures are in ps and are given below.
+
+=========================== ======== ======== ========
+Figure                      Slow     Typical  Fast
+=========================== ======== ======== ========
+Signal pins                 586      586      586
+Minimum period of clk       894.6    646.0    518.4
+Clock insertion, early      227.5    184.7    162.4
+Clock insertion, late       293.1    234.4    203.7
+Setup at pilot_*            57.4     26.3     13.3
+Hold at pilot_*             137.2    124.4    119.4
+Setup at cfg_* inputs       7.8      -22.9    -38.2
+Hold at cfg_* inputs        172.5    148.7    137.9
+Setup at beam_*             -22.5    -51.0    -67.0
+Hold at beam_*              149.8    137.0    132.9
+Setup at scan_in            -14.4    -38.2    -51.7
+Hold at scan_in             150.1    137.1    132.8
+Setup at rst_n              -24.8    -42.6    -53.7
+Hold at rst_n               no check no check no check
+clk to weight_*, late       448.0    338.1    277.7
+clk to weight_*, early      363.1    283.0    239.4
+clk to cfg_* outputs, late  494.9    365.2    296.3
+clk to cfg_* outputs, early 376.4    285.4    235.1
+clk to scan_out, late       542.8    407.2    333.1
+clk to scan_out, early      390.2    295.6    243.4
+=========================== ======== ======== ========
 
 The input hold values are positive because the arcs are referred to the
 ``clk`` pin, ahead of the clock tree of the block. A chip that clocks the
 block must hold its inputs for that time after the edge at the pin.
 
+6.4 Macro placement
+-------------------
+
+The 21 macros of run R6 are placed as listed below, with the lower left corner
+of each bounding box in um from the die origin. The placement names are those
+of the specification.
+
+==== ================== ======= ======= ===========
+Name Master             x       y       Orientation
+==== ================== ======= ======= ===========
+C0   fakeram7_64x256    18.926  2.160   MY
+C1   fakeram7_64x256    18.926  95.208  R180
+C2   fakeram7_64x256    68.395  2.160   R0
+C3   fakeram7_64x256    68.395  95.208  MX
+C4   fakeram7_64x256    108.295 2.160   MY
+C5   fakeram7_64x256    108.295 95.208  R180
+C6   fakeram7_64x256    157.745 2.160   R0
+C7   fakeram7_64x256    157.745 95.208  MX
+D0   fakeregfile_128x64 265.864 2.160   MY
+D1   fakeregfile_128x64 283.962 2.160   R0
+H0   fakeram7_64x256    341.204 2.160   MY
+H1   fakeram7_64x256    341.204 95.208  R180
+H2   fakeram7_64x256    388.494 2.160   R0
+H3   fakeram7_64x256    388.494 95.208  MX
+R0   fakeregfile_128x64 232.936 108.408 R180
+R1   fakeregfile_128x64 251.039 108.408 MX
+R2   fakeregfile_128x64 265.864 108.408 R180
+R3   fakeregfile_128x64 283.962 108.408 MX
+R4   fakeregfile_128x64 232.936 2.160   MY
+R5   fakeregfile_128x64 251.039 2.160   R0
+R6   fakeregfile_128x64 298.792 108.408 R180
+==== ================== ======= ======= ===========

@@ -32,8 +32,13 @@ Testbench                            One weight bit flipped in a case           
 Testbench                            ``cfg_in_ready`` one edge late into reset    ``port active in reset``
 Array unit bench                     One expected word flipped                    ``UNIT FAIL``
 PE unit benches                      One corrupted vector                         ``BENCH FAIL`` on exactly that vector
+SDC read-back (``sdc_readback.py``)  Hand-off SDC of ``func``, slow corner,       ``FAIL nulling_engine_func_slow.sdc (slow):``
+                                     with ``set_load`` on ``wieght_*``            ``[WARNING STA-0366] port 'wieght_*' not found.``
+Standalone SDC (``standalone_sdc``)  Weight output delay of ``func`` without      ``line not resolved: set_output_delay``
+                                     ``-max``                                     ``{*}$outside 455 $weight_outputs``, exit 1
+View figures (``view_figures.py``)   Hand-off LEF without ``scan_out[7]``         ``FAIL pin table has 586 pins, LEF 585`` and
+                                                                                  ``FAIL slow Liberty has 586 pins, LEF 585``
 ==================================== ============================================ ==========================================================
 
-The scratch copies are not kept in the repository. The LEF read-back of the
-hand-off views was also seen to fail on a LEF without ``scan_out[7]``, but it is
-not yet a committed script.
+The scratch copies are not kept in the repository. The three hand-off trials
+were run on the views of run R6.
