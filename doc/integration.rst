@@ -8,9 +8,9 @@ Nulling engine integration notes
 The nulling engine (``nulling_engine``) is delivered as a hard block for the
 ASAP7 kit, one instance for each polarization. It has one clock, one reset and
 no inner supply domain. The outline is a 3:1 rectangle with the short edges
-west and east. It is fixed at RTL freeze from the synthesized area, and the
-first estimate is a core of 408 um by 136 um, with a margin of 2.16 um on every
-side. The hand-off LEF gives the final size.
+west and east. It was fixed at RTL freeze from the synthesized area: the die
+is 423.954 um by 144.180 um and the core 419.634 um by 139.860 um, with a
+margin of 2.16 um on every side. The hand-off LEF gives the same size.
 
 The block routes its signals on M1 to M7 and its power grid on M8 and M9. The
 LEF obstructs every routing layer over the block outside its pins, so the chip
