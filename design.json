@@ -49,7 +49,10 @@
       "+test=zero_and_silent",
       "+test=forget_extremes",
       "+test=flush",
-      "+test=strobe_race"
+      "+test=strobe_race",
+      "+test=counters",
+      "+test=factor_window",
+      "+test=close_after_quiet"
     ]
   },
   "spec": "doc/plan.rst",

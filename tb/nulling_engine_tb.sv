@@ -283,6 +283,8 @@ module nulling_engine_tb;
   int unsigned  restore_figure      = '0;
   bit           restore_measured    = '0;
   int unsigned  update_start_cycles = '0;
+  int unsigned  update_start_edge   = '0;
+  int unsigned  response_edge       = '0;
 
   // Strobe handed from the driver to the monitor
   bit           strobe_request      = '0;
@@ -456,6 +458,7 @@ module nulling_engine_tb;
       update_beam            = active_beam;
       update_full            = stream_full;
       update_last_pilot_edge = stream_last_pilot_edge;
+      update_start_edge      = edge_number;
       if (update_full) begin
         update_start_cycles = edge_number - update_last_pilot_edge;
       end
@@ -567,6 +570,11 @@ module nulling_engine_tb;
       if (judging && !in_window) begin
         start_restore(strobe_request_beam, edge_number);
       end
+    end
+
+    // Edge after which a response header is presented
+    if (cfg_out_valid === 1'b1 && previous_cfg_out_valid !== 1'b1) begin
+      response_edge = edge_number;
     end
 
     previous_weight_beam    = weight_beam;
@@ -800,15 +808,37 @@ module nulling_engine_tb;
   // Both parts of every R(r, j) and d(r) of one subband, placed as in the
   // bank mapping of the specification
   localparam int FACTOR_PARTS = 2 * (CELLS + ROWS);
+  localparam int SWEEP_KEEP   = 0;
+  localparam int SWEEP_KEPT   = 1;
+  localparam int SWEEP_MODEL  = 2;
 
   logic [31:0] factor_kept [SUBBANDS][FACTOR_PARTS];
 
-  task automatic sweep_factors(input logic [31:0] mask, input bit compare);
+  // Factor words of the model after a case's update jobs: 28 R entries by
+  // operation, then d(1) to d(7), for each subband
+  logic [63:0] factor_model [SUBBANDS*(CELLS+ROWS)];
+  string       factor_model_name = "";
+
+  function automatic void load_factors_work(input string name, input int burst);
+    string path;
+    path = $sformatf("%s/%s/factors%0d.hex", case_folder, name, burst);
+    for (int index = 0; index < SUBBANDS * (CELLS + ROWS); index++) begin
+      factor_model[index] = 'x;
+    end
+    $readmemh(path, factor_model);
+    factor_model_name = $sformatf("%s/factors%0d", name, burst);
+    if ($isunknown(factor_model[0]) || $isunknown(factor_model[SUBBANDS * (CELLS + ROWS) - 1])) begin
+      fail($sformatf("factor file %s missing or short", path));
+    end
+  endfunction
+
+  task automatic sweep_factors(input logic [31:0] mask, input int mode);
     int          row;
     int          bank;
     int          address;
     int          index;
     logic [31:0] value;
+    logic [31:0] expected;
     bit          answered;
     for (int subband = 0; subband < SUBBANDS; subband++) begin
       for (int entry = 0; entry < CELLS + ROWS && mask[subband]; entry++) begin
@@ -823,11 +853,15 @@ module nulling_engine_tb;
         for (int part = 0; part < 2; part++) begin
           index = 2 * entry + part;
           read_factor(bank, address, part, value, answered);
-          if (!compare) begin
+          expected = mode == SWEEP_MODEL ? factor_model[(CELLS + ROWS) * subband + entry][32*part +: 32]
+                                         : factor_kept[subband][index];
+          if (mode == SWEEP_KEEP) begin
             factor_kept[subband][index] = value;
-          end else if (answered && value !== factor_kept[subband][index]) begin
-            fail($sformatf("FACTOR_DATA bank %0d address %0d part %0d reads %h, held %h before", bank, address,
-                           part, value, factor_kept[subband][index]));
+          end else if (answered && value !== expected) begin
+            fail($sformatf("FACTOR_DATA bank %0d address %0d part %0d (subband %0d, %s %0d) reads %h, %s %h", bank,
+                           address, part, subband, entry < CELLS ? "operation" : "d of row",
+                           entry < CELLS ? entry : row, value,
+                           mode == SWEEP_MODEL ? {"model ", factor_model_name} : "held before", expected));
           end
         end
       end
@@ -1083,6 +1117,7 @@ module nulling_engine_tb;
   localparam int SERVICE_LOAD     = 1;
   localparam int SERVICE_CLOSE    = 2;
   localparam int SERVICE_PRECODER = 3;
+  localparam int SERVICE_FACTORS  = 4;
 
   int    service_request = '0;
   int    service_slot    = '0;
@@ -1094,9 +1129,10 @@ module nulling_engine_tb;
     forever begin
       wait (service_request != 0);
       case (service_request)
-        SERVICE_LOAD:  load_burst_work(service_slot, service_text, service_number);
-        SERVICE_CLOSE: close_burst_work(service_slot, service_number, service_flag);
-        default:       check_precoder_work(service_text);
+        SERVICE_LOAD:    load_burst_work(service_slot, service_text, service_number);
+        SERVICE_CLOSE:   close_burst_work(service_slot, service_number, service_flag);
+        SERVICE_FACTORS: load_factors_work(service_text, service_number);
+        default:         check_precoder_work(service_text);
       endcase
       service_request = 0;
     end
@@ -1116,6 +1152,10 @@ module nulling_engine_tb;
 
   task automatic load_burst(input int slot, input string name, input int burst);
     service(SERVICE_LOAD, slot, burst, 1'b0, name);
+  endtask
+
+  task automatic load_factors(input string name, input int burst);
+    service(SERVICE_FACTORS, 0, burst, 1'b0, name);
   endtask
 
   task automatic close_burst(input int slot, input int beam, input bit modified);
@@ -1171,6 +1211,110 @@ module nulling_engine_tb;
         end
       endcase
     end
+  endtask
+
+  // ==========================================================================
+  // Drop counters
+  // ==========================================================================
+
+  localparam int COUNTER_TOP = 65535;
+
+  // Drops on every edge, one subband or random ones (subband -1)
+  task automatic drive_drops(input int count, input int subband);
+    int unsigned sample_edge;
+    for (int pilot = 0; pilot < count; pilot++) begin
+      drive_pilot(subband < 0 ? random_range(0, SUBBANDS - 1) : subband, random_wide(), sample_edge);
+      last_pilot_edge = sample_edge;
+    end
+    pilot_idle(1);
+  endtask
+
+  // Write whose data word is transferred at edge L, known one half cycle
+  // ahead, with a pilot sampled at edge L + pilot_offset (none if negative).
+  // Returns L and the edge W after which the response is presented.
+  task automatic timed_write(input logic [7:0] address, input logic [31:0] value, input int pilot_offset,
+                             input int subband, output int unsigned data_edge, output int unsigned written_edge);
+    logic [31:0] header;
+    int unsigned header_edge;
+    int unsigned waited;
+    link_acquire();
+    link_tag      = (link_tag + 1) % 256;
+    cfg_expecting = 1'b1;
+    link_send({2'(COMMAND_WRITE), 14'(random_word()), 8'(link_tag), address}, header_edge);
+    waited = 0;
+    while (cfg_in_ready !== 1'b1 && waited < LINK_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    // The response is held until the pilot is placed. Its edge is timed by
+    // the monitor.
+    response_edge = 0;
+    cfg_out_ready = 1'b0;
+    cfg_in_valid  = 1'b1;
+    cfg_in_data   = value;
+    data_edge     = edge_count + 1;
+    for (int unsigned next = data_edge; next == data_edge || int'(next - data_edge) <= pilot_offset; next++) begin
+      pilot_valid   = pilot_offset >= 0 && next == data_edge + pilot_offset;
+      pilot_subband = 5'(pilot_valid ? subband : random_word());
+      pilot_data    = random_wide();
+      @(negedge clk);
+      cfg_in_valid = 1'b0;
+      cfg_in_data  = random_word();
+    end
+    pilot_valid = 1'b0;
+    link_receive(0, 1'b0, header);
+    cfg_expecting = 1'b0;
+    link_busy     = 1'b0;
+    written_edge  = response_edge;
+    if (header[31:30] !== 2'(RESPONSE_WRITTEN) || header[15:0] !== {8'(link_tag), address}) begin
+      fail($sformatf("timed write of %h to register %h answered %h", value, address, header));
+    end
+  endtask
+
+  // The clear of a CONTROL write applies at the edge W that presents the
+  // response. A drop sampled up to W is cleared, the one sampled at W
+  // included, and a drop sampled at W+1 counts.
+  task automatic check_clear_meets_drop(input logic [7:0] counter, input logic [31:0] control, input logic [31:0] clear,
+                                        input int subband, input string name);
+    int unsigned data_edge;
+    int unsigned written_edge;
+    int          delay;
+    int unsigned sample_edge;
+    timed_write(ADDR_CONTROL, control, -1, subband, data_edge, written_edge);
+    delay = int'(written_edge - data_edge);
+    if (written_edge == 0 || delay < 1 || delay > REGISTER_RESPONSE) begin
+      fail($sformatf("CONTROL write answered after edge L+%0d", delay));
+      return;
+    end
+    $display("clear of %s: response after edge L+%0d, drops sampled at W-1, W and W+1", name, delay);
+    for (int offset = -1; offset <= 1; offset++) begin
+      drive_pilot(subband, random_wide(), sample_edge);
+      pilot_idle(2);
+      timed_write(ADDR_CONTROL, control | clear, delay + offset, subband, data_edge, written_edge);
+      if (written_edge != data_edge + delay) begin
+        fail($sformatf("CONTROL write answered after edge L+%0d, L+%0d before", written_edge - data_edge, delay));
+      end
+      pilot_idle(2);
+      register_expect(counter, offset > 0 ? 32'd1 : 32'd0, '1,
+                      $sformatf("%s after a clear at W with a drop sampled at W%s", name,
+                                offset == 0 ? "" : offset > 0 ? "+1" : "-1"));
+    end
+  endtask
+
+  // Counts from start up to the top, where the counter must stop, then a
+  // clear and one more drop
+  task automatic check_saturation(input logic [7:0] counter, input int start, input logic [31:0] control,
+                                  input logic [31:0] clear, input int subband, input string name);
+    drive_drops(COUNTER_TOP - 1 - start, subband);
+    register_expect(counter, COUNTER_TOP - 1, '1, $sformatf("%s one below the top", name));
+    drive_drops(1, subband);
+    register_expect(counter, COUNTER_TOP, '1, $sformatf("%s at the top", name));
+    drive_drops(3, subband);
+    register_expect(counter, COUNTER_TOP, '1, $sformatf("%s after three drops at the top", name));
+    register_write(ADDR_CONTROL, control | clear);
+    register_expect(counter, '0, '1, $sformatf("%s cleared at the top", name));
+    drive_drops(1, subband);
+    register_expect(counter, 32'd1, '1, $sformatf("%s after a clear at the top", name));
   endtask
 
   // ==========================================================================
@@ -1404,7 +1548,7 @@ module nulling_engine_tb;
     close_burst(0, 0, 1'b1);
     finish_estimate(1'b1);
     check_precoder("burst of subbands 6 and 25");
-    sweep_factors(kept_mask, 1'b0);
+    sweep_factors(kept_mask, SWEEP_KEEP);
 
     configure_burst(1, 0);
     send_subbands(1, (32'd1 << 13) | (32'd1 << 18));
@@ -1418,7 +1562,7 @@ module nulling_engine_tb;
     end
     apply_reset(3);
     wait_reset_done();
-    sweep_factors(kept_mask, 1'b1);
+    sweep_factors(kept_mask, SWEEP_KEPT);
   endtask
 
   // DR7 and the register file: every beam empty after reset, restores cut by
@@ -1761,6 +1905,239 @@ module nulling_engine_tb;
     strobe_and_check(5);
   endtask
 
+  // Drop counters: a clear against a drop in one cycle for each counter, and
+  // EARLY_DROPS counted up to its top through the quiet times of four bursts
+  task automatic run_counters();
+    logic [31:0] subband_nine;
+    int          early;
+    int          early_now;
+    int unsigned sample_edge;
+    watchdog_edges = 120000;
+    start_up();
+    load_burst(0, "random_b2_099", 0);
+    load_burst(1, "two_beams", 0);
+    load_burst(2, "two_beams", 1);
+    load_burst(3, "forget_max", 0);
+
+    // Surplus drops for subband 9 while its burst stays open
+    subband_nine = 32'd1 << 9;
+    register_write(ADDR_BURST_GAP, 32'd0);
+    configure_burst(0, 0);
+    send_subbands(0, subband_nine);
+    check_clear_meets_drop(ADDR_SURPLUS_DROPS, CONTROL_CAPTURE_ENABLE, CONTROL_CLEAR_SURPLUS, 9, "SURPLUS_DROPS");
+    register_expect(ADDR_STATUS, 32'h0000_0014, '1, "STATUS with subband 9 full");
+    register_write(ADDR_BURST_GAP, 32'd64);
+    close_burst(0, 0, 1'b1);
+    finish_estimate(1'b1);
+    check_precoder("burst of subband 9");
+
+    // Drops while capture is disabled
+    register_write(ADDR_CONTROL, '0);
+    check_clear_meets_drop(ADDR_DISABLED_DROPS, '0, CONTROL_CLEAR_DISABLED, 17, "DISABLED_DROPS");
+    register_write(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE | CONTROL_CLEAR_DISABLED);
+    register_write(ADDR_BURST_GAP, 32'h0000_1000);
+
+    // Early drops through three full bursts, from edge e+2 of each close, and
+    // stopped well before the quiet time of about 20,600 cycles ends
+    early = 0;
+    for (int slot = 1; slot <= 3; slot++) begin
+      configure_burst(slot, 0);
+      send_burst(slot, -1, 0);
+      close_burst(slot, 0, 1'b0);
+      if (slot == 1) begin
+        check_clear_meets_drop(ADDR_EARLY_DROPS, CONTROL_CAPTURE_ENABLE, CONTROL_CLEAR_EARLY, 22, "EARLY_DROPS");
+        register_write(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE | CONTROL_CLEAR_EARLY);
+      end
+      early_now = slot == 1 ? 19000 : 20000;
+      fork
+        drive_drops(early_now, -1);
+        finish_estimate(1'b1);
+      join
+      early += early_now;
+      register_expect(ADDR_EARLY_DROPS, 32'(early), '1, $sformatf("EARLY_DROPS after burst %0d", slot));
+    end
+
+    // Fourth burst of 14 subbands closed by the gap: its quiet time of about
+    // 9,000 cycles takes the rest up to the top, from edge e+BURST_GAP+1.
+    register_write(ADDR_BURST_GAP, 32'd64);
+    configure_burst(0, 0);
+    send_subbands(0, 32'h0000_3FFF);
+    close_burst(0, 0, 1'b1);
+    pilot_idle(63);
+    check_saturation(ADDR_EARLY_DROPS, early, CONTROL_CAPTURE_ENABLE, CONTROL_CLEAR_EARLY, -1, "EARLY_DROPS");
+    register_expect(ADDR_STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS in the fourth quiet time");
+    finish_estimate(1'b1);
+    check_precoder("burst of 14 subbands");
+    register_expect(ADDR_SURPLUS_DROPS, 32'd1, '1, "SURPLUS_DROPS at the end");
+    register_expect(ADDR_DISABLED_DROPS, '0, '1, "DISABLED_DROPS at the end");
+  endtask
+
+  // The factor window against the model, after two bursts that close between
+  // the two DIAG_INIT packets, with SURPLUS_DROPS counted up to its top while
+  // the first burst is open
+  localparam logic [39:0] DIAG_OLD = 40'h00_0001_0000;
+  localparam logic [39:0] DIAG_NEW = 40'h02_0000_0100;
+
+  task automatic wait_close();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[STATUS_QUIET] !== 1'b1 && polls < 100);
+    if (status[STATUS_QUIET] !== 1'b1) begin
+      fail("burst did not close at its gap");
+    end
+  endtask
+
+  task automatic run_factor_window();
+    logic [31:0] first_mask;
+    logic [31:0] second_mask;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          answered;
+    watchdog_edges = 90000;
+    start_up();
+    load_burst(0, "diag_init_split", 0);
+    load_burst(1, "diag_init_split", 1);
+    if (case_diag_init[0] !== {DIAG_OLD[39:32], DIAG_NEW[31:0]} ||
+        case_diag_init[1] !== {DIAG_NEW[39:32], DIAG_OLD[31:0]}) begin
+      fail("diag_init_split cases do not hold the split values");
+    end
+
+    // Low half written while the burst is open, high half after its close
+    first_mask = (32'd1 << 3) | (32'd1 << 30);
+    register_write(ADDR_BURST_GAP, 32'd200);
+    register_write(ADDR_FORGET, 32'(case_forget[0]));
+    register_write(ADDR_DIAG_INIT_LOW, DIAG_OLD[31:0]);
+    register_write(ADDR_DIAG_INIT_HIGH, 32'(DIAG_OLD[39:32]));
+    register_write(ADDR_EST_BEAM, '0);
+    send_subbands(0, first_mask);
+    check_saturation(ADDR_SURPLUS_DROPS, 0, CONTROL_CAPTURE_ENABLE, CONTROL_CLEAR_SURPLUS, 30, "SURPLUS_DROPS");
+    register_write(ADDR_DIAG_INIT_LOW, DIAG_NEW[31:0]);
+    register_expect(ADDR_STATUS, 32'h0000_0014, '1, "STATUS after the low half");
+    wait_close();
+    register_write(ADDR_DIAG_INIT_HIGH, 32'(DIAG_NEW[39:32]));
+    close_burst(0, 0, 1'b1);
+    finish_estimate(1'b1);
+    check_precoder("burst closed after the low half");
+    load_factors("diag_init_split", 0);
+    sweep_factors(first_mask, SWEEP_MODEL);
+    register_expect(ADDR_DIAG_INIT_LOW, DIAG_NEW[31:0], '1, "DIAG_INIT_LOW");
+    register_expect(ADDR_DIAG_INIT_HIGH, 32'(DIAG_NEW[39:32]), '1, "DIAG_INIT_HIGH");
+
+    // High half first, and a factor read during the re-estimate, which
+    // waits for its end and returns d(7) of subband 21 as the model has it
+    second_mask = (32'd1 << 12) | (32'd1 << 21);
+    register_write(ADDR_BURST_GAP, 32'd64);
+    register_write(ADDR_DIAG_INIT_LOW, DIAG_OLD[31:0]);
+    register_write(ADDR_DIAG_INIT_HIGH, 32'(DIAG_OLD[39:32]));
+    send_subbands(1, second_mask);
+    register_write(ADDR_DIAG_INIT_HIGH, 32'(DIAG_NEW[39:32]));
+    register_expect(ADDR_STATUS, 32'h0000_0014, '1, "STATUS after the high half");
+    wait_close();
+    register_write(ADDR_DIAG_INIT_LOW, DIAG_NEW[31:0]);
+    close_burst(1, 0, 1'b1);
+    load_factors("diag_init_split", 1);
+    register_write(ADDR_FACTOR_SELECT, {12'b0, 4'd8, 1'b0, 7'(4 * 21 + 3), 8'b0});
+    link_packet(COMMAND_READ, ADDR_FACTOR_DATA, '0, 1, 1'b0, header, value);
+    answered = header[31:30] === 2'(RESPONSE_DATA) && header[19:16] === '0;
+    if (!answered) begin
+      fail($sformatf("FACTOR_DATA read in a re-estimate answered %h", header));
+    end
+    register_expect(ADDR_STATUS, 32'h0000_0000, 32'h0000_0001, "STATUS.BUSY after a factor read in a re-estimate");
+    if (answered && value !== factor_model[(CELLS + ROWS) * 21 + CELLS + 6][31:0]) begin
+      fail($sformatf("FACTOR_DATA read in the re-estimate returned %h, model %h", value,
+                     factor_model[(CELLS + ROWS) * 21 + CELLS + 6][31:0]));
+    end
+    finish_estimate(1'b1);
+    check_precoder("burst closed after the high half");
+    sweep_factors(second_mask, SWEEP_MODEL);
+  endtask
+
+  // A burst that opens right after the quiet time and closes at its gap
+  // while the last flush jobs drain. It waits with the settings of its
+  // close, and REESTIMATE_CYCLES counts from that close. DISABLED_DROPS is
+  // counted up to its top first.
+  task automatic run_close_after_quiet();
+    logic [31:0] status;
+    logic [31:0] cycles;
+    logic [31:0] first_mask;
+    logic [31:0] second_mask;
+    int unsigned close_edge;
+    int unsigned settled_edge;
+    int unsigned first_stream_edge;
+    int          streams_before;
+    int          polls;
+    watchdog_edges = 90000;
+    start_up();
+    load_burst(0, "random_b2_099", 0);
+    load_burst(1, "two_beams", 0);
+
+    register_write(ADDR_CONTROL, '0);
+    check_saturation(ADDR_DISABLED_DROPS, 0, '0, CONTROL_CLEAR_DISABLED, -1, "DISABLED_DROPS");
+    register_write(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE);
+
+    // First burst, eight subbands, and the second burst's settings written
+    // during its re-estimate
+    first_mask  = 32'h8421_8421;
+    second_mask = (32'd1 << 6) | (32'd1 << 27);
+    register_write(ADDR_BURST_GAP, 32'd32);
+    configure_burst(0, 0);
+    send_subbands(0, first_mask);
+    close_burst(0, 0, 1'b1);
+    configure_burst(1, 0);
+    streams_before = update_streams;
+
+    // Second burst right after the quiet time
+    wait_close();
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[STATUS_QUIET] === 1'b1 && polls < 2000);
+    send_subbands(1, second_mask);
+    close_edge = last_pilot_edge + 32;
+
+    // Settings written after the close must wait for the next burst
+    while (edge_count < close_edge) begin
+      @(negedge clk);
+    end
+    register_write(ADDR_FORGET, 32'h0000_8000);
+    register_write(ADDR_DIAG_INIT_HIGH, 32'h0000_0003);
+    register_write(ADDR_EST_BEAM, 32'd6);
+    est_beam_register = 32'd6;
+    settled_edge = edge_count;
+
+    // First burst's update stream, and its result registers before the
+    // second re-estimate ends
+    while (update_streams == streams_before && edge_count < close_edge + 4000) begin
+      @(negedge clk);
+    end
+    first_stream_edge = update_start_edge;
+    $display("close after the quiet time: close %0d edges before and settings %0d edges before the first update stream",
+             first_stream_edge - close_edge, first_stream_edge - settled_edge);
+    if (update_streams == streams_before || first_stream_edge <= settled_edge) begin
+      fail("second burst did not close and take its settings while the first re-estimate drained");
+    end
+    register_expect(ADDR_ESTIMATED_MASK, first_mask, '1, "ESTIMATED_MASK of the first burst");
+    register_expect(ADDR_OVERFLOW_MASK, '0, '1, "OVERFLOW_MASK of the first burst");
+    register_expect(ADDR_STATUS, 32'h0000_0003, 32'h0000_0003, "STATUS while the second burst runs");
+    estimate_unchecked = 1'b0;
+
+    close_burst(1, 0, 1'b1);
+    finish_estimate(1'b1);
+    check_precoder("burst closed in the drain");
+    register_read(ADDR_REESTIMATE_CYCLES, cycles);
+    $display("close after the quiet time: REESTIMATE_CYCLES %0d, update stream %0d edges after the close", cycles,
+             update_start_edge - close_edge);
+    if (cycles > update_start_edge - close_edge || cycles + 16 < update_start_edge - close_edge) begin
+      fail($sformatf("REESTIMATE_CYCLES %0d does not count from the close, %0d edges before the update stream",
+                     cycles, update_start_edge - close_edge));
+    end
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1810,16 +2187,19 @@ module nulling_engine_tb;
     end
     void'($value$plusargs("cases=%s", case_folder));
     case (test)
-      "workload":        run_workload();
-      "reset":           run_reset();
-      "empty_history":   run_empty_history();
-      "partial_burst":   run_partial_burst();
-      "quiet_time":      run_quiet_time();
-      "zero_and_silent": run_pair("zero_subband", "silent_beam", 7, 3);
-      "forget_extremes": run_pair("forget_min", "forget_max", 4, 6);
-      "flush":           run_pair("flush_chain", "flush_overflow", 7, 7);
-      "strobe_race":     run_strobe_race();
-      default:           fail($sformatf("unknown test %s", test));
+      "workload":          run_workload();
+      "reset":             run_reset();
+      "empty_history":     run_empty_history();
+      "partial_burst":     run_partial_burst();
+      "quiet_time":        run_quiet_time();
+      "zero_and_silent":   run_pair("zero_subband", "silent_beam", 7, 3);
+      "forget_extremes":   run_pair("forget_min", "forget_max", 4, 6);
+      "flush":             run_pair("flush_chain", "flush_overflow", 7, 7);
+      "strobe_race":       run_strobe_race();
+      "counters":          run_counters();
+      "factor_window":     run_factor_window();
+      "close_after_quiet": run_close_after_quiet();
+      default:             fail($sformatf("unknown test %s", test));
     endcase
     end_run();
   end
