@@ -1280,6 +1280,7 @@ module nulling_engine_tb;
     int unsigned written_edge;
     int          delay;
     int unsigned sample_edge;
+    string       drop_edge;
     timed_write(ADDR_CONTROL, control, -1, subband, data_edge, written_edge);
     delay = int'(written_edge - data_edge);
     if (written_edge == 0 || delay < 1 || delay > REGISTER_RESPONSE) begin
@@ -1295,9 +1296,15 @@ module nulling_engine_tb;
         fail($sformatf("CONTROL write answered after edge L+%0d, L+%0d before", written_edge - data_edge, delay));
       end
       pilot_idle(2);
+      if (offset < 0) begin
+        drop_edge = "W-1";
+      end else if (offset > 0) begin
+        drop_edge = "W+1";
+      end else begin
+        drop_edge = "W";
+      end
       register_expect(counter, offset > 0 ? 32'd1 : 32'd0, '1,
-                      $sformatf("%s after a clear at W with a drop sampled at W%s", name,
-                                offset == 0 ? "" : offset > 0 ? "+1" : "-1"));
+                      $sformatf("%s after a clear at W with a drop sampled at %s", name, drop_edge));
     end
   endtask
 
