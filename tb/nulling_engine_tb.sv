@@ -1918,7 +1918,6 @@ module nulling_engine_tb;
     logic [31:0] subband_nine;
     int          early;
     int          early_now;
-    int unsigned sample_edge;
     watchdog_edges = 120000;
     start_up();
     load_burst(0, "random_b2_099", 0);
