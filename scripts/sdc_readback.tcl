@@ -45,7 +45,7 @@ foreach {label side ports} {
   "output hold"  min to
 } {
   set objects [expr {$ports eq "from" ? [all_inputs -no_clocks] : [all_outputs]}]
-  set path [find_timing_paths -$ports $objects -path_delay $side -group_path_count 1]
+  set path [find_timing_paths -$ports $objects -path_delay $side -group_path_count 1 -sort_by_slack]
   if {[llength $path] == 0} {
     puts "sdc_readback: $label no timed path"
     continue
