@@ -38,7 +38,20 @@ Standalone SDC (``standalone_sdc``)  Weight output delay of ``func`` without    
                                      ``-max``                                     ``{*}$outside 455 $weight_outputs``, exit 1
 View figures (``view_figures.py``)   Hand-off LEF without ``scan_out[7]``         ``FAIL pin table has 586 pins, LEF 585`` and
                                                                                   ``FAIL slow Liberty has 586 pins, LEF 585``
+Worst paths (``worst_paths.tcl``)    Processing-element class pattern renamed     ``FAIL pe has no endpoint``,
+                                     in a scratch copy of the script              ``FAIL 1 problems in setup func slow``, exit 1
+Utilization (``utilization.tcl``)    Limit set to 50%                             ``FAIL utilization 53.73% is above 50%``, exit 1
+Utilization                          Floorplan database, nothing placed           ``FAIL 53115 instances are not placed``, exit 1
+Trunk layers (``trunk_layers.py``)   A rule name that no net carries              ``FAIL no net with the rule clock_trunk_x in``
+                                                                                  ``build/final/nulling_engine.def``, exit 1
+Bus tables (``bus_tables.py``)       Segment C2 removed from the fast corner's    ``FAIL C2 - is measured at one corner only``,
+                                     table                                        ``FAIL 2 problems in the bus segment reports``, exit 1
+Final proof (``equiv-final``)        Final netlist with instance ``_061619_``     ``FAIL equivalence of ... bad_final.v and the RTL``
+                                     turned from ``NOR2x1`` into ``OR2x2``        ``(exit 1 ...)``; the difference was found at the
+                                                                                  write enable of capture bank 7
 ==================================== ============================================ ==========================================================
 
 The scratch copies are not kept in the repository. The three hand-off trials
-were run on the views of run R6.
+were run on the views of run R6. The six trials above the last rule were run
+on the final layout of run R7 (commit 72862cb), with the inputs of the same
+make targets and the script or netlist changed as listed; each exited with 1.
