@@ -915,19 +915,27 @@ The skew comes mainly from the gated and ungated leaves (one ``ICGx1``, about
 40 ps) and from the position along the trunk, both balanced by the tree. The
 near taps get added delay, which does not raise the insertion.
 
-The clock report of the flow (``make checks``) measured the built tree of run
-R4 as listed below, with the clock gates sized to ``ICGx4``. Insertion is the
-latest register arrival with the 5% late derate. The port registers are the 570
-registers on port paths, and their spread is the largest distance from the
-mean arrival.
+The clock report of the flow measured the built tree of run R7 as listed
+below, on the placed tree with estimated wires (``make checks``, after the tree
+is built) and on the routed block with its extracted parasitics (``make
+clock-final``). Insertion is the latest register arrival with the 5% late
+derate. The port registers are the 570 registers on port paths, and their
+spread is the largest distance from the mean arrival. The macro column gives
+the SRAM clock pins' arrivals relative to the mean register arrival.
 
-========= =========== =========== ======== =============== =================
-Corner    Mean ps     Latest ps   Skew ps  Port spread ps  Macros ps
-========= =========== =========== ======== =============== =================
-Slow      284.2       326.5       37.1     14.2            -37 to -5
-Typical   226.4       258.5       28.2     11.1            -28 to -3
-Fast      196.5       225.4       26.4     10.0            -23 to -2
-========= =========== =========== ======== =============== =================
+=================== ========= =========== =========== ======== =============== =================
+Stage               Corner    Mean ps     Latest ps   Skew ps  Port spread ps  Macros ps
+=================== ========= =========== =========== ======== =============== =================
+Placed tree         Slow      276.8       323.8       41.3     13.3            -19 to 16
+Placed tree         Typical   222.6       258.7       33.1     11.0            -16 to 15
+Placed tree         Fast      194.8       225.4       29.3     11.6            -16 to 14
+Routed              Slow      247.4       298.7       53.0     14.4            -16 to 23
+Routed              Typical   192.0       230.1       40.1     10.6            -14 to 19
+Routed              Fast      163.1       194.4       33.2      9.9            -14 to 17
+=================== ========= =========== =========== ======== =============== =================
+
+The routed trunk runs on M6 (198.7 um at the 0.16 um rule) and M7 (57.6 um),
+read from the final layout by ``scripts/trunk_layers.py``.
 
 13.7 Stage timing
 -----------------
@@ -983,5 +991,6 @@ Static IR drop per rail             under 14 mV     21 mV       sign-off power g
 Power                               81 to 101 mW                sign-off power on the workload run
 =================================== =============== =========== ===================================
 
-No figure in this section has been measured on the design yet. Measured values
-are recorded in the runs table.
+The figures in the Plan column are the plan's estimates. Measured values are
+recorded in the runs table and in the run records; the clock figures of run
+R7 are given in section 13.6.
