@@ -31,7 +31,7 @@ Weight             224 data, 8 beam and subband, 1 valid,  History write station
 The routed length of a path is followed along the drawn wire of each of its
 nets, from the driving pin to the pin that the path enters. The length of a
 bus is the sum over its segments of the median and of the longest of these
-paths, as listed below for the final layout of run R6 (die 423.954 um by
+paths, as listed below for the final layout of run R7 (die 423.954 um by
 144.180 um). The longest figure adds the longest path of each segment, which
 may belong to different bits, so it is an upper bound. A crossbar row gives the
 bank and direction with the longest median.
@@ -39,14 +39,14 @@ bank and direction with the longest median.
 ================ =========== ====== =======
 Bus              Segments    Median Longest
 ================ =========== ====== =======
-Pilot write bus  P1+P2+P3    177.4  851.0
-Capture read bus C1+C2+C3    132.9  252.7
-Crossbar         X3+X4 R5    165.8  200.1
-Weight bus       H1+H2+H3+H4 173.7  321.7
+Pilot write bus  P1+P2+P3    170.6  825.5
+Capture read bus C1+C2+C3    134.1  254.6
+Crossbar         X3+X4 R5    165.6  201.2
+Weight bus       H1+H2+H3+H4 174.1  304.3
 ================ =========== ====== =======
 
 Every bus exceeds a third of the block (141 um) on its longest path. On the
-median path the capture read bus (132.9 um) falls just short of it, since
+median path the capture read bus (134.1 um) falls just short of it, since
 the placer put its select register and read station beside the western
 capture channel (section 3).
 The longest figure of the pilot write bus comes from 16 control registers that
@@ -56,14 +56,14 @@ Every segment ends at a register or an SRAM pin. The plan runs a segment
 east-west in the spine on M4 and M6, north-south in a channel on M3, M5 and
 M7, and over the macro rows on M6 only, because M1 to M4 are blocked over the
 macros. M8 and M9 carry power only. The router was given no layer rules for the
-bus nets, and the final layout of run R6 differs from the plan as follows:
+bus nets, and the final layout of run R7 differs from the plan as follows:
 
 - Every segment also uses some M2. The short segments (C2, C3, H1, H4) run
   mostly on M2 to M4.
 - Over the macros, east-west wire stays on M6 as planned, and no wire on M1 to
   M4 lies more than 1 um inside a macro edge. North-south wire crosses the
-  macros on M5 and M7 instead of keeping to the channels. It is 71% of the
-  wire of C1 over the macros, 86% of H2 and 90% of H3.
+  macros on M5 and M7 instead of keeping to the channels. It is 70% of the
+  wire of C1 over the macros, 89% of H2 and 90% of H3.
 - M7 carries 16% to 35% of the wire of the long segments (P3, C1, H2, H3).
 
 The segment tables of sections 2 to 5 give, for each segment, the median and
@@ -73,10 +73,9 @@ the worst slack in ps of the paths from the registers, pins or ports at its
 start to those at its end. Setup slack is taken at the slow corner and hold
 slack at the fast corner, each in a timing session with only that corner
 loaded and the final extraction of the flow read for it. The figures are
-reported and not judged here, because the sign-off judges slack. The sign-off
-extracts the layout again, and its slack differs by a few ps. For the block
-as a whole, the flow's extraction gives +14.4 ps of setup slack and +12.2 ps of
-hold slack in run R6, against +20.1 ps and +11.5 ps from the sign-off's.
+reported and not judged here, because the sign-off judges slack on its own
+extraction of the layout. For the block as a whole, the final extraction of
+the flow gives +13.8 ps of setup slack and +12.2 ps of hold slack in run R7.
 
 2. Pilot write bus
 ==================
@@ -97,26 +96,26 @@ P3   Write station                  wd_in pins of C0 to C7 in the two  SRAM
                                     capture channels
 ==== ============================== ================================== ======================
 
-The segments measured on the final layout of run R6 are listed below.
+The segments measured on the final layout of run R7 are listed below.
 
 === ========= ========== ============================== ====================== ============ ===========
 Seg Median um Longest um Layers                         Layers over the macros Setup ps, SS Hold ps, FF
 === ========= ========== ============================== ====================== ============ ===========
-P1  31.4      305.1      M2 39%, M4 36%, M6 14%         none                   +153.7       +35.2
-P2  9.2       215.6      M4 48%, M2 25%, M6 13%, M3 12% none                   +254.9       +24.3
-P3  136.8     330.3      M6 44%, M7 16%, M4 14%, M5 13% M6 85%                 +211.4       +24.9
+P1  30.5      303.8      M2 38%, M4 36%, M6 16%         none                   +160.3       +32.3
+P2  9.2       239.8      M4 46%, M2 24%, M6 15%, M3 12% none                   +185.5       +23.4
+P3  130.9     281.9      M6 44%, M7 17%, M4 14%, M5 13% M6 85%                 +165.3       +17.6
 === ========= ========== ============================== ====================== ============ ===========
 
 The placer did not put the registers where the plan puts them. The 256 data
 registers of the pilot input lie at x 20 to 32 um, just east of 0.04 of the
 core (19 um), but the valid and subband registers were placed at x 134 to
-297 um, near the logic that reads them. The longest P1 path (305.1 um, to
+298 um, near the logic that reads them. The longest P1 path (303.8 um, to
 ``pilot_subband_q[3]``) runs to one of them. The data registers of the write
-station lie at x 29 to 49 um, beside the input registers and not midway
+station lie at x 29 to 51 um, beside the input registers and not midway
 between the channels. P2 is therefore short and P3 carries the whole run to
 both channels. The address, bank and valid registers of the write station lie
-at x 140 to 283 um, which gives P2 and P3 their longest paths. Every segment
-keeps at least 153 ps of setup slack.
+at x 140 to 284 um, which gives P2 and P3 their longest paths. Every segment
+keeps at least 160 ps of setup slack.
 
 3. Capture read bus
 ===================
@@ -137,22 +136,22 @@ C3   Read station                   Snapshot register in the           Snapshot 
                                     scheduler, x 0.45 to 0.55
 ==== ============================== ================================== ======================
 
-The segments measured on the final layout of run R6 are listed below.
+The segments measured on the final layout of run R7 are listed below.
 
 === ========= ========== ====================================== ====================== ============ ===========
 Seg Median um Longest um Layers                                 Layers over the macros Setup ps, SS Hold ps, FF
 === ========= ========== ====================================== ====================== ============ ===========
-C1  125.4     216.8      M5 32%, M3 19%, M7 16%, M6 16%, M4 14% M5 54%, M6 29%, M7 17% +338.1       +215.1
-C2  3.7       12.7       M2 44%, M4 30%, M3 24%                 none                   +663.5       +21.4
-C3  3.8       23.2       M2 48%, M3 29%, M4 21%                 none                   +643.9       +24.7
+C1  126.9     218.9      M5 32%, M3 19%, M7 16%, M6 16%, M4 14% M5 52%, M6 30%, M7 18% +356.9       +209.0
+C2  3.7       12.9       M2 46%, M4 27%, M3 24%                 none                   +663.8       +21.5
+C3  3.5       22.8       M2 48%, M3 28%, M4 23%                 none                   +645.2       +25.3
 === ========= ========== ====================================== ====================== ============ ===========
 
-The select register lies at x 61 to 88 um, at the western capture channel
+The select register lies at x 61 to 89 um, at the western capture channel
 (x 52 to 68 um) and not at the eastern one (x 142 to 158 um). The read station
-(x 63 to 91 um) and the snapshot registers of the scheduler (x 69 to 143 um)
+(x 63 to 92 um) and the snapshot registers of the scheduler (x 69 to 114 um)
 lie beside it, not at x 0.45 to 0.55 of the core. C1 therefore carries the read
 data of the eastern banks about 80 um west, and C2 and C3 are short. C1 keeps
-338 ps of setup slack.
+356.9 ps of setup slack.
 
 4. Crossbar
 ===========
@@ -178,20 +177,20 @@ X6   Write station                  waddr_in and wdata_in pins of the  SRAM
                                     bank
 ==== ============================== ================================== ======================
 
-The segments measured on the final layout of run R6 are listed below. Each
+The segments measured on the final layout of run R7 are listed below. Each
 row gives the range over the nine banks, the layer shares of the wire of all
 nine, and the bank with the worst slack.
 
-=== ============= ============= ============================================== ====================== ============ ===========
-Seg Median um     Longest um    Layers                                         Layers over the macros Setup ps, SS Hold ps, FF
-=== ============= ============= ============================================== ====================== ============ ===========
-X1  13.9 to 71.7  18.3 to 75.7  M5 34%, M3 24%, M6 17%, M4 13%                 M6 67%, M5 33%         +285.0 (R0)  +51.7 (R0)
-X2  9.0 to 65.5   9.6 to 68.1   M5 26%, M3 21%, M7 18%, M4 15%, M2 11%, M6 10% M6 72%, M5 18%         +548.1 (D1)  +20.0 (R5)
-X3  6.7 to 91.2   11.4 to 97.5  M5 49%, M7 18%, M6 16%, M3 10%                 M5 51%, M6 46%         +562.1 (R4)  +164.6 (D1)
-X4  13.6 to 112.1 33.8 to 122.0 M4 32%, M5 21%, M6 19%, M3 13%                 M6 95%                 +306.4 (R5)  +31.3 (D1)
-X5  29.8 to 101.3 37.4 to 107.7 M5 29%, M6 22%, M7 18%, M4 15%, M3 12%         M6 99%                 +415.9 (R4)  +33.7 (D1)
-X6  7.4 to 29.1   15.5 to 35.1  M3 34%, M2 22%, M4 19%, M6 15%, M5 10%         M6 100%                +518.4 (R6)  +17.8 (R4)
-=== ============= ============= ============================================== ====================== ============ ===========
+=== ============= ============= ====================================== ====================== ============ ===========
+Seg Median um     Longest um    Layers                                 Layers over the macros Setup ps, SS Hold ps, FF
+=== ============= ============= ====================================== ====================== ============ ===========
+X1  14.4 to 72.3  19.0 to 76.3  M5 29%, M3 27%, M6 17%, M4 13%         M6 67%, M5 32%         +285.6 (R0)  +52.1 (R0)
+X2  7.9 to 67.0   10.0 to 69.5  M5 27%, M3 20%, M7 17%, M4 14%, M2 12% M6 66%, M5 25%         +542.3 (R4)  +19.8 (R3)
+X3  6.7 to 91.9   11.4 to 98.5  M5 48%, M7 18%, M6 16%, M3 11%         M5 48%, M6 47%         +562.1 (R4)  +164.3 (D1)
+X4  13.9 to 112.5 33.2 to 120.7 M4 32%, M5 20%, M6 19%, M3 13%         M6 87%, M5 13%         +308.1 (R5)  +31.9 (D1)
+X5  29.6 to 101.0 37.0 to 107.6 M5 29%, M6 22%, M7 17%, M4 16%, M3 13% M6 99%                 +428.5 (R4)  +34.5 (D1)
+X6  7.5 to 29.1   14.0 to 32.9  M3 34%, M2 23%, M4 18%, M6 15%         M6 100%                +500.4 (R6)  +18.4 (R4)
+=== ============= ============= ====================================== ====================== ============ ===========
 
 The longest routed path and the setup slack of the long segments of each bank
 are listed below, with the centre of the bank's read pins in um.
@@ -199,15 +198,15 @@ are listed below, with the centre of the bank's read pins in um.
 ==== ====== ====== ============= ============= ============== ============== =============
 Bank Pins x Pins y X1            X2            X4             X5             X6
 ==== ====== ====== ============= ============= ============== ============== =============
-D0   274.2  23.2   60.2 / +484.5 19.9 / +578.5 39.0 / +569.0  51.0 / +589.3  22.3 / +542.0
-D1   284.0  23.2   63.5 / +484.0 42.6 / +548.1 33.8 / +584.2  37.4 / +584.3  22.3 / +524.8
-R0   241.3  120.9  61.3 / +285.0 14.7 / +575.6 122.0 / +377.1 47.0 / +550.4  15.9 / +537.5
-R1   251.1  120.9  56.2 / +303.0 9.6 / +571.8  112.2 / +374.3 52.1 / +548.3  17.6 / +540.0
-R2   274.2  120.9  59.0 / +369.1 13.4 / +578.1 116.8 / +418.5 81.4 / +547.7  15.5 / +522.4
-R3   284.0  120.9  62.4 / +346.7 12.8 / +567.3 104.6 / +412.7 86.4 / +537.7  21.2 / +519.9
-R4   241.3  23.2   18.3 / +432.7 68.1 / +564.3 88.1 / +419.5  107.1 / +415.9 23.5 / +550.6
-R5   251.1  23.2   61.0 / +389.3 64.6 / +551.2 114.4 / +306.4 107.7 / +421.7 31.7 / +536.1
-R6   307.1  120.9  75.7 / +367.7 38.7 / +566.7 120.6 / +405.7 85.7 / +539.3  35.1 / +518.4
+D0   274.2  23.2   53.1 / +484.0 18.9 / +584.4 39.6 / +565.0  50.6 / +587.5  22.3 / +545.7
+D1   284.0  23.2   54.9 / +483.1 41.9 / +552.4 33.2 / +590.0  37.0 / +582.9  21.4 / +517.3
+R0   241.3  120.9  59.5 / +285.6 12.2 / +577.1 120.5 / +353.5 47.0 / +560.0  17.5 / +523.4
+R1   251.1  120.9  56.2 / +302.0 10.0 / +584.3 111.3 / +376.9 52.0 / +557.5  14.0 / +526.9
+R2   274.2  120.9  59.3 / +375.0 13.8 / +586.4 114.8 / +423.3 81.5 / +555.8  14.1 / +533.3
+R3   284.0  120.9  61.5 / +347.7 12.9 / +588.5 105.7 / +408.7 87.7 / +545.8  15.5 / +516.8
+R4   241.3  23.2   19.0 / +437.3 69.5 / +542.3 89.1 / +404.4  105.2 / +428.5 25.0 / +517.3
+R5   251.1  23.2   61.1 / +397.0 66.3 / +556.2 115.7 / +308.1 107.6 / +433.4 30.0 / +514.8
+R6   307.1  120.9  76.3 / +362.5 36.4 / +571.2 120.7 / +369.8 85.9 / +546.6  32.9 / +500.4
 ==== ====== ====== ============= ============= ============== ============== =============
 
 The far banks are reached within the read-modify-write bound with one station
@@ -215,15 +214,22 @@ each way. Every bank has the request, read and write station of the plan and
 no other register between the scheduler or the PE and its pins, and every
 crossbar segment of every bank meets setup at the slow corner with at least
 285 ps to spare (X1 of R0). The read-modify-write therefore stays at 8 cycles,
-as the testbench measured on the RTL and both netlists of run R6. The longest
+as the testbench measured on the RTL and both netlists of run R7. The longest
 read, from bank R5 through its read station to the PE operand register (X3 and
-X4), is 165.8 um of wire on the median bit and at most 200.1 um.
+X4), is 165.6 um of wire on the median bit and at most 201.2 um. The read
+select registers of the factor store (``r_select_q3``), which pick the read
+station that drives the operand register, belong to no segment. Their paths to
+the operand register have +249.4 ps of setup slack, the least of the crossbar.
 
 The request and read stations of banks R4 and R5 were placed in the spine and
 not beside their banks in the south row (the read station of R4 at y 72 to
-87 um, its read pins at y 23 um). The longest paths of X2 and X3 of these
-banks are 65 to 98 um where the plan allows 10 um. X2 of R6 and D1 and X3 of R3, R6, D0 and D1 are 37
-to 47 um long. The setup slack of X2 and X3 stays above 548 ps in every bank.
+88 um, its read pins at y 23 um). The longest paths of X2 and X3 of these
+banks are 66.3 to 98.5 um where the plan allows 10 um. X2 of R6 and D1 and X3
+of R3, R6, D0 and D1 are 36.4 to 45.7 um long, and the other X2 and X3
+segments 10.0 to 18.9 um. The setup slack of X2 and X3 stays above 542 ps in
+every bank. The write station of R6 was placed beside R3 (43 of its 47
+registers at x 278 to 281 um), so X6 of R6 crosses R3 on M6 and is up to
+32.9 um long.
 
 5. Weight bus
 =============
@@ -246,23 +252,23 @@ H4   Weight output registers        East pins                          Port (455
                                                                        budget)
 ==== ============================== ================================== ======================
 
-The segments measured on the final layout of run R6 are listed below.
+The segments measured on the final layout of run R7 are listed below.
 
 === ========= ========== ====================================== ====================== ============ ===========
 Seg Median um Longest um Layers                                 Layers over the macros Setup ps, SS Hold ps, FF
 === ========= ========== ====================================== ====================== ============ ===========
-H1  2.1       41.0       M2 42%, M3 38%, M4 16%                 none                   +596.6       +23.0
-H2  58.9      106.1      M7 35%, M5 23%, M4 13%, M6 13%, M3 11% M7 57%, M5 29%, M6 14% +496.0       +20.3
-H3  99.3      140.4      M5 35%, M3 26%, M7 19%                 M5 60%, M7 30%, M6 10% +418.3       +189.4
-H4  13.4      34.2       M2 44%, M4 36%, M3 14%                 none                   +199.8       +39.2
+H1  2.1       27.9       M2 45%, M3 40%, M4 13%                 none                   +642.6       +22.9
+H2  59.2      101.7      M7 35%, M5 23%, M4 13%, M6 12%, M3 11% M7 54%, M5 35%, M6 11% +482.7       +19.7
+H3  99.4      141.1      M5 35%, M3 27%, M7 18%                 M5 63%, M7 27%         +416.4       +188.8
+H4  13.4      33.6       M2 43%, M4 35%, M3 14%                 none                   +204.9       +38.8
 === ========= ========== ====================================== ====================== ============ ===========
 
-The history write station lies at x 368 to 398 um, at the history channel
+The history write station lies at x 368 to 399 um, at the history channel
 (x 375 to 389 um), and the word register of the flush unit beside it, so H1 is
-short. The weight output registers lie at x 391 to 419 um in the spine, up to
-33 um from the east edge, and H4 is longer than the 5 um of the plan. H4 keeps
-199.8 ps of setup slack within the output budget. The restore took 3 cycles in
-the testbench on the RTL and both netlists of run R6.
+short. The weight output registers lie at x 390 to 420 um in the spine, up to
+34 um from the east edge, and H4 is longer than the 5 um of the plan. H4 keeps
+204.9 ps of setup slack within the output budget. The restore took 3 cycles in
+the testbench on the RTL and both netlists of run R7.
 
 6. Routing tracks
 =================
@@ -302,8 +308,10 @@ the banks of each channel half inside the channel keeps both crossings near
 half full. The placement must show that, or the multiplexer is split by
 channel in the RTL.
 
-These estimates were not measured again on the final layout. In run R6 the
-global router left no gcell edge short of tracks.
+These estimates were not measured again on the final layout. In run R7 the
+global router left no gcell edge short of tracks. Its tightest area lies in
+the history channel at the spine (x 381 to 383 um, y 58 to 60 um), at 108% of
+what the detailed router can fill.
 
 7. Measurement
 ==============
@@ -314,7 +322,10 @@ corner in sessions of their own, follows the wire of every timed path of each
 segment and bank, and fails when a segment matches no register, has no timed
 path, or has a net whose drawn wire does not join the driver to the load. Its
 report lists every segment of every bank and ends with the tables of this
-plan, ready to paste.
+plan, ready to paste. The register positions in the text are the extent of
+each register group in the final DEF of the run. The slack of the whole block
+and of the read select registers is taken from the worst path report of the
+flow (``make worst-paths``).
 
 The layer shares count the drawn wire of every net between the start and the
 end of a segment. A net that feeds several banks (X1, X5) is counted in full
