@@ -34,7 +34,7 @@ North  Scan                                  Scan access
 2.1 Pin order
 -------------
 
-The pins of run R6 stand on the edges as listed below. Positions are the
+The pins of run R7 stand on the edges as listed below. Positions are the
 centres of the pin shapes, measured along the edge from its south end (west and
 east edges) or its west end (south and north edges), and pins are numbered in
 the same direction. The hand-off file ``nulling_engine_pins.csv`` gives every
@@ -122,23 +122,28 @@ follow from a budget of 0, as L for an input and -L for an output.
 
 L is measured on the final layout with its extracted parasitics, in one timer
 session for each mode and corner, so there is one SDC for each pair. The
-values of run R6 are listed below, as ``scripts/view_figures.py`` reads them
+values of run R7 are listed below, as ``scripts/view_figures.py`` reads them
 from the SDC headers.
 
 ===== ===== ======= =====
 Mode  Slow  Typical Fast
 ===== ===== ======= =====
-func  260.0 208.4   181.9
-shift 262.1 209.3   182.0
+func  247.5 192.0   163.1
+shift 249.9 193.2   163.6
 ===== ===== ======= =====
 
 At the slow corner in mode ``func``, for example, the pilot inputs get
-``-max`` 624.0 ps and ``-min`` 260.0 ps, and the weight outputs get ``-max``
-195.0 ps and ``-min`` -260.0 ps. The sign-off counts the same budgets
+``-max`` 611.5 ps and ``-min`` 247.5 ps, and the weight outputs get ``-max``
+207.5 ps and ``-min`` -247.5 ps. The sign-off counts the same budgets
 from the one register nearest the mean, with that register's own early or late
-arrival. Its port slacks can therefore differ from those seen with the hand-off
-SDC by up to the derate on the tree (5% of L), which was not compared port by
-port.
+arrival, and the constraints of the flow do the same. Its port slacks can
+therefore differ from those seen with the hand-off SDC, in run R7 by more than
+the derate on the tree (5% of L). Where the worst path report of the flow and
+the read-back of section 6.2 name the same path, the output setup slack at
+``cfg_out_data[21]`` (slow corner) is 167.7 ps in the flow and 174.4 ps with
+the hand-off SDC, and the input hold slack at ``cfg_in_data[28]`` (fast
+corner) is 22.0 ps and 35.7 ps. The second pair differs by 13.7 ps, where 5%
+of L is 8.2 ps. No other port was compared.
 
 3. Clock and reset
 ==================
@@ -146,8 +151,8 @@ port.
 ``clk`` is the only clock: 909 ps (1.1 GHz) in mode ``func`` and 10 ns in mode
 ``shift``, with 30 ps setup and 8 ps hold uncertainty. The tree is rooted at the
 pin. Its insertion delay is at most 350 ps at the slow corner and its skew at
-most 80 ps. The slow Liberty view of run R6 gives 227.5 to 293.1 ps from the pin to
-the registers (section 6.3). The chip's clock tree to the FFT and the
+most 80 ps. The slow Liberty view of run R7 gives 216.1 to 279.2 ps from the
+pin to the registers (section 6.3). The chip's clock tree to the FFT and the
 precoder must match this insertion, because the port budgets of section 2.2
 count from the clock at the block's registers.
 
@@ -162,20 +167,21 @@ starts again with a new packet. SRAM contents survive a reset.
 ========
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid. The
-LEF of run R6 has 19 straps of ``VDD`` and 20 of ``VSS``, at a pitch of 21.6 um
-for each rail. The chip's grid connects to them from above. The figures below are estimates (section 10 of the Nulling
-engine specification gives their basis).
+LEF of run R7 has 19 straps of ``VDD`` and 20 of ``VSS``, at a pitch of 21.6 um
+for each rail. The chip's grid connects to them from above. The figures below
+are estimates (section 10 of the Nulling engine specification gives their
+basis). The power density is taken over the die of section 1.
 
-========================================== =====================
+========================================== ========================================
 Item                                       Value
-========================================== =====================
+========================================== ========================================
 Supply                                     0.7 V typical, 0.63 V at the slow corner
 Power, SRAMs (specification's estimate)    40.8 mW
 Power, logic and clock                     40 to 60 mW
-Current per rail at 0.7 V                  116 to 144 mA
-Power density                              1.5 to 1.8 W/mm2
+Current per rail at 0.7 V                  115 to 144 mA
+Power density                              1.3 to 1.6 W/mm2
 Static IR drop inside the block            at most 3% (21 mV), plan under 2%
-========================================== =====================
+========================================== ========================================
 
 The block's 3% is counted from its own M9 pins down to the cells. The drop in
 the chip's grid from the bumps to those pins adds to it, so the chip's budget
@@ -246,27 +252,35 @@ loads only the kit's LEF and its Liberty of that corner (cells and macros), the
 hand-off netlist and the hand-off SPEF (``scripts/sdc_readback.py`` with
 ``scripts/sdc_readback.tcl``). The check fails on any error or warning printed
 while the SDC is read, on a crash, and on a session that ends before its port
-reports. It then reports the worst slack of the paths from the inputs and to
-the outputs. The log of each session stays in
-``build/views_work/readback_MODE_CORNER.log`` and the verdicts are collected in
-``build/views_work/sdc_readback.rpt``. For run R6 every SDC was read without an
-error or warning, with the port slacks below (ps).
+reports. It then reports, for the paths from the inputs and to the outputs,
+the worst slack of the first path group that the timer returns. The log of
+each session stays in ``build/views_work/readback_MODE_CORNER.log`` and the
+verdicts are collected in ``build/views_work/sdc_readback.rpt``. For run R7
+every SDC was read without an error or warning, with the port slacks below
+(ps).
 
 ===== ======= =========== ========== ============ ===========
 Mode  Corner  Input setup Input hold Output setup Output hold
 ===== ======= =========== ========== ============ ===========
-func  slow    274.9       92.4       181.2        81.2
-func  typical 346.6       56.9       273.8        54.3
-func  fast    385.1       38.7       312.4        38.5
-shift slow    274.9       99.3       5649.8       120.1
-shift typical 346.6       63.0       5748.4       80.2
-shift fast    385.1       41.5       5800.4       57.8
+func  slow    278.1       80.3       174.4        82.3
+func  typical 349.1       50.8       277.3        55.7
+func  fast    387.3       35.7       314.5        40.2
+shift slow    278.1       92.3       5679.8       122.4
+shift typical 349.1       57.2       5765.0       82.6
+shift fast    387.3       38.6       5812.9       60.0
 ===== ======= =========== ========== ============ ===========
+
+In every row the input setup figure belongs to ``rst_n`` into the first
+stage of the reset synchronizer. Its path delay limit puts it in a path group
+of its own, which the timer returns first, so the input setup paths of the
+port budgets (clock group) are missing from the table. In the worst path
+report of the flow (mode ``func``, slow corner) the least of them is
++160.3 ps, from ``pilot_subband[1]``.
 
 6.3 Figures of the views
 ------------------------
 
-The figures below were read from the views of run R6 by
+The figures below were read from the views of run R7 by
 ``scripts/view_figures.py`` (``make views`` writes its output to
 ``build/views_work/figures.txt``). The script fails when the LEF, the GDS, the
 Liberty views and the pin and macro tables disagree on the outline, the pins
@@ -277,17 +291,17 @@ Figure                               Value                                     R
 ==================================== ========================================= =========
 Outline (um)                         423.954 x 144.180                         LEF
 Die in the GDS (um)                  423.954 x 144.180                         GDS
-Top cells in the GDS                 nulling_engine and 392 unreferenced cells GDS
+Top cells in the GDS                 nulling_engine and 394 unreferenced cells GDS
 Signal pins                          586                                       LEF
 Supply pins                          2                                         LEF
 Pin layers                           M4 M5 M9                                  LEF
 Obstructed metal layers              M1 M2 M3 M4 M5 M6 M7 M8 M9                LEF
 VDD straps, pitch (um)               19, 21.6                                  LEF
 VSS straps, pitch (um)               20, 21.6                                  LEF
-Instances                            206,632                                   netlist
-Fill, decap and tap cells among them 139,558                                   netlist
+Instances                            206,929                                   netlist
+Fill, decap and tap cells among them 139,839                                   netlist
 Macros                               21                                        netlist
-Nets with parasitics                 75,184                                    SPEF
+Nets with parasitics                 75,202                                    SPEF
 ==================================== ========================================= =========
 
 The Liberty figures are read from the tables at 20 ps of clock and data slew
@@ -300,25 +314,25 @@ of the group. The figures are in ps and are given below.
 Figure                      Slow     Typical  Fast
 =========================== ======== ======== ========
 Signal pins                 586      586      586
-Minimum period of clk       894.6    646.0    518.4
-Clock insertion, early      227.5    184.7    162.4
-Clock insertion, late       293.1    234.4    203.7
-Setup at pilot_*            57.4     26.3     13.3
-Hold at pilot_*             137.2    124.4    119.4
-Setup at cfg_* inputs       7.8      -22.9    -38.2
-Hold at cfg_* inputs        172.5    148.7    137.9
-Setup at beam_*             -22.5    -51.0    -67.0
-Hold at beam_*              149.8    137.0    132.9
-Setup at scan_in            -14.4    -38.2    -51.7
-Hold at scan_in             150.1    137.1    132.8
-Setup at rst_n              -24.8    -42.6    -53.7
+Minimum period of clk       895.2    644.3    513.0
+Clock insertion, early      216.1    169.5    144.9
+Clock insertion, late       279.2    216.9    184.0
+Setup at pilot_*            62.0     24.5     14.8
+Hold at pilot_*             157.4    125.5    114.3
+Setup at cfg_* inputs       15.6     -10.7    -23.3
+Hold at cfg_* inputs        166.1    138.0    123.5
+Setup at beam_*             -10.0    -34.8    -48.7
+Hold at beam_*              131.7    114.4    110.1
+Setup at scan_in            -9.3     -31.1    -41.5
+Hold at scan_in             143.4    123.8    115.7
+Setup at rst_n              -19.5    -32.1    -40.6
 Hold at rst_n               no check no check no check
-clk to weight_*, late       448.0    338.1    277.7
-clk to weight_*, early      363.1    283.0    239.4
-clk to cfg_* outputs, late  494.9    365.2    296.3
-clk to cfg_* outputs, early 376.4    285.4    235.1
-clk to scan_out, late       542.8    407.2    333.1
-clk to scan_out, early      390.2    295.6    243.4
+clk to weight_*, late       430.9    319.5    257.8
+clk to weight_*, early      351.0    267.3    221.5
+clk to cfg_* outputs, late  486.4    347.1    271.3
+clk to cfg_* outputs, early 363.7    269.4    217.9
+clk to scan_out, late       508.0    376.6    304.1
+clk to scan_out, early      377.7    280.1    226.2
 =========================== ======== ======== ========
 
 The input hold values are positive because the arcs are referred to the
@@ -328,7 +342,7 @@ block must hold its inputs for that time after the edge at the pin.
 6.4 Macro placement
 -------------------
 
-The 21 macros of run R6 are placed as listed below, with the lower left corner
+The 21 macros of run R7 are placed as listed below, with the lower left corner
 of each bounding box in um from the die origin. The placement names are those
 of the specification.
 
