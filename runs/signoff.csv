@@ -2,16 +2,16 @@ name,figure,value
 nulling_engine,bench_reestimate_cycles,20861
 nulling_engine,bench_restore_cycles,3
 nulling_engine,bench_rmw_cycles,8
-nulling_engine,cell_area_um2,10096.5
+nulling_engine,cell_area_um2,10078.3
 nulling_engine,core_area_um2,58690
 nulling_engine,die_area_um2,61125.7
 nulling_engine,excepted_endpoints,4
 nulling_engine,exceptions,6
-nulling_engine,hold_slack_ns,0.011516
+nulling_engine,hold_slack_ns,0.011665
 nulling_engine,max_delays_ns,0.5
 nulling_engine,period_ns,0.909
-nulling_engine,power_mw,160.056
-nulling_engine,setup_slack_ns,0.020137
+nulling_engine,power_mw,159.859
+nulling_engine,setup_slack_ns,0.019663
 nulling_engine,synth_cells,53115
 nulling_engine,timed_endpoints,55712
-nulling_engine,wire_length_um,790923
+nulling_engine,wire_length_um,783594
