@@ -15,7 +15,7 @@ detailed router's count after its last pass. Area is the standard-cell, tap
 and macro area of the final database. Utilization is the project's own
 figure, that area over the core area (``make utilization``), since the
 sign-off's figures count the bounding box. R2 and R3 are computed from their
-recorded area and core, R4 to R6 from their final databases (R4's record gave
+recorded area and core, R4 to R7 from their final databases (R4's record gave
 31,102 um2 without the taps). R0 and R1 recorded no core.
 
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
@@ -29,4 +29,5 @@ R3    282ece7   GDS, sign-off stopped   +15.2   0      +12.5  0        0     31,
 R4    22f911f   GDS and whole sign-off  +26.4   0      +11.8  0        0     31,357     53.4   ``r4_ir_drop.rst``
 R5    93961a4   GDS, sign-off stopped   +14.4   0      +12.2  0        0     31,553     53.8   ``r5_grid_and_scan_enable.rst``
 R6    36b6e77   SIGNOFF PASS            +20.1   0      +11.5  0        0     31,553     53.8   ``r6_scan_enable_eco.rst``
+R7    72862cb   SIGNOFF PASS, closure   +19.7   0      +11.7  0        0     31,534     53.7   ``r7_closure.rst``
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
