@@ -501,3 +501,38 @@ restore_cycles     From the edge that samples ``beam_strobe`` high to the edge a
 
 The restore path gives restore_cycles = 3 by design (section 5.2), and the
 testbench runs on the RTL print the same value.
+
+The figures measured in release run R8 are listed below. The RTL figures come
+from the sign-off's bench check (twelve runs on the RTL), and the netlist
+figures from its gate-level simulation of the same twelve runs on the
+synthesized and on the final routed netlist, each from three random starts and
+from all ones. A run prints a figure only where it measures it: the
+re-estimate in eight runs, the read-modify-write in eleven and the restore in
+nine. Every run that prints a figure gives the same value on the RTL and on
+both netlists, and only ``strobe_race`` ends its re-estimate two edges later.
+
+========================================= ======= ============ ======= =======
+Figure                                    RTL     Synthesized  Final   Limit
+========================================= ======= ============ ======= =======
+reestimate_cycles, seven runs             20,861  20,861       20,861  24,000
+reestimate_cycles, ``strobe_race``        20,863  20,863       20,863  24,000
+rmw_cycles                                8       8            8       10
+restore_cycles                            3       3            3       5
+========================================= ======= ============ ======= =======
+
+The lines below are quoted from the final netlist's run ``workload`` from the
+first random start (``gatesim/final/run.test=workload.seed1.log`` in the
+sign-off's report folder) and from its run ``strobe_race``::
+
+    FIGURE rmw_cycles 8
+    FIGURE reestimate_cycles 20861
+    FIGURE restore_cycles 3
+    BENCH PASS
+
+    FIGURE reestimate_cycles 20863
+
+The three figures are counts of clock edges. The simulations use the
+project's models of the SRAM macros, which are cycle-exact and carry no
+delay, so the counts do not rest on the macros' timing views. The macros'
+timing and power views are typical-only, and every figure of the datasheet
+that rests on them (SRAM read paths, power and IR drop) is an estimate.
