@@ -141,9 +141,13 @@ therefore differ from those seen with the hand-off SDC, in run R7 by more than
 the derate on the tree (5% of L). Where the worst path report of the flow and
 the read-back of section 6.2 name the same path, the output setup slack at
 ``cfg_out_data[21]`` (slow corner) is 167.7 ps in the flow and 174.4 ps with
-the hand-off SDC, and the input hold slack at ``cfg_in_data[28]`` (fast
-corner) is 22.0 ps and 35.7 ps. The second pair differs by 13.7 ps, where 5%
-of L is 8.2 ps. No other port was compared.
+the hand-off SDC. The input hold slack at ``cfg_in_data[28]`` (fast corner)
+is 22.0 ps and 35.7 ps, and the input setup slack at
+``pilot_subband[1]`` (slow corner) is 160.3 ps and 177.9 ps. The last two
+pairs differ by 13.7 ps (5% of L is 8.2 ps) and 17.6 ps (5% of L is 12.4 ps).
+The hand-off SDC is the more optimistic in all three, so a chip that times
+these ports with it should keep about 20 ps of margin. No other port was
+compared.
 
 3. Clock and reset
 ==================
@@ -252,30 +256,32 @@ loads only the kit's LEF and its Liberty of that corner (cells and macros), the
 hand-off netlist and the hand-off SPEF (``scripts/sdc_readback.py`` with
 ``scripts/sdc_readback.tcl``). The check fails on any error or warning printed
 while the SDC is read, on a crash, and on a session that ends before its port
-reports. It then reports, for the paths from the inputs and to the outputs,
-the worst slack of the first path group that the timer returns. The log of
-each session stays in ``build/views_work/readback_MODE_CORNER.log`` and the
-verdicts are collected in ``build/views_work/sdc_readback.rpt``. For run R7
-every SDC was read without an error or warning, with the port slacks below
-(ps).
+reports. It then reports the worst slack over all path groups of the paths
+from the inputs and to the outputs. The log of each session stays in
+``build/views_work/readback_MODE_CORNER.log`` and the verdicts are collected in
+``build/views_work/sdc_readback.rpt``. In release run R8 (the layout of run R7,
+rebuilt) every SDC was read without an error or warning, with the port slacks
+below (ps).
 
 ===== ======= =========== ========== ============ ===========
 Mode  Corner  Input setup Input hold Output setup Output hold
 ===== ======= =========== ========== ============ ===========
-func  slow    278.1       80.3       174.4        82.3
-func  typical 349.1       50.8       277.3        55.7
-func  fast    387.3       35.7       314.5        40.2
+func  slow    177.9       80.3       174.4        82.3
+func  typical 276.3       50.8       277.3        55.7
+func  fast    322.3       35.7       314.5        40.2
 shift slow    278.1       92.3       5679.8       122.4
 shift typical 349.1       57.2       5765.0       82.6
 shift fast    387.3       38.6       5812.9       60.0
 ===== ======= =========== ========== ============ ===========
 
-In every row the input setup figure belongs to ``rst_n`` into the first
-stage of the reset synchronizer. Its path delay limit puts it in a path group
-of its own, which the timer returns first, so the input setup paths of the
-port budgets (clock group) are missing from the table. In the worst path
-report of the flow (mode ``func``, slow corner) the least of them is
-+160.3 ps, from ``pilot_subband[1]``.
+The worst input setup path in mode ``func`` is ``pilot_subband[1]`` at the slow
+corner and ``cfg_out_ready`` into ``cfg_in_ready`` at the typical and fast
+corners. In mode ``shift`` it is ``rst_n`` into the first stage of the reset
+synchronizer, whose 500 ps path delay limit does not scale with the period.
+The flow's worst path report gives +160.3 ps for the ``pilot_subband[1]`` path
+at the slow corner, 17.6 ps less than the read-back. In run R7 the read-back
+reported the first path group only, so its input setup column showed
+``rst_n`` in every row. The script was corrected before run R8.
 
 6.3 Figures of the views
 ------------------------
