@@ -13,10 +13,11 @@ from the flow's final report otherwise. WNS and TNS are setup figures. Overflow 
 router's count of gcell edges over capacity without free tracks, and DRC the
 detailed router's count after its last pass. Area is the standard-cell, tap
 and macro area of the final database. Utilization is the project's own
-figure, that area over the core area (``make utilization``), since the
-sign-off's figures count the bounding box. R2 and R3 are computed from their
-recorded area and core, R4 to R7 from their final databases (R4's record gave
-31,102 um2 without the taps). R0 and R1 recorded no core.
+figure, that area over the core area (``make utilization``). In R7 the
+sign-off's own utilisation figure gave the same 53.73%. R2 and R3 are computed from their
+recorded area and core, and R4 to R8 from their final databases. R4's record
+gave 31,102 um2 without the taps. R8 rebuilt the layout of R7 from an empty
+build folder, with the same netlists, DEF and SPEF. R0 and R1 recorded no core.
 
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
 Run   Commit    Stage reached           WNS     TNS    Hold   Overflow DRC   Area um2   Util % Record
@@ -30,4 +31,5 @@ R4    22f911f   GDS and whole sign-off  +26.4   0      +11.8  0        0     31,
 R5    93961a4   GDS, sign-off stopped   +14.4   0      +12.2  0        0     31,553     53.8   ``r5_grid_and_scan_enable.rst``
 R6    36b6e77   SIGNOFF PASS            +20.1   0      +11.5  0        0     31,553     53.8   ``r6_scan_enable_eco.rst``
 R7    72862cb   SIGNOFF PASS, closure   +19.7   0      +11.7  0        0     31,534     53.7   ``r7_closure.rst``
+R8    f782d1b   SIGNOFF PASS, release   +19.7   0      +11.7  0        0     31,534     53.7   ``r8_release.rst``
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
