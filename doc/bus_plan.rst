@@ -75,7 +75,8 @@ slack at the fast corner, each in a timing session with only that corner
 loaded and the final extraction of the flow read for it. The figures are
 reported and not judged here, because the sign-off judges slack on its own
 extraction of the layout. For the block as a whole, the final extraction of
-the flow gives +13.8 ps of setup slack and +12.2 ps of hold slack in run R7.
+the flow gives +13.8 ps of setup slack and +12.2 ps of hold slack in run R7,
+and the sign-off's extraction gives +19.7 ps and +11.7 ps.
 
 2. Pilot write bus
 ==================
