@@ -116,7 +116,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement with the equivalence check of the placed
 netlist, the floorplan and scan target check, the timing coverage check and
 the early sign-off run on the placed layout, and the project's four-state and
-scan shift simulations. It took about 12 minutes in a clean clone with an
+scan shift simulations. It took about 8 minutes in a clean clone with an
 empty home folder.
 
 `make signoff` rebuilds every stage from RTL to GDS, runs the project's own
