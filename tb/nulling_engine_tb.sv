@@ -2145,6 +2145,195 @@ module nulling_engine_tb;
   endtask
 
   // ==========================================================================
+  // Gap count past 65,536 idle cycles
+  // ==========================================================================
+
+  // A burst left idle with the gap close off (BURST_GAP = 0) for longer than
+  // a 16-bit count holds, then BURST_GAP written. Interface datasheet,
+  // section 8: BURST_GAP written during a burst applies to the running gap
+  // count, and a burst that has been idle for BURST_GAP cycles or more then
+  // closes at once (section 4.1 for the close and the discard).
+  //
+  // Edges. The last snapshot of the burst is sampled at edge e, and the
+  // write applies at edge W = e + N, the edge after which its response is
+  // presented (section 7.1), so BURST_GAP holds the new value G from edge W
+  // on and the gap close first judges with it at edge W+1. No snapshot is
+  // sampled at edges e+1 to W+1, which is N+1 >= G edges, so the close fires
+  // at edge W+1, the next edge, as it fires at edge e+BURST_GAP in section
+  // 4.1. The probe, a snapshot sampled at edge W+2 (e+BURST_GAP+1 there), is
+  // then early after a close, or opens a new burst after a discard. The
+  // bench keeps edge W+1 idle, since a snapshot there would restart the gap
+  // count. (Were the new value already judged at edge W, the close would
+  // fire at W and the probe would meet the same outcome.)
+  int unsigned gap_write_delay = 0;
+
+  // Write of BURST_GAP whose data word is transferred at edge W minus the
+  // response delay measured at the start, so that it applies at edge W, and
+  // the probe of the given subband sampled at edge W + probe_offset
+  task automatic gap_write_at(input logic [31:0] gap, input int unsigned write_edge, input int probe_offset,
+                              input int probe_subband);
+    logic [31:0] header;
+    int unsigned header_edge;
+    int unsigned data_edge;
+    int unsigned probe_edge;
+    link_acquire();
+    while (edge_count + 24 < write_edge - gap_write_delay) begin
+      @(negedge clk);
+    end
+    link_tag      = (link_tag + 1) % 256;
+    cfg_expecting = 1'b1;
+    link_send({2'(COMMAND_WRITE), 14'(random_word()), 8'(link_tag), ADDR_BURST_GAP}, header_edge);
+    while (cfg_in_ready !== 1'b1 || edge_count + 1 < write_edge - gap_write_delay) begin
+      @(negedge clk);
+    end
+    if (edge_count + 1 != write_edge - gap_write_delay) begin
+      fail($sformatf("BURST_GAP data word for edge %0d came %0d edges late", write_edge - gap_write_delay,
+                     edge_count + 1 - (write_edge - gap_write_delay)));
+    end
+    response_edge = 0;
+    cfg_in_valid  = 1'b1;
+    cfg_in_data   = gap;
+    data_edge     = edge_count + 1;
+    @(negedge clk);
+    cfg_in_valid = 1'b0;
+    cfg_in_data  = random_word();
+    probe_edge   = 0;
+    fork
+      link_receive(data_edge + REGISTER_RESPONSE, 1'b1, header);
+      begin
+        // drive_pilot waits for the next falling edge itself
+        while (edge_count + 2 < write_edge + probe_offset) begin
+          @(negedge clk);
+        end
+        drive_pilot(probe_subband, random_wide(), probe_edge);
+        pilot_idle(1);
+      end
+    join
+    cfg_expecting   = 1'b0;
+    link_busy       = 1'b0;
+    last_pilot_edge = probe_edge;
+    if (header[31:30] !== 2'(RESPONSE_WRITTEN) || header[19:0] !== {4'b0, 8'(link_tag), ADDR_BURST_GAP}) begin
+      fail($sformatf("write of %h to BURST_GAP answered %h", gap, header));
+    end
+    if (response_edge != write_edge || probe_edge != write_edge + probe_offset) begin
+      fail($sformatf("BURST_GAP write answered after edge %0d and probe sampled at %0d, planned %0d and %0d",
+                     response_edge, probe_edge, write_edge, write_edge + probe_offset));
+    end
+  endtask
+
+  // One scenario from a fresh burst: idle_edges edges without a snapshot
+  // after its last one (N above), then BURST_GAP = gap written at edge W and
+  // the probe at W+2. With full_subband >= 0 the burst holds the 16
+  // snapshots of that subband from case slot 0 and is estimated for beam,
+  // and the probe goes to the same subband (surplus, were the burst still
+  // open). Otherwise it holds three snapshots of subbands 25, 11 and 25 and
+  // is discarded, and the probe goes to subband 7.
+  task automatic gap_wrap_scenario(input int idle_edges, input logic [31:0] gap, input int full_subband,
+                                   input int beam);
+    int unsigned last_edge;
+    int unsigned write_edge;
+    int unsigned close_edge;
+    int unsigned sample_edge;
+    logic [31:0] cycles;
+    string       name;
+    name = $sformatf("a burst idle %0d edges and BURST_GAP %0d", idle_edges, gap);
+    register_write(ADDR_BURST_GAP, '0);
+    register_write(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE | CONTROL_CLEAR_SURPLUS | CONTROL_CLEAR_EARLY |
+                                 CONTROL_CLEAR_DISCARDED);
+    if (full_subband >= 0) begin
+      configure_burst(0, beam);
+      send_subbands(0, 32'd1 << full_subband);
+      last_edge = last_pilot_edge;
+    end else begin
+      new_burst();
+      for (int pilot = 0; pilot < 3; pilot++) begin
+        drive_pilot(pilot == 1 ? 11 : 25, random_wide(), sample_edge);
+      end
+      pilot_idle(1);
+      last_edge       = sample_edge;
+      last_pilot_edge = sample_edge;
+    end
+    write_edge = last_edge + idle_edges;
+    close_edge = write_edge + 1;
+    $display("gap_wrap: %s: last snapshot at edge %0d, write at W = %0d, close expected at W+1, probe at W+2", name,
+             last_edge, write_edge);
+
+    // Still open with the gap close off, shortly before the write
+    pilot_idle(int'(write_edge - 80 - edge_count));
+    register_expect(ADDR_STATUS, 32'h0000_0014, '1, $sformatf("STATUS before the write after %s", name));
+    gap_write_at(gap, write_edge, 2, full_subband >= 0 ? full_subband : 7);
+
+    if (full_subband >= 0) begin
+      // Closed at W+1: re-estimate and quiet time running, no burst open,
+      // and the probe at W+2 early
+      close_burst(0, beam, 1'b1);
+      register_expect(ADDR_STATUS, 32'h0000_0003, 32'h0000_0027, $sformatf("STATUS after %s", name));
+      register_expect(ADDR_EARLY_DROPS, 32'd1, '1, $sformatf("EARLY_DROPS after a probe at W+2 after %s", name));
+      register_expect(ADDR_SURPLUS_DROPS, '0, '1, $sformatf("SURPLUS_DROPS after a probe at W+2 after %s", name));
+      finish_estimate(1'b1);
+      check_precoder(name);
+      check_history_window(beam, full_subband, random_range(0, 6));
+      register_read(ADDR_REESTIMATE_CYCLES, cycles);
+      $display("gap_wrap: %s: REESTIMATE_CYCLES %0d, update stream %0d edges after W+1", name, cycles,
+               update_start_edge - close_edge);
+      if (cycles > update_start_edge - close_edge || cycles + 16 < update_start_edge - close_edge) begin
+        fail($sformatf("REESTIMATE_CYCLES %0d after %s does not count from a close at W+1, %0d edges before the update stream",
+                       cycles, name, update_start_edge - close_edge));
+      end
+    end else begin
+      // Discarded at W+1 with no re-estimate, and the probe at W+2 opens a
+      // new burst
+      register_expect(ADDR_STATUS, 32'h0000_0034, '1, $sformatf("STATUS after %s", name));
+      register_expect(ADDR_ESTIMATED_MASK, estimated_mask, '1, $sformatf("ESTIMATED_MASK after %s", name));
+      register_expect(ADDR_EARLY_DROPS, '0, '1, $sformatf("EARLY_DROPS after %s", name));
+      register_expect(ADDR_SURPLUS_DROPS, '0, '1, $sformatf("SURPLUS_DROPS after %s", name));
+      // The probe's burst, idle for more than one cycle, is discarded at once
+      register_write(ADDR_BURST_GAP, 32'd1);
+      register_expect(ADDR_STATUS, 32'h0000_0030, '1, $sformatf("STATUS after BURST_GAP 1 following %s", name));
+    end
+  endtask
+
+  // Scenarios, N = idle edges from the last snapshot to the write:
+  //
+  //   N       N mod 65,536  BURST_GAP  burst               release 1.0
+  //   65,535  65,535        65,535     discarded           closes at once
+  //   65,536  0             100        subband 17 full     held open
+  //   65,556  20            100        discarded           held open
+  //   65,637  101           100        subband 2 full      closes at once
+  //
+  // Every scenario checks STATUS before the write (burst open, gap close
+  // off) and after it, the write's edge and the probe. The two discards check
+  // STATUS.DISCARDED, that the probe opens a new burst, and that
+  // ESTIMATED_MASK is unchanged. The two full subbands check the early probe,
+  // and after the re-estimate ESTIMATED_MASK, OVERFLOW_MASK, STATUS, the
+  // weights on the update stream (beam 0, then beam 3 after a restore) and
+  // through HISTORY_DATA against the model's case random_b2_099, and that
+  // REESTIMATE_CYCLES counts from a close at W+1. A gap count that wraps at
+  // 65,536 holds the second and third bursts open: the probe restarts their
+  // count and they close BURST_GAP edges after it.
+  task automatic run_gap_wrap();
+    int unsigned data_edge;
+    int unsigned written_edge;
+    watchdog_edges = 275000;
+    start_up();
+    load_burst(0, "random_b2_099", 0);
+
+    // Response delay of a write, used to place the four writes
+    timed_write(ADDR_BURST_GAP, '0, -1, 0, data_edge, written_edge);
+    gap_write_delay = written_edge - data_edge;
+    if (written_edge == 0 || gap_write_delay < 1 || gap_write_delay > REGISTER_RESPONSE) begin
+      fail($sformatf("BURST_GAP write answered after edge L+%0d", int'(written_edge - data_edge)));
+      return;
+    end
+
+    gap_wrap_scenario(65535, 32'd65535, -1, 0);
+    gap_wrap_scenario(65536, 32'd100, 17, 0);
+    gap_wrap_scenario(65556, 32'd100, -1, 0);
+    strobe_and_check(3);
+    gap_wrap_scenario(65637, 32'd100, 2, 3);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2205,6 +2394,7 @@ module nulling_engine_tb;
       "counters":          run_counters();
       "factor_window":     run_factor_window();
       "close_after_quiet": run_close_after_quiet();
+      "gap_wrap":          run_gap_wrap();
       default:             fail($sformatf("unknown test %s", test));
     endcase
     end_run();
