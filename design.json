@@ -52,7 +52,8 @@
       "+test=strobe_race",
       "+test=counters",
       "+test=factor_window",
-      "+test=close_after_quiet"
+      "+test=close_after_quiet",
+      "+test=gap_wrap"
     ]
   },
   "spec": "doc/plan.rst",
