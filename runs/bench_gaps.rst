@@ -48,6 +48,11 @@ time                                               clear closes at its gap 140 e
                                                    and EST_BEAM written after that close are not used,
                                                    and REESTIMATE_CYCLES (1,638) counts from the close
                                                    (update stream 1,644 edges after it).
+BURST_GAP written after 65,536   gap_wrap          Bursts idle 65,535, 65,536, 65,556 and 65,637 edges  fail
+idle cycles (issue 11)                             with the gap close off must close (or be discarded)
+                                                   at the edge after the BURST_GAP write (65,535, then
+                                                   100). Fails on release 1.0, whose 16-bit gap count
+                                                   wraps, at 65,536 and 65,556; on tb/pending.
 ================================ ================= ==================================================== ======
 
 The datasheet names a snapshot by the edge that samples it (section 4.2) and
@@ -150,7 +155,8 @@ Gate-level simulation of the new runs was not run, because this record's
 build holds no netlists. At the gate-level speed of run R6 each new run would
 take about 30 s (estimate).
 
-A scratch probe found a miss that no committed run covers. With the gap close
+A scratch probe found the miss below, which run ``gap_wrap`` now covers (it
+fails on release 1.0 and stands in ``tb/pending``). With the gap close
 off (BURST_GAP = 0), a burst holding one full subband was left idle for 65,556
 cycles, and BURST_GAP was then written as 100. STATUS read 00000014
 afterwards, so the burst stayed open, where the interface datasheet (section

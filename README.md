@@ -94,8 +94,9 @@ Open items:
 - A probe outside the committed bench found that the capture buffer's 16-bit
   gap count wraps after 65,536 idle cycles. A burst left idle that long with
   the gap close off (BURST_GAP = 0) does not close at once when BURST_GAP is
-  then written, as the interface datasheet (section 8) requires. No committed
-  run covers it, and the RTL is unchanged (`runs/bench_gaps.rst`).
+  then written, as the interface datasheet (section 8) requires. The bench's
+  run `gap_wrap` covers it and fails on release 1.0 (`tb/pending`), and the
+  RTL is unchanged (`runs/bench_gaps.rst`).
 - Five surviving mutants were analysed as changing nothing at the ports under
   legal inputs (`runs/bench_gaps.rst`); no formal proof was run for them.
 - INTERNAL_PES = 2 is tested only in the array's unit bench.
