@@ -121,6 +121,7 @@ module nulling_engine_tb;
   real         period_ns;
   int unsigned period_ps;
   int unsigned edge_count     = 0;
+  int unsigned earlier_edges  = 0;
   int unsigned watchdog_edges = 200000;
 
   initial begin
@@ -139,6 +140,8 @@ module nulling_engine_tb;
     end
   end
 
+  // restart_bench() sets the count back to zero, so that a second run in
+  // one simulation keeps its watchdog and its edge numbers.
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
   end
@@ -156,6 +159,7 @@ module nulling_engine_tb;
 
   int          failures     = 0;
   int unsigned random_state = 32'h2545_F491;
+  int unsigned random_start = 32'h2545_F491;
 
   function automatic void fail(input string message);
     failures++;
@@ -2356,8 +2360,8 @@ module nulling_engine_tb;
     if (restore_measured) begin
       $display("FIGURE restore_cycles %0d", restore_figure);
     end
-    $display("run: %0d edges, %0d re-estimates, %0d update streams, %0d restores, %0d words checked", edge_count,
-             estimates_done, update_streams, restores_done, words_seen);
+    $display("run: %0d edges, %0d re-estimates, %0d update streams, %0d restores, %0d words checked",
+             earlier_edges + edge_count, estimates_done, update_streams, restores_done, words_seen);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2366,21 +2370,50 @@ module nulling_engine_tb;
     $finish;
   endtask
 
-  initial begin
-    string       test;
-    int unsigned seed;
+  // Bench state as at time zero, for the second run of one simulation. The
+  // random stream starts again, so that the run drives the stimulus that it
+  // drives alone. Failures, counts and figures are kept, so that either run
+  // fails the pair and each figure is the larger of the two.
+  task automatic restart_bench();
+    judging           = 1'b0;
+    resets_applied    = 0;
+    earlier_edges     = earlier_edges + edge_count;
+    edge_count        = 0;
+    watchdog_edges    = 200000;
+    random_state      = random_start;
     clear_streams();
     clear_history();
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state = seed * 32'h9E37_79B9 + 32'h2545_F491;
-      if (random_state == 0) begin
-        random_state = 1;
-      end
-    end
-    void'($value$plusargs("cases=%s", case_folder));
+    estimate_pending   = 1'b0;
+    estimate_unchecked = 1'b0;
+
+    // Link, pilot and strobe drivers
+    link_tag          = 0;
+    link_backpressure = 1'b0;
+    cfg_expecting     = 1'b0;
+    cfg_in_valid      = 1'b0;
+    cfg_in_data       = '0;
+    cfg_out_ready     = 1'b1;
+    pilot_valid       = 1'b0;
+    pilot_subband     = '0;
+    pilot_data        = '0;
+    beam_strobe       = 1'b0;
+    beam_index        = '0;
+
+    // Bursts, registers and timed writes
+    new_burst();
+    last_pilot_edge     = 0;
+    full_edge           = 0;
+    estimated_mask      = '0;
+    overflow_mask       = '0;
+    est_beam_register   = '0;
+    traffic_stop        = 1'b0;
+    gap_write_delay     = 0;
+    response_edge       = 0;
+    update_start_cycles = 0;
+    update_start_edge   = 0;
+  endtask
+
+  task automatic run_test(input string test);
     case (test)
       "workload":          run_workload();
       "reset":             run_reset();
@@ -2397,6 +2430,34 @@ module nulling_engine_tb;
       "gap_wrap":          run_gap_wrap();
       default:             fail($sformatf("unknown test %s", test));
     endcase
+  endtask
+
+  // +then=NAME runs a second test after the first, from a reset of its own.
+  // The first run keeps the 200 judged edges that end_run gives it.
+  initial begin
+    string       test;
+    string       then_test;
+    int unsigned seed;
+    clear_streams();
+    clear_history();
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = seed * 32'h9E37_79B9 + 32'h2545_F491;
+      if (random_state == 0) begin
+        random_state = 1;
+      end
+    end
+    random_start = random_state;
+    void'($value$plusargs("cases=%s", case_folder));
+    run_test(test);
+    if ($value$plusargs("then=%s", then_test)) begin
+      repeat (200) @(negedge clk);
+      $display("run %s: %0d edges, %0d failed checks; %s follows", test, edge_count, failures, then_test);
+      restart_bench();
+      run_test(then_test);
+    end
     end_run();
   end
 
