@@ -43,7 +43,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset",
-      "+test=empty_history",
+      "+test=empty_history +then=close_after_quiet",
       "+test=partial_burst",
       "+test=quiet_time",
       "+test=zero_and_silent",
@@ -52,7 +52,6 @@
       "+test=strobe_race",
       "+test=counters",
       "+test=factor_window",
-      "+test=close_after_quiet",
       "+test=gap_wrap"
     ]
   },
