@@ -18,42 +18,41 @@ runs. INTERNAL_PES = 2 is still tested only in the array's unit bench.
 
 The gaps and the checks that now cover them are listed below.
 
-================================ ================= ==================================================== ======
-Gap                              Run               Check                                                Result
-================================ ================= ==================================================== ======
-Factor window values             factor_window     Both parts of all 35 factor words of subbands 3, 30, pass
-                                                   12 and 21 (all nine banks, every subband address
-                                                   bit at 0 and 1) against the model after their update
-                                                   jobs. A FACTOR_DATA read issued during a re-estimate
-                                                   answers after its end with the model's d(7) of
-                                                   subband 21.
-Counter saturation               counters,         EARLY_DROPS (through the quiet times of four         pass
-                                 factor_window,    bursts), SURPLUS_DROPS (subband 30 of an open burst)
-                                 close_after_quiet and DISABLED_DROPS each read 65,534, then 65,535,
-                                                   then 65,535 after three more drops. A clear then
-                                                   reads 0 and one more drop 1.
-Counter clear against a drop     counters          For each counter, a CONTROL clear whose response is  pass
-in one cycle                                       presented after edge W, with one drop sampled at
-                                                   W-1, W or W+1, reads 0, 0 and 1.
-Burst close between the two      factor_window     Two-subband bursts close at their gap after one      pass
-DIAG_INIT packets                                  half is written and before the other, low half first
-                                                   and then high half first. Weights on the update
-                                                   stream and all factor words match the model at
-                                                   DIAG_INIT 00_0000_0100 and 02_0001_0000, one half
-                                                   each of the old 00_0001_0000 and the new
-                                                   02_0000_0100.
-Gap close just after the quiet   close_after_quiet A burst opened at the first STATUS poll with QUIET   pass
-time                                               clear closes at its gap 140 edges before the previous
-                                                   re-estimate's update stream. FORGET, DIAG_INIT_HIGH
-                                                   and EST_BEAM written after that close are not used,
-                                                   and REESTIMATE_CYCLES (1,638) counts from the close
-                                                   (update stream 1,644 edges after it).
-BURST_GAP written after 65,536   gap_wrap          Bursts idle 65,535, 65,536, 65,556 and 65,637 edges  fail
-idle cycles (issue 11)                             with the gap close off must close (or be discarded)
-                                                   at the edge after the BURST_GAP write (65,535, then
-                                                   100). Fails on release 1.0, whose 16-bit gap count
-                                                   wraps, at 65,536 and 65,556; on tb/pending.
-================================ ================= ==================================================== ======
+========================================== ================= ==================================================== ======
+Gap                                        Run               Check                                                Result
+========================================== ================= ==================================================== ======
+Factor window values                       factor_window     Both parts of all 35 factor words of subbands 3, 30, pass
+                                                             12 and 21 (all nine banks, every subband address bit
+                                                             at 0 and 1) against the model after their update
+                                                             jobs. A FACTOR_DATA read issued during a re-estimate
+                                                             answers after its end with the model's d(7) of
+                                                             subband 21.
+Counter saturation                         counters,         EARLY_DROPS (through the quiet times of four         pass
+                                           factor_window,    bursts), SURPLUS_DROPS (subband 30 of an open burst)
+                                           close_after_quiet and DISABLED_DROPS each read 65,534, then 65,535,
+                                                             then 65,535 after three more drops. A clear then
+                                                             reads 0 and one more drop 1.
+Counter clear against a drop in one cycle  counters          For each counter, a CONTROL clear whose response is  pass
+                                                             presented after edge W, with one drop sampled at
+                                                             W-1, W or W+1, reads 0, 0 and 1.
+Close between the two DIAG_INIT packets    factor_window     Two-subband bursts close at their gap after one half pass
+                                                             is written and before the other, low half first and
+                                                             then high half first. Weights on the update stream
+                                                             and all factor words match the model at DIAG_INIT
+                                                             00_0000_0100 and 02_0001_0000, one half each of the
+                                                             old 00_0001_0000 and the new 02_0000_0100.
+Gap close just after the quiet time        close_after_quiet A burst opened at the first STATUS poll with QUIET   pass
+                                                             clear closes at its gap 140 edges before the
+                                                             previous re-estimate's update stream. FORGET,
+                                                             DIAG_INIT_HIGH and EST_BEAM written after that close
+                                                             are not used, and REESTIMATE_CYCLES (1,638) counts
+                                                             from the close (update stream 1,644 edges after it).
+BURST_GAP written after 65,536 idle cycles gap_wrap          Bursts idle 65,535, 65,536, 65,556 and 65,637 edges  fail
+                                                             with the gap close off must close (or be discarded)
+                                                             at the edge after the BURST_GAP write (65,535, then
+                                                             100). Fails on release 1.0, whose 16-bit gap count
+                                                             wraps, at 65,536 and 65,556; on tb/pending.
+========================================== ================= ==================================================== ======
 
 The datasheet names a snapshot by the edge that samples it (section 4.2) and
 lets a write apply at the edge that presents its response (section 7.1). The
@@ -68,23 +67,23 @@ in a scratch copy of the RTL under ``build/``, each behind its own plusarg, and
 the runs were simulated with and without them. Without a fault all twelve runs
 pass.
 
-============================================= ================= ==============================================================
-Planted fault                                 Run               First failure
-============================================= ================= ==============================================================
-A drop that meets a clear is counted          counters          ``EARLY_DROPS after a clear at W with a drop sampled at W
-(EARLY_DROPS)                                                   reads 00000002, expected 00000000``
-SURPLUS_DROPS wraps at its top                factor_window     ``SURPLUS_DROPS after three drops at the top reads 00000002,
-                                                                expected 0000ffff``
-DISABLED_DROPS wraps at its top               close_after_quiet ``DISABLED_DROPS after three drops at the top reads
-                                                                00000002``
-EARLY_DROPS wraps at its top                  counters          ``EARLY_DROPS after three drops at the top reads 00000002``
-First jobs take the DIAG_INIT register, not   factor_window,    ``update beam 0 subband 3: data 00320067..., expected
-the copy of the close                         close_after_quiet 00a9020c...``
-REESTIMATE_CYCLES counts from the start of a  close_after_quiet ``REESTIMATE_CYCLES 1503 does not count from the close, 1644
-waiting burst                                                   edges before the update stream``
-Bit 0 of FACTOR_DATA part 0 inverted          factor_window     ``FACTOR_DATA bank 0 address 12 part 0 (subband 3, operation
-                                                                0) reads 00000bb1, model diag_init_split/factors0 00000bb0``
-============================================= ================= ==============================================================
+=============================================== ================= ==============================================================
+Planted fault                                   Run               First failure
+=============================================== ================= ==============================================================
+A drop meeting a clear is counted (EARLY_DROPS) counters          ``EARLY_DROPS after a clear at W with a drop sampled at W
+                                                                  reads 00000002, expected 00000000``
+SURPLUS_DROPS wraps at its top                  factor_window     ``SURPLUS_DROPS after three drops at the top reads 00000002,
+                                                                  expected 0000ffff``
+DISABLED_DROPS wraps at its top                 close_after_quiet ``DISABLED_DROPS after three drops at the top reads
+                                                                  00000002``
+EARLY_DROPS wraps at its top                    counters          ``EARLY_DROPS after three drops at the top reads 00000002``
+First jobs take DIAG_INIT, not the close's copy factor_window,    ``update beam 0 subband 3: data 00320067..., expected
+                                                close_after_quiet 00a9020c...``
+REESTIMATE_CYCLES from a waiting burst's start  close_after_quiet ``REESTIMATE_CYCLES 1503 does not count from the close, 1644
+                                                                  edges before the update stream``
+Bit 0 of FACTOR_DATA part 0 inverted            factor_window     ``FACTOR_DATA bank 0 address 12 part 0 (subband 3, operation
+                                                                  0) reads 00000bb1, model diag_init_split/factors0 00000bb0``
+=============================================== ================= ==============================================================
 
 The last fault passes the runs partial_burst and reset, which checked only the
 format of the factor window before.
@@ -92,38 +91,39 @@ format of the factor window before.
 Surviving mutants
 =================
 
-The mutant check (``--only bench,coverage,mutants --out build/signoff/mutants``,
-commit c6c9f25) drew the same mutants as run R6, 30 over all modules and 20
-in control logic after the same replacements, and gave the same verdicts: 28 of
-30 and 17 of 20 caught, with the same five survivors. Each survivor was also planted by hand in the scratch copy, and all twelve runs
+The mutant check (``--only bench,coverage,mutants --out
+build/signoff/mutants``, commit c6c9f25) drew the same mutants as run R6, 30
+over all modules and 20 in control logic after the same replacements, and gave
+the same verdicts: 28 of 30 and 17 of 20 caught, with the same five survivors.
+Each survivor was also planted by hand in the scratch copy, and all twelve runs
 pass with each of them. None can be exposed by a legal input sequence, for the
 reasons below. No formal proof was run.
 
-================================================ ===================================================================
-Survivor                                         Reason it changes nothing at the ports
-================================================ ===================================================================
-1: ``flush_unit.sv:86``, side bit of the         The inverted bit selects the other of the two word registers, both
-residual tag inverted                            when the weights are shifted in and when the word is written. All
-                                                 seven weights of a subband rewrite its word before it is written,
-                                                 so every history word is unchanged.
-21: ``scheduler.sv:480``, bit 4 of ``pair_b``    The mutated value is loaded only at the beat end of the last flush
-stuck at 1 where ``generator_flush`` is set      job. The generator then stops with side 0, so no job reads
-                                                 ``pair_b`` until the next start loads it again.
-91: ``scheduler.sv:765``, stage 3 of the         In reset the stage takes stage 2 instead of clearing its valid
-boundary pipeline loads in reset                 bit. A legal reset (``rst_n`` low for at least three edges) holds
-                                                 the core reset for two edges, so stage 2 is already clear at the
-                                                 second, and the boundary PE's valid has its own reset. The reset
-                                                 run was repeated in a scratch copy at all 28 phases of a beat,
-                                                 with three and with two edges low, and never failed.
-108: ``capture_buffer.sv:220``, write station    The station repeats, in reset, the write of the last accepted
-valid set in reset                               snapshot. Its bank, address and data registers load only with an
-                                                 accepted snapshot, so the word written is the one already there.
-                                                 After power-up the word is random, but the scheduler reads only
-                                                 slots that snapshots of the current burst have written.
-112: ``capture_buffer.sv:340``, read station     The read data valid rises in reset and loads the scheduler's
-valid set in reset                               snapshot register while no job runs. Every update job loads that
-                                                 register from its own read before using it.
-================================================ ===================================================================
+====== ========================================== ==================================================================
+Mutant Change                                     Reason it changes nothing at the ports
+====== ========================================== ==================================================================
+1      ``flush_unit.sv:86``, side bit of the      The inverted bit selects the other of the two word registers, both
+       residual tag inverted                      when the weights are shifted in and when the word is written. All
+                                                  seven weights of a subband rewrite its word before it is written,
+                                                  so every history word is unchanged.
+21     ``scheduler.sv:480``, bit 4 of ``pair_b``  The mutated value is loaded only at the beat end of the last flush
+       stuck at 1 where ``generator_flush`` is    job. The generator then stops with side 0, so no job reads
+       set                                        ``pair_b`` until the next start loads it again.
+91     ``scheduler.sv:765``, stage 3 of the       In reset the stage takes stage 2 instead of clearing its valid
+       boundary pipeline loads in reset           bit. A legal reset (``rst_n`` low for at least three edges) holds
+                                                  the core reset for two edges, so stage 2 is already clear at the
+                                                  second, and the boundary PE's valid has its own reset. The reset
+                                                  run was repeated in a scratch copy at all 28 phases of a beat,
+                                                  with three and with two edges low, and never failed.
+108    ``capture_buffer.sv:220``, write station   The station repeats, in reset, the write of the last accepted
+       valid set in reset                         snapshot. Its bank, address and data registers load only with an
+                                                  accepted snapshot, so the word written is the one already there.
+                                                  After power-up the word is random, but the scheduler reads only
+                                                  slots that snapshots of the current burst have written.
+112    ``capture_buffer.sv:340``, read station    The read data valid rises in reset and loads the scheduler's
+       valid set in reset                         snapshot register while no job runs. Every update job loads that
+                                                  register from its own read before using it.
+====== ========================================== ==================================================================
 
 Figures
 =======
