@@ -50,8 +50,9 @@ DR6  Flush overflow in a chain. Couplings u(i) =    moderate  x format Q7.16 wit
      0.01 instead of 1.
 DR7  History after power-up. A strobe to a beam not moderate  Valid bits cleared by reset, zero words  empty_history (every beam
      yet estimated sends 32 random words, which               for clear bits. Refined to one bit per   before any estimate gives zero
-     drive the auxiliary beams with weights up to             word by SR2.                             words)
-     full scale.
+     drive the auxiliary beams with weights up to             word by SR2.                             words), run ahead of
+     full scale.                                                                                       close_after_quiet in one
+                                                                                                       simulation
 DR8  Freeze as one unit-level signal. Raised when   moderate  Each job carries its kind through every  workload (all 32 subbands
      the first flush job enters, it cuts the last             row and the write of d (section 3.4).    bit-exact)
      updates of jobs 506 to 511 in rows 2 to 7, and
@@ -119,15 +120,17 @@ The cases below came up while the units were designed.
 ==== ============================================== ========= ======================================== ==============================
 Id   Failing case                                   Severity  Fix                                      Covered by
 ==== ============================================== ========= ======================================== ==============================
-DC1  A burst that closes while the previous         moderate  The close waits in the scheduler with    Not covered by a run yet. It
-     re-estimate drains. A BURST_GAP close within             its own copies and starts when the       needs a gap close within 200
-     about 200 cycles of the end of the quiet time            scheduler is idle (section 6.3).         cycles of the end of the quiet
-     would replace the settings and the subband set                                                    time.
-     that the last flush jobs still use.
-DC2  DIAG_INIT is written in two packets. A burst   minor     None in hardware, because the 40-bit     Not covered by a run. The rule
-     that closes between them copies one new and              value does not fit one data word. The    is stated in the interface
-     one old half.                                            sender writes both halves while no burst datasheet, section 7.3.
-                                                              can close.
+DC1  A burst that closes while the previous         moderate  The close waits in the scheduler with    close_after_quiet (gap close
+     re-estimate drains. A BURST_GAP close within             its own copies and starts when the       140 edges before the previous
+     about 200 cycles of the end of the quiet time            scheduler is idle (section 6.3).         update stream, settings
+     would replace the settings and the subband set                                                    written after it unused), run
+     that the last flush jobs still use.                                                               after empty_history
+DC2  DIAG_INIT is written in two packets. A burst   minor     None in hardware, because the 40-bit     factor_window (closes between
+     that closes between them copies one new and              value does not fit one data word. The    the packets in both orders,
+     one old half.                                            sender writes both halves while no burst weights and factor words
+                                                              can close.                               against the model). The rule
+                                                                                                       is stated in the interface
+                                                                                                       datasheet, section 7.3.
 DC3  Clock trunk on M7 along the spine. M7 is a     moderate  The trunk runs north on M7 and east on   Trial tree at the first
      vertical layer in the kit, and the router                M6, which has about the same resistance. placement, clock report at
      keeps each layer to its direction, so the                The estimate is unchanged (section 9).   every corner

@@ -148,12 +148,79 @@ project's simulator, run as ``tools/sim_check.sh`` runs it, with a file list of
 the design's files, the clock gate cell model and the macro models (0.3 to
 2.7 s each).
 
+Two tests in one run
+====================
+
+The sign-off accepts at most twelve runs, and ``gap_wrap`` made a thirteenth
+(design check: ``bench/runs: 13 runs (at most 12)``). The plusarg
+``+then=NAME`` (commit ef0c571) now runs a second test after the first in the
+same simulation. The bench waits the 200 judged edges that end every run,
+puts its own state back to that of time zero and starts the second test,
+which applies its own reset. The edge count, the random stream, the link tag,
+the expected history and streams, the burst counts, the register copies and
+the port drivers start again, so the second test drives the stimulus that it
+drives alone and reports the same edges. Failures and figures are kept, so
+either test fails the run and each figure is the larger of the two.
+
+The tests ``empty_history`` and ``close_after_quiet`` share the run
+``test=empty_history,then=close_after_quiet``. This pair shares the least
+state. ``empty_history`` estimates nothing and writes no history or factor
+word, so ``close_after_quiet`` meets those SRAMs as it does alone. Its only
+SRAM writes are three capture slots of a burst that is discarded, and the
+scheduler reads only slots of the current burst. Every register that
+``empty_history`` writes is cleared by the reset. No figure is
+measured by both, because restore_cycles comes from ``empty_history`` alone
+and rmw_cycles from ``close_after_quiet`` alone. The ``workload`` run keeps
+its own entry, since it gives the recorded figures, and so does ``gap_wrap``.
+
+On release 1.0 the log of ``close_after_quiet`` after ``empty_history`` is
+the same as its log alone, line for line, apart from the restore figure and
+the counts of the first test (the same was seen for ``counters``). A failure
+in either place fails the run: ``gap_wrap`` fails with the same five checks
+at the same edges before and after ``empty_history``, and an unknown name
+after ``+then`` fails at edge 0. The paired run and ``gap_wrap`` also pass in
+the project's simulator on the RTL with the saturating gap count.
+
+The sign-off results on release 1.0 and on the RTL with the saturating gap
+count (the patch of the gap count ECO applied to a copy) are compared below
+with those of commit c6c9f25. Both new columns come from the bench and design
+description of commit 033c98e, with ``--only design,bench`` on release 1.0 and
+``--only lock,design,bench,coverage,mutants`` on the patched copy.
+
+============================== ===================== ===================== =====================
+Item                           c6c9f25, release 1.0  033c98e, release 1.0  033c98e, saturating
+                                                                           gap count
+============================== ===================== ===================== =====================
+Runs (tests)                   12 (12)               12 (13)               12 (13)
+Design check                   pass                  pass                  pass
+Bench check                    pass                  open, only gap_wrap   pass
+                                                     fails (tb/pending)
+Lines covered                  99.2% (1,236 of       not run               99.2% (1,236 of
+                               1,246)                                      1,246)
+Branches covered               97.8% (395 of 404)    not run               97.8% (395 of 404)
+Mutants caught, all            28 of 30              not run               28 of 30
+Mutants caught, control        17 of 20              not run               17 of 20
+RTL simulation, all runs       11.7 s                10.1 s                9.9 s
+Longest run in Verilator       2.5 s (counters)      2.9 s (gap_wrap)      2.5 s (gap_wrap)
+============================== ===================== ===================== =====================
+
+The patched copy draws the same mutants and leaves the same five survivors as
+above. The bench figures are unchanged in both new columns (rmw_cycles 8,
+reestimate_cycles 20,861 and 20,863, restore_cycles 3). The simulation times
+were taken on a shared machine and vary by about 2 s between runs.
+
 Open and unchecked
 ==================
 
 Gate-level simulation of the new runs was not run, because this record's
 build holds no netlists. At the gate-level speed of run R6 each new run would
-take about 30 s (estimate).
+take about 30 s (estimate). Neither was that of ``gap_wrap`` and of the paired
+run.
+
+On release 1.0 the coverage and mutant checks stop with an error
+(``--only coverage,mutants`` at commit 033c98e), because both need every run
+to pass and ``gap_wrap`` fails there. The test command of the README, which
+runs them, therefore fails on release 1.0 until the gap count is fixed.
 
 A scratch probe found the miss below, which run ``gap_wrap`` now covers (it
 fails on release 1.0 and stands in ``tb/pending``). With the gap close

@@ -96,7 +96,9 @@ Open items:
   the gap close off (BURST_GAP = 0) does not close at once when BURST_GAP is
   then written, as the interface datasheet (section 8) requires. The bench's
   run `gap_wrap` covers it and fails on release 1.0 (`tb/pending`), and the
-  RTL is unchanged (`runs/bench_gaps.rst`).
+  RTL is unchanged (`runs/bench_gaps.rst`). While it fails, the coverage and
+  mutant checks of the test command stop with an error, since both need every
+  run to pass.
 - Five surviving mutants were analysed as changing nothing at the ports under
   legal inputs (`runs/bench_gaps.rst`); no formal proof was run for them.
 - INTERNAL_PES = 2 is tested only in the array's unit bench.
