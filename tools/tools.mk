@@ -36,6 +36,7 @@ SIM_RUN       = $(SIM) sim
 
 EQUIV         = eqcheck
 EQUIV_RUN     = tools/equiv.sh
+ECO_POINTS_RUN = tools/eco_points.sh
 export EQUIV_BUDGET_S ?= 1500
 
 # ----------------------------------------------------------------------------
