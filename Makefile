@@ -11,7 +11,32 @@ export DESIGN_TOP FLOW_HOME
 include flow/config.mk
 include tools/tools.mk
 
-RTL_FILES ?= rtl/nulling_pkg.sv $(sort $(filter-out rtl/nulling_pkg.sv,$(wildcard rtl/*.sv)))
+# ----------------------------------------------------------------------------
+# Layout of the build
+# ----------------------------------------------------------------------------
+
+# Release 1.1 (LAYOUT = patch) is a functional ECO on the final layout of
+# release 1.0. The frozen flow (LAYOUT = flow) rebuilds that layout from the
+# frozen RTL in a build folder of its own. The RTL change of the ECO is a
+# patch in eco/, applied to a copy of the frozen RTL.
+LAYOUT           ?= patch
+RELEASE_10_BUILD ?= $(BUILD)/release-1.0
+PATCH_DIR         = $(BUILD)/patch
+PATCH_RTL_DIR     = $(PATCH_DIR)/rtl
+ECO_PATCHES       = $(sort $(wildcard eco/*.patch))
+
+FROZEN_RTL_FILES = rtl/nulling_pkg.sv $(sort $(filter-out rtl/nulling_pkg.sv,$(wildcard rtl/*.sv)))
+PATCH_RTL_FILES  = $(patsubst rtl/%,$(PATCH_RTL_DIR)/%,$(FROZEN_RTL_FILES))
+
+ifeq ($(LAYOUT),patch)
+RTL_FILES      = $(PATCH_RTL_FILES)
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
+else ifeq ($(LAYOUT),flow)
+RTL_FILES      = $(FROZEN_RTL_FILES)
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+else
+$(error LAYOUT must be patch or flow)
+endif
 export RTL_FILES
 export RTL_INCLUDE    ?= rtl
 export SDC_FUNC        = constraints/func.sdc
@@ -19,10 +44,17 @@ export SDC_SHIFT       = constraints/shift.sdc
 export SDC_HELPER_DIR  = /opt/signoff
 export THREADS
 
+# The placed and clocked layout of the patch build are release 1.0's.
+ifeq ($(LAYOUT),patch)
+STAGE_BUILD = $(RELEASE_10_BUILD)
+else
+STAGE_BUILD = $(BUILD)
+endif
+
 SYNTH_DIR     = $(BUILD)/synth
-FLOORPLAN_DIR = $(BUILD)/floorplan
-PLACE_DIR     = $(BUILD)/place
-CTS_DIR       = $(BUILD)/cts
+FLOORPLAN_DIR = $(STAGE_BUILD)/floorplan
+PLACE_DIR     = $(STAGE_BUILD)/place
+CTS_DIR       = $(STAGE_BUILD)/cts
 ROUTE_DIR     = $(BUILD)/route
 ECO_DIR       = $(BUILD)/eco
 FINISH_DIR    = $(BUILD)/final
@@ -42,7 +74,7 @@ export SYNTH_NETLIST = $(NETLIST)
 export SYNTH_STAGES  = $(SYNTH_DIR)/stages
 export SYNTH_REPORTS = $(SYNTH_DIR)/reports
 
-.PHONY: all flow synth floorplan place cts route eco finish picture early checks equiv \
+.PHONY: release-1.0 release-1.0-views view-changes patch patch-rtl all flow synth floorplan place cts route eco finish picture early checks equiv \
         equiv-final four-state scan-shift own-checks views clock-final bus-slack worst-paths \
         utilization ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -70,6 +102,19 @@ FLOW_COMMON = flow/common.tcl
 
 synth: $(NETLIST)
 
+patch-rtl: $(PATCH_RTL_FILES) $(PATCH_DIR)/design.json
+
+# The design description of the ECO's sign-off names the patched copy.
+$(PATCH_DIR)/design.json: design.json
+	@mkdir -p $(@D)
+	sed 's|"rtl/|"$(PATCH_RTL_DIR)/|' $< > $@
+
+$(PATCH_RTL_FILES) &: $(FROZEN_RTL_FILES) $(ECO_PATCHES)
+	rm -rf $(PATCH_RTL_DIR)
+	mkdir -p $(PATCH_RTL_DIR)
+	cp $(FROZEN_RTL_FILES) $(PATCH_RTL_DIR)/
+	for patch in $(ECO_PATCHES); do patch -s -p2 -d $(PATCH_RTL_DIR) < $$patch || exit 1; done
+
 $(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(SYNTH_SETTINGS) RTL_FILES)
 
@@ -78,6 +123,8 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/cell_share.py $(NETLIST) --max-slvt $(SLVT_MAX_SHARE) > $(SYNTH_REPORTS)/share.rpt; \
 	  status=$$?; cat $(SYNTH_REPORTS)/share.rpt; exit $$status
+
+ifeq ($(LAYOUT),flow)
 
 # ----------------------------------------------------------------------------
 # Floorplan: outline, macros, taps, power grid, pins, scan swap
@@ -142,17 +189,65 @@ $(ECO_DIR)/inputs.sha: $(ROUTED) flow/eco.tcl $(FLOW_COMMON) FORCE
 $(ECOED): $(ECO_DIR)/inputs.sha
 	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTED) $(PNR_RUN) $(PNR_LOG) $(ECO_DIR)/eco.log flow/eco.tcl
 
+else
+
+# ----------------------------------------------------------------------------
+# Functional ECO on the final layout of release 1.0
+# ----------------------------------------------------------------------------
+
+RELEASE_10_FINAL = $(RELEASE_10_BUILD)/final/$(DESIGN_TOP).odb
+RELEASE_10_DEF   = $(RELEASE_10_BUILD)/final/$(DESIGN_TOP).def
+RELEASE_10_V     = $(RELEASE_10_BUILD)/final/$(DESIGN_TOP).v
+RELEASE_10_SYNTH = $(RELEASE_10_BUILD)/synth/$(DESIGN_TOP).v
+PATCHED          = $(PATCH_DIR)/patch.odb
+PATCH_EDITS      = $(PATCH_DIR)/edits.tcl
+
+# Release 1.0 is rebuilt by the frozen flow from the frozen RTL. The stages
+# run again only when the content of their inputs changes.
+release-1.0 $(RELEASE_10_FINAL) $(RELEASE_10_DEF) $(RELEASE_10_V) $(RELEASE_10_SYNTH) $(PLACED) $(CLOCKED) &: FORCE
+	$(MAKE) --no-print-directory LAYOUT=flow BUILD=$(RELEASE_10_BUILD) finish
+
+patch: $(PATCHED)
+
+# The changed cones: the registers whose next state differs between the two
+# synthesized netlists, with the new netlist's cone of each, written as edits
+# of the release 1.0 layout
+$(PATCH_DIR)/points.txt: $(RELEASE_10_SYNTH) $(NETLIST) $(ECO_POINTS_RUN)
+	@mkdir -p $(@D)
+	$(ECO_POINTS_RUN) $(RELEASE_10_SYNTH) $(NETLIST) $(PATCH_DIR)/points $@
+
+$(PATCH_EDITS): $(PATCH_DIR)/points.txt $(NETLIST) $(RELEASE_10_V) scripts/eco_cone.py
+	python3 scripts/eco_cone.py --new-synth $(NETLIST) --layout $(RELEASE_10_V) \
+	  --points $(PATCH_DIR)/points.txt --liberty "$(LIB_SLOW) $(MACRO_LIBS)" --prefix eco11_ \
+	  --edits $@ --report $(PATCH_DIR)/cone.rpt || { cat $(PATCH_DIR)/cone.rpt; exit 1; }
+	cat $(PATCH_DIR)/cone.rpt
+
+$(PATCH_DIR)/inputs.sha: $(RELEASE_10_FINAL) $(PATCH_EDITS) flow/patch.tcl $(FLOW_COMMON) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(CTS_SETTINGS) $(FINISH_SETTINGS))
+
+$(PATCHED): $(PATCH_DIR)/inputs.sha
+	STAGE_DIR=$(PATCH_DIR) INPUT_DB=$(RELEASE_10_FINAL) PATCH_EDITS=$(PATCH_EDITS) \
+	  $(PNR_RUN) $(PNR_LOG) $(PATCH_DIR)/patch.log flow/patch.tcl
+
+endif
+
 # ----------------------------------------------------------------------------
 # Fill, final views and GDS
 # ----------------------------------------------------------------------------
 
 finish: $(GDS)
 
-$(FINISH_DIR)/inputs.sha: $(ECOED) flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+ifeq ($(LAYOUT),flow)
+FINISH_INPUT = $(ECOED)
+else
+FINISH_INPUT = $(PATCHED)
+endif
+
+$(FINISH_DIR)/inputs.sha: $(FINISH_INPUT) flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(FINISH_SETTINGS))
 
 $(FINAL): $(FINISH_DIR)/inputs.sha
-	STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(ECOED) $(PNR_RUN) $(PNR_LOG) $(FINISH_DIR)/finish.log flow/finish.tcl
+	STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(FINISH_INPUT) $(PNR_RUN) $(PNR_LOG) $(FINISH_DIR)/finish.log flow/finish.tcl
 
 $(GDS): $(FINAL)
 	$(KLAYOUT) -zz -r flow/merge_gds.py \
@@ -188,6 +283,20 @@ VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef \
         $(STANDALONE_SDC) $(VIEW_TABLES)
 
 views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt $(VIEW_WORK)/figures.txt
+
+# The views of release 1.0 beside those of the ECO: the LEF, the pin order
+# and the macro placement must not change.
+RELEASE_10_VIEWS = $(RELEASE_10_BUILD)/views
+SAME_VIEWS       = $(DESIGN_TOP).lef $(DESIGN_TOP)_pins.csv $(DESIGN_TOP)_macros.csv
+
+release-1.0-views: $(RELEASE_10_FINAL)
+	$(MAKE) --no-print-directory LAYOUT=flow BUILD=$(RELEASE_10_BUILD) views
+
+view-changes: $(VIEW_WORK)/view_changes.rpt
+
+$(VIEW_WORK)/view_changes.rpt: release-1.0-views $(VIEWS) scripts/view_changes.py
+	python3 scripts/view_changes.py --old $(RELEASE_10_VIEWS) --new $(VIEW_DIR) --same $(SAME_VIEWS) > $@; \
+	  status=$$?; cat $@; exit $$status
 
 # The netlist, the DEF and the SPEF come from the same stage as the final database.
 $(FINISH_DIR)/$(DESIGN_TOP).v $(FINAL_DEF) $(FINAL_SPEF): $(FINAL)
@@ -333,14 +442,18 @@ equiv-final: $(FINAL)
 	$(EQUIV_RUN) $(FINISH_DIR)/$(DESIGN_TOP).v $(EQUIV_DIR)/final
 
 early: $(PLACED)
-	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACE_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/place.def
 
 # ----------------------------------------------------------------------------
 # Own simulations: four-state after reset, scan shift through every chain
 # ----------------------------------------------------------------------------
 
-four-state: $(NETLIST)
-	python3 scripts/four_state.py --netlist $(NETLIST) --build $(BUILD)/checks_own/four_state
+ifeq ($(LAYOUT),patch)
+FOUR_STATE_RTL = --rtl-dir $(PATCH_RTL_DIR)
+endif
+
+four-state: $(NETLIST) $(RTL_FILES)
+	python3 scripts/four_state.py --netlist $(NETLIST) $(FOUR_STATE_RTL) --build $(BUILD)/checks_own/four_state
 
 scan-shift: $(PLACED)
 	python3 scripts/scan_shift.py $(PLACE_DIR)/place.v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan
@@ -357,20 +470,26 @@ own-checks: $(GDS) checks clock-final bus-slack worst-paths utilization equiv-fi
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-# The test command of the repository: function checks of the sign-off, the
+# The test command of the repository: function checks of the sign-off on
+# the patched RTL, the bench of release 1.0 with its listed miss, the frozen
 # flow through placement with its checks, and both own simulations.
-ci:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	bash scripts/ci_flow.sh
+ci: patch-rtl
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/$(DESIGN_TOP).toml --only bench --out $(BUILD)/signoff/ci-release-1.0
+	LAYOUT=flow BUILD=$(RELEASE_10_BUILD) bash scripts/ci_flow.sh
 	$(MAKE) four-state scan-shift
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed"
 
 # A full rebuild to GDS, the own checks, then the whole sign-off run.
 # SIGNOFF_OPTIONS passes --record or --release to the sign-off.
 SIGNOFF_OPTIONS ?=
 
-signoff: own-checks picture views
-	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_OPTIONS)
+ifeq ($(LAYOUT),patch)
+SIGNOFF_VIEWS = view-changes
+endif
+
+signoff: own-checks picture views $(SIGNOFF_VIEWS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINISH_DIR) \

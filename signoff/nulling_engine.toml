@@ -1,8 +1,11 @@
 # ============================================================================
-# nulling_engine.toml : sign-off configuration of the nulling engine
+# nulling_engine.toml : sign-off configuration of release 1.0
 # ============================================================================
 
-include  = "signoff/nulling_engine.limits.toml"
+# Release 1.0 as the frozen flow rebuilds it (make LAYOUT=flow
+# BUILD=build/release-1.0). Its bench holds the gap count run, which fails
+# on the frozen RTL and is listed in tb/pending.
+include  = ["signoff/nulling_engine.limits.toml", "signoff/nulling_engine.common.toml"]
 design   = "design.json"
 patience = 3
 
@@ -11,98 +14,9 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/synth/nulling_engine.v"
-def   = "build/final/nulling_engine.def"
-gds   = "build/final/nulling_engine.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros: own models, since the platform's are wrong or empty
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
-
-# ----------------------------------------------------------------------------
-# Scan, added in the layout
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flops are swapped for scan flops and stitched into eight chains after placement"
-
-# ----------------------------------------------------------------------------
-# Port budgets in the other mode, so that every port is timed in both
-# ----------------------------------------------------------------------------
-
-[[timing.port]]
-name      = ["scan_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.364]
-output_ns = [0.0, 0.364]
-
-[[timing.port]]
-name     = ["pilot_*"]
-modes    = ["shift"]
-input_ns = [0.0, 0.364]
-
-[[timing.port]]
-name      = ["weight_*"]
-modes     = ["shift"]
-output_ns = [0.0, 0.455]
-load_ff   = 10
-
-[[timing.port]]
-name      = ["cfg_*", "beam_*"]
-modes     = ["shift"]
-input_ns  = [0.0, 0.409]
-output_ns = [0.0, 0.409]
-
-# ----------------------------------------------------------------------------
-# Registers of unpacked arrays
-# ----------------------------------------------------------------------------
-
-# Synthesis keeps every register and its name, but names the bits of an
-# unpacked array by element and bit (xr_re_r_re_2[1][33]), where the
-# register comparison reads the RTL with the bits counted over the whole
-# array (xr_re_r_re_2[66]). In run R4 these array registers found no partner
-# (981 of the RTL, 970 of the netlist), and 693 registers that they feed,
-# such as g_pe[0].u_internal_pe.s_xj_im_3, were reported as differing. The
-# groups below are those arrays. The equivalence tool proves the placed and
-# the final netlist equal to the RTL (make equiv in CI, make signoff).
-[[retimed]]
-registers = ["g_pe[0].u_internal_pe.xr_*_2*", "g_pe[0].u_internal_pe.s_*_xj_*_2*",
-             "u_scheduler.operation*", "u_scheduler.jobs*", "u_scheduler.boundary*",
-             "u_flush_unit.tag_delay*"]
-reason    = "synthesis names the bits of these unpacked arrays by element, the RTL reading counts them over the whole array; the netlists are proved equal to the RTL by the equivalence tool"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "asserted asynchronously at the pin and taken through a two-flop synchroniser"
+synth = "build/release-1.0/synth/nulling_engine.v"
+def   = "build/release-1.0/final/nulling_engine.def"
+gds   = "build/release-1.0/final/nulling_engine.gds"
 
 # ----------------------------------------------------------------------------
 # Own checks, each planted with a fault that it must catch
@@ -116,7 +30,7 @@ says    = "FAIL rtl"
 
 [[fault]]
 name    = "scan_link_cut"
-build   = "sed -i '0,/\\.SI(_[0-9]*_)/s//.SI()/' build/final/nulling_engine.v"
-command = "python3 scripts/scan_shift.py build/final/nulling_engine.v"
+build   = "sed -i '0,/\\.SI(_[0-9]*_)/s//.SI()/' build/release-1.0/final/nulling_engine.v"
+command = "python3 scripts/scan_shift.py build/release-1.0/final/nulling_engine.v"
 says    = "FAIL chain"
-needs   = ["build/final/nulling_engine.v"]
+needs   = ["build/release-1.0/final/nulling_engine.v"]
