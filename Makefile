@@ -254,12 +254,16 @@ $(GDS): $(FINAL)
 	  -rd design_def=$(FINISH_DIR)/$(DESIGN_TOP).def -rd out=$@ -rd layer_map=$(LAYER_MAP) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)"
 
-# The picture is drawn by OpenROAD from the DEF.
+# The picture is drawn by OpenROAD from the DEF. Labels and display
+# controls need its GUI, which runs without a screen.
 picture: $(FINISH_DIR)/$(DESIGN_TOP).png
 
 $(FINISH_DIR)/$(DESIGN_TOP).png: $(FINAL) flow/picture.tcl
+	rm -f $@
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINISH_DIR)/$(DESIGN_TOP).def PICTURE=$@ \
-	  PICTURE_RESOLUTION=0.5 $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINISH_DIR)/picture.log 2>&1
+	  PICTURE_RESOLUTION=0.25 $(OPENROAD) -gui -no_init -exit flow/picture.tcl \
+	  > $(FINISH_DIR)/picture.log 2>&1 || { tail -20 $(FINISH_DIR)/picture.log; exit 1; }
+
 
 # ----------------------------------------------------------------------------
 # Hand-off views: LEF, Liberty per corner, standalone SDC, pin and macro tables
