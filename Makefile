@@ -254,7 +254,7 @@ $(GDS): $(FINAL)
 	  -rd design_def=$(FINISH_DIR)/$(DESIGN_TOP).def -rd out=$@ -rd layer_map=$(LAYER_MAP) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)"
 
-# The picture is drawn by OpenROAD from the DEF. Labels and display
+# The pictures are drawn by OpenROAD from the DEF. Labels and display
 # controls need its GUI, which runs without a screen.
 picture: $(FINISH_DIR)/$(DESIGN_TOP).png
 
@@ -264,6 +264,22 @@ $(FINISH_DIR)/$(DESIGN_TOP).png: $(FINAL) flow/picture.tcl
 	  PICTURE_RESOLUTION=0.25 $(OPENROAD) -gui -no_init -exit flow/picture.tcl \
 	  > $(FINISH_DIR)/picture.log 2>&1 || { tail -20 $(FINISH_DIR)/picture.log; exit 1; }
 
+# The ECO picture marks the cells listed in ECO_CELLS, one name a line. Its
+# region is ECO_AREA (x0 y0 x1 y1 in um) or else their bounding box with
+# ECO_MARGIN um around it.
+ECO_CELLS  ?= $(ECO_DIR)/eco_cells.txt
+ECO_AREA   ?=
+ECO_MARGIN ?= 5
+
+.PHONY: picture-eco
+picture-eco: $(FINISH_DIR)/$(DESIGN_TOP)_eco.png
+
+$(FINISH_DIR)/$(DESIGN_TOP)_eco.png: $(FINAL) $(ECO_CELLS) flow/picture_eco.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINISH_DIR)/$(DESIGN_TOP).def PICTURE=$@ \
+	  ECO_CELLS=$(ECO_CELLS) PICTURE_AREA="$(ECO_AREA)" PICTURE_MARGIN=$(ECO_MARGIN) PICTURE_WIDTH=1200 \
+	  $(OPENROAD) -gui -no_init -exit flow/picture_eco.tcl \
+	  > $(FINISH_DIR)/picture_eco.log 2>&1 || { tail -20 $(FINISH_DIR)/picture_eco.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off views: LEF, Liberty per corner, standalone SDC, pin and macro tables
