@@ -266,7 +266,8 @@ $(FINISH_DIR)/$(DESIGN_TOP).png: $(FINAL) flow/picture.tcl
 
 # The ECO picture marks the cells listed in ECO_CELLS, one name a line. Its
 # region is ECO_AREA (x0 y0 x1 y1 in um) or else their bounding box with
-# ECO_MARGIN um around it.
+# ECO_MARGIN um around it. The picture is drawn on every call, so that a new
+# region or list always takes effect.
 ECO_CELLS  ?= $(ECO_DIR)/eco_cells.txt
 ECO_AREA   ?=
 ECO_MARGIN ?= 5
@@ -274,7 +275,7 @@ ECO_MARGIN ?= 5
 .PHONY: picture-eco
 picture-eco: $(FINISH_DIR)/$(DESIGN_TOP)_eco.png
 
-$(FINISH_DIR)/$(DESIGN_TOP)_eco.png: $(FINAL) $(ECO_CELLS) flow/picture_eco.tcl
+$(FINISH_DIR)/$(DESIGN_TOP)_eco.png: $(FINAL) $(ECO_CELLS) flow/picture_eco.tcl FORCE
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINISH_DIR)/$(DESIGN_TOP).def PICTURE=$@ \
 	  ECO_CELLS=$(ECO_CELLS) PICTURE_AREA="$(ECO_AREA)" PICTURE_MARGIN=$(ECO_MARGIN) PICTURE_WIDTH=1200 \
