@@ -153,6 +153,13 @@ If a burst reaches its BURST_GAP limit without any subband at 16 snapshots it
 is discarded without a re-estimate. STATUS.DISCARDED is then set and the next
 snapshot opens a new burst.
 
+The idle edges of an open burst are counted while the gap close is off as
+well. The gap count stops at its top (65,535) instead of wrapping, so a burst
+that has been idle for any time closes at once when a non-zero BURST_GAP at or
+below its idle time is written (section 8). Release 1.1 changed this. In
+release 1.0 the count wrapped after 65,536 idle cycles, and such a write could
+fail to close the burst.
+
 When a burst closes the engine copies FORGET, DIAG_INIT and EST_BEAM and
 starts the re-estimate, and the snapshot counts are cleared.
 
@@ -468,7 +475,9 @@ in one cycle                       new active beam. It follows the restore if th
 EST_BEAM, FORGET, DIAG_INIT        Copied at the burst close. A write during a re-estimate
 written during a re-estimate       applies to the next burst.
 BURST_GAP written during a burst   Applies to the running gap count. A burst that has been idle
-                                   for BURST_GAP cycles or more then closes at once.
+                                   for BURST_GAP cycles or more then closes at once, however long
+                                   it has been idle, because the gap count stops at its top
+                                   (section 4.1).
 HISTORY_SELECT or FACTOR_SELECT    A read of the data register uses the select value at the edge
 written before a data read         that executes the read, so packets in order give the expected
                                    word.
