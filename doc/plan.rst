@@ -460,6 +460,13 @@ ESTIMATED_MASK. A burst that closes with no full subband starts no
 re-estimate. The counting at the pins is given in the interface datasheet,
 section 4.
 
+The idle cycles are counted while the gap close is off (BURST_GAP = 0) as well,
+and the gap count stops at its top (65,535) instead of wrapping. A burst that
+has been idle for any time therefore closes at once when a non-zero BURST_GAP
+at or below its idle time is written. Release 1.1 changed this. In release 1.0
+the count wrapped after 65,536 idle cycles, and such a write could fail to
+close the burst.
+
 6.2 Copied settings
 -------------------
 
