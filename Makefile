@@ -268,7 +268,7 @@ $(FINISH_DIR)/$(DESIGN_TOP).png: $(FINAL) flow/picture.tcl
 # region is ECO_AREA (x0 y0 x1 y1 in um) or else their bounding box with
 # ECO_MARGIN um around it. The picture is drawn on every call, so that a new
 # region or list always takes effect.
-ECO_CELLS  ?= $(ECO_DIR)/eco_cells.txt
+ECO_CELLS  ?= $(PATCH_DIR)/eco_cells.txt
 ECO_AREA   ?=
 ECO_MARGIN ?= 5
 
