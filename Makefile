@@ -505,11 +505,13 @@ ci: patch-rtl
 # SIGNOFF_OPTIONS passes --record or --release to the sign-off.
 SIGNOFF_OPTIONS ?=
 
+# The sign-off of release 1.1 reads the design description of the patched
+# copy, which only make writes.
 ifeq ($(LAYOUT),patch)
-SIGNOFF_VIEWS = view-changes
+SIGNOFF_INPUTS = view-changes patch-rtl
 endif
 
-signoff: own-checks picture views $(SIGNOFF_VIEWS)
+signoff: own-checks picture views $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS)
 
 clean:
