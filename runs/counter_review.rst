@@ -75,14 +75,9 @@ modulo 65,536 is below G - 1, so G = 1 never misses. A scratch copy of the
 capture buffer with the ECO's change (the increment only while the count is
 below 16'hFFFF) closed every one of these bursts two edges after the write.
 These figures come from a scratch probe of the capture buffer alone, with its
-BURST_GAP input driven directly, in the simulator. No committed run covers the
-wrap yet. A test needs BURST_GAP = 0, a burst with at least one full subband,
-at least 65,536 idle edges (about 66,000 edges in all, near the 75,336 of the
-run ``counters``), and then a write of a BURST_GAP G with G - 1 above the idle
-time modulo 65,536 (100 after 65,556 idle edges), after which STATUS must read
-BURST_OPEN clear and QUIET set. It must fail on the
-release 1.0 RTL. A second write after a shorter idle time keeps the normal
-case covered.
+BURST_GAP input driven directly, in the simulator. The bench run ``gap_wrap``
+now covers the wrap. It fails on release 1.0 and passes on release 1.1
+(``runs/r9_gap_count_eco.rst``).
 
 **2. Edge at which a BURST_GAP write acts (both releases, no wrap).** The
 compare uses a registered copy of the limit, one edge behind the register.
@@ -116,6 +111,7 @@ word in the history.
 Not checked
 ===========
 
-The ECO itself was not run in the testbench, and the probes of findings 1 to 3
-are not committed. The bounds of ``run_cycles`` and ``pending_age`` rest on
-the fixed job schedule and the bench's measured re-estimate, not on a proof.
+The probes of findings 1 to 3 are not committed. The ECO is tested by the
+bench run ``gap_wrap`` in the sign-off of run R9. The bounds of
+``run_cycles`` and ``pending_age`` rest on the fixed job schedule and the
+bench's measured re-estimate, not on a proof.

@@ -18,6 +18,9 @@ sign-off's own utilisation figure gave the same 53.73%. R2 and R3 are computed f
 recorded area and core, and R4 to R8 from their final databases. R4's record
 gave 31,102 um2 without the taps. R8 rebuilt the layout of R7 from an empty
 build folder, with the same netlists, DEF and SPEF. R0 and R1 recorded no core.
+R9 and later runs are the functional ECO of release 1.1 on the final layout of
+release 1.0, which routes only the touched nets, so the global router's
+overflow does not apply.
 
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
 Run   Commit    Stage reached           WNS     TNS    Hold   Overflow DRC   Area um2   Util % Record
@@ -32,4 +35,6 @@ R5    93961a4   GDS, sign-off stopped   +14.4   0      +12.2  0        0     31,
 R6    36b6e77   SIGNOFF PASS            +20.1   0      +11.5  0        0     31,553     53.8   ``r6_scan_enable_eco.rst``
 R7    72862cb   SIGNOFF PASS, closure   +19.7   0      +11.7  0        0     31,534     53.7   ``r7_closure.rst``
 R8    f782d1b   SIGNOFF PASS, release   +19.7   0      +11.7  0        0     31,534     53.7   ``r8_release.rst``
+R9    cfd26b9   SIGNOFF PASS, ECO       +19.7   0      +11.7  n/a      0     31,536     53.7   ``r9_gap_count_eco.rst``
+                record
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================

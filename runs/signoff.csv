@@ -15,3 +15,19 @@ nulling_engine,setup_slack_ns,0.019663
 nulling_engine,synth_cells,53115
 nulling_engine,timed_endpoints,55712
 nulling_engine,wire_length_um,783594
+nulling_engine_eco,bench_reestimate_cycles,20861
+nulling_engine_eco,bench_restore_cycles,3
+nulling_engine_eco,bench_rmw_cycles,8
+nulling_engine_eco,cell_area_um2,10079.5
+nulling_engine_eco,core_area_um2,58690
+nulling_engine_eco,die_area_um2,61125.7
+nulling_engine_eco,excepted_endpoints,4
+nulling_engine_eco,exceptions,6
+nulling_engine_eco,hold_slack_ns,0.011665
+nulling_engine_eco,max_delays_ns,0.5
+nulling_engine_eco,period_ns,0.909
+nulling_engine_eco,power_mw,159.859
+nulling_engine_eco,setup_slack_ns,0.019663
+nulling_engine_eco,synth_cells,53092
+nulling_engine_eco,timed_endpoints,55712
+nulling_engine_eco,wire_length_um,783859
