@@ -377,3 +377,45 @@ R4   fakeregfile_128x64 232.936 2.160   MY
 R5   fakeregfile_128x64 251.039 2.160   R0
 R6   fakeregfile_128x64 298.792 108.408 R180
 ==== ================== ======= ======= ===========
+
+6.5 Changes in release 1.1
+--------------------------
+
+Release 1.1 is release 1.0's layout with the gap count ECO (interface
+datasheet, section 4.1). The ECO added 62 cells beside the gap count registers,
+removed 43 and moved none, and the pins, pin order, outline, placement of every
+other cell, macros and clock tree are those of release 1.0. ``make
+view-changes`` builds the views of both releases and compares them by SHA-256
+(``scripts/view_changes.py``). It fails if the LEF, the pin table or the macro
+table differ. The result of release run R10 is given below, with the first 16
+hex digits of each checksum. A GDS file carries the date of its writing in its
+headers, so its checksum changes at every build.
+
+==================================== ================ ================ =========
+View                                 Release 1.0      Release 1.1      Result
+==================================== ================ ================ =========
+``nulling_engine.lef``               7e857258578a2173 7e857258578a2173 identical
+``nulling_engine_pins.csv``          a4fb0eebbdcb1d91 a4fb0eebbdcb1d91 identical
+``nulling_engine_macros.csv``        932d99afe44038ad 932d99afe44038ad identical
+``nulling_engine_func_slow.sdc``     c3706fdb72fa4f34 c3706fdb72fa4f34 identical
+``nulling_engine_func_typical.sdc``  81d5af033bc5039c 81d5af033bc5039c identical
+``nulling_engine_func_fast.sdc``     aceab469fefeca4f aceab469fefeca4f identical
+``nulling_engine_shift_slow.sdc``    0036c79c4659b950 0036c79c4659b950 identical
+``nulling_engine_shift_typical.sdc`` e768ba594e8f8db1 e768ba594e8f8db1 identical
+``nulling_engine_shift_fast.sdc``    338fb2f5b08a29bf 338fb2f5b08a29bf identical
+``nulling_engine_slow.lib``          28dabd137eeb9fe5 b9ea5903757a1836 changed
+``nulling_engine_typical.lib``       aca945a059cd35fe 3862478d2c8b481f changed
+``nulling_engine_fast.lib``          21d9b069732dbdb5 2fa4406a8fc23912 changed
+``nulling_engine.v``                 27031a9fdf1f8393 4e0814a4f8a7a871 changed
+``nulling_engine.spef``              1809aca70beea6e1 382edff46aa5cbe7 changed
+``nulling_engine.gds``               8202d7bff7b159d9 3ed7dffe70acc9f8 changed
+==================================== ================ ================ =========
+
+A chip that has taken release 1.0 keeps its floorplan, pin assignment and
+constraints, and takes the new netlist, SPEF, GDS and Liberty views. The
+Liberty views differ from release 1.0's in the cell area (30,763.9 to
+30,765.2 um2) and in table values by at most 0.02 ps. In the figures of
+section 6.3 the early clock insertion at the slow corner reads 216.0 ps
+(216.1 in release 1.0), the netlist has 206,936 instances with 139,827 fill,
+decap and tap cells (206,929 and 139,839), and the SPEF has 75,221 nets
+(75,202). The other figures of section 6.3 are unchanged.

@@ -2,9 +2,9 @@
 .. r9_gap_count_eco.rst : gap count ECO and record run R9
 .. ============================================================================
 
-=======================================
+========================================
 R9: gap count ECO, record of release 1.1
-=======================================
+========================================
 
 Release 1.1 mends one functional defect of release 1.0 by an ECO on its
 signed-off layout. The capture buffer's 16-bit gap count wrapped after 65,536
@@ -30,14 +30,14 @@ scenario opens a burst, leaves it idle with BURST_GAP = 0, writes BURST_GAP
 and expects the close at the next edge, then probes with a snapshot. The
 scenarios are listed below.
 
-========== ============== ========= ====================================== ===========
+========== =============== ========= ====================================== ===========
 Idle edges Idle mod 65,536 BURST_GAP Expected                               Release 1.0
-========== ============== ========= ====================================== ===========
-65,535     65,535         65,535    discarded at once (no full subband)    passes
-65,536     0              100       closed at once, subband 17 estimated   fails
-65,556     20             100       discarded at once                      fails
-65,637     101            100       closed at once, subband 2 estimated    passes
-========== ============== ========= ====================================== ===========
+========== =============== ========= ====================================== ===========
+65,535     65,535          65,535    discarded at once (no full subband)    passes
+65,536     0               100       closed at once, subband 17 estimated   fails
+65,556     20              100       discarded at once                      fails
+65,637     101             100       closed at once, subband 2 estimated    passes
+========== =============== ========= ====================================== ===========
 
 On release 1.0 the first failing line is::
 

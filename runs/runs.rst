@@ -37,4 +37,6 @@ R7    72862cb   SIGNOFF PASS, closure   +19.7   0      +11.7  0        0     31,
 R8    f782d1b   SIGNOFF PASS, release   +19.7   0      +11.7  0        0     31,534     53.7   ``r8_release.rst``
 R9    cfd26b9   SIGNOFF PASS, ECO       +19.7   0      +11.7  n/a      0     31,536     53.7   ``r9_gap_count_eco.rst``
                 record
+R10   9e80a11   SIGNOFF PASS, release   +19.7   0      +11.7  n/a      0     31,536     53.7   ``r10_release.rst``
+                1.1
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
