@@ -74,7 +74,7 @@ export SYNTH_NETLIST = $(NETLIST)
 export SYNTH_STAGES  = $(SYNTH_DIR)/stages
 export SYNTH_REPORTS = $(SYNTH_DIR)/reports
 
-.PHONY: release-1.0 release-1.0-views view-changes patch patch-rtl all flow synth floorplan place cts route eco finish picture early checks equiv \
+.PHONY: release-1.0 release-1.0-views view-changes gap-count-slack patch patch-rtl all flow synth floorplan place cts route eco finish picture early checks equiv \
         equiv-final four-state scan-shift own-checks views clock-final bus-slack worst-paths \
         utilization ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -448,6 +448,22 @@ $(CHECK_DIR)/paths_%.rpt: $(FINAL) $(FINAL_SPEF) $(SDC_FUNC) $(SDC_SHIFT) script
 $(CHECK_DIR)/worst_paths.rpt: $(foreach section,$(PATH_SECTIONS),$(CHECK_DIR)/paths_$(section).rpt)
 	cat $^ > $@
 	@grep -h '^PASS' $^
+
+# Slack of the gap count registers, in the layouts of both releases
+GAP_COUNT_PINS = u_capture_buffer.gap_count*/D
+
+gap-count-slack: $(CHECK_DIR)/gap_count_slack.rpt
+
+$(CHECK_DIR)/gap_count_slack.rpt: $(FINAL) $(FINAL_SPEF) $(RELEASE_10_FINAL) scripts/endpoint_slack.tcl
+	@mkdir -p $(@D)
+	ENDPOINTS='$(GAP_COUNT_PINS)' INPUT_DB=$(RELEASE_10_FINAL) INPUT_SPEF=$(RELEASE_10_BUILD)/final/$(DESIGN_TOP).spef \
+	  REPORT=$(CHECK_DIR)/gap_count_slack_1.0.rpt \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/gap_count_slack_1.0.log scripts/endpoint_slack.tcl
+	ENDPOINTS='$(GAP_COUNT_PINS)' INPUT_DB=$(FINAL) INPUT_SPEF=$(FINAL_SPEF) \
+	  REPORT=$(CHECK_DIR)/gap_count_slack_1.1.rpt \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/gap_count_slack_1.1.log scripts/endpoint_slack.tcl
+	cat $(CHECK_DIR)/gap_count_slack_1.0.rpt $(CHECK_DIR)/gap_count_slack_1.1.rpt > $@
+	cat $@
 
 utilization: $(CHECK_DIR)/utilization.rpt
 

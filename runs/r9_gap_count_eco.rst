@@ -137,7 +137,9 @@ DEF. Its lines in run R9 are::
 The sign-off counts 145 nets as rerouted against the patch stage's 101,
 because the detailed router moved 44 neighbouring nets to make way. The
 figures of release 1.0 (run R8) and of run R9 are compared below. Slacks are
-the sign-off's unless the row says otherwise.
+the sign-off's unless the row says otherwise. The rows of the gap count are
+the flow's timing of its sixteen registers (``make gap-count-slack``, run on
+the layouts of run R10, which are identical to those of R8 and R9).
 
 ====================================== =============== ===============
 Figure                                 R8 (1.0)        R9 (1.1)

@@ -110,10 +110,11 @@ Closed in this release:
 
 Open items:
 
-- The gap count's own paths have +29.8 ps of setup slack at SS in the flow,
-  against +334.2 ps in release 1.0. The new logic is the area-mapped ripple
-  increment of synthesis, and its cells were not resized, since the block's
-  worst path (+19.7 ps, a processing-element path) is unchanged.
+- The gap count's own paths have +29.8 ps of setup slack at SS in the flow's
+  timing, against +334.2 ps in release 1.0 (`make gap-count-slack` on the
+  layouts of run R10). The new logic is the area-mapped ripple increment of
+  synthesis, and its cells were not resized, since the block's worst path
+  (+19.7 ps, a processing-element path) is unchanged.
 - The datasheet gives no edge for the close that a BURST_GAP write causes.
   The bench expects it at the edge after the write takes effect
   (`runs/counter_review.rst`, finding 2).
