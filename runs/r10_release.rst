@@ -110,4 +110,6 @@ The netlist, SPEF, GDS and Liberty views changed (integration notes, section
 ==============
 
 The clone was brought from cfd26b9 to 9e80a11 between the build and the
-sign-off, as in run R8. Later commits change only documents and records.
+sign-off, as in run R8. Later commits change documents and records and add
+the report target ``make gap-count-slack``, and no input of a build stage or
+of the sign-off.

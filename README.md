@@ -42,8 +42,9 @@ from an empty build folder at commit daf3390 and signed off at cfd26b9, which
 only makes the sign-off target write the patched design description) recorded
 the figures of the release 1.1 configuration in `runs/signoff.csv`. The
 records are `runs/r9_gap_count_eco.rst` and `runs/r10_release.rst`, and every
-run is listed in `runs/runs.rst`. Commits after 9e80a11 change only documents
-and records.
+run is listed in `runs/runs.rst`. Commits after 9e80a11 change documents and
+records and add the report target `make gap-count-slack`, and no input of a
+build stage or of the sign-off.
 
 Release 1.1 is a functional ECO on the signed-off layout of release 1.0. The
 capture buffer's gap count now stops at its top instead of wrapping, so that a
