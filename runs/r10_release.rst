@@ -113,3 +113,12 @@ The clone was brought from cfd26b9 to 9e80a11 between the build and the
 sign-off, as in run R8. Later commits change documents and records and add
 the report target ``make gap-count-slack``, and no input of a build stage or
 of the sign-off.
+
+5. Repeat at a later commit
+===========================
+
+Run R11 repeated the release in a fresh clone at commit dae6be9 with an empty
+build folder, in one ``make signoff SIGNOFF_OPTIONS=--release`` of about 50
+minutes on 15 cores. It gave SIGNOFF PASS with 31 checks passed, ``frozen``
+and ``record`` (18 of 18) among them, and the same view comparison. Its final
+DEF is identical to that of run R10.

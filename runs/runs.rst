@@ -39,4 +39,6 @@ R9    cfd26b9   SIGNOFF PASS, ECO       +19.7   0      +11.7  n/a      0     31,
                 record
 R10   9e80a11   SIGNOFF PASS, release   +19.7   0      +11.7  n/a      0     31,536     53.7   ``r10_release.rst``
                 1.1
+R11   dae6be9   SIGNOFF PASS, release   +19.7   0      +11.7  n/a      0     31,536     53.7   ``r10_release.rst``
+                1.1 repeated
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================

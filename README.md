@@ -44,7 +44,10 @@ the figures of the release 1.1 configuration in `runs/signoff.csv`. The
 records are `runs/r9_gap_count_eco.rst` and `runs/r10_release.rst`, and every
 run is listed in `runs/runs.rst`. Commits after 9e80a11 change documents and
 records and add the report target `make gap-count-slack`, and no input of a
-build stage or of the sign-off.
+build stage or of the sign-off. Run R11 repeated the release at commit dae6be9
+in a fresh clone with an empty build folder, in one `make signoff
+SIGNOFF_OPTIONS=--release`: SIGNOFF PASS, 31 checks passed, with the same final
+DEF as run R10.
 
 Release 1.1 is a functional ECO on the signed-off layout of release 1.0. The
 capture buffer's gap count now stops at its top instead of wrapping, so that a
