@@ -97,7 +97,10 @@ R+5        First edge that can transfer a configuration word
 ========== ===========================================================================
 
 Pilots and strobes sampled at edges F+3 to R+3 are ignored, and no
-configuration word is transferred at edges F+4 to R+4. A packet whose response
+configuration word is transferred at edges F+4 to R+4. The strobe's last
+sampled level reads low from reset, so a strobe that is high at edge R+4 is
+taken there (section 5.1). This holds for a strobe raised at R+4 and for one
+held high across the reset, which the engine can't tell apart. A packet whose response
 was not complete before edge F+3 may or may not have taken effect, so the
 sender must not count on it and must start again with a new packet.
 
@@ -207,8 +210,15 @@ beam in subband order 0 to 31. ``weight_beam``, ``weight_subband`` and
 while it is low. A word whose valid bit is clear is sent as zero (section 5.3).
 There are two kinds of stream:
 
-* A *restore* stream starts when ``beam_strobe`` is sampled high. The beam
-  given by ``beam_index`` becomes the active beam.
+* A *restore* stream starts when a strobe is taken. A strobe is taken at an
+  edge that samples ``beam_strobe`` high after an edge that sampled it low,
+  and the beam given by ``beam_index`` at that edge becomes the active beam.
+  A strobe held high for several edges is one beam switch, and the edges
+  after the first ignore ``beam_strobe`` and ``beam_index``.
+
+  Release 1.2 changed this. In releases 1.0 and 1.1 every edge that sampled
+  ``beam_strobe`` high started a restore, so a strobe held high kept H0 busy
+  and could hold a flush write back for longer than two cycles.
 * An *update* stream starts after a re-estimate for the active beam (EST_BEAM
   copy equal to the active beam) has written its last history word. It sends
   all 32 words of that beam, including words that the re-estimate did not
@@ -220,8 +230,8 @@ are sent when a strobe later selects that beam.
 5.2 Stream timing
 -----------------
 
-When ``beam_strobe`` is sampled high at edge E, the first word of the restore
-(subband 0) is presented after edge E+3, and subband n after edge E+3+n.
+When a strobe is taken at edge E, the first word of the restore (subband 0)
+is presented after edge E+3, and subband n after edge E+3+n.
 A restore is never delayed. No word is presented after edges E+1 and E+2, so a
 stream that was running when the strobe arrived ends with the word presented
 after edge E.
@@ -454,8 +464,8 @@ Snapshot against re-estimate       Snapshots are dropped and counted in EARLY_DR
                                    close until the last flush job has been issued. The capture
                                    buffer is not written while the re-estimate reads it.
 Snapshot for a full subband        Dropped and counted in SURPLUS_DROPS
-History bank: restore read against The restore goes first. The flush write waits at most two cycles.
-flush write
+History bank: restore read against The restore goes first. The flush write waits at most two cycles,
+flush write                        whatever the pattern of ``beam_strobe``.
 History bank: flush write against  The flush write goes first and the update stream pauses one
 update stream read                 cycle. The update stream therefore reads the new word.
 History bank: configuration read   The configuration read goes last and waits for a free cycle of
@@ -465,6 +475,15 @@ word                               stream for that beam follows the re-estimate 
                                    word.
 Strobe during a restore            The restore is abandoned and the new one starts. Words of the
                                    old restore still in the pipeline are not sent.
+``beam_strobe`` held high for      One strobe, taken at the first edge that samples it high
+several edges                      (section 5.1). The restore runs to its end and flush writes
+                                   wait at most two cycles, as for a single-edge strobe.
+``beam_strobe`` high on two        One strobe, as for a strobe held high.
+consecutive edges
+``beam_strobe`` high on alternate  Each high sample follows a low one, so each is a strobe. Every
+edges                              restore is abandoned by the next, two edges later, and the
+                                   subbands issued alternate between H0 and H1. A flush write to
+                                   H0 therefore waits at most one cycle.
 Strobe during a running or         The update stream is cancelled. The history already holds the
 waiting update stream              new words, which a later strobe to that beam restores.
 Update stream while a restore      The update stream waits until the restore has sent its last
@@ -474,10 +493,12 @@ in one cycle                       new active beam. It follows the restore if th
                                    the estimated beam and is not sent otherwise.
 EST_BEAM, FORGET, DIAG_INIT        Copied at the burst close. A write during a re-estimate
 written during a re-estimate       applies to the next burst.
-BURST_GAP written during a burst   Applies to the running gap count. A burst that has been idle
-                                   for BURST_GAP cycles or more then closes at once, however long
-                                   it has been idle, because the gap count stops at its top
-                                   (section 4.1).
+BURST_GAP written during a burst   Applies to the running gap count. When the write's response is
+                                   presented after edge W, a burst that has been idle for
+                                   BURST_GAP cycles or more closes at edge W+2, however long it
+                                   has been idle, because the gap count stops at its top (section
+                                   4.1). A snapshot sampled at edge W+1 keeps it open, and a close
+                                   that the old value makes at edge W+1 still takes place.
 HISTORY_SELECT or FACTOR_SELECT    A read of the data register uses the select value at the edge
 written before a data read         that executes the read, so packets in order give the expected
                                    word.
@@ -504,7 +525,7 @@ reestimate_cycles  From the edge that samples the last snapshot of a full burst 
 rmw_cycles         Largest over all factor bank writes of the write edge minus the      10
                    edge that sampled the read of the same address, counted at the
                    bank pins by the bank model
-restore_cycles     From the edge that samples ``beam_strobe`` high to the edge after    5
+restore_cycles     From the edge that takes a strobe (section 5.1) to the edge after    5
                    which the restore's first word is presented
 ================== ==================================================================== =======
 

@@ -511,8 +511,15 @@ flush has written must not reach the precoder.
 -----------------------
 
 The active beam is the beam of the last strobe, and beam 0 after reset. A
-strobe starts a restore stream of the 32 words of its beam, subband 0 first.
-A strobe during a restore abandons it and starts the new one.
+strobe is taken at the rising edge of ``beam_strobe`` as sampled, at an edge
+that samples it high after one that sampled it low, so a strobe held high for
+several edges is one beam switch. The register of the last sampled level is
+cleared by ``reset_port``, so a strobe that is high at the first sampling edge
+after reset is taken there. A strobe starts a restore stream of the 32 words
+of its beam, subband 0 first. A strobe during a restore abandons it and starts
+the new one. Release 1.2 changed this. In releases 1.0 and 1.1 every edge that
+sampled the strobe high started a restore, so a held strobe kept bank H0 busy
+and held flush writes back.
 
 An update stream runs only when the beam of a finished re-estimate equals the
 active beam. It waits for a running restore to end, so that the precoder holds
@@ -821,14 +828,14 @@ which is two edges ahead of the bank, the figure would be 10.
 13.3 Restore
 ------------
 
-The restore latency is counted from the edge that samples ``beam_strobe`` high
-to the edge after which the first word of the restore is at the east port. The
+The restore latency is counted from the edge that takes a strobe (section
+6.6) to the edge after which the first word of the restore is at the east port. The
 stages are listed below.
 
 ===== ======================================================================
 Edge  Stage
 ===== ======================================================================
-0     Strobe input register samples ``beam_strobe`` and ``beam_index``
+0     Strobe input register takes the strobe and samples ``beam_index``
 1     Bank address register of H0 loads {beam, 0}
 2     H0 samples the address
 3     Weight output register captures the word (218 ps, estimate), zeroed
