@@ -16,8 +16,11 @@ points=$4
 # folder, so it runs in the real folder with its inputs one level below.
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "$old" "$work/in/old.v"
-cp "$new" "$work/in/new.v"
+
+# A register that only the new netlist holds is cut into a free input of
+# both, so that every other register finds its partner by name.
+python3 scripts/eco_cut.py "$old" "$new" --old-out "$work/in/old.v" --new-out "$work/in/new.v" \
+  --list "$work/new_registers.txt"
 libs=$(for lib in $LIB_SLOW $MACRO_LIBS; do echo --lib "$lib"; done)
 
 # Registers are paired by name, so every compare point that differs is a
@@ -35,7 +38,7 @@ if [ "$status" -ne 1 ]; then
   exit 1
 fi
 
-python3 - "$work/report.json" "$points" <<'PYTHON'
+python3 - "$work/report.json" "$points" "$work/new_registers.txt" <<'PYTHON'
 import json
 import sys
 
@@ -48,8 +51,12 @@ if report.get("diagnosis", {}).get("undecided"):
 names = sorted({difference["candidate"] for difference in comparison["differences"]})
 if not names or len(names) != comparison["differences_found"]:
     sys.exit("FAIL the differing points do not match the count in the report")
+new_registers = [line.split()[0] for line in open(sys.argv[3]) if line.strip()]
 with open(sys.argv[2], "w") as out:
     for name in names:
         out.write(name + "\n")
-print(f"{len(names)} changed points of {comparison['compare_points_compared']} compared")
+    for name in new_registers:
+        out.write(name + ":new\n")
+print(f"{len(names)} changed points of {comparison['compare_points_compared']} compared, "
+      f"{len(new_registers)} new registers")
 PYTHON
