@@ -7,6 +7,7 @@ import argparse
 import pathlib
 import random
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -301,16 +302,79 @@ def estimate_float(snapshots, forget, diag_init, peak=None):
     return a
 
 
-def estimate_direct(snapshots, forget, diag_init):
-    """Regularized exponentially weighted least squares, solved directly."""
-    b2 = forget_value(forget)
+def normal_equations_exact(snapshots, forget, diag_init):
+    """Augmented normal equations of the direct solution as Gaussian integers (re, im)."""
     count = len(snapshots)
-    u = np.array([snapshot_complex(s) for s in snapshots])
-    scale = np.array([b2 ** (count - 1 - k) for k in range(count)])
-    aux = u[:, 1:]
-    gram = (aux.conj().T * scale) @ aux + np.eye(ROWS) * b2 ** count * diag_init / 2.0 ** D_FRAC
-    cross = (aux.conj().T * scale) @ u[:, 0]
-    return np.linalg.solve(gram, cross)
+    factor = forget + 1
+
+    # Scaled by 2^(16 count + 62), which clears every denominator
+    weights = [factor ** (count - 1 - k) << (16 * (k + 1) + 32) for k in range(count)]
+    diagonal = factor ** count * diag_init << 30
+    matrix = []
+    for i in range(1, COLUMNS):
+        row = []
+        for j in list(range(1, COLUMNS)) + [0]:
+            re = diagonal if i == j else 0
+            im = 0
+            for weight, snapshot in zip(weights, snapshots):
+                (a_re, a_im), (b_re, b_im) = snapshot[i], snapshot[j]
+                re += weight * (a_re * b_re + a_im * b_im)
+                im += weight * (a_re * b_im - a_im * b_re)
+            row.append((re, im))
+        matrix.append(row)
+    return matrix
+
+
+def eliminate_exact(matrix):
+    """Bareiss elimination over the Gaussian integers; pivot k is the leading minor of order k + 1."""
+    def multiply(a, b):
+        return a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0]
+
+    def divide_exact(a, b):
+        norm = b[0] * b[0] + b[1] * b[1]
+        re, im = multiply(a, (b[0], -b[1]))
+        if re % norm or im % norm:
+            raise ArithmeticError("inexact Bareiss step")
+        return re // norm, im // norm
+
+    rows = [list(row) for row in matrix]
+    previous = (1, 0)
+    for k in range(len(rows)):
+        if rows[k][k] == (0, 0):
+            raise ZeroDivisionError(f"normal equations exactly singular at pivot {k}")
+        for i in range(k + 1, len(rows)):
+            for j in range(k + 1, len(rows[i])):
+                left = multiply(rows[k][k], rows[i][j])
+                right = multiply(rows[i][k], rows[k][j])
+                rows[i][j] = divide_exact((left[0] - right[0], left[1] - right[1]), previous)
+            rows[i][k] = (0, 0)
+        previous = rows[k][k]
+    return rows
+
+
+def solve_exact(matrix):
+    """Exact solution of augmented equations over the Gaussian integers, as (re, im) fractions."""
+    rows = eliminate_exact(matrix)
+    size = len(rows)
+    solution = [None] * size
+    for i in range(size - 1, -1, -1):
+        re, im = Fraction(rows[i][size][0]), Fraction(rows[i][size][1])
+        for j in range(i + 1, size):
+            re -= rows[i][j][0] * solution[j][0] - rows[i][j][1] * solution[j][1]
+            im -= rows[i][j][0] * solution[j][1] + rows[i][j][1] * solution[j][0]
+        pivot_re, pivot_im = rows[i][i]
+        norm = pivot_re * pivot_re + pivot_im * pivot_im
+        solution[i] = ((re * pivot_re + im * pivot_im) / norm, (im * pivot_re - re * pivot_im) / norm)
+    return solution
+
+
+def estimate_direct(snapshots, forget, diag_init):
+    """Regularized exponentially weighted least squares, solved exactly."""
+    # Solved in integers because at FORGET = 0 the snapshot weights span
+    # 2^-240. In double precision the normal equations are then singular to
+    # working precision, and the answer came from the BLAS's rounding.
+    solution = solve_exact(normal_equations_exact(snapshots, forget, diag_init))
+    return np.array([complex(float(re), float(im)) for re, im in solution])
 
 
 def weights_to_float(weights):
@@ -412,20 +476,40 @@ def evaluate_burst(burst, counters):
 # Report
 # ----------------------------------------------------------------------------
 
+# Largest difference between the QR-RLS recursion in double precision and the
+# exact least-squares solution, in weight LSBs
+EXACT_LIMIT = 0.01
+
+
+def case_list(case_root):
+    """Cases of the index in its order, then any other folder that holds bursts."""
+    cases = []
+    for line in (case_root / "index.txt").read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            name, bursts = line.split()[:2]
+            cases.append((name, int(bursts)))
+    listed = {name for name, _ in cases}
+    for folder in sorted(case_root.iterdir()):
+        if folder.is_dir() and folder.name not in listed:
+            cases.append((folder.name, len(list(folder.glob("burst*.hex")))))
+    return cases
+
+
 def report(case_root):
-    index = pathlib.Path(case_root) / "index.txt"
+    case_root = pathlib.Path(case_root)
+    index = case_root / "index.txt"
     if not index.exists():
         print(f"FAIL no case index at {index}")
         return 1
     failures = 0
     print(f"{'case':<16}{'burst':>6}{'used':>6}{'fixed dB':>10}{'float dB':>10}{'rounded':>9}{'loss dB':>9}{'worst':>7}"
-          f"{'w err LSB':>11}{'float |R|':>11}{'flush |x|':>11}{'flagged':>9}{'differ':>8}")
-    for line in index.read_text().splitlines():
-        if not line.strip() or line.startswith("#"):
-            continue
-        name, bursts = line.split()[:2]
-        for number in range(int(bursts)):
-            burst = read_burst(pathlib.Path(case_root) / name / f"burst{number}.hex")
+          f"{'w err LSB':>11}{'exact LSB':>11}{'float |R|':>11}{'flush |x|':>11}{'flagged':>9}{'differ':>8}")
+    for name, bursts in case_list(case_root):
+        if bursts == 0:
+            print(f"FAIL case folder {name} holds no bursts")
+            failures += 1
+        for number in range(bursts):
+            burst = read_burst(case_root / name / f"burst{number}.hex")
             counters = Counters()
             results = evaluate_burst(burst, counters)
             differ = sum(res["word"] != exp for res, exp in zip(results, burst["expected"]))
@@ -438,15 +522,20 @@ def report(case_root):
             rounded = [res["suppression_rounded"] for res in good]
             loss = [a - b for a, b in zip(fixed, floating)]
             error = max((res["weight_error"] for res in good), default=float("nan")) * (1 << WEIGHT_FRAC)
+            exact = max((res["float_vs_direct"] for res in good), default=float("nan")) * (1 << WEIGHT_FRAC)
             print(f"{name:<16}{number:>6}{len(good):>6}{np.median(fixed):>10.1f}{np.median(floating):>10.1f}"
                   f"{np.median(rounded):>9.1f}"
-                  f"{np.median(loss):>9.1f}{max(loss):>7.1f}{error:>11.1f}"
+                  f"{np.median(loss):>9.1f}{max(loss):>7.1f}{error:>11.1f}{exact:>11.2f}"
                   f"{max(res['largest_float_r'] for res in good):>11.1f}"
                   f"{counters.largest_flush_x / X_ONE:>11.1f}{flagged:>9}{differ:>8}")
+            if not exact <= EXACT_LIMIT:
+                print(f"FAIL {name} burst {number}: the floating-point recursion is {exact:.3g} LSB "
+                      f"from the exact solution, limit {EXACT_LIMIT}")
+                failures += 1
     if failures:
-        print(f"FAIL {failures} weight words differ from the case files")
+        print(f"FAIL {failures} weight words, case folders or floating-point results differ")
         return 1
-    print("PASS every weight word matches the case files")
+    print("PASS every weight word matches the case files, and floating point the exact solution")
     return 0
 
 
@@ -458,7 +547,7 @@ def reciprocal_check():
     inverse = (seed * ((((1 << 36) - 1) - d_top * seed) >> 12)) >> 16
     exact = 2.0 ** 42 / d_top
     error = (inverse - exact) / exact
-    faults = int(np.sum(inverse > (1 << 19)) + np.sum(error > 0))
+    faults = int(np.sum(inverse > (1 << 19)) + np.sum(inverse * d_top > (1 << 42)))
     print(f"reciprocal check: {faults} faults over {d_top.size} values, relative error "
           f"{error.min():.2e} to {error.max():.2e}")
     return 1 if faults else 0
