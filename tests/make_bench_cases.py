@@ -3,6 +3,7 @@
 # make_bench_cases.py : split DIAG_INIT case with its factor words
 # ============================================================================
 
+import argparse
 import pathlib
 import sys
 
@@ -85,11 +86,15 @@ def rewrite_header(path):
 # ----------------------------------------------------------------------------
 
 def main():
+    parser = argparse.ArgumentParser(description="Write the split DIAG_INIT case.")
+    parser.add_argument("--out", type=pathlib.Path, default=CASE_ROOT, help="case folder (default tests/cases)")
+    case_root = parser.parse_args().out
+
     rng = np.random.default_rng(20261222)
     subbands = [make_cases.random_subband(rng) for _ in range(model.SUBBANDS)]
     pilots = make_cases.interleave(subbands)
     forget = make_cases.forget_code(0.99)
-    folder = CASE_ROOT / "diag_init_split"
+    folder = case_root / "diag_init_split"
     folder.mkdir(parents=True, exist_ok=True)
 
     status = 0
@@ -120,7 +125,7 @@ def main():
 
     if status:
         print("FAIL a split DIAG_INIT value gives the same factors as a whole value")
-    return status
+    return status | make_cases.tie_check()
 
 
 if __name__ == "__main__":
