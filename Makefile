@@ -504,18 +504,34 @@ own-checks: $(GDS) checks clock-final bus-slack worst-paths utilization equiv-fi
 	python3 scripts/cell_share.py $(FINISH_DIR)/$(DESIGN_TOP).v --max-slvt $(SLVT_MAX_SHARE)
 
 # ----------------------------------------------------------------------------
+# Reference model: cases regenerated and compared, then the model report
+# ----------------------------------------------------------------------------
+
+MODEL_PYTHON ?= python3
+MODEL_DIR     = $(BUILD)/model
+
+.PHONY: model
+model:
+	rm -rf $(MODEL_DIR) && mkdir -p $(MODEL_DIR)/cases
+	$(MODEL_PYTHON) model/make_cases.py --out $(MODEL_DIR)/cases > $(MODEL_DIR)/make_cases.log || { cat $(MODEL_DIR)/make_cases.log; exit 1; }
+	$(MODEL_PYTHON) tests/make_bench_cases.py --out $(MODEL_DIR)/cases > $(MODEL_DIR)/make_bench_cases.log || { cat $(MODEL_DIR)/make_bench_cases.log; exit 1; }
+	diff -r --brief tests/cases $(MODEL_DIR)/cases || { echo "FAIL the regenerated cases differ from tests/cases"; exit 1; }
+	$(MODEL_PYTHON) model/nulling_model.py --cases tests/cases --range-check 20000
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
 # The test command of the repository: function checks of the sign-off on
 # the patched RTL, the bench of release 1.0 with its listed miss, the frozen
-# flow through placement with its checks, and both own simulations.
+# flow through placement with its checks, both own simulations and the model.
 ci: patch-rtl
+	$(MAKE) model
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/$(DESIGN_TOP).toml --only bench --out $(BUILD)/signoff/ci-release-1.0
 	LAYOUT=flow BUILD=$(RELEASE_10_BUILD) bash scripts/ci_flow.sh
 	$(MAKE) four-state scan-shift
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # A full rebuild to GDS, the own checks, then the whole sign-off run.
 # SIGNOFF_OPTIONS passes --record or --release to the sign-off.
