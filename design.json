@@ -46,13 +46,13 @@
       "+test=empty_history +then=close_after_quiet",
       "+test=partial_burst",
       "+test=quiet_time",
-      "+test=zero_and_silent",
-      "+test=forget_extremes",
+      "+test=zero_and_silent +then=forget_extremes",
       "+test=flush",
       "+test=strobe_race",
       "+test=counters",
       "+test=factor_window",
-      "+test=gap_wrap"
+      "+test=gap_wrap",
+      "+test=held_strobe +then=strobe_reset"
     ]
   },
   "spec": "doc/plan.rst",

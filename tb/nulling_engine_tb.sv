@@ -591,6 +591,90 @@ module nulling_engine_tb;
   end
 
   // ==========================================================================
+  // History writes
+  // ==========================================================================
+
+  // Every write of banks H0 to H3 is taken at its edge. While flush_watch is
+  // set, each must be a word of the running re-estimate, at (EST_BEAM copy,
+  // subband) in H(subband mod 4) with the model's value, written once. With
+  // FLUSH_RECORD its edge counted from the close is kept as the undisturbed
+  // place of that subband's write. With FLUSH_COMPARE the write may come at
+  // most FLUSH_WAIT_LIMIT edges after that place (interface datasheet,
+  // section 8), or one edge under strobes on alternate edges, since only a
+  // restore read goes before it.
+  localparam int FLUSH_OFF        = 0;
+  localparam int FLUSH_RECORD     = 1;
+  localparam int FLUSH_COMPARE    = 2;
+  localparam int FLUSH_WAIT_LIMIT = 2;
+
+  int          flush_watch = FLUSH_OFF;
+  int unsigned flush_place   [SUBBANDS];
+  int          flush_limit   [SUBBANDS];
+  bit          flush_written [SUBBANDS];
+  int          flush_writes   = 0;
+  int          flush_wait_max = 0;
+
+  function automatic void start_flush_watch(input int mode);
+    flush_watch = mode;
+    for (int subband = 0; subband < SUBBANDS; subband++) begin
+      flush_written[subband] = 1'b0;
+      flush_limit[subband]   = FLUSH_WAIT_LIMIT;
+    end
+  endfunction
+
+  function automatic void check_history_write(input bench_probe_pkg::history_write_t write,
+                                              input int unsigned edge_number);
+    int beam;
+    int subband;
+    int offset;
+    int waited;
+    beam    = int'(write.address[5:3]);
+    subband = 4 * int'(write.address[2:0]) + int'(write.bank);
+    if (!estimate_pending || beam != estimate_beam || !estimate_write[subband] || flush_written[subband]) begin
+      fail($sformatf("history write of beam %0d subband %0d to H%0d not expected (re-estimate for beam %0d%s)", beam,
+                     subband, write.bank, estimate_beam, flush_written[subband] ? ", word already written" : ""));
+      return;
+    end
+    flush_written[subband] = 1'b1;
+    flush_writes++;
+    if (write.data[223:0] !== estimate_word[subband] || write.data[255:224] !== '0) begin
+      fail($sformatf("history write of beam %0d subband %0d: data %h, model %h", beam, subband, write.data,
+                     estimate_word[subband]));
+    end
+    offset = int'(edge_number - estimate_last_pilot_edge);
+    if (flush_watch == FLUSH_RECORD) begin
+      flush_place[subband] = offset;
+    end else begin
+      waited = offset - int'(flush_place[subband]);
+      if (waited > flush_wait_max) begin
+        flush_wait_max = waited;
+      end
+      if (waited < 0 || waited > flush_limit[subband]) begin
+        fail($sformatf("flush write of beam %0d subband %0d to H%0d at edge %0d, %0d edges after its undisturbed place, limit %0d",
+                       beam, subband, write.bank, edge_number, waited, flush_limit[subband]));
+      end
+    end
+  endfunction
+
+  always @(posedge sample) begin
+    while (bench_probe_pkg::history_writes.size() > 0) begin
+      if (flush_watch != FLUSH_OFF && judging && !in_reset_window(edge_count)) begin
+        check_history_write(bench_probe_pkg::history_writes[0], edge_count);
+      end
+      void'(bench_probe_pkg::history_writes.pop_front());
+    end
+  end
+
+  // Every word that the re-estimate should write was written.
+  function automatic void check_flush_complete(input string when);
+    for (int subband = 0; subband < SUBBANDS; subband++) begin
+      if (estimate_write[subband] && !flush_written[subband]) begin
+        fail($sformatf("%s: no history write for beam %0d subband %0d", when, estimate_beam, subband));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
   // Configuration link
   // ==========================================================================
 
@@ -2338,6 +2422,208 @@ module nulling_engine_tb;
   endtask
 
   // ==========================================================================
+  // Held and alternating strobes
+  // ==========================================================================
+
+  // A strobe is taken at an edge that samples beam_strobe high after one
+  // that sampled it low, with the beam_index of that edge (interface
+  // datasheet, section 5.1). Sets the strobe high for the given count of
+  // sampling edges from first_edge, with a different beam_index on every
+  // edge after the first, which the engine must ignore.
+  task automatic hold_strobe(input int unsigned first_edge, input int edges, input int beam);
+    strobe_at_start(first_edge, beam);
+    for (int held = 1; held < edges; held++) begin
+      @(negedge clk);
+      beam_index = 3'(beam + random_range(1, BEAMS - 1));
+    end
+    @(negedge clk);
+    beam_strobe = 1'b0;
+    beam_index  = 3'(random_word());
+  endtask
+
+  task automatic strobe_at_start(input int unsigned sample_edge, input int beam);
+    while (edge_count + 1 < sample_edge) begin
+      @(negedge clk);
+    end
+    if (edge_count + 1 > sample_edge) begin
+      fail($sformatf("strobe for edge %0d came too late", sample_edge));
+    end
+    beam_strobe         = 1'b1;
+    beam_index          = 3'(beam);
+    strobe_request      = 1'b1;
+    strobe_request_edge = edge_count + 1;
+    strobe_request_beam = beam;
+  endtask
+
+  // Strobes sampled high on alternate edges from first_edge, each to a
+  // random beam from 3 to 7, which hold no words
+  task automatic alternate_strobes(input int unsigned first_edge, input int count);
+    for (int strobe = 0; strobe < count; strobe++) begin
+      strobe_at(first_edge + 2 * strobe, random_range(3, BEAMS - 1));
+    end
+  endtask
+
+  // Strobe lengths in edges. A weight word leaves the flush about every
+  // seven flush jobs of one 28-cycle beat (196 cycles) at one internal PE.
+  // The long hold starts 10 edges before the H0 write of subband 20 and
+  // lasts 440 edges, so at least two more words complete behind it. The run
+  // counts them from the undisturbed places and fails below two.
+  localparam int HOLD_SHORT       = 40;
+  localparam int HOLD_LONG        = 440;
+  localparam int ALTERNATE_COUNT  = 12;
+  localparam int SHORT_SUBBAND    = 4;
+  localparam int ALTERNATE_SUBBAND = 12;
+  localparam int LONG_SUBBAND     = 20;
+
+  // One undisturbed re-estimate of random_b2_099 for beam 1 gives the place
+  // of every flush write. The same burst is then estimated for beam 2 with
+  // three strobe patterns over flush writes to H0: a strobe held for
+  // HOLD_SHORT edges across subband 4, strobes on alternate edges across
+  // subband 12, and a strobe to beam 2 held for HOLD_LONG edges across
+  // subbands 20 to 22. Every flush write is checked at the bank pins against
+  // its undisturbed place and the model's word, the update stream and
+  // REESTIMATE_CYCLES as in every run, and beams 1 and 2 are read back at
+  // the east port by restores.
+  task automatic run_held_strobe();
+    int unsigned close_edge;
+    int unsigned short_start;
+    int unsigned alternate_start;
+    int unsigned long_start;
+    int          covered;
+    watchdog_edges = 60000;
+    start_up();
+    load_burst(0, "random_b2_099", 0);
+
+    // Undisturbed re-estimate, no restore during its flush
+    configure_burst(0, 1);
+    send_burst(0, -1, 0);
+    start_flush_watch(FLUSH_RECORD);
+    close_burst(0, 1, 1'b0);
+    finish_estimate(1'b0);
+    check_flush_complete("undisturbed re-estimate");
+    strobe_and_check(1);
+    $display("held_strobe: undisturbed H0 writes of subbands %0d, %0d and %0d at %0d, %0d and %0d edges after the close",
+             SHORT_SUBBAND, ALTERNATE_SUBBAND, LONG_SUBBAND, flush_place[SHORT_SUBBAND], flush_place[ALTERNATE_SUBBAND],
+             flush_place[LONG_SUBBAND]);
+    covered = 0;
+    for (int subband = 0; subband < SUBBANDS; subband++) begin
+      if (flush_place[subband] > flush_place[LONG_SUBBAND] && flush_place[subband] < flush_place[LONG_SUBBAND] + HOLD_LONG - 10) begin
+        covered++;
+      end
+    end
+    $display("held_strobe: long hold of %0d edges, %0d more flush writes complete behind it", HOLD_LONG, covered);
+    if (covered < 2) begin
+      fail($sformatf("long hold of %0d edges covers %0d flush writes after the H0 write, at least 2 planned", HOLD_LONG,
+                     covered));
+    end
+    if (flush_place[ALTERNATE_SUBBAND] < flush_place[SHORT_SUBBAND] + HOLD_SHORT + 100 ||
+        flush_place[LONG_SUBBAND] < flush_place[ALTERNATE_SUBBAND] + 2 * ALTERNATE_COUNT + 100) begin
+      fail("flush writes of the three strobe patterns are too close together");
+    end
+
+    // Same burst for beam 2 under the three patterns
+    configure_burst(0, 2);
+    send_burst(0, -1, 0);
+    start_flush_watch(FLUSH_COMPARE);
+    close_burst(0, 2, 1'b0);
+    close_edge      = estimate_last_pilot_edge;
+    short_start     = close_edge + flush_place[SHORT_SUBBAND] - 5;
+    alternate_start = close_edge + flush_place[ALTERNATE_SUBBAND] - 12;
+    long_start      = close_edge + flush_place[LONG_SUBBAND] - 10;
+    hold_strobe(short_start, HOLD_SHORT, 3);
+    wait_restore();
+    check_precoder("strobe held for 40 edges");
+    flush_limit[ALTERNATE_SUBBAND] = 1;
+    alternate_strobes(alternate_start, ALTERNATE_COUNT);
+    wait_restore();
+    check_precoder("strobes on alternate edges");
+    hold_strobe(long_start, HOLD_LONG, 2);
+    finish_estimate(1'b1);
+    check_flush_complete("re-estimate under held strobes");
+    check_precoder("update stream after a held strobe");
+    $display("held_strobe: %0d flush writes checked, longest wait %0d cycles", flush_writes, flush_wait_max);
+    start_flush_watch(FLUSH_OFF);
+
+    // Both beams read back at the east port
+    strobe_and_check(0);
+    strobe_and_check(2);
+    strobe_and_check(1);
+  endtask
+
+  // Strobes at a reset release (interface datasheet, section 3.1): held high
+  // from before the reset to past R+4, raised at R+3 and held, high at R+3
+  // alone, and high at R+4 alone. The first, second and fourth are taken at
+  // R+4 with that edge's beam_index, and the third is ignored.
+  task automatic run_strobe_reset();
+    int restores_before;
+    int words_before;
+    watchdog_edges = 4000;
+    start_up();
+
+    // Held across the reset
+    strobe_at_start(edge_count + 4, 5);
+    fork
+      apply_reset(6);
+      repeat (7) begin
+        @(negedge clk);
+        beam_index = 3'(random_word());
+      end
+    join
+    while (edge_count + 1 < reset_rise_edge + 4) begin
+      @(negedge clk);
+      beam_index = 3'(random_word());
+    end
+    restores_before = restores_done;
+    hold_strobe(reset_rise_edge + 4, 40, 3);
+    wait_restore();
+    expect_reset_restore(restores_before, 3, "strobe held across a reset");
+
+    // Raised at R+3
+    apply_reset(4);
+    while (edge_count + 1 < reset_rise_edge + 3) begin
+      @(negedge clk);
+    end
+    beam_strobe = 1'b1;
+    beam_index  = 3'd1;
+    restores_before = restores_done;
+    hold_strobe(reset_rise_edge + 4, 12, 6);
+    wait_restore();
+    expect_reset_restore(restores_before, 6, "strobe raised at R+3");
+
+    // High at R+3 alone
+    apply_reset(4);
+    while (edge_count + 1 < reset_rise_edge + 3) begin
+      @(negedge clk);
+    end
+    beam_strobe  = 1'b1;
+    beam_index   = 3'd4;
+    words_before = words_seen;
+    @(negedge clk);
+    beam_strobe = 1'b0;
+    repeat (60) @(negedge clk);
+    if (words_seen != words_before) begin
+      fail($sformatf("strobe high at R+3 alone: %0d words sent, none expected", words_seen - words_before));
+    end
+
+    // High at R+4 alone
+    apply_reset(4);
+    wait_reset_done();
+    restores_before = restores_done;
+    strobe_at(reset_rise_edge + 4, 7);
+    wait_restore();
+    expect_reset_restore(restores_before, 7, "strobe high at R+4 alone");
+  endtask
+
+  // One restore since the reset, taken at R+4 for the beam
+  task automatic expect_reset_restore(input int restores_before, input int beam, input string name);
+    if (restores_done != restores_before + 1 || last_strobe_edge != reset_rise_edge + 4 || active_beam != beam) begin
+      fail($sformatf("%s: %0d restores, last strobe at R+%0d for beam %0d, expected one at R+4 for beam %0d", name,
+                     restores_done - restores_before, int'(last_strobe_edge - reset_rise_edge), active_beam, beam));
+    end
+    check_precoder(name);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2385,6 +2671,7 @@ module nulling_engine_tb;
     clear_history();
     estimate_pending   = 1'b0;
     estimate_unchecked = 1'b0;
+    flush_watch        = FLUSH_OFF;
 
     // Link, pilot and strobe drivers
     link_tag          = 0;
@@ -2428,6 +2715,8 @@ module nulling_engine_tb;
       "factor_window":     run_factor_window();
       "close_after_quiet": run_close_after_quiet();
       "gap_wrap":          run_gap_wrap();
+      "held_strobe":       run_held_strobe();
+      "strobe_reset":      run_strobe_reset();
       default:             fail($sformatf("unknown test %s", test));
     endcase
   endtask

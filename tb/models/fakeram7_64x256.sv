@@ -24,4 +24,30 @@ module fakeram7_64x256 (
     end
   end
 
+  // ==========================================================================
+  // History bank probe
+  // ==========================================================================
+
+  // The weight history's banks are found by their instance path, which the
+  // netlists keep (u_weight_history.g_bank[k]). Capture banks report nothing.
+  localparam string HISTORY_PATH = "u_weight_history.g_bank[";
+
+  int history_bank = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int start = 0; start + HISTORY_PATH.len() < path.len(); start++) begin
+      if (path.substr(start, start + HISTORY_PATH.len() - 1) == HISTORY_PATH) begin
+        history_bank = int'(path[start + HISTORY_PATH.len()]) - int'("0");
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (history_bank >= 0 && ce_in === 1'b1 && we_in === 1'b1) begin
+      bench_probe_pkg::history_writes.push_back({2'(history_bank), addr_in, wd_in});
+    end
+  end
+
 endmodule
