@@ -30,16 +30,19 @@ module fakeram7_64x256 (
 
   // The weight history's banks are found by their instance path, which the
   // netlists keep (u_weight_history.g_bank[k]). Capture banks report nothing.
-  localparam string HISTORY_PATH = "u_weight_history.g_bank[";
-
+  // The pattern is a variable, not a string parameter, because the
+  // sign-off's mutant check reads the model's parameters with a Verilog-2005
+  // parser.
   int history_bank = -1;
 
   initial begin
     string path;
-    path = $sformatf("%m");
-    for (int start = 0; start + HISTORY_PATH.len() < path.len(); start++) begin
-      if (path.substr(start, start + HISTORY_PATH.len() - 1) == HISTORY_PATH) begin
-        history_bank = int'(path[start + HISTORY_PATH.len()]) - int'("0");
+    string pattern;
+    path    = $sformatf("%m");
+    pattern = "u_weight_history.g_bank[";
+    for (int start = 0; start + pattern.len() < path.len(); start++) begin
+      if (path.substr(start, start + pattern.len() - 1) == pattern) begin
+        history_bank = int'(path[start + pattern.len()]) - int'("0");
       end
     end
   end
