@@ -3,7 +3,7 @@
 # ============================================================================
 
 DESIGN_TOP ?= nulling_engine
-BUILD      ?= build
+ROOT_BUILD ?= build
 FLOW_HOME  ?= /opt/orfs/flow
 
 export DESIGN_TOP FLOW_HOME
@@ -12,41 +12,81 @@ include flow/config.mk
 include tools/tools.mk
 
 # ----------------------------------------------------------------------------
-# Layout of the build
+# Releases
 # ----------------------------------------------------------------------------
 
-# Release 1.1 (LAYOUT = patch) is a functional ECO on the final layout of
-# release 1.0. The frozen flow (LAYOUT = flow) rebuilds that layout from the
-# frozen RTL in a build folder of its own. The RTL change of the ECO is a
-# patch in eco/, applied to a copy of the frozen RTL.
-LAYOUT           ?= patch
-RELEASE_10_BUILD ?= $(BUILD)/release-1.0
-PATCH_DIR         = $(BUILD)/patch
-PATCH_RTL_DIR     = $(PATCH_DIR)/rtl
-ECO_PATCHES       = $(sort $(wildcard eco/*.patch))
+# rtl/ holds the RTL of the newest release. Each release after 1.0 is a
+# functional ECO on the final layout of the one before, so a release build
+# starts from the build of its base. The RTL of an older release is made
+# from that of the next one by a reverse patch in eco/ and checked against
+# the checksums kept beside it. Release 1.0 is rebuilt by the frozen flow.
+RELEASE ?= 1.2
 
-FROZEN_RTL_FILES = rtl/nulling_pkg.sv $(sort $(filter-out rtl/nulling_pkg.sv,$(wildcard rtl/*.sv)))
-PATCH_RTL_FILES  = $(patsubst rtl/%,$(PATCH_RTL_DIR)/%,$(FROZEN_RTL_FILES))
+RELEASE_BUILD_1.2 = $(ROOT_BUILD)
+RELEASE_BUILD_1.1 = $(ROOT_BUILD)/release-1.1
+RELEASE_BUILD_1.0 = $(ROOT_BUILD)/release-1.0
 
-ifeq ($(LAYOUT),patch)
-RTL_FILES      = $(PATCH_RTL_FILES)
-SIGNOFF_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
-else ifeq ($(LAYOUT),flow)
-RTL_FILES      = $(FROZEN_RTL_FILES)
-SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+BUILD ?= $(RELEASE_BUILD_$(RELEASE))
+
+RTL_NAMES     = nulling_pkg.sv $(sort $(filter-out nulling_pkg.sv,$(notdir $(wildcard rtl/*.sv))))
+RTL_DIR_1.2   = rtl
+RTL_DIR_1.1   = $(RELEASE_BUILD_1.1)/rtl
+RTL_DIR_1.0   = $(RELEASE_BUILD_1.0)/rtl
+RTL_FILES_1.2 = $(addprefix $(RTL_DIR_1.2)/,$(RTL_NAMES))
+RTL_FILES_1.1 = $(addprefix $(RTL_DIR_1.1)/,$(RTL_NAMES))
+RTL_FILES_1.0 = $(addprefix $(RTL_DIR_1.0)/,$(RTL_NAMES))
+
+ifeq ($(RELEASE),1.2)
+LAYOUT             = patch
+BASE_RELEASE       = 1.1
+SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP)_eco2.toml
+PATCH_PREFIX       = eco12_
+PATCH_CONE_OPTIONS = --old-synth $(BASE_SYNTH)
+else ifeq ($(RELEASE),1.1)
+LAYOUT             = patch
+BASE_RELEASE       = 1.0
+SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP)_eco.toml
+PATCH_PREFIX       = eco11_
+PATCH_CONE_OPTIONS =
+else ifeq ($(RELEASE),1.0)
+LAYOUT             = flow
+SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP).toml
 else
-$(error LAYOUT must be patch or flow)
+$(error RELEASE must be 1.0, 1.1 or 1.2)
 endif
+
+RTL_DIR   = $(RTL_DIR_$(RELEASE))
+RTL_FILES = $(RTL_FILES_$(RELEASE))
+DESIGN    = $(if $(filter 1.2,$(RELEASE)),design.json,$(BUILD)/design.json)
+
 export RTL_FILES
-export RTL_INCLUDE    ?= rtl
+export RTL_INCLUDE     = $(RTL_DIR)
 export SDC_FUNC        = constraints/func.sdc
 export SDC_SHIFT       = constraints/shift.sdc
 export SDC_HELPER_DIR  = /opt/signoff
 export THREADS
 
-# The placed and clocked layout of the patch build are release 1.0's.
+# Older RTL, one reverse patch at a time
+$(RTL_FILES_1.1) &: $(RTL_FILES_1.2) eco/release-1.1.patch eco/release-1.1.sha256
+	scripts/older_rtl.sh $(RTL_DIR_1.2) $(RTL_DIR_1.1) eco/release-1.1.patch eco/release-1.1.sha256
+
+$(RTL_FILES_1.0) &: $(RTL_FILES_1.1) eco/release-1.0.patch eco/release-1.0.sha256
+	scripts/older_rtl.sh $(RTL_DIR_1.1) $(RTL_DIR_1.0) eco/release-1.0.patch eco/release-1.0.sha256
+
+# The design description of an older release names its RTL copy
+$(RELEASE_BUILD_1.1)/design.json: design.json $(RTL_FILES_1.1)
+	sed 's|"rtl/|"$(RTL_DIR_1.1)/|' $< > $@
+
+$(RELEASE_BUILD_1.0)/design.json: design.json $(RTL_FILES_1.0)
+	sed 's|"rtl/|"$(RTL_DIR_1.0)/|' $< > $@
+
+.PHONY: rtl
+rtl: $(RTL_FILES) $(DESIGN)
+
+# The placed and clocked layouts of an ECO release are release 1.0's.
+BASE_BUILD = $(RELEASE_BUILD_$(BASE_RELEASE))
 ifeq ($(LAYOUT),patch)
-STAGE_BUILD = $(RELEASE_10_BUILD)
+STAGE_BUILD = $(RELEASE_BUILD_1.0)
 else
 STAGE_BUILD = $(BUILD)
 endif
@@ -60,6 +100,7 @@ ECO_DIR       = $(BUILD)/eco
 FINISH_DIR    = $(BUILD)/final
 CHECK_DIR     = $(BUILD)/checks
 EQUIV_DIR     = $(BUILD)/equiv
+PATCH_DIR     = $(BUILD)/patch
 
 NETLIST   = $(SYNTH_DIR)/$(DESIGN_TOP).v
 FLOORPLAN = $(FLOORPLAN_DIR)/floorplan.odb
@@ -74,7 +115,7 @@ export SYNTH_NETLIST = $(NETLIST)
 export SYNTH_STAGES  = $(SYNTH_DIR)/stages
 export SYNTH_REPORTS = $(SYNTH_DIR)/reports
 
-.PHONY: release-1.0 release-1.0-views view-changes gap-count-slack patch patch-rtl all flow synth floorplan place cts route eco finish picture early checks equiv \
+.PHONY: base base-views view-changes eco-slack patch all flow synth floorplan place cts route eco finish picture early checks equiv \
         equiv-final four-state scan-shift own-checks views clock-final bus-slack worst-paths \
         utilization ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -101,19 +142,6 @@ FLOW_COMMON = flow/common.tcl
 # ----------------------------------------------------------------------------
 
 synth: $(NETLIST)
-
-patch-rtl: $(PATCH_RTL_FILES) $(PATCH_DIR)/design.json
-
-# The design description of the ECO's sign-off names the patched copy.
-$(PATCH_DIR)/design.json: design.json
-	@mkdir -p $(@D)
-	sed 's|"rtl/|"$(PATCH_RTL_DIR)/|' $< > $@
-
-$(PATCH_RTL_FILES) &: $(FROZEN_RTL_FILES) $(ECO_PATCHES)
-	rm -rf $(PATCH_RTL_DIR)
-	mkdir -p $(PATCH_RTL_DIR)
-	cp $(FROZEN_RTL_FILES) $(PATCH_RTL_DIR)/
-	for patch in $(ECO_PATCHES); do patch -s -p2 -d $(PATCH_RTL_DIR) < $$patch || exit 1; done
 
 $(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(SYNTH_SETTINGS) RTL_FILES)
@@ -192,41 +220,44 @@ $(ECOED): $(ECO_DIR)/inputs.sha
 else
 
 # ----------------------------------------------------------------------------
-# Functional ECO on the final layout of release 1.0
+# Functional ECO on the final layout of the base release
 # ----------------------------------------------------------------------------
 
-RELEASE_10_FINAL = $(RELEASE_10_BUILD)/final/$(DESIGN_TOP).odb
-RELEASE_10_DEF   = $(RELEASE_10_BUILD)/final/$(DESIGN_TOP).def
-RELEASE_10_V     = $(RELEASE_10_BUILD)/final/$(DESIGN_TOP).v
-RELEASE_10_SYNTH = $(RELEASE_10_BUILD)/synth/$(DESIGN_TOP).v
-PATCHED          = $(PATCH_DIR)/patch.odb
-PATCH_EDITS      = $(PATCH_DIR)/edits.tcl
+BASE_FINAL  = $(BASE_BUILD)/final/$(DESIGN_TOP).odb
+BASE_DEF    = $(BASE_BUILD)/final/$(DESIGN_TOP).def
+BASE_V      = $(BASE_BUILD)/final/$(DESIGN_TOP).v
+BASE_SPEF   = $(BASE_BUILD)/final/$(DESIGN_TOP).spef
+BASE_SYNTH  = $(BASE_BUILD)/synth/$(DESIGN_TOP).v
+PATCHED     = $(PATCH_DIR)/patch.odb
+PATCH_EDITS = $(PATCH_DIR)/edits.tcl
 
-# Release 1.0 is rebuilt by the frozen flow from the frozen RTL. The stages
-# run again only when the content of their inputs changes.
-release-1.0 $(RELEASE_10_FINAL) $(RELEASE_10_DEF) $(RELEASE_10_V) $(RELEASE_10_SYNTH) $(PLACED) $(CLOCKED) &: FORCE
-	$(MAKE) --no-print-directory LAYOUT=flow BUILD=$(RELEASE_10_BUILD) finish
+# The base release is built first, in its own folder. Its stages run again
+# only when the content of their inputs changes. The placed and clocked
+# layouts that the own checks read are release 1.0's.
+base $(BASE_FINAL) $(BASE_DEF) $(BASE_V) $(BASE_SPEF) $(BASE_SYNTH) $(PLACED) $(CLOCKED) &: FORCE
+	$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) BUILD=$(BASE_BUILD) finish
 
 patch: $(PATCHED)
 
-# The changed cones: the registers whose next state differs between the two
-# synthesized netlists, with the new netlist's cone of each, written as edits
-# of the release 1.0 layout
-$(PATCH_DIR)/points.txt: $(RELEASE_10_SYNTH) $(NETLIST) $(ECO_POINTS_RUN)
+# The changed points: the registers whose next state differs between the two
+# synthesized netlists, and the registers that only the new one holds. The
+# new netlist's cones of these are written as edits of the base layout.
+$(PATCH_DIR)/points.txt: $(BASE_SYNTH) $(NETLIST) $(ECO_POINTS_RUN) scripts/eco_cut.py
 	@mkdir -p $(@D)
-	$(ECO_POINTS_RUN) $(RELEASE_10_SYNTH) $(NETLIST) $(PATCH_DIR)/points $@
+	$(ECO_POINTS_RUN) $(BASE_SYNTH) $(NETLIST) $(PATCH_DIR)/points $@
 
-$(PATCH_EDITS): $(PATCH_DIR)/points.txt $(NETLIST) $(RELEASE_10_V) scripts/eco_cone.py
-	python3 scripts/eco_cone.py --new-synth $(NETLIST) --layout $(RELEASE_10_V) \
-	  --points $(PATCH_DIR)/points.txt --liberty "$(LIB_SLOW) $(MACRO_LIBS)" --prefix eco11_ \
+$(PATCH_EDITS): $(PATCH_DIR)/points.txt $(NETLIST) $(BASE_V) $(BASE_SYNTH) scripts/eco_cone.py
+	python3 scripts/eco_cone.py --new-synth $(NETLIST) --layout $(BASE_V) $(PATCH_CONE_OPTIONS) \
+	  --points $(PATCH_DIR)/points.txt --liberty "$(LIB_SLOW) $(MACRO_LIBS)" --prefix $(PATCH_PREFIX) \
 	  --edits $@ --report $(PATCH_DIR)/cone.rpt || { cat $(PATCH_DIR)/cone.rpt; exit 1; }
 	cat $(PATCH_DIR)/cone.rpt
 
-$(PATCH_DIR)/inputs.sha: $(RELEASE_10_FINAL) $(PATCH_EDITS) flow/patch.tcl $(FLOW_COMMON) FORCE
-	$(call input_hash,$(COMMON_SETTINGS) $(CTS_SETTINGS) $(FINISH_SETTINGS))
+$(PATCH_DIR)/inputs.sha: $(BASE_FINAL) $(PATCH_EDITS) flow/patch.tcl $(FLOW_COMMON) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(CTS_SETTINGS) $(FINISH_SETTINGS) PATCH_PREFIX)
 
 $(PATCHED): $(PATCH_DIR)/inputs.sha
-	STAGE_DIR=$(PATCH_DIR) INPUT_DB=$(RELEASE_10_FINAL) PATCH_EDITS=$(PATCH_EDITS) \
+	STAGE_DIR=$(PATCH_DIR) INPUT_DB=$(BASE_FINAL) PATCH_EDITS=$(PATCH_EDITS) \
+	  PATCH_FILL_PREFIX=$(shell echo $(PATCH_PREFIX) | tr a-z A-Z)FILL_ \
 	  $(PNR_RUN) $(PNR_LOG) $(PATCH_DIR)/patch.log flow/patch.tcl
 
 endif
@@ -307,16 +338,16 @@ views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt $(VIEW_WORK)/figures.txt
 
 # The views of release 1.0 beside those of the ECO: the LEF, the pin order
 # and the macro placement must not change.
-RELEASE_10_VIEWS = $(RELEASE_10_BUILD)/views
+BASE_VIEWS = $(BASE_BUILD)/views
 SAME_VIEWS       = $(DESIGN_TOP).lef $(DESIGN_TOP)_pins.csv $(DESIGN_TOP)_macros.csv
 
-release-1.0-views: $(RELEASE_10_FINAL)
-	$(MAKE) --no-print-directory LAYOUT=flow BUILD=$(RELEASE_10_BUILD) views
+base-views: $(BASE_FINAL)
+	$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) BUILD=$(BASE_BUILD) views
 
 view-changes: $(VIEW_WORK)/view_changes.rpt
 
-$(VIEW_WORK)/view_changes.rpt: release-1.0-views $(VIEWS) scripts/view_changes.py
-	python3 scripts/view_changes.py --old $(RELEASE_10_VIEWS) --new $(VIEW_DIR) --same $(SAME_VIEWS) > $@; \
+$(VIEW_WORK)/view_changes.rpt: base-views $(VIEWS) scripts/view_changes.py
+	python3 scripts/view_changes.py --old $(BASE_VIEWS) --new $(VIEW_DIR) --same $(SAME_VIEWS) > $@; \
 	  status=$$?; cat $@; exit $$status
 
 # The netlist, the DEF and the SPEF come from the same stage as the final database.
@@ -449,20 +480,23 @@ $(CHECK_DIR)/worst_paths.rpt: $(foreach section,$(PATH_SECTIONS),$(CHECK_DIR)/pa
 	cat $^ > $@
 	@grep -h '^PASS' $^
 
-# Slack of the gap count registers, in the layouts of both releases
-GAP_COUNT_PINS = u_capture_buffer.gap_count*/D
+# Slack of the registers that an ECO changed, in the base layout and in the
+# ECO's own
+ECO_PINS_1.1 = u_capture_buffer.gap_count*/D
+ECO_PINS_1.2 = u_weight_history.strobe_*/D u_weight_history.strobe_*/SI
+ECO_REGISTERS_1.2 = u_weight_history.strobe_q$$_SDFF_PP0_ u_weight_history.strobe_last_q$$_SDFF_PP0_
 
-gap-count-slack: $(CHECK_DIR)/gap_count_slack.rpt
+eco-slack: $(CHECK_DIR)/eco_slack.rpt
 
-$(CHECK_DIR)/gap_count_slack.rpt: $(FINAL) $(FINAL_SPEF) $(RELEASE_10_FINAL) scripts/endpoint_slack.tcl
+$(CHECK_DIR)/eco_slack.rpt: $(FINAL) $(FINAL_SPEF) $(BASE_FINAL) $(BASE_SPEF) scripts/endpoint_slack.tcl
 	@mkdir -p $(@D)
-	ENDPOINTS='$(GAP_COUNT_PINS)' INPUT_DB=$(RELEASE_10_FINAL) INPUT_SPEF=$(RELEASE_10_BUILD)/final/$(DESIGN_TOP).spef \
-	  REPORT=$(CHECK_DIR)/gap_count_slack_1.0.rpt \
-	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/gap_count_slack_1.0.log scripts/endpoint_slack.tcl
-	ENDPOINTS='$(GAP_COUNT_PINS)' INPUT_DB=$(FINAL) INPUT_SPEF=$(FINAL_SPEF) \
-	  REPORT=$(CHECK_DIR)/gap_count_slack_1.1.rpt \
-	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/gap_count_slack_1.1.log scripts/endpoint_slack.tcl
-	cat $(CHECK_DIR)/gap_count_slack_1.0.rpt $(CHECK_DIR)/gap_count_slack_1.1.rpt > $@
+	ENDPOINTS='$(ECO_PINS_$(RELEASE))' INPUT_DB=$(BASE_FINAL) INPUT_SPEF=$(BASE_SPEF) \
+	  REPORT=$(CHECK_DIR)/eco_slack_$(BASE_RELEASE).rpt \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/eco_slack_$(BASE_RELEASE).log scripts/endpoint_slack.tcl
+	ENDPOINTS='$(ECO_PINS_$(RELEASE))' REGISTERS='$(ECO_REGISTERS_$(RELEASE))' \
+	  INPUT_DB=$(FINAL) INPUT_SPEF=$(FINAL_SPEF) REPORT=$(CHECK_DIR)/eco_slack_$(RELEASE).rpt \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/eco_slack_$(RELEASE).log scripts/endpoint_slack.tcl
+	cat $(CHECK_DIR)/eco_slack_$(BASE_RELEASE).rpt $(CHECK_DIR)/eco_slack_$(RELEASE).rpt > $@
 	cat $@
 
 utilization: $(CHECK_DIR)/utilization.rpt
@@ -485,12 +519,8 @@ early: $(PLACED)
 # Own simulations: four-state after reset, scan shift through every chain
 # ----------------------------------------------------------------------------
 
-ifeq ($(LAYOUT),patch)
-FOUR_STATE_RTL = --rtl-dir $(PATCH_RTL_DIR)
-endif
-
 four-state: $(NETLIST) $(RTL_FILES)
-	python3 scripts/four_state.py --netlist $(NETLIST) $(FOUR_STATE_RTL) --build $(BUILD)/checks_own/four_state
+	python3 scripts/four_state.py --netlist $(NETLIST) --rtl-dir $(RTL_DIR) --build $(BUILD)/checks_own/four_state
 
 scan-shift: $(PLACED)
 	python3 scripts/scan_shift.py $(PLACE_DIR)/place.v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan
@@ -523,27 +553,30 @@ model:
 # ----------------------------------------------------------------------------
 
 # The test command of the repository: function checks of the sign-off on
-# the patched RTL, the bench of release 1.0 with its listed miss, the frozen
-# flow through placement with its checks, both own simulations and the model.
-ci: patch-rtl
+# the RTL of the newest release, the benches of releases 1.0 and 1.1 with
+# their listed misses, the frozen flow through placement with its checks,
+# both own simulations and the model.
+ci: rtl
 	$(MAKE) model
-	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) --no-print-directory RELEASE=1.1 rtl
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --only bench --out $(BUILD)/signoff/ci-release-1.1
+	$(MAKE) --no-print-directory RELEASE=1.0 rtl
 	signoff run signoff/$(DESIGN_TOP).toml --only bench --out $(BUILD)/signoff/ci-release-1.0
-	LAYOUT=flow BUILD=$(RELEASE_10_BUILD) bash scripts/ci_flow.sh
+	RELEASE=1.0 BUILD=$(RELEASE_BUILD_1.0) bash scripts/ci_flow.sh
 	$(MAKE) four-state scan-shift
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 # A full rebuild to GDS, the own checks, then the whole sign-off run.
 # SIGNOFF_OPTIONS passes --record or --release to the sign-off.
 SIGNOFF_OPTIONS ?=
 
-# The sign-off of release 1.1 reads the design description of the patched
-# copy, which only make writes.
+# The sign-off of an ECO release reads the view changes against its base.
 ifeq ($(LAYOUT),patch)
-SIGNOFF_INPUTS = view-changes patch-rtl
+SIGNOFF_INPUTS = view-changes
 endif
 
-signoff: own-checks picture views $(SIGNOFF_INPUTS)
+signoff: own-checks picture views rtl $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS)
 
 clean:

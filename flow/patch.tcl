@@ -1,5 +1,5 @@
 # ============================================================================
-# patch.tcl : functional ECO on the final layout of release 1.0
+# patch.tcl : functional ECO on a signed-off final layout
 # ============================================================================
 
 source flow/common.tcl
@@ -12,8 +12,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+set eco_registers {}
 source $::env(PATCH_EDITS)
 set db [ord::get_db]
+set fill_prefix $::env(PATCH_FILL_PREFIX)
 
 proc find_inst {name} {
   set inst [$::block findInst $name]
@@ -69,6 +71,11 @@ global_route -start_incremental
 set leaf_net [dict create]
 foreach leaf $eco_leaves {
   lassign $leaf symbol kind name pin
+  if {$kind eq "data"} {
+    dict set leaf_net $symbol [[find_iterm [find_inst $name] $pin] getNet]
+    puts "patch: leaf $name/$pin reused as net [[dict get $leaf_net $symbol] getName]"
+    continue
+  }
   if {$kind eq "port"} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} { error "patch: port $name is not in the layout" }
@@ -130,6 +137,79 @@ proc patch_net {symbol} {
 foreach connection $eco_connections {
   lassign $connection name pin symbol
   [find_iterm [find_inst $name] $pin] connect [patch_net $symbol]
+}
+
+# ----------------------------------------------------------------------------
+# New registers: clock from the nearest leaf of the tree, scan enable and
+# scan link from the nearest flop
+# ----------------------------------------------------------------------------
+
+# A leaf is ungated when its driver chain reaches the clock port through
+# buffers and inverters alone.
+proc ungated_clock {net} {
+  set seen {}
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} { return 1 }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [lsearch -exact $seen $driver] >= 0} { return 0 }
+    lappend seen $driver
+    if {![regexp {^(BUF|CKINV|INV|HB)} [[$driver getMaster] getName]]} { return 0 }
+    set net [[find_iterm $driver A] getNet]
+  }
+  return 0
+}
+
+proc scan_link_target {flop} {
+  set output [[find_iterm $flop QN] getNet]
+  if {$output eq "NULL"} { return "NULL" }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+  }
+  return "NULL"
+}
+
+foreach name $eco_registers {
+  set register [find_inst $name]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {$inst eq $register || ![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    lassign [center $inst] x y
+    lappend flops [list [expr {abs($x - $target_x) + abs($y - $target_y)}] $inst]
+  }
+  set clock_net "NULL"
+  set link "NULL"
+  foreach entry [lsort -integer -index 0 $flops] {
+    set inst [lindex $entry 1]
+    set net [[find_iterm $inst CLK] getNet]
+    if {$clock_net eq "NULL" && $net ne "NULL" && [ungated_clock $net]} {
+      set clock_net $net
+      set scan_enable [[find_iterm $inst SE] getNet]
+      puts "patch: $name clocked from [$net getName] beside [$inst getName]"
+    }
+    if {$link eq "NULL" && [scan_link_target $inst] ne "NULL"} {
+      set link $inst
+    }
+    if {$clock_net ne "NULL" && $link ne "NULL"} { break }
+  }
+  if {$clock_net eq "NULL" || $link eq "NULL"} { error "patch: no clock leaf or scan link for $name" }
+  [find_iterm $register CLK] connect $clock_net
+  [find_iterm $register SE] connect $scan_enable
+
+  # The register joins the chain behind the nearest flop that feeds another
+  # flop's scan input. The chains invert at every flop, and the scan shift
+  # simulation traces them, so the order is free.
+  set next_input [scan_link_target $link]
+  set link_net [[find_iterm $link QN] getNet]
+  set output [[find_iterm $register QN] getNet]
+  $next_input disconnect
+  $next_input connect $output
+  [find_iterm $register SI] connect $link_net
+  puts "patch: $name linked behind [$link getName] ahead of [[$next_input getInst] getName]"
 }
 
 # ----------------------------------------------------------------------------
@@ -257,7 +337,7 @@ detailed_route \
   -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -output_drc           $stage_dir/patch_drc.rpt
 
-filler_placement -prefix ECO11_FILL_ $::env(FILL_CELLS)
+filler_placement -prefix $fill_prefix $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
@@ -278,7 +358,7 @@ foreach name $removed_fill {
   puts $out "fill    $name"
 }
 foreach inst [$block getInsts] {
-  if {[string match ECO11_FILL_* [$inst getName]]} {
+  if {[string match ${fill_prefix}* [$inst getName]]} {
     puts $out "newfill [$inst getName] [[$inst getMaster] getName]"
   }
 }

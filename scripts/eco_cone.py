@@ -11,6 +11,10 @@ from collections import defaultdict
 
 OUTPUT = "output"
 
+# A new register is placed as the scan twin that the floorplan gives every
+# flop, with the same threshold flavour and drive.
+SCAN_TWIN = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$")
+
 
 def read_liberty(paths):
     """Pin directions of every cell, and whether the cell holds state."""
@@ -123,6 +127,7 @@ def read_netlist(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--new-synth", required=True)
+    parser.add_argument("--old-synth", help="synthesized netlist of the layout, whose register inputs may be reused")
     parser.add_argument("--layout", required=True, help="netlist of the layout to be patched")
     parser.add_argument("--points", required=True, help="changed compare points, one a line")
     parser.add_argument("--liberty", required=True, help="Liberty files, separated by spaces")
@@ -162,11 +167,24 @@ def main():
             net = connections["A"]
         return net
 
-    # Endpoints: register inputs whose next state changed
+    # Endpoints: register inputs whose next state changed. A new register
+    # (":new") joins the cone, and its input is traced like an endpoint.
     endpoints = []
+    new_registers = []
     for line in open(args.points):
         point = line.strip()
         if not point:
+            continue
+        if point.endswith(":new"):
+            register = point[: -len(":new")]
+            if register not in instances:
+                fail(f"new register {register} is not in the new netlist")
+            if register in layout_instances:
+                fail(f"new register {register} is already in the layout")
+            master, connections = instances[register]
+            if not SCAN_TWIN.match(master) or "D" not in connections:
+                fail(f"new register {register} ({master}) has no scan twin or no D input")
+            new_registers.append(register)
             continue
         if not point.endswith(":data"):
             fail(f"compare point {point} is not a register input, which this script does not patch")
@@ -179,20 +197,69 @@ def main():
         if "D" not in connections:
             fail(f"register {register} has no D input")
         endpoints.append((register, "D", resolve(connections["D"])))
-    if not endpoints:
+    if not endpoints and not new_registers:
         fail("no changed point")
+
+    # Register inputs of the old netlist that the new cones compute again.
+    # A cone net with the same gates over the same leaves as the old input of
+    # a changed register is taken from that register's input net in the
+    # layout, so that the old logic and its repair buffers are kept.
+    reusable = {}
+    if args.old_synth:
+        old_ports, old_instances = read_netlist(args.old_synth)
+        old_driver = {}
+        for name, (master, connections) in old_instances.items():
+            for pin, net in connections.items():
+                if pin_direction(cells, master, pin) == OUTPUT:
+                    old_driver[net] = (name, pin)
+
+        def signature(net, drivers, netlist, seen=None):
+            seen = set() if seen is None else seen
+            while net in drivers and re.match(r"BUFx", netlist[drivers[net][0]][0]):
+                net = netlist[drivers[net][0]][1]["A"]
+            if net not in drivers:
+                return ("port", net)
+            name, pin = drivers[net]
+            master, connections = netlist[name]
+            if not combinational(cells, master) or name in seen:
+                return ("register", name, pin)
+            seen = seen | {name}
+            function = re.sub(r"x\d+(p\d+)?_ASAP7_75t_(R|L|SL)$", "", master)
+            inputs = tuple((input_pin, signature(input_net, drivers, netlist, seen))
+                           for input_pin, input_net in sorted(connections.items())
+                           if pin_direction(cells, master, input_pin) != OUTPUT)
+            return (function, pin, inputs)
+
+        for register, _, _ in endpoints:
+            if register in old_instances and "D" in old_instances[register][1]:
+                key = signature(old_instances[register][1]["D"], old_driver, old_instances)
+                reusable[key] = register
+
+        def new_signature(net):
+            return signature(net, driver, instances)
+    else:
+        def new_signature(net):
+            return None
 
     # Fan-in cones, back to registers, macros and ports
     cone = []
     seen = set()
     leaves = {}
     stack = [net for _, _, net in endpoints]
+    for register in new_registers:
+        cone.append(register)
+        seen.add(register)
+        stack.append(resolve(instances[register][1]["D"]))
     visited_nets = set()
     while stack:
         net = stack.pop()
         if net in visited_nets:
             continue
         visited_nets.add(net)
+        key = new_signature(net)
+        if key is not None and key in reusable:
+            leaves[net] = ("data", reusable[key], "D")
+            continue
         if net in ports:
             if ports[net] != "input":
                 fail(f"cone net {net} is an output port")
@@ -204,6 +271,8 @@ def main():
             fail(f"net {net} has no driver")
         name, pin = driver[net]
         master, connections = instances[name]
+        if name in new_registers:
+            continue
         if not combinational(cells, master):
             if name not in layout_instances:
                 fail(f"leaf {name} is not in the layout")
@@ -216,13 +285,23 @@ def main():
             if pin_direction(cells, master, input_pin) != OUTPUT:
                 stack.append(resolve(input_net))
 
-    # Names of the patch must be new to the layout
+    # Names of the patch must be new to the layout. A new register keeps the
+    # name that synthesis gives it, so that the comparisons with the RTL pair it.
+    def instance_name(name):
+        return name if name in new_registers else args.prefix + name
+
+    def instance_master(name):
+        master = instances[name][0]
+        match = SCAN_TWIN.match(master)
+        return f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}" if name in new_registers else master
+
     layout_nets = {net for _, connections in layout_instances.values() for net in connections.values()}
     for name in cone:
-        if args.prefix + name in layout_instances:
-            fail(f"instance {args.prefix + name} is already in the layout")
+        if instance_name(name) in layout_instances:
+            fail(f"instance {instance_name(name)} is already in the layout")
     internal = sorted({net if pin_direction(cells, instances[name][0], pin) == OUTPUT else resolve(net)
-                       for name in cone for pin, net in instances[name][1].items()} - set(leaves))
+                       for name in cone for pin, net in instances[name][1].items()
+                       if not (name in new_registers and pin == "CLK")} - set(leaves))
     for net in internal:
         if args.prefix + net in layout_nets:
             fail(f"net {args.prefix + net} is already in the layout")
@@ -266,21 +345,27 @@ def main():
         out.write(f"# {args.new_synth} and the changed points in {args.points}.\n\n")
         out.write("set eco_instances {\n")
         for name in cone:
-            out.write(f"  {{{braced(args.prefix + name)} {instances[name][0]}}}\n")
+            out.write(f"  {{{braced(instance_name(name))} {instance_master(name)}}}\n")
         out.write("}\n\nset eco_nets {\n")
         for net in internal:
             out.write(f"  {braced(args.prefix + net)}\n")
         out.write("}\n\nset eco_leaves {\n")
         for net, (kind, name, pin) in sorted(leaves.items()):
             out.write(f"  {{{braced(net)} {kind} {braced(name)} {braced(pin) if pin else '{}'}}}\n")
+        out.write("}\n\nset eco_registers {\n")
+        for name in new_registers:
+            out.write(f"  {braced(name)}\n")
         out.write("}\n\nset eco_connections {\n")
         for name in cone:
             master = instances[name][0]
             for pin, net in sorted(instances[name][1].items()):
+                # The clock of a new register is taken from the tree in the layout
+                if name in new_registers and pin == "CLK":
+                    continue
                 if pin_direction(cells, master, pin) != OUTPUT:
                     net = resolve(net)
                 target = net if net in leaves else args.prefix + net
-                out.write(f"  {{{braced(args.prefix + name)} {pin} {braced(target)}}}\n")
+                out.write(f"  {{{braced(instance_name(name))} {pin} {braced(target)}}}\n")
         out.write("}\n\nset eco_endpoints {\n")
         for register, pin, net in endpoints:
             target = net if net in leaves else args.prefix + net
@@ -289,8 +374,9 @@ def main():
 
     masters = defaultdict(int)
     for name in cone:
-        masters[instances[name][0]] += 1
+        masters[instance_master(name)] += 1
     report.write(f"changed registers   {len(endpoints)}\n")
+    report.write(f"new registers       {len(new_registers)}\n")
     report.write(f"new cone cells      {len(cone)}\n")
     report.write(f"new cone nets       {len(internal)}\n")
     report.write(f"cone leaves         {len(leaves)}\n")

@@ -2,10 +2,10 @@
 # nulling_engine_eco.toml : sign-off configuration of release 1.1
 # ============================================================================
 
-# Release 1.1 is release 1.0's final layout with the gap count ECO, on the
-# patched copy of the RTL that make writes to build/patch.
+# Release 1.1 is release 1.0's final layout with the gap count ECO (make
+# RELEASE=1.1), on the copy of its RTL that make writes to build/release-1.1.
 include  = ["signoff/nulling_engine.limits.toml", "signoff/nulling_engine.common.toml"]
-design   = "build/patch/design.json"
+design   = "build/release-1.1/design.json"
 patience = 3
 
 # ----------------------------------------------------------------------------
@@ -13,9 +13,9 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/synth/nulling_engine.v"
-def   = "build/final/nulling_engine.def"
-gds   = "build/final/nulling_engine.gds"
+synth = "build/release-1.1/synth/nulling_engine.v"
+def   = "build/release-1.1/final/nulling_engine.def"
+gds   = "build/release-1.1/final/nulling_engine.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen layout of release 1.0
@@ -27,7 +27,7 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The only start cells that the ECO removes are the 43 gates of the old
 # next-state logic of u_capture_buffer.gap_count, which nothing reads once
 # the new logic drives the registers (listed by the patch stage in
-# build/patch/patch_cells.txt).
+# build/release-1.1/patch/patch_cells.txt).
 except = ["_077389_", "_077390_", "_077391_", "_077392_", "_077393_",
           "_077394_", "_077395_", "_077396_", "_077397_", "_077398_",
           "_077399_", "_077400_", "_077401_", "_077402_", "_077403_",
@@ -55,16 +55,18 @@ max    = 0
 # Own checks, each planted with a fault that it must catch
 # ----------------------------------------------------------------------------
 
+# The planted fault is in the valid-bit reset of the weight history, which
+# every release shares. The four-state bench runs on rtl/, since the copies
+# of the older releases are made from it and their checksums would fail.
 [[fault]]
 name    = "four_state_valid_reset"
 patch   = "tests/faults/weight_valid_reset.patch"
-build   = "make patch-rtl"
-command = "python3 scripts/four_state.py --rtl-dir build/patch/rtl"
+command = "python3 scripts/four_state.py"
 says    = "FAIL rtl"
 
 [[fault]]
 name    = "scan_link_cut"
-build   = "sed -i '0,/\\.SI(_[0-9]*_)/s//.SI()/' build/final/nulling_engine.v"
-command = "python3 scripts/scan_shift.py build/final/nulling_engine.v"
+build   = "sed -i '0,/\\.SI(_[0-9]*_)/s//.SI()/' build/release-1.1/final/nulling_engine.v"
+command = "python3 scripts/scan_shift.py build/release-1.1/final/nulling_engine.v"
 says    = "FAIL chain"
-needs   = ["build/final/nulling_engine.v"]
+needs   = ["build/release-1.1/final/nulling_engine.v"]
