@@ -142,4 +142,11 @@ DC4  Read wiring of the macro channels. The two     moderate  Open. The banks of
      capture read multiplexer can pull up to 1,024            bus plan, section 6).
      read wires across the capture spine (92% of
      its tracks).
+DC5  A strobe held high. Every edge that sampled    major     Release 1.2 takes a strobe only at an    held_strobe (holds of 40 and
+     ``beam_strobe`` high started a restore, so a             edge that samples it high after one that 440 edges and alternate-edge
+     40-edge hold kept a flush write off H0 for 39            sampled it low, with one register for    strobes across H0 writes,
+     cycles against the datasheet's two, and sent             the last level, cleared by reset         every word read back), then
+     no restore word. A hold of a few hundred                 (section 6.6). A held strobe is one beam strobe_reset (strobes held
+     edges could load a second weight word over a             switch.                                  across and raised at the
+     waiting one in the flush unit.                                                                    reset release)
 ==== ============================================== ========= ======================================== ==============================

@@ -100,7 +100,9 @@ Pilots and strobes sampled at edges F+3 to R+3 are ignored, and no
 configuration word is transferred at edges F+4 to R+4. The strobe's last
 sampled level reads low from reset, so a strobe that is high at edge R+4 is
 taken there (section 5.1). This holds for a strobe raised at R+4 and for one
-held high across the reset, which the engine can't tell apart. A packet whose response
+held high across the reset, which the engine can't tell apart. A strobe that
+is high at R+3 and low at R+4 is not taken. A strobe taken at F+1 or F+2
+starts a restore that the reset then cuts. A packet whose response
 was not complete before edge F+3 may or may not have taken effect, so the
 sender must not count on it and must start again with a new packet.
 
@@ -464,8 +466,9 @@ Snapshot against re-estimate       Snapshots are dropped and counted in EARLY_DR
                                    close until the last flush job has been issued. The capture
                                    buffer is not written while the re-estimate reads it.
 Snapshot for a full subband        Dropped and counted in SURPLUS_DROPS
-History bank: restore read against The restore goes first. The flush write waits at most two cycles,
-flush write                        whatever the pattern of ``beam_strobe``.
+History bank: restore read against The restore goes first. The flush write waits at most two cycles
+flush write                        longer than it would with no restore, whatever the pattern of
+                                   ``beam_strobe``.
 History bank: flush write against  The flush write goes first and the update stream pauses one
 update stream read                 cycle. The update stream therefore reads the new word.
 History bank: configuration read   The configuration read goes last and waits for a free cycle of
@@ -481,9 +484,9 @@ several edges                      (section 5.1). The restore runs to its end an
 ``beam_strobe`` high on two        One strobe, as for a strobe held high.
 consecutive edges
 ``beam_strobe`` high on alternate  Each high sample follows a low one, so each is a strobe. Every
-edges                              restore is abandoned by the next, two edges later, and the
-                                   subbands issued alternate between H0 and H1. A flush write to
-                                   H0 therefore waits at most one cycle.
+edges                              restore is abandoned by the next, two edges later, and sends no
+                                   word. The subbands issued alternate between H0 and H1, so a
+                                   flush write to H0 waits at most one cycle.
 Strobe during a running or         The update stream is cancelled. The history already holds the
 waiting update stream              new words, which a later strobe to that beam restores.
 Update stream while a restore      The update stream waits until the restore has sent its last

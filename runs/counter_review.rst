@@ -106,12 +106,18 @@ reading, a hold that lasts while two more weight words complete (several
 hundred edges) would load the second over the first in the flush unit's
 output register, and that word would be lost. This was not simulated. A test
 needs a strobe held high across a flush write to H0 and a check of that
-word in the history.
+word in the history. Release 1.2 mends this: a strobe is taken only at an
+edge that samples it high after one that sampled it low, so a held strobe is
+one beam switch. The bench run ``held_strobe`` holds the strobe for 40 and
+for 440 edges and toggles it on alternate edges across flush writes to H0,
+and reads every word back. It fails on release 1.1's RTL and passes on
+release 1.2's.
 
 Not checked
 ===========
 
-The probes of findings 1 to 3 are not committed. The ECO is tested by the
+The probes of findings 1 to 3 are not committed; the bench runs ``gap_wrap``
+and ``held_strobe`` cover findings 1 and 3. The ECO is tested by the
 bench run ``gap_wrap`` in the sign-off of run R9. The bounds of
 ``run_cycles`` and ``pending_age`` rest on the fixed job schedule and the
 bench's measured re-estimate, not on a proof.
