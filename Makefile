@@ -297,13 +297,14 @@ FINAL_DEF    = $(FINISH_DIR)/$(DESIGN_TOP).def
 VIEW_MODE_CORNERS = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 STANDALONE_SDC    = $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(name).sdc)
 VIEW_TABLES       = $(VIEW_DIR)/$(DESIGN_TOP)_pins.csv $(VIEW_DIR)/$(DESIGN_TOP)_macros.csv
+SDC_COMPARE       = $(VIEW_WORK)/sdc_compare.rpt
 
 VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef \
         $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) \
         $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.v .spef .gds) \
         $(STANDALONE_SDC) $(VIEW_TABLES)
 
-views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt $(VIEW_WORK)/figures.txt
+views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt $(VIEW_WORK)/figures.txt $(SDC_COMPARE)
 
 # The views of release 1.0 beside those of the ECO: the LEF, the pin order
 # and the macro placement must not change.
@@ -346,27 +347,42 @@ $(VIEW_DIR)/$(DESIGN_TOP).%: $(FINISH_DIR)/$(DESIGN_TOP).%
 	cp $< $@
 
 # Standalone SDC, one for each mode and corner: the port budgets are resolved
-# against the mean clock arrival measured on the final layout, in a session a
-# corner as the sign-off reads them.
-$(STANDALONE_SDC): $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_DEF) $(FINAL_SPEF) \
-                   scripts/standalone_sdc.tcl
+# against the clock arrival at the constraints' reference register, measured
+# on the final layout in a session a corner as the sign-off reads them. The
+# same session writes the flow's slack at every port.
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_WORK)/flow_slack_%.csv: $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_DEF) $(FINAL_SPEF) \
+                   scripts/standalone_sdc.tcl scripts/port_slack.tcl
 	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	MODE_SDC=constraints/$(firstword $(subst _, ,$*)).sdc VIEW_CORNER=$(lastword $(subst _, ,$*)) \
-	  OUTPUT_SDC=$@ INPUT_DEF=$(FINAL_DEF) INPUT_SPEF=$(FINAL_SPEF) \
+	  OUTPUT_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_$*.sdc FLOW_SLACK=$(VIEW_WORK)/flow_slack_$*.csv \
+	  INPUT_DEF=$(FINAL_DEF) INPUT_SPEF=$(FINAL_SPEF) \
 	  $(OPENROAD) -threads $(THREADS) -no_init -exit scripts/standalone_sdc.tcl \
 	  > $(VIEW_WORK)/standalone_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/standalone_$*.log; exit 1; }
 	@grep '^standalone_sdc:' $(VIEW_WORK)/standalone_$*.log
 
 # Each standalone SDC is read back in a fresh session on the netlist and SPEF
 # of the views. The log stays in the work folder, also when the check fails.
-$(VIEW_WORK)/readback_%.rpt: $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_DIR)/$(DESIGN_TOP).v \
-                             $(VIEW_DIR)/$(DESIGN_TOP).spef scripts/sdc_readback.tcl scripts/sdc_readback.py
+$(VIEW_WORK)/readback_%.rpt $(VIEW_WORK)/handoff_slack_%.csv: $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_DIR)/$(DESIGN_TOP).v \
+                             $(VIEW_DIR)/$(DESIGN_TOP).spef scripts/sdc_readback.tcl scripts/sdc_readback.py \
+                             scripts/port_slack.tcl
 	python3 scripts/sdc_readback.py --timer "$(OPENROAD) -threads $(THREADS) -no_init -exit" --sdc $< \
-	  --corner $(lastword $(subst _, ,$*)) --views $(VIEW_DIR) --log $(VIEW_WORK)/readback_$*.log > $@; \
-	  status=$$?; cat $@; exit $$status
+	  --corner $(lastword $(subst _, ,$*)) --views $(VIEW_DIR) --log $(VIEW_WORK)/readback_$*.log \
+	  --port-slack $(VIEW_WORK)/handoff_slack_$*.csv > $(VIEW_WORK)/readback_$*.rpt; \
+	  status=$$?; cat $(VIEW_WORK)/readback_$*.rpt; exit $$status
 
 $(VIEW_WORK)/sdc_readback.rpt: $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_WORK)/readback_$(name).rpt)
 	cat $^ > $@
+
+# Every port of the read-back against the flow, in each mode and corner. A
+# hand-off slack more than 1 ps above the flow's fails, as does a port that
+# only one side lists or times.
+.PHONY: sdc-compare
+sdc-compare: $(SDC_COMPARE)
+
+$(SDC_COMPARE): $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_WORK)/flow_slack_$(name).csv \
+                $(VIEW_WORK)/handoff_slack_$(name).csv) scripts/sdc_compare.py
+	python3 scripts/sdc_compare.py --flow $(VIEW_WORK) --handoff $(VIEW_WORK) > $@.new; \
+	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 # Pin order and macro placement, read from the final database
 $(VIEW_TABLES) &: $(FINAL) scripts/handoff_tables.tcl

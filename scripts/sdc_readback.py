@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--corner", required=True, choices=["slow", "typical", "fast"])
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--log", required=True)
+    parser.add_argument("--port-slack", help="CSV of the worst slack of every port, written if given")
     args = parser.parse_args()
 
     name = os.path.basename(args.sdc)
@@ -28,6 +29,10 @@ def main():
         return 1
 
     environment = dict(os.environ, SDC_FILE=args.sdc, VIEW_CORNER=args.corner, VIEW_DIR=args.views)
+    if args.port_slack:
+        environment["PORT_SLACK"] = args.port_slack
+        if os.path.exists(args.port_slack):
+            os.remove(args.port_slack)
     with open(args.log, "w") as log:
         status = subprocess.call(shlex.split(args.timer) + [SCRIPT], stdout=log,
                                  stderr=subprocess.STDOUT, env=environment)
@@ -37,6 +42,7 @@ def main():
     # Lines between the markers belong to the SDC.
     inside = False
     began = ended = False
+    slack_written = False
     complaints = []
     records = []
     for line in lines:
@@ -52,6 +58,9 @@ def main():
             continue
         if inside and COMPLAINT.search(line):
             complaints.append(line)
+        if line.startswith("sdc_readback: port slack of "):
+            slack_written = True
+            continue
         if line.startswith("sdc_readback: ") and ("slack" in line or "no timed path" in line):
             records.append(line.split("sdc_readback: ", 1)[1])
 
@@ -62,6 +71,8 @@ def main():
         problems.append("SDC read did not finish")
     if len(records) != 4:
         problems.append(f"{len(records)} of 4 port path reports")
+    if args.port_slack and not (slack_written and os.path.isfile(args.port_slack)):
+        problems.append("no port slack table")
     problems += complaints
 
     if problems:

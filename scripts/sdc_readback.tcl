@@ -53,3 +53,12 @@ foreach {label side ports} {
   puts [format "sdc_readback: %s worst slack %.1f ps at %s" $label \
     [get_property [lindex $path 0] slack] [get_full_name [get_property [lindex $path 0] endpoint]]]
 }
+
+# ----------------------------------------------------------------------------
+# Slack of every port, for the comparison with the flow
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(PORT_SLACK)]} {
+  source [file join [file dirname [info script]] port_slack.tcl]
+  puts "sdc_readback: port slack of [write_port_slack $::env(PORT_SLACK)] ports written"
+}
