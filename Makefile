@@ -349,7 +349,9 @@ $(VIEW_DIR)/$(DESIGN_TOP).%: $(FINISH_DIR)/$(DESIGN_TOP).%
 # Standalone SDC, one for each mode and corner: the port budgets are resolved
 # against the clock arrival at the constraints' reference register, measured
 # on the final layout in a session a corner as the sign-off reads them. The
-# same session writes the flow's slack at every port.
+# same session writes the flow's slack at every port. A warning other than the
+# kit's Liberty notes (STA-1212) fails the rule, because a SPEF net that the
+# DEF lacks, for example, means that another layout was timed.
 $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_WORK)/flow_slack_%.csv: $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_DEF) $(FINAL_SPEF) \
                    scripts/standalone_sdc.tcl scripts/port_slack.tcl
 	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
@@ -359,6 +361,8 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_WORK)/flow_slack_%.csv: $(SDC_FUNC) $(SDC
 	  $(OPENROAD) -threads $(THREADS) -no_init -exit scripts/standalone_sdc.tcl \
 	  > $(VIEW_WORK)/standalone_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/standalone_$*.log; exit 1; }
 	@grep '^standalone_sdc:' $(VIEW_WORK)/standalone_$*.log
+	@if grep -v 'STA-1212' $(VIEW_WORK)/standalone_$*.log | grep -E 'WARNING|ERROR' | head -5 | grep .; then \
+	  echo "FAIL standalone_$*: warnings in the timer session"; exit 1; fi
 
 # Each standalone SDC is read back in a fresh session on the netlist and SPEF
 # of the views. The log stays in the work folder, also when the check fails.
