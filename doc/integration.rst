@@ -91,8 +91,9 @@ signal. The precoder must take a word in every cycle in which
 ---------------
 
 Every port is registered right at the block edge. The budgets below are the
-external delays the chip may use, counted from the mean clock arrival at the
-block's registers and not from the clock pin. The port registers lie within
+external delays the chip may use, counted from the clock at the block's
+registers and not from the clock pin. The reference is the register nearest
+the mean clock arrival, as section 2.3 gives. The port registers lie within
 30 ps of that mean. The block is signed off with the drivers and loads listed.
 
 ================================ ====== ============ ============= ========================= =======
@@ -113,41 +114,93 @@ check allows. An input may therefore change right at the clock edge.
 
 The hand-off SDC files give the budgets of section 2.2 as plain delays counted
 from the edge at the ``clk`` pin, with the clock propagated through the block's
-own tree. The reference is the mean clock arrival L at the block's registers,
-which is the average over every register clock pin (macros and clock gates
-left out) of the midpoint between its early and late arrival, with the derates
-of the constraints. An input with budget B then gets an input delay of B + L,
-and an output with budget B gets an output delay of B - L. The least delays
-follow from a budget of 0, as L for an input and -L for an output.
+own tree. The constraints of the flow and the sign-off count every budget
+from the clock pin of one reference register, the register whose clock
+arrival lies nearest the mean arrival at the block's registers (macros and
+clock gates left out). The timer takes the late arrival at that pin for a
+``-max`` delay and the early arrival for a ``-min`` delay. The hand-off SDC
+writes the same arrivals as numbers, with the derates of the constraints
+included. For a budget B, an early arrival E and a late arrival L, the
+delays are as given below.
 
-L is measured on the final layout with its extracted parasitics, in one timer
-session for each mode and corner, so there is one SDC for each pair. The
-values of run R7 are listed below, as ``scripts/view_figures.py`` reads them
-from the SDC headers.
+======== ============ ============
+Delay    Input        Output
+======== ============ ============
+``-max`` B + L        B - L
+``-min`` B + E        B - E
+======== ============ ============
 
-===== ===== ======= =====
-Mode  Slow  Typical Fast
-===== ===== ======= =====
-func  247.5 192.0   163.1
-shift 249.9 193.2   163.6
-===== ===== ======= =====
+Every ``-min`` budget of section 2.2 is 0. Each delay is rounded to 0.1 ps, up for ``-max`` and down for ``-min``, so
+that it never gives more slack than the reference register does.
+
+The reference is found on the final layout with its extracted parasitics, in
+one timer session for each mode and corner, so there is one SDC for each
+pair. Each SDC header names its register and gives both arrivals. The values
+on the layout of release 1.1 are listed below in ps, with the mean that
+``scripts/view_figures.py`` reads from the headers. They were read in the
+comparison run recorded in *Hand-off SDC against the flow on release 1.1*.
+
+===== ======= ================================================== ====== ====== ======
+Mode  Corner  Reference register                                 Early  Late   Mean
+===== ======= ================================================== ====== ====== ======
+func  slow    ``u_flush_unit.tag_delay[0][2][3]``                227.37 267.58 247.5
+func  typical ``u_scheduler.g_snapshot[0].pilot[63]``            177.63 206.28 192.0
+func  fast    ``u_scheduler.g_copy[0].g_entry[15].value_im[17]`` 151.64 174.57 163.1
+shift slow    ``u_boundary_pe.b2d_3[5]``                         230.68 269.08 249.9
+shift typical ``u_boundary_pe.b2d_high_2[2]``                    179.02 207.47 193.2
+shift fast    ``u_weight_history.word_valid[124]``               151.90 175.28 163.6
+===== ======= ================================================== ====== ====== ======
 
 At the slow corner in mode ``func``, for example, the pilot inputs get
-``-max`` 611.5 ps and ``-min`` 247.5 ps, and the weight outputs get ``-max``
-207.5 ps and ``-min`` -247.5 ps. The sign-off counts the same budgets
-from the one register nearest the mean, with that register's own early or late
-arrival, and the constraints of the flow do the same. Its port slacks can
-therefore differ from those seen with the hand-off SDC, in run R7 by more than
-the derate on the tree (5% of L). Where the worst path report of the flow and
-the read-back of section 6.2 name the same path, the output setup slack at
-``cfg_out_data[21]`` (slow corner) is 167.7 ps in the flow and 174.4 ps with
-the hand-off SDC. The input hold slack at ``cfg_in_data[28]`` (fast corner)
-is 22.0 ps and 35.7 ps, and the input setup slack at
-``pilot_subband[1]`` (slow corner) is 160.3 ps and 177.9 ps. The last two
-pairs differ by 13.7 ps (5% of L is 8.2 ps) and 17.6 ps (5% of L is 12.4 ps).
-The hand-off SDC is the more optimistic in all three, so a chip that times
-these ports with it should keep about 20 ps of margin. No other port was
-compared.
+``-max`` 631.6 ps and ``-min`` 227.3 ps, and the weight outputs get ``-max``
+187.5 ps and ``-min`` -227.4 ps.
+
+``make views`` compares the hand-off SDC with the flow at every signal port
+in each mode and corner (``scripts/sdc_compare.py``). The flow's slack is
+taken on the final layout with the constraints as signed off, in the session
+that writes the SDC. The hand-off slack is taken in the read-back of section
+6.2. For each port the worst setup and the worst hold path are compared. The
+check fails where the hand-off slack exceeds the flow's by more than 1 ps,
+where a port is listed or timed on one side only, and where a table can't be
+read. Ports that neither side times are listed. These are ``clk``,
+``scan_en`` (held by case analysis) and the hold check of ``rst_n``, and in
+mode ``shift`` also every functional port whose register takes its scan
+input, which leaves 17 setup and 16 hold checks timed there.
+
+The table below gives the largest difference, hand-off minus flow, over all
+ports of each mode and corner on the layout of release 1.1 (ps). It compares
+the SDC of release 1.1, which counted from the mean arrival, with the SDC
+written from the reference register.
+
+===== ======= ============== ============= ============== =============
+Mode  Corner  Release 1.1    Release 1.1   New SDC        New SDC
+              setup          hold          setup          hold
+===== ======= ============== ============= ============== =============
+func  slow    +20.08         +20.14        0.00           -0.03
+func  typical +14.29         +14.38        0.00           -0.02
+func  fast    +11.47         +11.47        0.00           -0.03
+shift slow    +19.18         +19.22        0.00           -0.02
+shift typical +14.27         +14.19        0.00           -0.01
+shift fast    +11.69         +11.70        0.00           0.00
+===== ======= ============== ============= ============== =============
+
+The SDC of release 1.1 failed the check at every corner, at 616 of 1,167
+timed port checks in mode ``func`` and 20 of 33 in mode ``shift``, all of
+them at inputs. With the new SDC every difference lies between -0.10 and
+0.00 ps, and the check passes. Both are measured against the flow's timing
+on the flow's own parasitics, which are the hand-off SPEF.
+
+The sign-off extracts the parasitics again, with a resistance on every via
+layer, and picks its reference register on its own parasitics. Against its
+port slacks of run R11, the new SDC read back on the hand-off SPEF gives up
+to 12.2 ps more hold slack (``cfg_out_data[14]``, mode ``func``, slow
+corner) and up to 5.5 ps more setup slack (``cfg_out_ready``, mode ``func``,
+fast corner). The SDC of release 1.1 gave up to 30.1 ps and 23.8 ps. Run
+on the sign-off's own parasitics in mode ``func`` at the slow and fast
+corners, the script picks the sign-off's reference register and gives its
+hold slack within 0.005 ps at every compared port. The remaining gap
+therefore comes from the hand-off SPEF, which is the flow's extraction, and
+not from the SDC. It is an open item of the hand-off views.
 
 3. Clock and reset
 ==================
@@ -257,31 +310,31 @@ hand-off netlist and the hand-off SPEF (``scripts/sdc_readback.py`` with
 ``scripts/sdc_readback.tcl``). The check fails on any error or warning printed
 while the SDC is read, on a crash, and on a session that ends before its port
 reports. It then reports the worst slack over all path groups of the paths
-from the inputs and to the outputs. The log of each session stays in
-``build/views_work/readback_MODE_CORNER.log`` and the verdicts are collected in
-``build/views_work/sdc_readback.rpt``. In release run R8 (the layout of run R7,
-rebuilt) every SDC was read without an error or warning, with the port slacks
-below (ps).
+from the inputs and to the outputs, and writes the worst setup and hold slack
+of every signal port for the comparison of section 2.3. The log of each
+session stays in ``build/views_work/readback_MODE_CORNER.log`` and the
+verdicts are collected in ``build/views_work/sdc_readback.rpt``. On the
+layout of release 1.1 (the comparison run of section 2.3) every SDC was read
+without an error or warning, with the port slacks below (ps).
 
 ===== ======= =========== ========== ============ ===========
 Mode  Corner  Input setup Input hold Output setup Output hold
 ===== ======= =========== ========== ============ ===========
-func  slow    177.9       80.3       174.4        82.3
-func  typical 276.3       50.8       277.3        55.7
-func  fast    322.3       35.7       314.5        40.2
-shift slow    278.1       92.3       5679.8       122.4
-shift typical 349.1       57.2       5765.0       82.6
-shift fast    387.3       38.6       5812.9       60.0
+func  slow    157.8       60.1       194.4        102.4
+func  typical 262.0       36.4       291.5        70.0
+func  fast    310.8       24.2       325.9        51.6
+shift slow    278.1       73.0       5698.9       141.6
+shift typical 349.1       43.0       5779.2       96.7
+shift fast    387.3       26.9       5824.5       71.6
 ===== ======= =========== ========== ============ ===========
 
 The worst input setup path in mode ``func`` is ``pilot_subband[1]`` at the slow
 corner and ``cfg_out_ready`` into ``cfg_in_ready`` at the typical and fast
 corners. In mode ``shift`` it is ``rst_n`` into the first stage of the reset
 synchronizer, whose 500 ps path delay limit does not scale with the period.
-The flow's worst path report gives +160.3 ps for the ``pilot_subband[1]`` path
-at the slow corner, 17.6 ps less than the read-back. In run R7 the read-back
-reported the first path group only, so its input setup column showed
-``rst_n`` in every row. The script was corrected before run R8.
+In run R7 the read-back reported the first path group only, so its input
+setup column showed ``rst_n`` in every row. The script was corrected before
+run R8.
 
 6.3 Figures of the views
 ------------------------
