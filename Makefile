@@ -335,12 +335,21 @@ VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef \
         $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.v .spef .gds) \
         $(STANDALONE_SDC) $(VIEW_TABLES)
 
-views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt $(VIEW_WORK)/figures.txt $(SDC_COMPARE)
+# Releases 1.0 and 1.1 were handed off with port delays counted from the
+# mean clock arrival, which the flow's timing does not use, so only the
+# newest release holds its SDC to the comparison with the flow.
+SDC_REFERENCE_1.0 = mean
+SDC_REFERENCE_1.1 = mean
+SDC_REFERENCE_1.2 = register
+SDC_REFERENCE     = $(SDC_REFERENCE_$(RELEASE))
 
-# The views of release 1.0 beside those of the ECO: the LEF, the pin order
-# and the macro placement must not change.
+views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt $(VIEW_WORK)/figures.txt \
+       $(if $(filter register,$(SDC_REFERENCE)),$(SDC_COMPARE))
+
+# The views of the base release beside those of the ECO: the LEF, the pin
+# order and the macro placement must not change.
 BASE_VIEWS = $(BASE_BUILD)/views
-SAME_VIEWS       = $(DESIGN_TOP).lef $(DESIGN_TOP)_pins.csv $(DESIGN_TOP)_macros.csv
+SAME_VIEWS = $(DESIGN_TOP).lef $(DESIGN_TOP)_pins.csv $(DESIGN_TOP)_macros.csv
 
 base-views: $(BASE_FINAL)
 	$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) BUILD=$(BASE_BUILD) views
@@ -387,7 +396,7 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_WORK)/flow_slack_%.csv: $(SDC_FUNC) $(SDC
                    scripts/standalone_sdc.tcl scripts/port_slack.tcl
 	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	MODE_SDC=constraints/$(firstword $(subst _, ,$*)).sdc VIEW_CORNER=$(lastword $(subst _, ,$*)) \
-	  OUTPUT_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_$*.sdc FLOW_SLACK=$(VIEW_WORK)/flow_slack_$*.csv \
+	  OUTPUT_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_$*.sdc FLOW_SLACK=$(VIEW_WORK)/flow_slack_$*.csv SDC_REFERENCE=$(SDC_REFERENCE) \
 	  INPUT_DEF=$(FINAL_DEF) INPUT_SPEF=$(FINAL_SPEF) \
 	  $(OPENROAD) -threads $(THREADS) -no_init -exit scripts/standalone_sdc.tcl \
 	  > $(VIEW_WORK)/standalone_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/standalone_$*.log; exit 1; }
