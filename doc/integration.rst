@@ -472,3 +472,64 @@ section 6.3 the early clock insertion at the slow corner reads 216.0 ps
 (216.1 in release 1.0), the netlist has 206,936 instances with 139,827 fill,
 decap and tap cells (206,929 and 139,839), and the SPEF has 75,221 nets
 (75,202). The other figures of section 6.3 are unchanged.
+
+6.6 Changes in release 1.2
+--------------------------
+
+Release 1.2 is release 1.1's layout with the strobe ECO (interface datasheet,
+section 5.1). The ECO added a register and an AND2 beside the strobe
+register, removed and moved no cell, and kept the pins, pin order, outline,
+macros and clock tree of release 1.1, with the new register as one more sink
+on an existing leaf. ``make view-changes`` builds the views of releases 1.1
+and 1.2 and compares them as in section 6.5. Release 1.1's views are written
+as they were released, with the SDC counted from the mean clock arrival. The
+result of record run R12 is given below.
+
+==================================== ================ ================ =========
+View                                 Release 1.1      Release 1.2      Result
+==================================== ================ ================ =========
+``nulling_engine.lef``               7e857258578a2173 7e857258578a2173 identical
+``nulling_engine_pins.csv``          a4fb0eebbdcb1d91 a4fb0eebbdcb1d91 identical
+``nulling_engine_macros.csv``        932d99afe44038ad 932d99afe44038ad identical
+``nulling_engine_func_slow.sdc``     c3706fdb72fa4f34 a6c887086c622455 changed
+``nulling_engine_func_typical.sdc``  81d5af033bc5039c 4652abbd138b8f54 changed
+``nulling_engine_func_fast.sdc``     aceab469fefeca4f 958f427c93925519 changed
+``nulling_engine_shift_slow.sdc``    0036c79c4659b950 6b1aecc81cbfb218 changed
+``nulling_engine_shift_typical.sdc`` e768ba594e8f8db1 5936a3536181e268 changed
+``nulling_engine_shift_fast.sdc``    338fb2f5b08a29bf ddce7260f3dedc68 changed
+``nulling_engine_slow.lib``          b9ea5903757a1836 d5eaeff330dfb613 changed
+``nulling_engine_typical.lib``       3862478d2c8b481f a08d6befd035e8a5 changed
+``nulling_engine_fast.lib``          2fa4406a8fc23912 7b3538b485a4efb4 changed
+``nulling_engine.v``                 4e0814a4f8a7a871 0c88dd7e2b426f05 changed
+``nulling_engine.spef``              382edff46aa5cbe7 2b524350426f13c7 changed
+``nulling_engine.gds``               332edfc02e3e516f b4eb2ecb2835c2bb changed
+==================================== ================ ================ =========
+
+The SDC files change because their port delays are now counted from the
+reference register's late and early arrival (section 2.3), not because of
+the ECO. Each keeps the budgets, exceptions and loads of release 1.1, and its
+header names the reference register of release 1.2's layout, listed below
+in ps.
+
+===== ======= ========================================================= ====== ====== ======
+Mode  Corner  Reference register                                        Early  Late   Mean
+===== ======= ========================================================= ====== ====== ======
+func  slow    ``u_capture_buffer.pilot_data_q[194]``                    229.07 265.88 247.5
+func  typical ``u_boundary_pe.d_shift_6[4]``                            178.56 205.36 192.0
+func  fast    ``u_boundary_pe.b_top_6[4]``                              151.46 174.75 163.1
+shift slow    ``u_weight_history.word_valid[108]``                      230.53 269.26 249.9
+shift typical ``u_factor_store.r_request_address[13]``                  179.17 207.32 193.2
+shift fast    ``g_pe[0].u_internal_pe.c_r_im_4[27]``                    152.04 175.15 163.6
+===== ======= ========================================================= ====== ====== ======
+
+On release 1.2's layout the comparison of section 2.3 passes in every mode
+and corner, with no port above the flow's slack (largest setup gain +0.00
+ps, hold between -0.04 and -0.02 ps). The Liberty views differ from release
+1.1's mainly at the strobe input: the setup time at ``beam_*`` grows from
+-10.0 to 7.3 ps at the slow corner (-34.8 to -24.4 ps typical, -48.7 to
+-40.0 ps fast), because ``beam_strobe`` now passes one more gate on its way to
+the strobe register. The hold time at ``beam_*`` grows by 0.8 to 0.9 ps.
+The netlist has 206,940 instances (206,936) with 139,829 fill, decap and tap
+cells (139,827), and the SPEF has 75,223 nets (75,221). A chip that has taken
+release 1.1 keeps its floorplan and pin assignment, and takes the new
+netlist, SPEF, GDS, Liberty views and SDC files.

@@ -115,7 +115,7 @@ lists of added, removed and fill cells and of the nets routed again to
 The picture below shows the region: the new cells in yellow, their nets in
 cyan, with the upper metals hidden (``make picture-eco``).
 
-.. image:: ../doc/eco_region.png
+.. image:: ../doc/eco_region_release_1.1.png
 
 5. Results
 ==========

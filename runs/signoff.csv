@@ -31,3 +31,19 @@ nulling_engine_eco,setup_slack_ns,0.019663
 nulling_engine_eco,synth_cells,53092
 nulling_engine_eco,timed_endpoints,55712
 nulling_engine_eco,wire_length_um,783859
+nulling_engine_eco2,bench_reestimate_cycles,20861
+nulling_engine_eco2,bench_restore_cycles,3
+nulling_engine_eco2,bench_rmw_cycles,8
+nulling_engine_eco2,cell_area_um2,10080
+nulling_engine_eco2,core_area_um2,58690
+nulling_engine_eco2,die_area_um2,61125.7
+nulling_engine_eco2,excepted_endpoints,4
+nulling_engine_eco2,exceptions,6
+nulling_engine_eco2,hold_slack_ns,0.011665
+nulling_engine_eco2,max_delays_ns,0.5
+nulling_engine_eco2,period_ns,0.909
+nulling_engine_eco2,power_mw,159.861
+nulling_engine_eco2,setup_slack_ns,0.019663
+nulling_engine_eco2,synth_cells,53102
+nulling_engine_eco2,timed_endpoints,55716
+nulling_engine_eco2,wire_length_um,783870
