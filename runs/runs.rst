@@ -18,9 +18,9 @@ sign-off's own utilisation figure gave the same 53.73%. R2 and R3 are computed f
 recorded area and core, and R4 to R8 from their final databases. R4's record
 gave 31,102 um2 without the taps. R8 rebuilt the layout of R7 from an empty
 build folder, with the same netlists, DEF and SPEF. R0 and R1 recorded no core.
-R9 and later runs are the functional ECO of release 1.1 on the final layout of
-release 1.0, which routes only the touched nets, so the global router's
-overflow does not apply.
+R9 to R11 are the functional ECO of release 1.1 on the final layout of
+release 1.0, and R12 and later that of release 1.2 on release 1.1's. An ECO
+routes only the touched nets, so the global router's overflow does not apply.
 
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
 Run   Commit    Stage reached           WNS     TNS    Hold   Overflow DRC   Area um2   Util % Record
@@ -41,4 +41,6 @@ R10   9e80a11   SIGNOFF PASS, release   +19.7   0      +11.7  n/a      0     31,
                 1.1
 R11   dae6be9   SIGNOFF PASS, release   +19.7   0      +11.7  n/a      0     31,536     53.7   ``r10_release.rst``
                 1.1 repeated
+R12   2f6f621   SIGNOFF PASS, ECO       +19.7   0      +11.7  n/a      0     31,536     53.7   ``r12_strobe_eco.rst``
+                record, 1.2
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================

@@ -12,10 +12,10 @@ east edge, and configuration packets and the beam strobe enter on the south
 edge. It is a flat ASAP7 block at 1.1 GHz, with 53,092 standard cells after
 synthesis and 21 SRAM macros.
 
-![Layout of release 1.1, release run R10](doc/layout.png)
+![Layout of release 1.2, record run R12](doc/layout.png)
 
 The picture is drawn by `make picture` (`flow/picture.tcl`) from the final
-layout of release run R10, with the M8 and M9 power straps, the lower straps,
+layout of record run R12, with the M8 and M9 power straps, the lower straps,
 the signal wires and the fill hidden. The SRAM groups of the capture buffer
 (C0 to C7), the factor store (R0 to R6, D0 and D1) and the weight history (H0
 to H3) are named, and the clock trunk (yellow) and the upper clock tree
@@ -29,68 +29,36 @@ Timing across partitions and a share-out of the IR drop between levels
 therefore do not apply. The sign-off times and analyses the whole block in one
 piece.
 
-## Release 1.1
-
-**Signed off and released.** Release run R10 (`make signoff
-SIGNOFF_OPTIONS=--release` at commit 9e80a11) gave SIGNOFF PASS with the
-release bars applied and `frozen` passing. Its clone began with an empty build
-folder at commit cfd26b9, built release 1.0, the ECO, the own checks and the
-views of both releases, and was then brought to 9e80a11, which adds only the
-record of run R9, so that no layout stage ran again. Every own check passed in
-the same run. Record run R9 (`make signoff SIGNOFF_OPTIONS=--record`, built
-from an empty build folder at commit daf3390 and signed off at cfd26b9, which
-only makes the sign-off target write the patched design description) recorded
-the figures of the release 1.1 configuration in `runs/signoff.csv`. The
-records are `runs/r9_gap_count_eco.rst` and `runs/r10_release.rst`, and every
-run is listed in `runs/runs.rst`. Commits after 9e80a11 change documents and
-records and add the report target `make gap-count-slack`, and no input of a
-build stage or of the sign-off. Run R11 repeated the release at commit dae6be9
-in a fresh clone with an empty build folder, in one `make signoff
-SIGNOFF_OPTIONS=--release`: SIGNOFF PASS, 31 checks passed, with the same final
-DEF as run R10.
-
-Release 1.1 is a functional ECO on the signed-off layout of release 1.0. The
-capture buffer's gap count now stops at its top instead of wrapping, so that a
-BURST_GAP write closes a burst that has been idle for any time at once
-(interface datasheet, sections 4.1 and 8). `make` rebuilds release 1.0's final
-database with the frozen flow from the frozen RTL, applies the RTL patch in
-`eco/` to a copy, synthesizes it, finds the changed cones and patches them into
-the routed database (`flow/patch.tcl`): 62 cells added beside the gap count
-registers, the 43 cells of the old logic removed, no cell moved or resized,
-and the touched nets routed again. The pins, pin order, outline, placement and
-clock tree of release 1.0 are kept, and the LEF, pin table, macro table and
-hand-off SDCs are identical to release 1.0's (integration notes, section
-6.5). The sign-off configuration of release 1.1 is
-`signoff/nulling_engine_eco.toml`, with a `[frozen]` table and the goals of no
-moved and no resized cell.
-
-The targets of the specification and the measured results of release 1.1 are
-given below. The figures come from run R10 unless the last column says
+The targets of the specification and the measured results of release 1.2 are
+given below. The figures come from record run R12 (`make signoff
+SIGNOFF_OPTIONS=--record` at commit 2f6f621) unless the last column says
 otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, mode `func` | 909 ps at SS, 0.63 V, 100 C | met: +19.7 ps setup (SS), +11.7 ps hold (FF) | R10 sign-off, slack |
-| Clock, mode `shift` | 10 ns | met: +294.1 ps setup, +11.7 ps hold | R10 sign-off, slack |
-| Clock uncertainty | 30 ps setup, 8 ps hold | applied in both modes | R10 sign-off, sdc |
-| Clock insertion | at most 350 ps | 298.7 ps at SS routed (323.8 ps on the placed tree) | R10 clock report, `make clock-final` and `make checks` |
-| Clock skew | at most 80 ps | 53.0 ps at SS routed (41.3 ps placed) | R10 clock report |
-| Port budgets (pilot 364, weight 455, configuration and strobe 409 ps) | met | met, port registers within 28.7 ps of the mean arrival (at most 45.5) | R10 sign-off, slack and clocks |
-| Outline | die at most 61,126 um2, 3:1, west and east short | die 423.954 um x 144.180 um (61,126 um2), core 3.000:1 | R10 sign-off, goals |
-| Frozen layout | release 1.0's ports, pins, pin order, outline, placement and clock tree | kept: 62 cells added, 43 removed, 0 resized, 0 moved, 145 nets rerouted | R10 sign-off, frozen and goals |
-| Utilization | from 50% | 53.73% at the end (cells, taps and macros over the core) | R10, `make utilization` |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply pins on M9 | R10 sign-off, routing |
-| SLVT share | at most 35% of cells | 11.7% of the final netlist (5.7% after synthesis) | R10, `scripts/cell_share.py` |
-| Static IR drop | at most 3% per rail | 1.61% on VDD and 1.60% on VSS at 159.9 mW | R10 sign-off, ir |
-| Standard cells | planned 52,000 (ceiling 104,000) | 53,092 after synthesis, 67,088 placed | R10 sign-off, size and placement |
-| Re-estimate after the last pilot | at most 24,000 cycles | 20,861 (20,863 in one run), RTL and both netlists | R10 bench and gate simulation |
-| Factor read-modify-write | at most 10 cycles | 8, RTL and both netlists | R10 bench and gate simulation |
-| Strobe to first restored word | at most 5 cycles | 3, RTL and both netlists | R10 bench and gate simulation |
-| Scan | 8 chains at 100 MHz | 8 chains of 1,468 flops, shift simulation passes on the final netlist | R10, `scripts/scan_shift.py` |
-| Equivalence | final netlist equal to the RTL | proved (scan outputs off, `scan_en` at 0) | R10, `make equiv-final` |
-| DRC and LVS | clean | 0 violations beyond the stock markers, LVS passes | R10 sign-off |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.8% of branches | R10 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | R10 sign-off |
+| Clock, mode `func` | 909 ps at SS, 0.63 V, 100 C | met: +19.7 ps setup (SS), +11.7 ps hold (FF) | R12 sign-off, slack |
+| Clock, mode `shift` | 10 ns | met: +294.1 ps setup, +11.7 ps hold | R12 sign-off, slack |
+| Clock uncertainty | 30 ps setup, 8 ps hold | applied in both modes | R12 sign-off, sdc |
+| Clock insertion | at most 350 ps | 298.7 ps at SS routed (323.8 ps on the placed tree) | R12 clock report, `make clock-final` and `make checks` |
+| Clock skew | at most 80 ps | 53.0 ps at SS routed (41.3 ps placed) | R12 clock report |
+| Port budgets (pilot 364, weight 455, configuration and strobe 409 ps) | met | met, port registers within 28.7 ps of the mean arrival (at most 45.5) | R12 sign-off, slack and clocks |
+| Outline | die at most 61,126 um2, 3:1, west and east short | die 423.954 um x 144.180 um (61,126 um2), core 3.000:1 | R12 sign-off, goals |
+| Frozen layout | release 1.1's ports, pins, pin order, outline, placement and clock tree | kept: 2 cells added (one a new sink of the tree), 0 removed, 0 resized, 0 moved, 6 nets rerouted | R12 sign-off, frozen and goals |
+| Hand-off SDC | no more optimistic than the block's own timing | equal to the flow's timing within 1 ps at every port, mode and corner (largest gain 0.00 ps) | R12, `make views` (`scripts/sdc_compare.py`) |
+| Utilization | from 50% | 53.73% at the end (cells, taps and macros over the core) | R12, `make utilization` |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply pins on M9 | R12 sign-off, routing |
+| SLVT share | at most 35% of cells | 11.7% of the final netlist (6.5% after synthesis) | R12, `scripts/cell_share.py` |
+| Static IR drop | at most 3% per rail | 1.61% on VDD and 1.60% on VSS at 159.9 mW | R12 sign-off, ir |
+| Standard cells | planned 52,000 (ceiling 104,000) | 53,102 after synthesis, 67,090 placed | R12 sign-off, size and placement |
+| Re-estimate after the last pilot | at most 24,000 cycles | 20,861 (20,863 in one run), RTL and both netlists | R12 bench and gate simulation |
+| Factor read-modify-write | at most 10 cycles | 8, RTL and both netlists | R12 bench and gate simulation |
+| Strobe to first restored word | at most 5 cycles | 3, RTL and both netlists, also under held and alternating strobes | R12 bench and gate simulation |
+| Flush write behind a restore | at most 2 cycles | at most 1 cycle in `held_strobe` (64 writes) | R12 bench |
+| Scan | 8 chains at 100 MHz | 8 chains, one of them one flop longer (11,745 flops), shift simulation passes on the final netlist | R12, `scripts/scan_shift.py` |
+| Equivalence | final netlist equal to the RTL | proved (scan outputs off, `scan_en` at 0) | R12, `make equiv-final` |
+| DRC and LVS | clean | 0 violations beyond the stock markers, LVS passes | R12 sign-off |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.8% of branches | R12 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | R12 sign-off |
 
 The latencies of the interface datasheet (section 9) were measured by the
 sign-off's bench on the RTL and by its gate-level simulation of the
@@ -98,54 +66,113 @@ synthesized and the final netlist. They are counts of clock edges on
 cycle-exact SRAM models. The figures that rest on the platform's typical-only
 SRAM views (SRAM read paths, power and IR drop) are estimates.
 
+## Release 1.2
+
+**Signed off.** Record run R12 (`make signoff SIGNOFF_OPTIONS=--record` at
+commit 2f6f621) gave SIGNOFF PASS with 30 checks passed, `frozen` passing (7
+of 7) and every own check passing in the same run, and recorded the figures of
+the release 1.2 configuration in `runs/signoff.csv`. Five figures moved from
+release 1.1's rows, all within 0.1% (`runs/r12_strobe_eco.rst`). The release
+run is `make signoff SIGNOFF_OPTIONS=--release` in a fresh clone with an empty
+build folder, at the commit that adds this section. Its result is recorded in
+`runs/r12_strobe_eco.rst` and `runs/runs.rst`.
+
+Release 1.2 is a functional ECO on the signed-off layout of release 1.1. A
+strobe is now taken only at an edge that samples `beam_strobe` high after one
+that sampled it low, so a strobe held high for several edges is one beam
+switch (interface datasheet, sections 3.1, 5.1 and 8). Before, every edge that
+sampled the strobe high started a restore: a strobe held for 40 edges kept a
+flush write off bank H0 for 39 cycles, where the datasheet allows two, and
+sent no restore word. The fix is one register for the strobe's last sampled
+level, cleared by `reset_port`, and one gate. A strobe that is high at the
+first sampling edge after reset (R+4) is taken there, whether it was raised
+then or held across the reset.
+
+`rtl/` holds the RTL of release 1.2, with the gap count change of release 1.1
+folded in. `make` (release 1.2 by default) builds release 1.1 in
+`build/release-1.1` first, which builds release 1.0 in `build/release-1.0`
+with the frozen flow. The RTL of releases 1.1 and 1.0 is made from `rtl/` by
+the reverse patches `eco/release-1.1.patch` and `eco/release-1.0.patch`, and
+every file is checked against the checksums kept beside them. Rebuilt this
+way, releases 1.0 and 1.1 give the same synthesized netlists and final DEF as
+before, by checksum. The ECO then finds the changed points between release
+1.1's and release 1.2's synthesized netlists (one changed register input, that
+of `u_weight_history.strobe_q`, and one new register), takes the new cone
+from the new netlist, reuses the layout's old input net of the strobe register
+with its hold buffers, and patches the routed database (`flow/patch.tcl`): the
+new register and an AND2 beside the strobe register, no cell removed, moved or
+resized, and six nets routed again with no DRC violation. The new register is
+clocked from the leaf that clocks the strobe register (240.0 ps at SS, 186.5
+ps at FF) and linked into the scan chain behind it. The sign-off configuration
+is `signoff/nulling_engine_eco2.toml`, with a `[frozen]` table on release
+1.1's final DEF and the new register as its one exception. The record is
+`runs/r12_strobe_eco.rst`.
+
+The hand-off SDC now counts the port budgets from the late arrival of the
+constraints' reference register for setup and the early arrival for hold, as
+the flow and the sign-off do, and `make views` compares every port in each
+mode and corner with the flow, failing at a gain of more than 1 ps. The SDC
+of release 1.1 fails that comparison at every corner, by up to 20.1 ps
+(`runs/sdc_comparison.rst`, integration notes, section 2.3).
+
 Closed in this release:
 
-- The gap count wrap of release 1.0. The bench run `gap_wrap`, written from
-  the datasheet, was committed while it failed on release 1.0 and passes on
-  release 1.1 at RTL and on both netlists. Its row in `tb/pending` stays for
-  the configuration of release 1.0 (`signoff/nulling_engine.toml`), whose RTL
-  still fails it.
-- Every other counter that is compared with a programmable limit or acted on
-  by a register write was read for the same fault, and none wraps
-  (`runs/counter_review.rst`).
-- The ECO keeps release 1.0's integration: the LEF, pin order, macro placement
-  and SDCs are identical by checksum, and the sign-off's `frozen` check passes
-  on ports, pins, pin order, outline, placement and clock tree.
+- The held strobe. The bench runs `held_strobe` and `strobe_reset`, written
+  from the datasheet, were committed while they failed on release 1.1's RTL
+  (merge 107f58a), with rows in `tb/pending` for the configurations of
+  releases 1.0 and 1.1, and pass on release 1.2 at RTL and on both netlists.
+  They hold the strobe for 40 and 440 edges and toggle it on alternate edges
+  across flush writes to H0, read every weight word back at the east port,
+  and raise or hold the strobe across a reset release.
+- The datasheet gives the edge at which a BURST_GAP write closes a burst that
+  is already idle long enough (W+2, section 8).
+- The hand-off SDC is no more optimistic than the flow at any port, and the
+  integration notes drop the advice of 20 ps of margin.
+- The reference model no longer depends on the NumPy release. Its
+  least-squares reference is solved exactly, CI installs NumPy 2.4.6 in a
+  virtual environment, runs the model on every committed case and regenerates
+  `tests/cases/`, failing on any difference (`model/README.rst`).
 
 Open items:
 
-- The gap count's own paths have +29.8 ps of setup slack at SS in the flow's
-  timing, against +334.2 ps in release 1.0 (`make gap-count-slack` on the
-  layouts of run R10). The new logic is the area-mapped ripple increment of
-  synthesis, and its cells were not resized, since the block's worst path
-  (+19.7 ps, a processing-element path) is unchanged.
-- The datasheet gives no edge for the close that a BURST_GAP write causes.
-  The bench expects it at the edge after the write takes effect
-  (`runs/counter_review.rst`, finding 2).
-- A probe outside the committed bench found that a `beam_strobe` held high for
-  40 edges delays a flush write to bank H0 by 39 cycles, where the datasheet
-  (section 8) allows two. By reading the RTL, a hold of several hundred edges
-  could overwrite a waiting word in the flush unit. This was not simulated and
-  is not mended in this release (`runs/counter_review.rst`, finding 3).
-- With release 1.0's RTL the run `gap_wrap` fails, so the coverage and mutant
-  checks of the release 1.0 configuration stop with an error. CI runs them on
-  release 1.1's RTL and only the bench on release 1.0's.
+- The hand-off SPEF is the flow's extraction, which sets no via resistance.
+  Read back on it, the hand-off SDC gives up to 12.2 ps more hold slack and
+  5.5 ps more setup slack at a port than the sign-off's own timing of run R11
+  (integration notes, section 2.3). The SDC itself matches the sign-off's
+  reference within 0.005 ps when timed on the sign-off's parasitics.
+- The new register sits on a scan chain, which lengthens that chain by one
+  flop. Any test patterns made for release 1.1 must be made again.
+- The clock leaf that takes the new register was routed again, and 2.3 um of
+  it could not keep its non-default rule near a pin and was written as a
+  taper. The sign-off's checks pass with it.
+- The lost-word check of `held_strobe` was not seen to fail: on release 1.1's
+  RTL the run stops first at the missing restore words.
 - Power is 159.9 mW, of which about 132 mW is the macros': the sign-off adds
-  the specification's 2.5 mW and 1.2 mW SRAM estimates to the platform
-  Liberty's own macro power, so the drop is computed with about three times
-  the specification's SRAM power. The drop passes all the same.
+  the specification's SRAM estimates to the platform Liberty's own macro
+  power. The drop passes all the same.
 - Five surviving mutants were analysed as changing nothing at the ports under
   legal inputs (`runs/bench_gaps.rst`); no formal proof was run for them.
 - INTERNAL_PES = 2 is tested only in the array's unit bench.
-- The hand-off SDC gives up to 17.6 ps more port slack than the flow's timing
-  at `pilot_subband[1]` and `cfg_in_data[28]`, more than the 5% derate of the
-  tree (integration notes, section 2.2).
 - The worst setup class is the processing-element pipeline (+19.7 ps, 19 to
   24 cells deep); useful skew and SLVT cells on it were not tried
   (`runs/r7_closure.rst`).
-- The reference model (`python3 model/nulling_model.py`) stops with a singular
-  matrix on the case `forget_min` under NumPy 2.4.6 and passes under NumPy
-  2.2.4. Neither CI nor make runs it.
+- The gap count's own paths keep +29.8 ps of setup slack at SS in the flow
+  (release 1.1).
+
+## Release 1.1
+
+Release run R10 (`make signoff SIGNOFF_OPTIONS=--release` at commit 9e80a11)
+gave SIGNOFF PASS with the release bars applied and `frozen` passing, and run
+R11 repeated it at commit dae6be9 from an empty build folder
+(`runs/r9_gap_count_eco.rst`, `runs/r10_release.rst`). Release 1.1 is a
+functional ECO on the layout of release 1.0: the capture buffer's gap count
+stops at its top instead of wrapping (62 cells added, 43 removed). On the
+current commit, `make RELEASE=1.1 finish` rebuilds its final database in
+`build/release-1.1`, with the same DEF as run R10, and `make RELEASE=1.1
+signoff` runs its sign-off (`signoff/nulling_engine_eco.toml`). Its bench
+fails the run `held_strobe`, which is listed in `tb/pending`. Its hand-off
+SDC is written as it was released, from the mean clock arrival
+(`SDC_REFERENCE = mean`).
 
 ## Release 1.0
 
@@ -157,10 +184,13 @@ its own commit in a fresh clone:
     git checkout f782d1b
     make signoff SIGNOFF_OPTIONS=--release
 
-On the current commit, `make LAYOUT=flow BUILD=build/release-1.0 finish`
-rebuilds the same final database with the frozen flow, which `make` does on
-its own as the start of the ECO. In run R9 its DEF, netlists and SPEF were
-identical to those built at commit f782d1b.
+On the current commit, `make RELEASE=1.0 finish` rebuilds the same final
+database in `build/release-1.0` with the frozen flow, from the RTL that the
+reverse patches make of `rtl/`, and `make` does so on its own as the start of
+the ECO chain. Its synthesized netlist and final DEF are identical to those of
+runs R9 and R10. `make RELEASE=1.0 signoff` runs its sign-off
+(`signoff/nulling_engine.toml`), whose bench fails `gap_wrap` and
+`held_strobe`, both listed in `tb/pending`.
 
 ## Building and testing
 
@@ -168,28 +198,32 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on release 1.1's RTL, the bench of release 1.0 with its listed miss
-(`gap_wrap`), the frozen flow through placement with the equivalence check of
+It runs the reference model on every committed case and regenerates the cases
+(`make model`), the sign-off command's lock, design, bench, coverage and mutant
+checks on release 1.2's RTL, the benches of releases 1.1 and 1.0 with their
+listed misses, the frozen flow through placement with the equivalence check of
 the placed netlist, the floorplan and scan target check, the timing coverage
 check and the early sign-off run on the placed layout, and the project's
-four-state and scan shift simulations. It took about 12 minutes in a clean
-clone with an empty home folder.
+four-state and scan shift simulations. It took about 10 minutes in a clean
+clone with an empty home folder (commit f079fc9). `.ci/run` installs the
+model's pinned NumPy (`model/requirements.txt`) in a virtual environment under
+`build/`.
 
-`make signoff` rebuilds release 1.0 with the frozen flow in
-`build/release-1.0`, applies the ECO of release 1.1, runs the project's own
-checks on the final layout (four-state, scan shift, SLVT share, target check,
-clock report of the placed and the routed tree, trunk layers, bus slack, worst
-paths, utilization and the proof of the final netlist against the patched
-RTL), writes the hand-off views of both releases and compares them, draws the
-picture and runs the whole sign-off of release 1.1. Run R9 took about 50
-minutes to the views of both releases and 40 minutes of sign-off on 15 cores. `SIGNOFF_OPTIONS` passes `--record` or
-`--release` to the sign-off, one at a time. The stages of the ECO are `make
-patch-rtl`, `synth`, `release-1.0`, `patch` and `finish`, then `views`,
-`view-changes`, `picture` and `picture-eco`. With `LAYOUT=flow` the Makefile
-runs the frozen flow instead (`synth`, `floorplan`, `place`, `cts`, `route`,
-`eco`, `finish`), on the frozen RTL. A stage runs again only when the content
-of its inputs changes. Results go to `build/`.
+`make signoff` builds releases 1.0 and 1.1 in their own folders, applies the
+ECO of release 1.2, runs the project's own checks on the final layout
+(four-state, scan shift, SLVT share, target check, clock report of the placed
+and the routed tree, trunk layers, bus slack, worst paths, utilization and the
+proof of the final netlist against the RTL), writes the hand-off views of
+releases 1.1 and 1.2, compares them and compares the hand-off SDC with the
+flow at every port, draws the picture and runs the whole sign-off of release
+1.2. `SIGNOFF_OPTIONS` passes `--record` or `--release` to the sign-off, one at
+a time. `RELEASE=1.1` or `RELEASE=1.0` selects an older release, with its own
+build folder and sign-off configuration. The stages of an ECO release are
+`make rtl`, `synth`, `base`, `patch` and `finish`, then `views`,
+`view-changes`, `eco-slack`, `picture` and `picture-eco`. Release 1.0 runs the
+frozen flow instead (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
+`finish`). A stage runs again only when the content of its inputs changes.
+Results go to `build/`.
 
 The project needs these tools:
 
@@ -213,8 +247,8 @@ The project needs these tools:
 | `flow/` | Layout stages and their settings |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configurations of both releases, locked limits |
-| `eco/` | RTL patch of the release 1.1 ECO |
+| `signoff/` | Sign-off configurations of releases 1.0, 1.1 and 1.2, locked limits |
+| `eco/` | Reverse patches and checksums that make the RTL of releases 1.1 and 1.0 |
 | `doc/` | Specification, interface datasheet, review table, bus plan, integration notes |
 | `runs/` | Run table and run records |
 
@@ -224,6 +258,7 @@ RTL freeze is declared at commit 1fe8ac2 (no RTL change since commit dfb881f). T
 starting utilization as a 3:1 rectangle with the short edges west and east:
 die 423.954 um by 144.180 um (61,126 um2), core 419.634 um by 139.860 um. From
 here an RTL change needs a reason from a report, a review or a failing test.
-The only change since is the gap count fix of release 1.1, made as the patch
-`eco/gap_count_saturates.patch` on a copy of the frozen RTL for the failing
-run `gap_wrap`.
+The changes since are the gap count fix of release 1.1, for the failing run
+`gap_wrap`, and the strobe edge of release 1.2, for the failing runs
+`held_strobe` and `strobe_reset`. Both were made as ECOs on the signed-off
+layouts.
