@@ -49,9 +49,21 @@ Bus tables (``bus_tables.py``)       Segment C2 removed from the fast corner's  
 Final proof (``equiv-final``)        Final netlist with instance ``_061619_``     ``FAIL equivalence of ... bad_final.v and the RTL``
                                      turned from ``NOR2x1`` into ``OR2x2``        ``(exit 1 ...)``; the difference was found at the
                                                                                   write enable of capture bank 7
+Older RTL (``older_rtl.sh``)         Release 1.2 RTL with one space added in      ``capture_buffer.sv: FAILED``, ``FAIL ... does not``
+                                     ``capture_buffer.sv``                        ``match .../eco/release-1.1.sha256``, exit 1
+Older RTL                            A reverse patch that does not exist          ``FAIL eco/missing.patch is missing or empty``,
+                                                                                  exit 1
+SDC comparison (``sdc_compare.py``)  Release 1.1's hand-off SDC on its own        ``FAIL func slow: pilot_data[111] hold hand-off``
+                                     layout                                       ``146.24 flow 126.10 difference +20.14``
+                                                                                  (``runs/sdc_comparison.rst``)
+Model cases (``make model``)         One hex digit changed in a committed case    ``FAIL the regenerated cases differ``, exit 2
+                                     of ``forget_min``                            (``model/README.rst``)
 ==================================== ============================================ ==========================================================
 
 The scratch copies are not kept in the repository. The three hand-off trials
 were run on the views of run R6. The six trials above the last rule were run
 on the final layout of run R7 (commit 72862cb), with the inputs of the same
 make targets and the script or netlist changed as listed; each exited with 1.
+
+The two trials of ``older_rtl.sh`` were run at commit 3ae3c71 on scratch
+copies of ``rtl/``; the unchanged copy made release 1.1's RTL and passed.
