@@ -206,7 +206,31 @@ coverage of 99.2% of lines and 97.8% of branches and mutants of 28 of 30 and
 17 of 20. The hand-off SDC comparison passed in every mode and corner
 (integration notes, section 6.6).
 
-@R13@
+Run R13 is the release run. The repository was cloned at commit 00b5d87,
+which adds the README of release 1.2 to the record of run R12, with an empty
+build folder beside the shared limits, and ``make signoff
+SIGNOFF_OPTIONS=--release`` built releases 1.0, 1.1 and 1.2, ran every own
+check, wrote and compared the views of releases 1.1 and 1.2, compared the
+hand-off SDC with the flow and ran the sign-off with the release bars, in 59.5
+minutes. It gave::
+
+    PASS  bench        15 of 15 items passed, 140 s
+    PASS  slack        36 of 36 items passed, 196 s
+    PASS  equiv        6 of 6 items passed, 211 s
+    PASS  frozen       7 of 7 items passed, 241 s
+    PASS  lvs          7 of 7 items passed, 400 s
+    PASS  drc          3 of 3 items passed, 772 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 7 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nulling_engine_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its final DEFs of releases 1.0, 1.1 and 1.2 are identical by SHA-256 to those
+of the working tree of run R12 (``ab56d4bb``, ``9389a07c`` and ``ce3d5d99``),
+the first two also to those of run R11, and its layout picture is identical
+to ``doc/layout.png``. Every figure of its report equals run R12's but the
+RTL simulation time (6.9 s against 6.6 s). The clone's working tree was
+unchanged at the end.
 
 6. Not checked
 ==============

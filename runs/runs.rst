@@ -43,4 +43,6 @@ R11   dae6be9   SIGNOFF PASS, release   +19.7   0      +11.7  n/a      0     31,
                 1.1 repeated
 R12   2f6f621   SIGNOFF PASS, ECO       +19.7   0      +11.7  n/a      0     31,536     53.7   ``r12_strobe_eco.rst``
                 record, 1.2
+R13   00b5d87   SIGNOFF PASS, release   +19.7   0      +11.7  n/a      0     31,536     53.7   ``r12_strobe_eco.rst``
+                1.2
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================

@@ -32,7 +32,7 @@ piece.
 The targets of the specification and the measured results of release 1.2 are
 given below. The figures come from record run R12 (`make signoff
 SIGNOFF_OPTIONS=--record` at commit 2f6f621) unless the last column says
-otherwise.
+otherwise, and release run R13 at commit 00b5d87 gave the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -68,14 +68,18 @@ SRAM views (SRAM read paths, power and IR drop) are estimates.
 
 ## Release 1.2
 
-**Signed off.** Record run R12 (`make signoff SIGNOFF_OPTIONS=--record` at
+**Signed off and released.** Release run R13 (`make signoff
+SIGNOFF_OPTIONS=--release` in a fresh clone with an empty build folder at
+commit 00b5d87) gave SIGNOFF PASS with the release bars applied, 31 checks
+passed, `frozen` passing (7 of 7) and `record` passing (18 of 18), and every
+own check passed in the same run. Its figures, final DEF and layout picture
+are those of run R12. The commits after 00b5d87 add only records and
+documents. Record run R12 (`make signoff SIGNOFF_OPTIONS=--record` at
 commit 2f6f621) gave SIGNOFF PASS with 30 checks passed, `frozen` passing (7
 of 7) and every own check passing in the same run, and recorded the figures of
 the release 1.2 configuration in `runs/signoff.csv`. Five figures moved from
-release 1.1's rows, all within 0.1% (`runs/r12_strobe_eco.rst`). The release
-run is `make signoff SIGNOFF_OPTIONS=--release` in a fresh clone with an empty
-build folder, at the commit that adds this section. Its result is recorded in
-`runs/r12_strobe_eco.rst` and `runs/runs.rst`.
+release 1.1's rows, all within 0.1% (`runs/r12_strobe_eco.rst`). Both runs are
+recorded in `runs/r12_strobe_eco.rst` and listed in `runs/runs.rst`.
 
 Release 1.2 is a functional ECO on the signed-off layout of release 1.1. A
 strobe is now taken only at an edge that samples `beam_strobe` high after one
@@ -205,7 +209,7 @@ listed misses, the frozen flow through placement with the equivalence check of
 the placed netlist, the floorplan and scan target check, the timing coverage
 check and the early sign-off run on the placed layout, and the project's
 four-state and scan shift simulations. It took about 10 minutes in a clean
-clone with an empty home folder (commit f079fc9). `.ci/run` installs the
+clone with an empty home folder (commits f079fc9 and 00b5d87). `.ci/run` installs the
 model's pinned NumPy (`model/requirements.txt`) in a virtual environment under
 `build/`.
 
