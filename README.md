@@ -149,8 +149,9 @@ Open items:
 - The clock leaf that takes the new register was routed again, and 2.3 um of
   it could not keep its non-default rule near a pin and was written as a
   taper. The sign-off's checks pass with it.
-- The lost-word check of `held_strobe` was not seen to fail: on release 1.1's
-  RTL the run stops first at the missing restore words.
+- The lost-word check of `held_strobe` was not seen to fail, and
+  `strobe_reset` was not reached: on release 1.1's RTL the entry stops first
+  at the missing restore words.
 - Power is 159.9 mW, of which about 132 mW is the macros': the sign-off adds
   the specification's SRAM estimates to the platform Liberty's own macro
   power. The drop passes all the same.
