@@ -140,6 +140,9 @@ def read_netlist(path):
         if not match:
             raise ValueError(f"{path}: unparsed statement {number}: {statement.strip()[:80]}")
         cell, name, pins = plain(match.group(1)), plain(match.group(2)), match.group(3)
+        leftover = CONNECTION.sub("", pins).replace(",", "").strip()
+        if leftover:
+            raise ValueError(f"{path}: unparsed connections of {name}: {leftover[:40]}")
         connections = {}
         for pin, net in CONNECTION.findall(pins):
             net = net.strip()
