@@ -58,6 +58,16 @@ SDC comparison (``sdc_compare.py``)  Release 1.1's hand-off SDC on its own      
                                                                                   (``runs/sdc_comparison.rst``)
 Model cases (``make model``)         One hex digit changed in a committed case    ``FAIL the regenerated cases differ``, exit 2
                                      of ``forget_min``                            (``model/README.rst``)
+Leakage (``leakage_corners.py``)     Final netlist with instance ``_061637_``     ``FAIL cell NAND2x9_ASAP7_75t_R is in no Liberty of``
+                                     turned from ``NAND2x1`` into ``NAND2x9``,    ``corner SS (1 instance, first _061637_)``, the same
+                                     a drive that the kit does not have           line for TT, exit 1
+Leakage                              SLVT SS Liberty of the sequential cells      ``FAIL .../cut_SEQ_SLVT_SS.lib: 5 groups left open``,
+                                     cut off after 700,000 bytes                  exit 1
+Leakage                              Final netlist with ``((`` opening the pin    ``FAIL .../unparsed.v: unparsed connections of``
+                                     list of ``_061637_``                         ``_061637_: (``, exit 1
+Power table (``power_table.py``)     Per-instance power file with 1 mW added to   ``combinational_power_mw table 12.0021 sign-off``
+                                     the internal power of ``_061637_``           ``11.0021 difference +0.999995 mW FAIL``, the same
+                                                                                  for internal power and ``power_mw``, exit 1
 ==================================== ============================================ ==========================================================
 
 The scratch copies are not kept in the repository. The three hand-off trials
@@ -67,3 +77,10 @@ make targets and the script or netlist changed as listed; each exited with 1.
 
 The two trials of ``older_rtl.sh`` were run at commit 3ae3c71 on scratch
 copies of ``rtl/``; the unchanged copy made release 1.1's RTL and passed.
+
+The three leakage trials and the power-table trial were run at commit 016c65f
+on scratch copies of the final netlist, the Liberty file and the sign-off's
+power folder of run R14 (release 1.2 at commit af11ddb). The unchanged inputs
+passed, and a netlist with every SLVT cell outside the clock tree turned into
+its RVT twin gave the same reduction with ``--before`` (40.74% at SS) as the
+script's own all-RVT line for SLVT cells.
