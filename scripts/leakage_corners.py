@@ -49,7 +49,7 @@ def leakage(instances, corners, macro_cells):
             if cell in library["cells"] and library["cells"][cell]["leakage_w"] is not None:
                 sums[(corner, flavour, kind)] += library["cells"][cell]["leakage_w"] * 1e6
             if kind != "clock" and twin in library["cells"] and library["cells"][twin]["leakage_w"] is not None:
-                as_r[(corner, flavour)] += library["cells"][twin]["leakage_w"] * 1e6
+                as_r[(corner, flavour, kind)] += library["cells"][twin]["leakage_w"] * 1e6
     for (cell, where), names in sorted(missing.items()):
         problems.append(f"cell {cell} is {where} ({len(names)} instance{'s' if len(names) > 1 else ''}, first {names[0]})")
     return sums, counts, as_r, macros, physical, problems
@@ -148,7 +148,15 @@ def main():
                   f"uw={sum(sums[(corner, f, kind)] for f in FLAVOURS):.4f}")
         print(f"total corner={corner} cells={sum(counts.values())} uw={total(sums, corner):.4f}")
         whole = total(sums, corner)
-        saved = {f: sum(sums[(corner, f, k)] for k in KINDS if k != "clock") - as_r[(corner, f)] for f in FLAVOURS}
+        for kind in KINDS:
+            if kind == "clock":
+                continue
+            for flavour in ("SL", "L"):
+                saved = sums[(corner, flavour, kind)] - as_r[(corner, flavour, kind)]
+                print(f"as_rvt corner={corner} from={flavour} kind={kind} saved_uw={saved:.4f} "
+                      f"reduction_pct={100.0 * saved / whole:.2f}")
+        saved = {f: sum(sums[(corner, f, k)] - as_r[(corner, f, k)] for k in KINDS if k != "clock")
+                 for f in FLAVOURS}
         for flavour in ("SL", "L"):
             print(f"as_rvt corner={corner} from={flavour} uw={whole - saved[flavour]:.4f} "
                   f"reduction_pct={100.0 * saved[flavour] / whole:.2f}")
