@@ -704,6 +704,9 @@ frozen.
 10. Power
 =========
 
+10.1 Grid and plan estimate
+---------------------------
+
 The grid has M1 and M2 rails, straps on M5 and M6, M5 straps over each macro
 to reach its M4 supply pins, sparse M7 straps, and a mesh on M8 and M9. The M9
 straps are the block's supply pins (VDD, VSS).
@@ -724,6 +727,224 @@ At 0.7 V each rail carries 116 to 144 mA over 0.055 mm2, or 1.5 to 1.8 W/mm2.
 The static IR drop of each rail must stay within 3% (21 mV), counted from the
 block's M9 pins. The plan is under 2% (14 mV). The drop from the chip's bumps to
 those pins belongs to the chip's budget and adds to the block's.
+
+10.2 Power of release 1.2 by unit
+---------------------------------
+
+Release 1.2 was measured by the sign-off's power check on the workload run,
+at the typical corner (0.7 V, 25 C) with extracted parasitics. The figures
+below come from the sign-off folder of run R14 (release 1.2 at commit
+af11ddb), whose final DEF and figures equal those of record run R12
+(``power_mw`` 159.861 mW). The table was made by ``scripts/power_table.py``,
+which fails unless every class and group adds up to the sign-off's own figure
+within 0.5 uW. Power, SRAM and IR figures are estimates, because the SRAM
+views are typical only and the SRAM figures include the specification's fixed
+estimates.
+
+Cells named by a unit's instance path belong to that unit. The repair and hold
+buffers and the unnamed gates are attributed by connectivity: a cell takes the
+unit of the named cells that it drives, through other unnamed cells, and a
+clock gate on that way stands for the registers that it clocks. Where the
+loads lie in several units or in none, the cell takes the unit of the named
+cells that drive it. By this rule 52,235 cells were placed by their loads and
+842 by their drivers (the reset tree among them, which goes to the reset
+synchronizer). The clock tree is a unit of its own: the ``clkbuf``,
+``clkload`` and ``clock_`` buffers and every ICG clock gate, wherever its
+name places it. The 311 buffers of the ``scan_en`` tree reach registers of
+several units from the port and are not attributed. They draw 0.105 uW, all
+leakage, because ``scan_en`` is static in the workload.
+
+The power by unit is listed below in mW. Internal, switching and leakage
+power are the Liberty's, macros included. The SRAM estimate is added per macro
+as the sign-off adds it.
+
+==================== ======= ========= ========= ========= ========= ========= =========
+Unit                 Cells   Internal  Switching Leakage   Of it     SRAM      Total
+                                                           SRAMs     estimate
+==================== ======= ========= ========= ========= ========= ========= =========
+capture buffer         7,114    23.818     0.149     1.034    24.731    20.000    45.000
+scheduler             10,456     1.905     0.513     0.002     0.000     0.000     2.420
+boundary PE           18,829     5.749     3.474     0.038     0.000     0.000     9.260
+internal PE           15,479     4.424     3.127     0.026     0.000     0.000     7.576
+factor store           4,863    54.112     0.381     1.161    54.516    10.800    66.453
+flush unit             2,462     0.153     0.012     0.000     0.000     0.000     0.165
+weight history         5,422    12.213     0.006     0.522    12.354    10.000    22.741
+configuration port       941     0.058     0.033     0.001     0.000     0.000     0.091
+reset synchronizer        37     0.005     0.000     0.000     0.000     0.000     0.005
+clock tree             1,197     2.630     3.471     0.046     0.000     0.000     6.148
+not attributed           311     0.000     0.000     0.000     0.000     0.000     0.000
+physical cells       139,829     0.000     0.000     0.000     0.000     0.000     0.000
+total                206,940   105.066    11.165     2.830    91.602    40.800   159.861
+==================== ======= ========= ========= ========= ========= ========= =========
+
+The physical cells are the taps, fillers and decaps, which have no Liberty in
+the kit and carry no power.
+
+10.3 Power by class
+-------------------
+
+The sign-off's ``power_mw`` holds both the platform Liberty's own power of the
+21 SRAM macros and the specification's SRAM estimates of 2.5 mW for each
+``fakeram7_64x256`` and 1.2 mW for each ``fakeregfile_128x64``. Its power
+script reads the platform's macro Liberty (with only the read arcs' timing
+type changed) and writes each instance's power, and neither that script nor
+its log mentions the estimates. They appear only in the report's figures:
+``macro_power_mw`` (132.402 mW) is the Liberty's 91.602 mW plus 40.8 mW, and
+``power_mw`` is the sum of the four groups, while internal, switching and
+leakage power add up to 119.061 mW without the estimates. The groups are
+listed below in mW.
+
+======================= ========= ========= ========= =========
+Group                   Internal  Switching Leakage   Total
+======================= ========= ========= ========= =========
+Sequential              9.184     1.116     0.010     10.309
+Combinational           4.415     6.520     0.067     11.002
+Clock                   2.630     3.471     0.046     6.148
+Macro, Liberty          88.838    0.057     2.707     91.602
+Macro, SRAM estimates                                 40.800
+Total                   105.066   11.165    2.830     159.861
+======================= ========= ========= ========= =========
+
+The standard cells draw 27.459 mW against the plan's 40 to 60 mW. The SRAMs
+count twice, once by the platform's Liberty (3.09 mW for each
+``fakeram7_64x256`` and 6.06 mW for each ``fakeregfile_128x64``) and once by
+the estimates, so the total lies above the plan's 81 to 101 mW. The static IR
+drop of R12, computed at this power, is 1.61% (11.27 mV) and is an estimate
+for the same reason.
+
+10.4 Standard-cell leakage by flavour and kind
+----------------------------------------------
+
+The kinds are defined by cell and instance name as listed below. A cell that
+matches two rows takes the upper one.
+
+================================= ================================================
+Kind                              Cells
+================================= ================================================
+Clock-tree cells and clock gates  Instances named ``clkbuf*``, ``clkload*`` or
+                                  ``clock_*``, and every ``ICG*`` cell
+Registers                         ``DFF*``, ``SDF*``, ``DHL*``, ``DLL*`` and
+                                  ``ASYNC_DFF*`` cells
+Hold buffers                      ``BUF*`` and ``INV*`` cells named ``hold<n>``
+Other repair buffers              ``BUF*`` and ``INV*`` cells named ``rebuffer<n>``,
+                                  ``input<n>``, ``output<n>`` or ``load_slew<n>``
+                                  (``split``, ``wire`` and ``max_length`` too,
+                                  none of which occur)
+Logic                             Every other standard cell, the gates of the
+                                  units, the unnamed synthesis gates and the
+                                  ``remap<n>`` and ECO gates included
+================================= ================================================
+
+The flavour is the cell name's suffix (``_R``, ``_L``, ``_SL``). The cell
+counts of release 1.2 are listed below.
+
+================================= ========= ========= ========= =========
+Kind                              R         L         SL        All
+================================= ========= ========= ========= =========
+Registers                         11,016    563       166       11,745
+Clock-tree cells and clock gates  7         0         1,190     1,197
+Hold buffers                      8,520     0         12        8,532
+Other repair buffers              2,993     293       1,070     4,356
+Logic                             21,937    13,901    5,422     41,260
+Total                             44,473    14,757    7,860     67,090
+================================= ========= ========= ========= =========
+
+The sign-off's leakage of these cells, at the typical corner with each
+Liberty state weighted as the workload holds it, is listed below in uW
+(``scripts/power_table.py``, run R14). SLVT cells leak 102.6 of the
+122.8 uW, and the clock tree 46.4 uW (37.8%).
+
+================================= ========= ========= ========= =========
+Kind                              R         L         SL        All
+================================= ========= ========= ========= =========
+Registers                         3.18      1.61      4.85      9.65
+Clock-tree cells and clock gates  0.00      0.00      46.40     46.41
+Hold buffers                      0.85      0.00      0.13      0.98
+Other repair buffers              0.38      0.25      9.85      10.48
+Logic                             1.77      12.15     41.40     55.32
+Total                             6.18      14.01     102.64    122.83
+================================= ========= ========= ========= =========
+
+10.5 Leakage at the hot corner
+------------------------------
+
+The standard cells' leakage at the slow hot corner is read from the final
+netlist and the Liberty files of each corner by ``scripts/leakage_corners.py``.
+Each cell's leakage is the sum of its ``leakage_power`` groups without a
+``when`` condition, which the kit gives for every cell used. The script fails
+on a cell that no Liberty of a corner holds, and on a Liberty file or netlist
+that does not parse. The Liberty headers give 0.63 V and 100 C for SS and
+0.7 V and 25 C for TT. The figures below, in uW, are those of the final
+netlist of run R14.
+
+================================= ========= ========= ========= =========
+Kind at SS, 0.63 V, 100 C         R         L         SL        All
+================================= ========= ========= ========= =========
+Registers                         40.93     15.31     27.73     83.97
+Clock-tree cells and clock gates  0.03      0.00      358.74    358.78
+Hold buffers                      20.02     0.00      1.48      21.50
+Other repair buffers              6.93      3.80      87.28     98.01
+Logic                             35.56     194.62    366.95    597.14
+Total                             103.47    213.74    842.19    1,159.40
+================================= ========= ========= ========= =========
+
+The same netlist at the typical corner gives the figures below.
+
+================================= ========= ========= ========= =========
+Kind at TT, 0.7 V, 25 C           R         L         SL        All
+================================= ========= ========= ========= =========
+Registers                         2.98      1.58      4.53      9.09
+Clock-tree cells and clock gates  0.00      0.00      58.62     58.62
+Hold buffers                      1.45      0.00      0.25      1.69
+Other repair buffers              0.50      0.40      14.49     15.39
+Logic                             2.59      20.11     60.34     83.04
+Total                             7.53      22.08     138.23    167.84
+================================= ========= ========= ========= =========
+
+The typical figure of this script (167.84 uW) is higher than the sign-off's
+(122.83 uW), because the state-independent value of a cell lies above its
+workload-weighted one. The release 1.3 target is counted with this script at
+SS. The SRAM macros have typical views only, so their leakage at 100 C is not
+known. Their own Liberty gives 2,706.9 uW at 25 C for all 21, more than twice
+the standard cells' leakage at SS, and no figure of this section includes
+them.
+
+10.6 Aim of the threshold-voltage swap
+--------------------------------------
+
+At SS, SLVT cells hold 842.2 uW of the 1,159.4 uW (72.6%). Of this the
+clock tree holds 358.8 uW (30.9% of the whole) in 1,190 SLVT buffers and
+``ICGx4`` clock gates, and it stays as it is. The rest lies in SLVT logic
+(367.0 uW, 5,422 cells), LVT logic (194.6 uW, 13,901 cells) and SLVT repair
+buffers (87.3 uW, 1,070 cells). Registers hold 84.0 uW, of which 40.9 uW is in
+RVT registers already. Hold buffers hold 21.5 uW, nearly all in RVT.
+
+The reduction at SS that each swap to RVT would give, with every cell of the
+row swapped and the clock tree kept, is listed below
+(``scripts/leakage_corners.py``).
+
+==================================================== ========== ==========
+Cells swapped to RVT                                 Saved uW   Reduction
+==================================================== ========== ==========
+SLVT logic                                           358.52     30.9%
+LVT logic                                            166.14     14.3%
+SLVT repair buffers                                  85.28      7.4%
+SLVT registers                                       27.09      2.3%
+LVT registers                                        13.07      1.1%
+LVT repair buffers                                   3.25       0.3%
+SLVT hold buffers                                    1.44       0.1%
+Every SLVT cell outside the clock tree               472.33     40.7%
+Every standard cell outside the clock tree           654.78     56.5%
+==================================================== ========== ==========
+
+The largest reduction possible by the swap is therefore 56.5% at SS (to
+504.6 uW), and 58.7% at TT. The target of release 1.3, 40% below release 1.2
+at SS, is at most 695.6 uW. The cells outside the clock tree must fall from
+800.6 uW to 336.9 uW, which takes 70.8% of the saving that an all-RVT swap
+could give. Every SLVT cell outside the clock tree turned RVT would just
+reach it (40.7%), so the swap aims first at SLVT logic and SLVT repair
+buffers, and then at LVT logic for the margin. Registers give at most 3.5
+points. Without them the swap must take 75.5% of the remaining 614.6 uW.
 
 11. Reset
 =========
