@@ -15,28 +15,36 @@ include tools/tools.mk
 # Releases
 # ----------------------------------------------------------------------------
 
-# rtl/ holds the RTL of the newest release. Each release after 1.0 is a
-# functional ECO on the final layout of the one before, so a release build
+# rtl/ holds the RTL of the newest release. Releases 1.1 and 1.2 are
+# functional ECOs on the final layout of the release before, and release 1.3
+# changes only threshold flavours on release 1.2's, so a release build
 # starts from the build of its base. The RTL of an older release is made
 # from that of the next one by a reverse patch in eco/ and checked against
 # the checksums kept beside it. Release 1.0 is rebuilt by the frozen flow.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 
-RELEASE_BUILD_1.2 = $(ROOT_BUILD)
+RELEASE_BUILD_1.3 = $(ROOT_BUILD)
+RELEASE_BUILD_1.2 = $(ROOT_BUILD)/release-1.2
 RELEASE_BUILD_1.1 = $(ROOT_BUILD)/release-1.1
 RELEASE_BUILD_1.0 = $(ROOT_BUILD)/release-1.0
 
 BUILD ?= $(RELEASE_BUILD_$(RELEASE))
 
 RTL_NAMES     = nulling_pkg.sv $(sort $(filter-out nulling_pkg.sv,$(notdir $(wildcard rtl/*.sv))))
+RTL_DIR_1.3   = rtl
 RTL_DIR_1.2   = rtl
 RTL_DIR_1.1   = $(RELEASE_BUILD_1.1)/rtl
 RTL_DIR_1.0   = $(RELEASE_BUILD_1.0)/rtl
+RTL_FILES_1.3 = $(addprefix $(RTL_DIR_1.3)/,$(RTL_NAMES))
 RTL_FILES_1.2 = $(addprefix $(RTL_DIR_1.2)/,$(RTL_NAMES))
 RTL_FILES_1.1 = $(addprefix $(RTL_DIR_1.1)/,$(RTL_NAMES))
 RTL_FILES_1.0 = $(addprefix $(RTL_DIR_1.0)/,$(RTL_NAMES))
 
-ifeq ($(RELEASE),1.2)
+ifeq ($(RELEASE),1.3)
+LAYOUT             = swap
+BASE_RELEASE       = 1.2
+SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP)_eco3.toml
+else ifeq ($(RELEASE),1.2)
 LAYOUT             = patch
 BASE_RELEASE       = 1.1
 SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP)_eco2.toml
@@ -52,12 +60,12 @@ else ifeq ($(RELEASE),1.0)
 LAYOUT             = flow
 SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP).toml
 else
-$(error RELEASE must be 1.0, 1.1 or 1.2)
+$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
 endif
 
 RTL_DIR   = $(RTL_DIR_$(RELEASE))
 RTL_FILES = $(RTL_FILES_$(RELEASE))
-DESIGN    = $(if $(filter 1.2,$(RELEASE)),design.json,$(BUILD)/design.json)
+DESIGN    = $(if $(filter 1.2 1.3,$(RELEASE)),design.json,$(BUILD)/design.json)
 
 export RTL_FILES
 export RTL_INCLUDE     = $(RTL_DIR)
@@ -83,9 +91,9 @@ $(RELEASE_BUILD_1.0)/design.json: design.json $(RTL_FILES_1.0)
 .PHONY: rtl
 rtl: $(RTL_FILES) $(DESIGN)
 
-# The placed and clocked layouts of an ECO release are release 1.0's.
+# The placed and clocked layouts of a later release are release 1.0's.
 BASE_BUILD = $(RELEASE_BUILD_$(BASE_RELEASE))
-ifeq ($(LAYOUT),patch)
+ifneq ($(LAYOUT),flow)
 STAGE_BUILD = $(RELEASE_BUILD_1.0)
 else
 STAGE_BUILD = $(BUILD)
@@ -101,6 +109,7 @@ FINISH_DIR    = $(BUILD)/final
 CHECK_DIR     = $(BUILD)/checks
 EQUIV_DIR     = $(BUILD)/equiv
 PATCH_DIR     = $(BUILD)/patch
+SWAP_DIR      = $(BUILD)/swap
 
 NETLIST   = $(SYNTH_DIR)/$(DESIGN_TOP).v
 FLOORPLAN = $(FLOORPLAN_DIR)/floorplan.odb
@@ -115,7 +124,7 @@ export SYNTH_NETLIST = $(NETLIST)
 export SYNTH_STAGES  = $(SYNTH_DIR)/stages
 export SYNTH_REPORTS = $(SYNTH_DIR)/reports
 
-.PHONY: base base-views view-changes eco-slack patch all flow synth floorplan place cts route eco finish picture early checks equiv \
+.PHONY: base base-views view-changes eco-slack patch swap all flow synth floorplan place cts route eco finish picture early checks equiv \
         equiv-final four-state scan-shift own-checks views clock-final bus-slack worst-paths \
         utilization ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -220,7 +229,7 @@ $(ECOED): $(ECO_DIR)/inputs.sha
 else
 
 # ----------------------------------------------------------------------------
-# Functional ECO on the final layout of the base release
+# Base release
 # ----------------------------------------------------------------------------
 
 BASE_FINAL  = $(BASE_BUILD)/final/$(DESIGN_TOP).odb
@@ -228,14 +237,23 @@ BASE_DEF    = $(BASE_BUILD)/final/$(DESIGN_TOP).def
 BASE_V      = $(BASE_BUILD)/final/$(DESIGN_TOP).v
 BASE_SPEF   = $(BASE_BUILD)/final/$(DESIGN_TOP).spef
 BASE_SYNTH  = $(BASE_BUILD)/synth/$(DESIGN_TOP).v
-PATCHED     = $(PATCH_DIR)/patch.odb
-PATCH_EDITS = $(PATCH_DIR)/edits.tcl
 
 # The base release is built first, in its own folder. Its stages run again
 # only when the content of their inputs changes. The placed and clocked
 # layouts that the own checks read are release 1.0's.
 base $(BASE_FINAL) $(BASE_DEF) $(BASE_V) $(BASE_SPEF) $(BASE_SYNTH) $(PLACED) $(CLOCKED) &: FORCE
 	$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) BUILD=$(BASE_BUILD) finish
+
+endif
+
+ifeq ($(LAYOUT),patch)
+
+# ----------------------------------------------------------------------------
+# Functional ECO on the final layout of the base release
+# ----------------------------------------------------------------------------
+
+PATCHED     = $(PATCH_DIR)/patch.odb
+PATCH_EDITS = $(PATCH_DIR)/edits.tcl
 
 patch: $(PATCHED)
 
@@ -262,23 +280,88 @@ $(PATCHED): $(PATCH_DIR)/inputs.sha
 
 endif
 
+ifeq ($(LAYOUT),swap)
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage swap on the final layout of the base release
+# ----------------------------------------------------------------------------
+
+SWAPPED = $(SWAP_DIR)/swap.odb
+
+swap: $(SWAPPED)
+
+# The base layout's parasitics, extracted as the sign-off extracts them
+$(SWAP_DIR)/base.spef: $(BASE_DEF) flow/extract.tcl
+	$(call extract_spef,$(BASE_DEF),$@,$(SWAP_DIR)/extract.log)
+
+$(SWAP_DIR)/swapped.tsv: $(SWAPPED)
+
+$(SWAP_DIR)/vt_table.tsv: scripts/vt_table.py
+	@mkdir -p $(@D)
+	python3 scripts/vt_table.py $(LIB_SLOW) > $@
+
+$(SWAP_DIR)/inputs.sha: $(BASE_FINAL) $(SWAP_DIR)/base.spef $(SWAP_DIR)/vt_table.tsv flow/swap.tcl $(FLOW_COMMON) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(SWAP_SETTINGS))
+
+$(SWAPPED): $(SWAP_DIR)/inputs.sha
+	STAGE_DIR=$(SWAP_DIR) INPUT_DB=$(BASE_FINAL) INPUT_SPEF=$(SWAP_DIR)/base.spef VT_TABLE=$(SWAP_DIR)/vt_table.tsv \
+	  $(PNR_RUN) $(PNR_LOG) $(SWAP_DIR)/swap.log flow/swap.tcl
+
+# The routed clock report of the base layout on the same extraction as the
+# swapped one, since the swapped registers load the tree's leaves
+$(CHECK_DIR)/clock_base.rpt: $(BASE_FINAL) $(SWAP_DIR)/base.spef scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(BASE_FINAL) INPUT_SPEF=$(SWAP_DIR)/base.spef REPORT=$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/clock_base.log scripts/clock_report.tcl
+
+# The flow's slack against the sign-off's at the base release's 20 worst
+# endpoints, which sets the swap's floors. It reads the base release's own
+# sign-off run (make RELEASE=1.2 signoff).
+GUARD_SIGNOFF ?= $(ROOT_BUILD)/signoff/$(DESIGN_TOP)_eco2
+
+.PHONY: guard-band
+guard-band: $(CHECK_DIR)/guard_band.tsv
+
+$(CHECK_DIR)/guard_band.tsv: $(BASE_FINAL) $(SWAP_DIR)/base.spef $(GUARD_SIGNOFF)/report.json scripts/guard_band.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(BASE_FINAL) INPUT_SPEF=$(SWAP_DIR)/base.spef SIGNOFF_DIR=$(GUARD_SIGNOFF) ENDPOINT_COUNT=20 REPORT=$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/guard_band.log scripts/guard_band.tcl
+	@grep '^guard_band:' $(CHECK_DIR)/guard_band.log
+
+endif
+
 # ----------------------------------------------------------------------------
 # Fill, final views and GDS
 # ----------------------------------------------------------------------------
 
 finish: $(GDS)
 
-ifeq ($(LAYOUT),flow)
-FINISH_INPUT = $(ECOED)
-else
-FINISH_INPUT = $(PATCHED)
-endif
+FINISH_INPUT_flow  = $(ECOED)
+FINISH_INPUT_patch = $(PATCHED)
+FINISH_INPUT_swap  = $(SWAPPED)
+FINISH_INPUT       = $(FINISH_INPUT_$(LAYOUT))
 
-$(FINISH_DIR)/inputs.sha: $(FINISH_INPUT) flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
-	$(call input_hash,$(COMMON_SETTINGS) $(FINISH_SETTINGS))
+# From release 1.3 on, the final SPEF is extracted again from the DEF as the
+# sign-off extracts it and replaces the layout session's, whose wire and
+# coupling capacitances differ from the sign-off's (tools/README.rst).
+EXTRACT_SIGNOFF_1.3 = 1
+EXTRACT_SIGNOFF     = $(or $(EXTRACT_SIGNOFF_$(RELEASE)),0)
+
+# Parasitics of a DEF as the sign-off extracts them: DEF, SPEF and log. The
+# date line is cleared, so that an unchanged layout gives the same file.
+define extract_spef
+@mkdir -p $(dir $(2))
+INPUT_DEF=$(1) OUTPUT_SPEF=$(2) $(OPENROAD) -threads $(THREADS) -no_init -exit flow/extract.tcl \
+	  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+sed -i '3s/^\*DATE .*/*DATE ""/' $(2)
+endef
+
+$(FINISH_DIR)/inputs.sha: $(FINISH_INPUT) flow/finish.tcl flow/extract.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(FINISH_SETTINGS) EXTRACT_SIGNOFF)
 
 $(FINAL): $(FINISH_DIR)/inputs.sha
 	STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(FINISH_INPUT) $(PNR_RUN) $(PNR_LOG) $(FINISH_DIR)/finish.log flow/finish.tcl
+	$(if $(filter 1,$(EXTRACT_SIGNOFF)),$(call extract_spef,$(FINISH_DIR)/$(DESIGN_TOP).def,$(FINISH_DIR)/$(DESIGN_TOP).spef,$(FINISH_DIR)/extract.log))
 
 $(GDS): $(FINAL)
 	$(KLAYOUT) -zz -r flow/merge_gds.py \
@@ -313,6 +396,18 @@ $(FINISH_DIR)/$(DESIGN_TOP)_eco.png: $(FINAL) $(ECO_CELLS) flow/picture_eco.tcl 
 	  $(OPENROAD) -gui -no_init -exit flow/picture_eco.tcl \
 	  > $(FINISH_DIR)/picture_eco.log 2>&1 || { tail -20 $(FINISH_DIR)/picture_eco.log; exit 1; }
 
+# The swapped cells coloured by new flavour, with the SLVT cells left outside
+# the clock tree
+.PHONY: picture-swap
+picture-swap: $(FINISH_DIR)/$(DESIGN_TOP)_swap.png
+
+$(FINISH_DIR)/$(DESIGN_TOP)_swap.png: $(FINAL) $(SWAP_DIR)/swapped.tsv flow/picture_swap.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINISH_DIR)/$(DESIGN_TOP).def SWAPPED_CELLS=$(SWAP_DIR)/swapped.tsv \
+	  PICTURE=$@ PICTURE_RESOLUTION=0.15 $(OPENROAD) -gui -no_init -exit flow/picture_swap.tcl \
+	  > $(FINISH_DIR)/picture_swap.log 2>&1 || { tail -20 $(FINISH_DIR)/picture_swap.log; exit 1; }
+	@grep '^picture:' $(FINISH_DIR)/picture_swap.log
+
 # ----------------------------------------------------------------------------
 # Hand-off views: LEF, Liberty per corner, standalone SDC, pin and macro tables
 # ----------------------------------------------------------------------------
@@ -341,7 +436,20 @@ VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef \
 SDC_REFERENCE_1.0 = mean
 SDC_REFERENCE_1.1 = mean
 SDC_REFERENCE_1.2 = register
+SDC_REFERENCE_1.3 = register
 SDC_REFERENCE     = $(SDC_REFERENCE_$(RELEASE))
+
+# Releases 1.0 to 1.2 were handed off with the layout session's extraction,
+# and their SDC was compared with the flow's timing on it (final). From
+# release 1.3 on, the SDC is written and compared on a reference SPEF that
+# is extracted from the final DEF as the sign-off extracts it (signoff),
+# apart from the hand-off SPEF.
+SPEF_REFERENCE_1.0 = final
+SPEF_REFERENCE_1.1 = final
+SPEF_REFERENCE_1.2 = final
+SPEF_REFERENCE_1.3 = signoff
+SPEF_REFERENCE     = $(SPEF_REFERENCE_$(RELEASE))
+REFERENCE_SPEF     = $(if $(filter signoff,$(SPEF_REFERENCE)),$(VIEW_WORK)/$(DESIGN_TOP)_signoff.spef,$(FINAL_SPEF))
 
 views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt $(VIEW_WORK)/figures.txt \
        $(if $(filter register,$(SDC_REFERENCE)),$(SDC_COMPARE))
@@ -362,6 +470,14 @@ $(VIEW_WORK)/view_changes.rpt: base-views $(VIEWS) scripts/view_changes.py
 
 # The netlist, the DEF and the SPEF come from the same stage as the final database.
 $(FINISH_DIR)/$(DESIGN_TOP).v $(FINAL_DEF) $(FINAL_SPEF): $(FINAL)
+
+# The reference SPEF is extracted once, from the final DEF, whatever SPEF the
+# final stage wrote.
+$(VIEW_WORK)/reference.sha: $(FINAL_DEF) flow/extract.tcl FORCE
+	$(call input_hash,$(COMMON_SETTINGS) EXTRACT_CUT_RESISTANCE RCX_RULES)
+
+$(VIEW_WORK)/$(DESIGN_TOP)_signoff.spef: $(VIEW_WORK)/reference.sha
+	$(call extract_spef,$(FINAL_DEF),$@,$(VIEW_WORK)/extract.log)
 
 # The timing models are written from the functional constraints without
 # set_driving_cell, so that no port driver enters their arcs.
@@ -392,12 +508,12 @@ $(VIEW_DIR)/$(DESIGN_TOP).%: $(FINISH_DIR)/$(DESIGN_TOP).%
 # same session writes the flow's slack at every port. A warning other than the
 # kit's Liberty notes (STA-1212) fails the rule, because a SPEF net that the
 # DEF lacks, for example, means that another layout was timed.
-$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_WORK)/flow_slack_%.csv: $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_DEF) $(FINAL_SPEF) \
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_WORK)/flow_slack_%.csv: $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_DEF) $(REFERENCE_SPEF) \
                    scripts/standalone_sdc.tcl scripts/port_slack.tcl
 	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	MODE_SDC=constraints/$(firstword $(subst _, ,$*)).sdc VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	  OUTPUT_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_$*.sdc FLOW_SLACK=$(VIEW_WORK)/flow_slack_$*.csv SDC_REFERENCE=$(SDC_REFERENCE) \
-	  INPUT_DEF=$(FINAL_DEF) INPUT_SPEF=$(FINAL_SPEF) \
+	  INPUT_DEF=$(FINAL_DEF) INPUT_SPEF=$(REFERENCE_SPEF) \
 	  $(OPENROAD) -threads $(THREADS) -no_init -exit scripts/standalone_sdc.tcl \
 	  > $(VIEW_WORK)/standalone_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/standalone_$*.log; exit 1; }
 	@grep '^standalone_sdc:' $(VIEW_WORK)/standalone_$*.log
@@ -417,15 +533,15 @@ $(VIEW_WORK)/readback_%.rpt $(VIEW_WORK)/handoff_slack_%.csv: $(VIEW_DIR)/$(DESI
 $(VIEW_WORK)/sdc_readback.rpt: $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_WORK)/readback_$(name).rpt)
 	cat $^ > $@
 
-# Every port of the read-back against the flow, in each mode and corner. A
-# hand-off slack more than 1 ps above the flow's fails, as does a port that
-# only one side lists or times.
+# Every port of the read-back against the reference timing, in each mode and
+# corner. A hand-off slack more than 1 ps above the reference fails, as does
+# a port that only one side lists or times.
 .PHONY: sdc-compare
 sdc-compare: $(SDC_COMPARE)
 
 $(SDC_COMPARE): $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_WORK)/flow_slack_$(name).csv \
                 $(VIEW_WORK)/handoff_slack_$(name).csv) scripts/sdc_compare.py
-	python3 scripts/sdc_compare.py --flow $(VIEW_WORK) --handoff $(VIEW_WORK) > $@.new; \
+	python3 scripts/sdc_compare.py --flow $(VIEW_WORK) --handoff $(VIEW_WORK) --reference $(SPEF_REFERENCE) > $@.new; \
 	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 # Pin order and macro placement, read from the final database
@@ -534,6 +650,40 @@ $(CHECK_DIR)/utilization.rpt: $(FINAL) scripts/utilization.tcl
 	@mkdir -p $(@D)
 	INPUT_DB=$(FINAL) REPORT=$@ $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/utilization.log scripts/utilization.tcl
 
+# ----------------------------------------------------------------------------
+# Power by unit and class, leakage at each corner
+# ----------------------------------------------------------------------------
+
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_DIR  = $(ROOT_BUILD)/signoff/$(SIGNOFF_NAME)
+POWER_LIMITS = signoff/$(DESIGN_TOP).limits.toml
+
+.PHONY: power-table leakage
+
+# The workload's power of the last whole sign-off run of this release, by
+# unit, class, flavour and kind. The sums must equal the sign-off's figures.
+power-table: $(CHECK_DIR)/power_table.rpt
+
+$(CHECK_DIR)/power_table.rpt: $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/power/instances.tsv \
+                              $(FINISH_DIR)/$(DESIGN_TOP).v $(POWER_LIMITS) scripts/power_table.py scripts/power_cells.py
+	@mkdir -p $(@D)
+	python3 scripts/power_table.py $(SIGNOFF_DIR) --netlist $(FINISH_DIR)/$(DESIGN_TOP).v \
+	  --liberty "$(LIB_TYPICAL) $(MACRO_LIBS)" --limits $(POWER_LIMITS) > $@.new; \
+	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# Standard-cell leakage of the final netlist at SS and TT, from the Liberty
+# of each corner, and its reduction against the base release's netlist
+LEAKAGE_BEFORE ?= $(if $(BASE_RELEASE),$(BASE_V))
+
+leakage: $(CHECK_DIR)/leakage.rpt
+
+$(CHECK_DIR)/leakage.rpt: $(FINISH_DIR)/$(DESIGN_TOP).v $(LEAKAGE_BEFORE) scripts/leakage_corners.py scripts/power_cells.py
+	@mkdir -p $(@D)
+	python3 scripts/leakage_corners.py $(FINISH_DIR)/$(DESIGN_TOP).v --corner SS "$(LIB_SLOW)" \
+	  --corner TT "$(LIB_TYPICAL)" --macro-liberty "$(MACRO_LIBS)" \
+	  $(if $(LEAKAGE_BEFORE),--before $(LEAKAGE_BEFORE)) > $@.new; \
+	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
 equiv: $(PLACED)
 	$(EQUIV_RUN) $(PLACE_DIR)/place.v $(EQUIV_DIR)
 
@@ -557,7 +707,9 @@ scan-shift: $(PLACED)
 # The same checks on the final netlist, with the SLVT share, the routed clock
 # report, the bus and worst path reports, the utilization and the proof of
 # the final netlist
-own-checks: $(GDS) checks clock-final bus-slack worst-paths utilization equiv-final
+SWAP_CHECKS = $(if $(filter swap,$(LAYOUT)),$(CHECK_DIR)/clock_base.rpt leakage picture-swap)
+
+own-checks: $(GDS) checks clock-final bus-slack worst-paths utilization equiv-final $(SWAP_CHECKS)
 	python3 scripts/four_state.py --no-rtl --netlist $(FINISH_DIR)/$(DESIGN_TOP).v --build $(BUILD)/checks_own/four_state_final
 	python3 scripts/scan_shift.py $(FINISH_DIR)/$(DESIGN_TOP).v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan_final
 	python3 scripts/cell_share.py $(FINISH_DIR)/$(DESIGN_TOP).v --max-slvt $(SLVT_MAX_SHARE)
@@ -601,7 +753,7 @@ ci: rtl
 SIGNOFF_OPTIONS ?=
 
 # The sign-off of an ECO release reads the view changes against its base.
-ifeq ($(LAYOUT),patch)
+ifneq ($(LAYOUT),flow)
 SIGNOFF_INPUTS = view-changes
 endif
 

@@ -124,6 +124,24 @@ export FILL_CELLS             = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FI
                                   DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # ----------------------------------------------------------------------------
+# Extraction and threshold-voltage swap
+# ----------------------------------------------------------------------------
+
+# Resistance of one cut in ohms, as the sign-off's extraction sets it: the
+# platform's via resistances, V9 taking V8's value
+export EXTRACT_CUT_RESISTANCE = V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 \
+                                V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
+# Floors in ps, from the guard band of the plan (section 10.7): the setup
+# bar of 15 ps plus the flow's largest difference from the sign-off at
+# release 1.2's 20 worst endpoints at SS, and release 1.2's hold slack at FF
+# plus the largest difference there
+export SWAP_SETUP_FLOOR    = 19.1
+export SWAP_HOLD_FLOOR     = 11.7
+export SWAP_BATCH          = 200
+export SWAP_ESTIMATE_SHARE = 1
+
+# ----------------------------------------------------------------------------
 # Targets held by the target check and the clock report
 # ----------------------------------------------------------------------------
 
@@ -151,3 +169,4 @@ CTS_SETTINGS       = CTS_TRUNK_BUFFERS CTS_TRUNK_LAYERS CTS_TRUNK_WIDTH CTS_TRUN
                      HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 ROUTE_SETTINGS     = MIN_CLK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 FINISH_SETTINGS    = FILL_CELLS
+SWAP_SETTINGS      = EXTRACT_CUT_RESISTANCE SWAP_SETUP_FLOOR SWAP_HOLD_FLOOR SWAP_BATCH SWAP_ESTIMATE_SHARE

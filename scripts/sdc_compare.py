@@ -13,6 +13,10 @@ CHECKS = ["setup", "hold"]
 HEADER = ["port", "direction", "setup_ps", "setup_endpoint", "hold_ps", "hold_endpoint"]
 LIMIT_PS = 1.0
 LISTED_MISSES = 10
+REFERENCES = {
+    "final": ("flow", "the final SPEF"),
+    "signoff": ("sign-off", "the final DEF extracted again as the sign-off extracts it"),
+}
 
 
 class TableError(Exception):
@@ -53,11 +57,11 @@ def read_table(path):
     return table
 
 
-def compare(flow, handoff):
+def compare(flow, handoff, name):
     """Worst difference per check, untimed checks, and the misses of one mode and corner."""
     problems = []
     for port in sorted(set(flow) ^ set(handoff)):
-        side = "flow" if port in flow else "hand-off"
+        side = name if port in flow else "hand-off"
         problems.append(f"{port}: only in the {side} table")
 
     worst = {check: None for check in CHECKS}
@@ -67,7 +71,7 @@ def compare(flow, handoff):
         flow_direction, flow_slack = flow[port]
         handoff_direction, handoff_slack = handoff[port]
         if flow_direction != handoff_direction:
-            problems.append(f"{port}: {flow_direction} in the flow, {handoff_direction} in the hand-off")
+            problems.append(f"{port}: {flow_direction} in the {name} table, {handoff_direction} in the hand-off")
             continue
         for check in CHECKS:
             old, new = flow_slack[check], handoff_slack[check]
@@ -75,7 +79,7 @@ def compare(flow, handoff):
                 untimed.append(f"{port} {check}")
                 continue
             if old is None or new is None:
-                timed = "flow" if new is None else "hand-off"
+                timed = name if new is None else "hand-off"
                 problems.append(f"{port} {check}: timed only in the {timed}")
                 continue
             difference = new - old
@@ -90,9 +94,13 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the port slack of the hand-off SDC with the flow's.")
     parser.add_argument("--flow", required=True, help="folder of flow_slack_MODE_CORNER.csv")
     parser.add_argument("--handoff", required=True, help="folder of handoff_slack_MODE_CORNER.csv")
+    parser.add_argument("--reference", choices=sorted(REFERENCES), default="final",
+                        help="parasitics that the flow tables were timed on")
     args = parser.parse_args()
+    name, parasitics = REFERENCES[args.reference]
 
-    print(f"sdc_compare: hand-off read-back minus flow, worst slack per port (ps); limit +{LIMIT_PS:.1f}")
+    print(f"sdc_compare: hand-off read-back minus {name}, worst slack per port (ps); limit +{LIMIT_PS:.1f}")
+    print(f"sdc_compare: {name} side timed on {parasitics}")
     failed = False
     summary = []
     for mode in MODES:
@@ -107,12 +115,12 @@ def main():
                 failed = True
                 continue
 
-            worst, untimed, misses, problems = compare(flow, handoff)
+            worst, untimed, misses, problems = compare(flow, handoff, name)
             for problem in problems:
                 print(f"FAIL {label}: {problem}")
             misses.sort(key=lambda miss: (-miss[0], miss[1], miss[2]))
             for difference, port, check, new, old in misses[:LISTED_MISSES]:
-                print(f"FAIL {label}: {port} {check} hand-off {new:.2f} flow {old:.2f} difference {difference:+.2f}")
+                print(f"FAIL {label}: {port} {check} hand-off {new:.2f} {name} {old:.2f} difference {difference:+.2f}")
             if len(misses) > LISTED_MISSES:
                 print(f"FAIL {label}: {len(misses) - LISTED_MISSES} more port checks over the limit")
 

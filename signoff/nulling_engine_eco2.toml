@@ -13,9 +13,9 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/synth/nulling_engine.v"
-def   = "build/final/nulling_engine.def"
-gds   = "build/final/nulling_engine.gds"
+synth = "build/release-1.2/synth/nulling_engine.v"
+def   = "build/release-1.2/final/nulling_engine.def"
+gds   = "build/release-1.2/final/nulling_engine.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen layout of release 1.1
@@ -26,7 +26,7 @@ start  = "build/release-1.1/final/nulling_engine.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The ECO removes no start cell. Its one new register, the strobe's last
 # sampled level, is a new sink of the clock tree on the leaf that clocks the
-# strobe register beside it (build/patch/patch_cells.txt).
+# strobe register beside it (build/release-1.2/patch/patch_cells.txt).
 except = ["u_weight_history.strobe_last_q$_SDFF_PP0_"]
 reason = "release 1.2 is a functional ECO on the signed-off layout of release 1.1, whose pins, outline, placement and clock tree integration has already taken; the excepted cell is the strobe's last-level register that the ECO adds, a new sink on an existing leaf of the clock tree"
 
@@ -54,7 +54,7 @@ says    = "FAIL rtl"
 
 [[fault]]
 name    = "scan_link_cut"
-build   = "sed -i '0,/\\.SI(_[0-9]*_)/s//.SI()/' build/final/nulling_engine.v"
-command = "python3 scripts/scan_shift.py build/final/nulling_engine.v"
+build   = "sed -i '0,/\\.SI(_[0-9]*_)/s//.SI()/' build/release-1.2/final/nulling_engine.v"
+command = "python3 scripts/scan_shift.py build/release-1.2/final/nulling_engine.v"
 says    = "FAIL chain"
-needs   = ["build/final/nulling_engine.v"]
+needs   = ["build/release-1.2/final/nulling_engine.v"]
