@@ -190,17 +190,77 @@ them at inputs. With the new SDC every difference lies between -0.10 and
 0.00 ps, and the check passes. Both are measured against the flow's timing
 on the flow's own parasitics, which are the hand-off SPEF.
 
-The sign-off extracts the parasitics again, with a resistance on every via
-layer, and picks its reference register on its own parasitics. Against its
-port slacks of run R11, the new SDC read back on the hand-off SPEF gives up
-to 12.2 ps more hold slack (``cfg_out_data[14]``, mode ``func``, slow
-corner) and up to 5.5 ps more setup slack (``cfg_out_ready``, mode ``func``,
-fast corner). The SDC of release 1.1 gave up to 30.1 ps and 23.8 ps. Run
-on the sign-off's own parasitics in mode ``func`` at the slow and fast
-corners, the script picks the sign-off's reference register and gives its
-hold slack within 0.005 ps at every compared port. The remaining gap
-therefore comes from the hand-off SPEF, which is the flow's extraction, and
-not from the SDC. It is an open item of the hand-off views.
+The sign-off extracts the parasitics again from the final DEF, with the
+platform's extraction rules and a resistance on every via layer, and picks
+its reference register on its own parasitics. The resistances are given
+below in ohms per cut. V1 to V8 are the platform's via resistances, and V9
+takes the value of V8.
+
+====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+V0     V1    V2    V3    V4    V5    V6    V7    V8    V9
+====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+0.0    17.2  17.2  17.2  11.8  11.8  8.2   8.2   6.3   6.3
+====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The hand-off SPEF of releases 1.0 to 1.2 is the layout tool's own
+extraction, and their comparison is made against the flow on that same SPEF,
+as described above. That extraction also reads the via resistances of V1 to
+V8, but its wire segmentation and coupling capacitances differ from the
+sign-off's extraction (tools/README.rst). Against the sign-off's port slacks of
+run R11, release 1.1's layout with the new SDC read back on the hand-off
+SPEF gave up to 12.2 ps more hold slack (``cfg_out_data[14]``, mode
+``func``, slow corner) and up to 5.5 ps more setup slack
+(``cfg_out_ready``, mode ``func``, fast corner). The SDC of release 1.1
+gave up to 30.1 ps and 23.8 ps. Run on the sign-off's own parasitics, the
+script picked the sign-off's reference register and gave its hold slack
+within 0.005 ps at every compared port, so that gap came from the SPEF and
+not from the SDC.
+
+From release 1.3 on, the final SPEF, which is handed off and from which the
+Liberty views are written, is extracted as the sign-off extracts it, and the
+comparison takes its reference side from the sign-off's extraction. ``make
+views`` extracts the final DEF once more with the settings above, apart from
+the hand-off SPEF, into ``build/views_work/nulling_engine_signoff.spef``. The
+session that writes each SDC and the reference port slacks times that
+extraction, so the reference register and its arrivals are those of the
+sign-off's parasitics. The hand-off side stays the read-back of section 6.2
+on the hand-off netlist and SPEF. The 1 ps limit and the other rules of the
+check are unchanged. A hand-off SPEF that gives a port more slack than the
+sign-off's extraction therefore fails it, as well as an SDC that does. On
+release 1.2's final DEF the reference extraction equals the sign-off's own
+SPEF of run R14, apart from its date line.
+
+The new comparison was tried on release 1.2's layout, whose nets release 1.3
+keeps, with the reference extracted as the sign-off extracts it and the
+hand-off side on release 1.2's SPEF (*Hand-off SPEF against the sign-off's extraction
+on release 1.2*). It failed in every mode and corner. The table below gives
+the largest gain, hand-off minus reference, in ps, and the number of timed
+port checks over the limit.
+
+===== ======= ============================== ============================== ==============
+Mode  Corner  Setup                          Hold                           Over the limit
+===== ======= ============================== ============================== ==============
+func  slow    +11.04 at ``weight_beam[2]``   +19.26 at ``pilot_subband[1]`` 583 of 1,167
+func  typical +15.21 at ``weight_beam[2]``   +21.10 at ``pilot_subband[1]`` 583 of 1,167
+func  fast    +17.91 at ``cfg_out_data[22]`` +22.52 at ``pilot_subband[3]`` 583 of 1,167
+shift slow    +9.29 at ``scan_out[2]``       +12.26 at ``cfg_in_valid``     16 of 33
+shift typical +14.45 at ``scan_out[2]``      +16.07 at ``scan_in[3]``       16 of 33
+shift fast    +17.34 at ``scan_out[2]``      +18.26 at ``scan_in[3]``       16 of 33
+===== ======= ============================== ============================== ==============
+
+In this trial the SDC was written on the sign-off's extraction, as release
+1.3's will be, and read back on the flow's. The sign-off's extraction
+delays the clock at the reference register by 10 to 17 ps more than the
+flow's, which raises every input delay and lowers every output delay, while
+the registers on the hand-off side are clocked without that delay. Hold at the inputs and setup at the outputs gain most.
+Release 1.2's own SDC, written on its own SPEF and read back on it, gains up
+to 6.49 ps of setup and 11.66 ps of hold against the same reference, and
+fails as well, at 564 to 625 checks in mode ``func`` and at 21 or 22 in
+mode ``shift``.
+
+With the hand-off SPEF replaced by the reference extraction on the same
+layout, the comparison passed in every mode and corner, with every
+difference between -0.04 and 0.00 ps.
 
 3. Clock and reset
 ==================
@@ -264,7 +324,10 @@ The views of the routed block are built by ``make views`` from the final
 database and are collected in ``build/views/``. The LEF abstract, the Liberty
 views and the pin and macro tables are written from the database, the SDC files
 are resolved from the constraints on the final layout, and the netlist, SPEF
-and GDS are copies of the final results. The files are listed below.
+and GDS are copies of the final results. From release 1.3 on, the final SPEF is
+extracted from the final DEF with the settings of section 2.3, as the
+sign-off extracts it. The SPEF of releases 1.0 to 1.2 is the layout tool's
+own extraction. The files are listed below.
 
 =========== ================================================ ==========================================
 View        Contents                                         File

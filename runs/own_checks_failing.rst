@@ -1,5 +1,4 @@
-.. ============================================================================
-.. own_checks_failing.rst : each own check seen to fail once
+.. =====================================================================.. own_checks_failing.rst : each own check seen to fail once
 .. ============================================================================
 
 =================================================
@@ -56,6 +55,9 @@ Older RTL                            A reverse patch that does not exist        
 SDC comparison (``sdc_compare.py``)  Release 1.1's hand-off SDC on its own        ``FAIL func slow: pilot_data[111] hold hand-off``
                                      layout                                       ``146.24 flow 126.10 difference +20.14``
                                                                                   (``runs/sdc_comparison.rst``)
+SDC comparison on the sign-off's     Release 1.2's hand-off SPEF, reference       ``FAIL func slow: pilot_subband[1] hold``
+extraction (``sdc_compare.py``)      extracted as the sign-off extracts          ``hand-off 201.83 sign-off 182.57 difference +19.26``
+                                                                                  (``runs/spef_comparison.rst``)
 Model cases (``make model``)         One hex digit changed in a committed case    ``FAIL the regenerated cases differ``, exit 2
                                      of ``forget_min``                            (``model/README.rst``)
 Leakage (``leakage_corners.py``)     Final netlist with instance ``_061637_``     ``FAIL cell NAND2x9_ASAP7_75t_R is in no Liberty of``
@@ -84,3 +86,8 @@ power folder of run R14 (release 1.2 at commit af11ddb). The unchanged inputs
 passed, and a netlist with every SLVT cell outside the clock tree turned into
 its RVT twin gave the same reduction with ``--before`` (40.74% at SS) as the
 script's own all-RVT line for SLVT cells.
+
+The trial of the comparison on the sign-off's extraction was run at commit
+292c2a7 of a side branch (in main from 587764e) by ``make sdc-compare`` on a copy of release 1.2's build of run R14,
+with the reference of release 1.3 set on the command line. The script
+failed in every mode and corner and exited with 1.
