@@ -946,6 +946,58 @@ reach it (40.7%), so the swap aims first at SLVT logic and SLVT repair
 buffers, and then at LVT logic for the margin. Registers give at most 3.5
 points. Without them the swap must take 75.5% of the remaining 614.6 uW.
 
+10.7 Guard band of the swap
+---------------------------
+
+The swap is judged by the flow's own timing, so its floors must cover the
+difference between the flow and the sign-off. ``make guard-band`` times
+release 1.2's final layout in the flow, on parasitics extracted as the
+sign-off extracts them (``flow/extract.tcl``), at the 20 endpoints with the
+least setup slack at SS and the 20 with the least hold slack at FF in the
+sign-off's own timing of mode ``func``. The differences, flow minus
+sign-off, were measured on the sign-off folder of run R14 at commit 587764e
+and are listed below in ps.
+
+===================== ===================== =============== ===============
+Check                 Endpoints             Least           Most
+===================== ===================== =============== ===============
+Setup at SS           20                    -4.062          +0.079
+Hold at FF            20                    -0.024          +0.015
+===================== ===================== =============== ===============
+
+The flow lay below the sign-off at all but one setup endpoint, by up to
+4.062 ps at ``u_boundary_pe.gain_low_4[39]``, and above it by at most
+0.079 ps. A swap changes the cells of a path and can turn such a difference
+round, so the guard band is the largest difference of either sign. The
+setup floor of the swap is the 15 ps bar of release 1.3 plus 4.062 ps,
+rounded up to 19.1 ps. The hold floor is release 1.2's hold slack at FF
+(11.665 ps) plus 0.024 ps, rounded up to 11.7 ps. Both are set in
+``flow/config.mk`` (``SWAP_SETUP_FLOOR``, ``SWAP_HOLD_FLOOR``).
+
+10.8 Threshold-voltage swap
+---------------------------
+
+The swap (``flow/swap.tcl``) runs on release 1.2's final database and times
+it at SS, TT and FF on the same extraction. Every standard cell outside the
+clock tree is a candidate, registers included. A cell belongs to the tree
+when it drives a clock net, and every ``ICG`` cell does. Each candidate is
+offered RVT and, if it is SLVT, LVT. The offers are ranked by the leakage
+saved at SS per ps of delay added, from the middle entries of the slow
+Liberty's delay tables, and hold buffers go first. An offer is skipped when
+the worst setup slack through the cell, less that delay, is under the setup
+floor.
+
+The offers are taken in batches of 200, timed incrementally after each
+batch. A swap stands while every path through the cell, through the drivers
+of its inputs (whose load changes with the flavour) and, for a register,
+through every register on its clock leaf stays at the setup floor or does
+not lose slack, and while its hold slack stays at the hold floor or does not
+fall. The block's worst setup and hold slack must stay at their floors, and
+no slew or load violation may appear. When a batch fails as a whole it is
+undone and its offers are timed one at a time. The clock tree's buffers,
+inverters and clock gates, the wires and every cell's place are left as they
+are.
+
 11. Reset
 =========
 
