@@ -303,7 +303,9 @@ $(SWAP_DIR)/vt_table.tsv: scripts/vt_table.py
 $(SWAP_DIR)/inputs.sha: $(BASE_FINAL) $(SWAP_DIR)/base.spef $(SWAP_DIR)/vt_table.tsv flow/swap.tcl $(FLOW_COMMON) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(SWAP_SETTINGS))
 
-$(SWAPPED): $(SWAP_DIR)/inputs.sha
+# The swap keeps release 1.2's netlist, but the proofs and the sign-off
+# read this release's own synthesis, so it is made as well.
+$(SWAPPED): $(SWAP_DIR)/inputs.sha | $(NETLIST)
 	STAGE_DIR=$(SWAP_DIR) INPUT_DB=$(BASE_FINAL) INPUT_SPEF=$(SWAP_DIR)/base.spef VT_TABLE=$(SWAP_DIR)/vt_table.tsv \
 	  $(PNR_RUN) $(PNR_LOG) $(SWAP_DIR)/swap.log flow/swap.tcl
 
@@ -688,7 +690,7 @@ equiv: $(PLACED)
 	$(EQUIV_RUN) $(PLACE_DIR)/place.v $(EQUIV_DIR)
 
 # The final routed netlist against the RTL, scan outputs off and scan_en at 0
-equiv-final: $(FINAL)
+equiv-final: $(FINAL) $(NETLIST)
 	$(EQUIV_RUN) $(FINISH_DIR)/$(DESIGN_TOP).v $(EQUIV_DIR)/final
 
 early: $(PLACED)
