@@ -260,7 +260,10 @@ mode ``shift``.
 
 With the hand-off SPEF replaced by the reference extraction on the same
 layout, the comparison passed in every mode and corner, with every
-difference between -0.04 and 0.00 ps.
+difference between -0.04 and 0.00 ps. On release 1.3, whose hand-off SPEF is
+that extraction, it passes in every mode and corner, with a largest setup
+gain of +0.00 ps and every hold difference between -0.03 and +0.00 ps
+(record run R16, section 6.7).
 
 3. Clock and reset
 ==================
@@ -596,3 +599,81 @@ The netlist has 206,940 instances (206,936) with 139,829 fill, decap and tap
 cells (139,827), and the SPEF has 75,223 nets (75,221). A chip that has taken
 release 1.1 keeps its floorplan and pin assignment, and takes the new
 netlist, SPEF, GDS, Liberty views and SDC files.
+
+6.7 Changes in release 1.3
+--------------------------
+
+Release 1.3 is release 1.2's layout with the threshold flavour of 10,125
+standard cells raised (plan, section 10.8). No cell was added, removed or
+moved, no wire or via changed, and the clock tree's cells kept their
+flavour. Its hand-off SPEF is the final DEF extracted as the sign-off
+extracts it (section 2.3), and its Liberty views and SDC files are written
+on that SPEF. ``make view-changes`` builds the views of releases 1.2 and 1.3
+and compares them as in section 6.5. The result of record run R16 at
+commit 9b22813 is given below.
+
+==================================== ================ ================ =========
+View                                 Release 1.2      Release 1.3      Result
+==================================== ================ ================ =========
+``nulling_engine.lef``               7e857258578a2173 7e857258578a2173 identical
+``nulling_engine_pins.csv``          a4fb0eebbdcb1d91 a4fb0eebbdcb1d91 identical
+``nulling_engine_macros.csv``        932d99afe44038ad 932d99afe44038ad identical
+``nulling_engine_func_slow.sdc``     a6c887086c622455 5a058a276ad58098 changed
+``nulling_engine_func_typical.sdc``  4652abbd138b8f54 4ff18d1db7099c75 changed
+``nulling_engine_func_fast.sdc``     958f427c93925519 be47d3ca16c96f77 changed
+``nulling_engine_shift_slow.sdc``    6b1aecc81cbfb218 faf1e93d756e2768 changed
+``nulling_engine_shift_typical.sdc`` 5936a3536181e268 a46b1ae5860574b2 changed
+``nulling_engine_shift_fast.sdc``    ddce7260f3dedc68 4d75eb777da0f9a5 changed
+``nulling_engine_slow.lib``          d5eaeff330dfb613 36e160d848f85c0d changed
+``nulling_engine_typical.lib``       a08d6befd035e8a5 f97def2151972d63 changed
+``nulling_engine_fast.lib``          7b3538b485a4efb4 377ce80cecfcd48f changed
+``nulling_engine.v``                 0c88dd7e2b426f05 d680fc0e0d16dea1 changed
+``nulling_engine.spef``              2b524350426f13c7 451a209cc30e29ba changed
+``nulling_engine.gds``               b984c436366ef220 e9c106d4c70970a3 changed
+==================================== ================ ================ =========
+
+The netlist keeps its 206,940 instances and changes only cell names. The
+GDS differs in the cells' implant layers and uses 403 library cells (394).
+The SDC files keep the budgets, exceptions and loads of release 1.2, and
+count the port delays from the reference registers listed below, whose
+arrivals are those of the sign-off's parasitics, in ps.
+
+===== ======= ========================================================= ====== ======
+Mode  Corner  Reference register                                        Early  Late
+===== ======= ========================================================= ====== ======
+func  slow    ``u_boundary_pe.inverse_9[18]``                           236.94 275.41
+func  typical ``u_flush_unit.g_word[1].value[145]``                     189.30 221.01
+func  fast    ``u_scheduler.g_row[2].rot_value[11]``                    166.26 191.70
+shift slow    ``u_boundary_pe.s_exponent_12[6]``                        237.77 278.28
+shift typical ``u_boundary_pe.forget_1[12]``                            189.52 222.41
+shift fast    ``g_pe[0].u_internal_pe.s_xj_re_4[20]``                   166.17 191.90
+===== ======= ========================================================= ====== ======
+
+The comparison of section 2.3 passes in every mode and corner on release
+1.3's views, with the hand-off SPEF equal to the reference extraction: the
+largest setup gain is +0.00 ps and every hold difference lies between -0.03
+and +0.00 ps. The Liberty views change for two reasons, the sign-off's
+parasitics, which delay the clock by 8 to 16 ps more than the layout tool's
+extraction, and the slower cells on the paths from the inputs and to the
+outputs, which had slack to spare and were swapped. The main figures at the
+slow corner are listed below in ps, release 1.2 first.
+
+=============================== ============ ============
+Figure at the slow corner       Release 1.2  Release 1.3
+=============================== ============ ============
+Clock insertion, early          216.0        225.4
+Clock insertion, late           279.2        287.9
+Setup at ``pilot_*``            62.0         129.0
+Setup at ``cfg_*`` inputs       15.6         79.6
+Setup at ``beam_*``             7.3          1.1
+Hold at ``pilot_*``             157.4        166.3
+``clk`` to ``weight_*``, late   430.9        472.5
+``clk`` to ``cfg_*``, late      486.4        492.9
+``clk`` to ``scan_out``, late   508.0        556.5
+=============================== ============ ============
+
+Every port still meets its budget in the sign-off's timing. A chip that has
+taken release 1.2 keeps its floorplan and pin assignment, and takes the new
+netlist, SPEF, GDS, Liberty views and SDC files. Its timing at the top must
+be read again with the new Liberty views, because the input setup times and
+output delays grow by up to 67 and 49 ps at the slow corner.

@@ -1,0 +1,142 @@
+.. ============================================================================
+.. r15_vt_swap.rst : threshold-voltage swap, runs R15 to R17
+.. ============================================================================
+
+====================================================
+R15 to R17: threshold-voltage swap, release 1.3
+====================================================
+
+Release 1.3 recovers leakage on the signed-off layout of release 1.2 by
+changing only the threshold flavour of standard cells whose slack allows it.
+The R, L and SL flavours of an ASAP7 cell share footprint and pins, so no cell
+moves and no wire changes. The RTL and the bench are those of release 1.2.
+Run R15 is the development of the swap stage on this machine's build of
+release 1.2, R16 the record run and R17 the release run.
+
+1. Aim
+======
+
+The power table of release 1.2 (plan, sections 10.2 to 10.6) gives 1,159.4 uW
+of standard-cell leakage at SS, 0.63 V, 100 C, of which the clock tree holds
+358.8 uW in SLVT buffers and ``ICGx4`` clock gates. The tree stays as it is.
+The target of 40% less at SS (at most 695.6 uW) needs 70.8% of what an
+all-RVT swap outside the tree could give (56.5%).
+
+2. Guard band
+=============
+
+``make guard-band`` (commit 587764e) timed release 1.2's final layout in the
+flow, on the final DEF extracted as the sign-off extracts it, at the sign-off's
+20 worst setup endpoints at SS and 20 worst hold endpoints at FF of run R14.
+Flow minus sign-off lay between -4.062 and +0.079 ps for setup and between
+-0.024 and +0.015 ps for hold. The setup floor of the swap is 15 + 4.062 ps,
+rounded up to 19.1 ps, and the hold floor 11.665 + 0.024 ps, rounded up to
+11.7 ps (plan, section 10.7). On the layout tool's own extraction the same
+setup endpoints had lain 4 to 8 ps below the sign-off, which is why the
+stage times on the sign-off's extraction (``tools/README.rst``).
+
+3. Swap attempts
+================
+
+Every attempt started from release 1.2's final database (DEF ce3d5d99) and
+the sign-off's extraction of it, with the floors above, and swapped only
+cells outside the clock tree, registers included. Attempts 2 and 3 and the
+bound were run with ``flow/swap.tcl`` of commit 587764e, attempt 1 with an
+earlier version of it. The reduction is that of
+``scripts/leakage_corners.py`` at SS against release 1.2, except for
+attempt 1, whose swap list was priced with the stage's Liberty table.
+
+=== ======================================================= ======= ========= ========== ==========
+No. Order and checks                                        Cells   Trials    Setup ps   At SS
+=== ======================================================= ======= ========= ========== ==========
+1   Batches of 1,000; a batch that took the block under a   8,041   n/a       19.10      17.1%
+    floor was undone down from the swaps nearest the
+    floor; offers skipped on the worst slack of the cell,
+    its input drivers and its clock leaf
+2   Batches of 200; a failed batch is undone and its        10,125  14,472    19.11      32.39%
+    offers timed one at a time; offers skipped on the
+    cell's own slack less the table's delay (release)
+3   As 2, every offer timed, no skip                        10,148  27,335    19.11      32.48%
+Bd  As 2 with the setup floor at 15.1 ps, the guard band    10,316  14,786    15.10      33.31%
+    taken from the flow's optimism alone
+=== ======================================================= ======= ========= ========== ==========
+
+The target was missed by all three attempts, and by the bound as well.
+Attempt 1 lost most of its batches, because a single failing swap took whole
+batches back. Attempts 2 and 3 left every SLVT and LVT cell outside the tree
+on paths within 10 to 40 ps of setup slack at SS, where each further swap
+costs 20 to 50% of a cell's delay. The SLVT cells left (1,589 logic, 119
+repair buffers, 44 registers) hold 131.1 uW at SS, and the clock tree
+358.8 uW (46% of what remains). Turning every SLVT cell left outside the tree
+into LVT would save about 110 uW and reach about 42%, but their paths have no
+slack for it. The target stays open, with its best figure of 32.39%, under
+the row ``release_1.3:leakage_ss`` of ``tb/pending``: the sign-off takes one
+list of open items, and ``tb/pending`` is the one that it keeps.
+
+The twelve SLVT hold buffers were offered first. Each drives 13 loads, and
+each swap to RVT or LVT broke the slew limit at its output (``hold7903`` at
+RVT: 337.09 ps against 320 ps), so they stay SLVT.
+
+4. Swap of release 1.3
+======================
+
+The stage of attempt 2 (``make swap``, 8 threads) swapped the cells listed
+below by kind, old and new flavour (``build/swap/swapped.tsv``).
+
+=================== ========= ========= =========
+Kind                SL to R   SL to L   L to R
+=================== ========= ========= =========
+Logic               1,723     2,110     4,805
+Other repair        542       409       253
+buffers
+Registers           108       14        161
+Hold buffers        0         0         0
+Total               2,373     2,533     5,219
+=================== ========= ========= =========
+
+The standard-cell leakage by flavour and kind before (release 1.2) and after
+(release 1.3), from ``make leakage``, is listed below in uW.
+
+================================= ========== ========== ========== ==========
+Kind                              SS before  SS after   TT before  TT after
+================================= ========== ========== ========== ==========
+Registers                         83.97      61.16      9.09       5.50
+Clock-tree cells and clock gates  358.78     358.78     58.62      58.62
+Hold buffers                      21.50      21.50      1.69       1.69
+Other repair buffers              98.01      20.19      15.39      2.21
+Logic                             597.14     322.22     83.04      39.04
+Total                             1,159.40   783.83     167.84     107.06
+Reduction                                    32.39%                36.21%
+================================= ========== ========== ========== ==========
+
+By flavour, SLVT falls from 842.2 to 491.3 uW at SS, LVT from 213.7 to
+175.4 uW, and RVT rises from 103.5 to 117.1 uW. The cells are 52,065 RVT,
+12,071 LVT and 2,954 SLVT, of which 1,190 are the clock tree's.
+
+5. Timing and clock
+===================
+
+A partial sign-off of the swapped layout (``--only frozen,slack,power,ir``,
+commit 587764e with the build of R15) passed all four checks: ``frozen`` 26
+of 26 items, with 0 changes on every metal and via layer, setup at SS
++19.28 ps and hold at FF +11.76 ps. Release 1.2 had +19.66 and +11.67 ps.
+
+The routed clock report on the sign-off's extraction (``make clock-final``
+for release 1.3, and ``build/checks/clock_base.rpt`` for release 1.2's
+layout on the same extraction) is listed below. The 283 swapped registers
+changed none of its figures at its resolution of 0.1 ps.
+
+=========== ========== =========== ========== ========== =========
+Corner      Release    Mean ps     Latest ps  Skew ps    Limit
+=========== ========== =========== ========== ========== =========
+Slow        1.2        256.2       307.8      50.9       350 / 80
+Slow        1.3        256.2       307.8      50.9       350 / 80
+Typical     1.2        205.2       244.0      38.7
+Typical     1.3        205.2       244.0      38.7
+Fast        1.2        179.0       211.3      32.1
+Fast        1.3        179.0       211.3      32.1
+=========== ========== =========== ========== ========== =========
+
+These are 9 ps later than release 1.2's own figures on the layout tool's
+extraction (298.7 ps latest at SS), because the sign-off's extraction puts
+more delay on the tree.
