@@ -56,7 +56,7 @@ SDC comparison (``sdc_compare.py``)  Release 1.1's hand-off SDC on its own      
                                      layout                                       ``146.24 flow 126.10 difference +20.14``
                                                                                   (``runs/sdc_comparison.rst``)
 SDC comparison on the sign-off's     Release 1.2's hand-off SPEF, reference       ``FAIL func slow: pilot_subband[1] hold``
-extraction (``sdc_compare.py``)      extracted as the sign-off extracts          ``hand-off 201.83 sign-off 182.57 difference +19.26``
+extraction (``sdc_compare.py``)      extracted as the sign-off extracts           ``hand-off 201.83 sign-off 182.57 difference +19.26``
                                                                                   (``runs/spef_comparison.rst``)
 Model cases (``make model``)         One hex digit changed in a committed case    ``FAIL the regenerated cases differ``, exit 2
                                      of ``forget_min``                            (``model/README.rst``)

@@ -11,7 +11,11 @@ changing only the threshold flavour of standard cells whose slack allows it.
 The R, L and SL flavours of an ASAP7 cell share footprint and pins, so no cell
 moves and no wire changes. The RTL and the bench are those of release 1.2.
 Run R15 is the development of the swap stage on this machine's build of
-release 1.2, R16 the record run and R17 the release run.
+release 1.2, R16 the record run and R17 the release run. Release 1.2's
+figures below come from run R14, which repeated release 1.2's release run in
+a fresh clone with an empty build folder at commit af11ddb (SIGNOFF PASS
+with the release bars, 31 checks passed, the same final DEF as record run
+R12 and every figure equal to R12's but the RTL simulation time).
 
 1. Aim
 ======
@@ -140,3 +144,53 @@ Fast        1.3        179.0       211.3      32.1
 These are 9 ps later than release 1.2's own figures on the layout tool's
 extraction (298.7 ps latest at SS), because the sign-off's extraction puts
 more delay on the tree.
+
+6. Record run R16
+=================
+
+R16 was ``make signoff SIGNOFF_OPTIONS=--record`` at commit 9b22813, in the
+development build of R15 with 8 threads (33 minutes, most of it the
+sign-off). A first try at commit c90ab64 stopped at ``make equiv-final``,
+because the swap stage had not made release 1.3's own synthesized netlist,
+which the proof and the sign-off read. Commit 9b22813 makes it (it equals
+release 1.2's by SHA-256). The sign-off gave::
+
+    PASS  frozen       26 of 26 items passed
+    PASS  goals        11 of 11 items passed
+            note: cells_resized = 10125, with no bound
+    PASS  faults       3 of 3 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nulling_engine_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every own check passed in the same run, among them the proof of the final
+netlist against the RTL, the eight scan chains, the SLVT share (4.4%), the
+clock reports before and after the swap and ``make leakage`` (32.39% at SS,
+36.21% at TT). The ``clock_tree`` item of ``frozen`` counted no swapped
+register as a changed sink, so no ``except`` entry was needed.
+
+The sign-off's figures before (R14) and after (R16) are listed below.
+
+====================================== =========================== ===========================
+Figure                                 R14 (release 1.2)           R16 (release 1.3)
+====================================== =========================== ===========================
+Setup, ``func``, SS / TT / FF (ps)     +19.66 / +258.62 / +305.37  +19.28 / +216.75 / +281.47
+Hold, ``func``, SS / TT / FF (ps)      +30.37 / +18.27 / +11.67    +31.26 / +18.08 / +11.76
+Setup, ``shift``, SS / TT / FF (ps)    +294.08 / +358.23 / +393.08 +282.74 / +351.27 / +388.77
+Hold, ``shift``, SS / TT / FF (ps)     +30.37 / +18.27 / +11.67    +31.26 / +18.08 / +11.76
+Mean clock arrival, SS (ps)            256.18                      256.17
+Port register spread (ps)              28.70                       28.71
+``power_mw``                           159.861                     159.507
+Internal / switching / leakage (mW)    105.066 / 11.165 / 2.830    104.808 / 11.112 / 2.786
+Sequential / combinational (mW)        10.309 / 11.002             10.292 / 10.666
+Clock / macro (mW)                     6.148 / 132.402             6.147 / 132.402
+Static IR drop                         1.609% (11.266 mV)          1.609% (11.265 mV)
+Cells added / removed / moved          2 / 0 / 0                   0 / 0 / 0
+Cells resized / nets rerouted          0 / 6                       10,125 / 0
+====================================== =========================== ===========================
+
+The setup slack at SS moved by -0.38 ps, within the guard band. The typical
+and fast corners lost more setup slack (up to 41.9 ps at TT), where the
+swap's floor does not bind and every corner keeps over 200 ps. The power
+fell by 0.354 mW, of which 0.258 mW is internal, 0.053 mW switching and
+0.043 mW leakage power, nearly all of it in the combinational cells
+(0.336 mW).

@@ -19,8 +19,10 @@ recorded area and core, and R4 to R8 from their final databases. R4's record
 gave 31,102 um2 without the taps. R8 rebuilt the layout of R7 from an empty
 build folder, with the same netlists, DEF and SPEF. R0 and R1 recorded no core.
 R9 to R11 are the functional ECO of release 1.1 on the final layout of
-release 1.0, and R12 and later that of release 1.2 on release 1.1's. An ECO
-routes only the touched nets, so the global router's overflow does not apply.
+release 1.0, R12 to R14 that of release 1.2 on release 1.1's, and R15 and
+later the threshold-voltage swap of release 1.3 on release 1.2's, which
+routes nothing. An ECO routes only the touched nets, so the global router's
+overflow does not apply.
 
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
 Run   Commit    Stage reached           WNS     TNS    Hold   Overflow DRC   Area um2   Util % Record
@@ -45,4 +47,9 @@ R12   2f6f621   SIGNOFF PASS, ECO       +19.7   0      +11.7  n/a      0     31,
                 record, 1.2
 R13   00b5d87   SIGNOFF PASS, release   +19.7   0      +11.7  n/a      0     31,536     53.7   ``r12_strobe_eco.rst``
                 1.2
+R14   af11ddb   SIGNOFF PASS, release   +19.7   0      +11.7  n/a      0     31,536     53.7   ``r15_vt_swap.rst``
+                1.2 repeated
+R15   587764e   swap, partial sign-off  +19.3   0      +11.8  n/a      0     31,536     53.7   ``r15_vt_swap.rst``
+R16   9b22813   SIGNOFF PASS, swap      +19.3   0      +11.8  n/a      0     31,536     53.7   ``r15_vt_swap.rst``
+                record, 1.3
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================

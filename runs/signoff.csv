@@ -47,3 +47,19 @@ nulling_engine_eco2,setup_slack_ns,0.019663
 nulling_engine_eco2,synth_cells,53102
 nulling_engine_eco2,timed_endpoints,55716
 nulling_engine_eco2,wire_length_um,783870
+nulling_engine_eco3,bench_reestimate_cycles,20861
+nulling_engine_eco3,bench_restore_cycles,3
+nulling_engine_eco3,bench_rmw_cycles,8
+nulling_engine_eco3,cell_area_um2,10080
+nulling_engine_eco3,core_area_um2,58690
+nulling_engine_eco3,die_area_um2,61125.7
+nulling_engine_eco3,excepted_endpoints,4
+nulling_engine_eco3,exceptions,6
+nulling_engine_eco3,hold_slack_ns,0.011757
+nulling_engine_eco3,max_delays_ns,0.5
+nulling_engine_eco3,period_ns,0.909
+nulling_engine_eco3,power_mw,159.507
+nulling_engine_eco3,setup_slack_ns,0.019277
+nulling_engine_eco3,synth_cells,53102
+nulling_engine_eco3,timed_endpoints,55716
+nulling_engine_eco3,wire_length_um,783870

@@ -9,13 +9,13 @@ QR-decomposition RLS with square-root-free Givens rotations and a programmable
 forgetting factor, folded onto one boundary PE and one internal PE. Pilot
 snapshots enter on the west edge, weight words for eight beams leave on the
 east edge, and configuration packets and the beam strobe enter on the south
-edge. It is a flat ASAP7 block at 1.1 GHz, with 53,092 standard cells after
+edge. It is a flat ASAP7 block at 1.1 GHz, with 53,102 standard cells after
 synthesis and 21 SRAM macros.
 
-![Layout of release 1.2, record run R12](doc/layout.png)
+![Layout of release 1.3, record run R16](doc/layout.png)
 
 The picture is drawn by `make picture` (`flow/picture.tcl`) from the final
-layout of record run R12, with the M8 and M9 power straps, the lower straps,
+layout of record run R16, with the M8 and M9 power straps, the lower straps,
 the signal wires and the fill hidden. The SRAM groups of the capture buffer
 (C0 to C7), the factor store (R0 to R6, D0 and D1) and the weight history (H0
 to H3) are named, and the clock trunk (yellow) and the upper clock tree
@@ -29,42 +29,167 @@ Timing across partitions and a share-out of the IR drop between levels
 therefore do not apply. The sign-off times and analyses the whole block in one
 piece.
 
-The targets of the specification and the measured results of release 1.2 are
-given below. The figures come from record run R12 (`make signoff
-SIGNOFF_OPTIONS=--record` at commit 2f6f621) unless the last column says
-otherwise, and release run R13 at commit 00b5d87 gave the same.
+The targets of the specification and of release 1.3 and the measured results
+are given below. The figures come from record run R16 (`make signoff
+SIGNOFF_OPTIONS=--record` at commit 9b22813) unless the last column says
+otherwise,.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, mode `func` | 909 ps at SS, 0.63 V, 100 C | met: +19.7 ps setup (SS), +11.7 ps hold (FF) | R12 sign-off, slack |
-| Clock, mode `shift` | 10 ns | met: +294.1 ps setup, +11.7 ps hold | R12 sign-off, slack |
-| Clock uncertainty | 30 ps setup, 8 ps hold | applied in both modes | R12 sign-off, sdc |
-| Clock insertion | at most 350 ps | 298.7 ps at SS routed (323.8 ps on the placed tree) | R12 clock report, `make clock-final` and `make checks` |
-| Clock skew | at most 80 ps | 53.0 ps at SS routed (41.3 ps placed) | R12 clock report |
-| Port budgets (pilot 364, weight 455, configuration and strobe 409 ps) | met | met, port registers within 28.7 ps of the mean arrival (at most 45.5) | R12 sign-off, slack and clocks |
-| Outline | die at most 61,126 um2, 3:1, west and east short | die 423.954 um x 144.180 um (61,126 um2), core 3.000:1 | R12 sign-off, goals |
-| Frozen layout | release 1.1's ports, pins, pin order, outline, placement and clock tree | kept: 2 cells added (one a new sink of the tree), 0 removed, 0 resized, 0 moved, 6 nets rerouted | R12 sign-off, frozen and goals |
-| Hand-off SDC | no more optimistic than the block's own timing | equal to the flow's timing within 1 ps at every port, mode and corner (largest gain 0.00 ps) | R12, `make views` (`scripts/sdc_compare.py`) |
-| Utilization | from 50% | 53.73% at the end (cells, taps and macros over the core) | R12, `make utilization` |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply pins on M9 | R12 sign-off, routing |
-| SLVT share | at most 35% of cells | 11.7% of the final netlist (6.5% after synthesis) | R12, `scripts/cell_share.py` |
-| Static IR drop | at most 3% per rail | 1.61% on VDD and 1.60% on VSS at 159.9 mW | R12 sign-off, ir |
-| Standard cells | planned 52,000 (ceiling 104,000) | 53,102 after synthesis, 67,090 placed | R12 sign-off, size and placement |
-| Re-estimate after the last pilot | at most 24,000 cycles | 20,861 (20,863 in one run), RTL and both netlists | R12 bench and gate simulation |
-| Factor read-modify-write | at most 10 cycles | 8, RTL and both netlists | R12 bench and gate simulation |
-| Strobe to first restored word | at most 5 cycles | 3, RTL and both netlists, also under held and alternating strobes | R12 bench and gate simulation |
-| Flush write behind a restore | at most 2 cycles | at most 1 cycle in `held_strobe` (64 writes) | R12 bench |
-| Scan | 8 chains at 100 MHz | 8 chains, one of them one flop longer (11,745 flops), shift simulation passes on the final netlist | R12, `scripts/scan_shift.py` |
-| Equivalence | final netlist equal to the RTL | proved (scan outputs off, `scan_en` at 0) | R12, `make equiv-final` |
-| DRC and LVS | clean | 0 violations beyond the stock markers, LVS passes | R12 sign-off |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.8% of branches | R12 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | R12 sign-off |
+| Clock, mode `func` | 909 ps at SS, 0.63 V, 100 C; release 1.3 keeps at least 15 ps of setup and release 1.2's 11.7 ps of hold | met: +19.3 ps setup (SS), +11.8 ps hold (FF) | R16 sign-off, slack and goals |
+| Clock, mode `shift` | 10 ns | met: +282.7 ps setup, +11.8 ps hold | R16 sign-off, slack |
+| Clock uncertainty | 30 ps setup, 8 ps hold | applied in both modes | R16 sign-off, sdc |
+| Clock insertion | at most 350 ps | 307.8 ps at SS routed, on the sign-off's extraction, before and after the swap | R16 clock report, `make clock-final` |
+| Clock skew | at most 80 ps | 50.9 ps at SS routed, before and after the swap | R16 clock report |
+| Port budgets (pilot 364, weight 455, configuration and strobe 409 ps) | met | met, port registers within 28.7 ps of the mean arrival (at most 45.5) | R16 sign-off, slack and clocks |
+| Outline | die at most 61,126 um2, 3:1, west and east short | die 423.954 um x 144.180 um (61,126 um2), core 3.000:1 | R16 sign-off, goals |
+| Frozen layout | release 1.2's ports, pins, pin order, outline, placement, clock tree, logic and every layer M1 to M9, V0 to V9 | kept: 0 cells added, removed or moved, 0 nets rerouted, 10,125 cells of another flavour | R16 sign-off, frozen (26 of 26) and goals |
+| Standard-cell leakage at SS, 0.63 V, 100 C | at least 40% below release 1.2 (1,159.4 uW) | **missed:** 783.8 uW, 32.39% below (listed in `tb/pending`) | R16, `make leakage` |
+| Standard-cell leakage at TT | reported | 107.1 uW, 36.21% below release 1.2 (167.8 uW) | R16, `make leakage` |
+| Power on the workload | not above release 1.2's 159.861 mW | 159.507 mW: internal 104.808, switching 11.112, leakage 2.786; sequential 10.292, combinational 10.666, clock 6.147, macros 132.402 (estimate, with the SRAM estimates) | R16 sign-off, power and goals |
+| SLVT share | at most 35% of cells; release 1.3 not above release 1.2's 11.7% | 4.4% of the final netlist (2,954 cells, 1,190 of them the clock tree's) | R16, `scripts/cell_share.py` |
+| Static IR drop | at most 3% per rail | 1.61% (11.3 mV) at 159.5 mW, estimate | R16 sign-off, ir |
+| Hand-off SDC and SPEF | no port gains more than 1 ps over the sign-off's timing | largest gain +0.00 ps setup, hold -0.03 to +0.00 ps, on the sign-off's extraction | R16, `make views` (`scripts/sdc_compare.py`) |
+| Utilization | from 50% | 53.73% at the end (cells, taps and macros over the core) | R16, `make utilization` |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply pins on M9 | R16 sign-off, routing |
+| Standard cells | planned 52,000 (ceiling 104,000) | 53,102 after synthesis, 67,090 placed | R16 sign-off, size and placement |
+| Re-estimate after the last pilot | at most 24,000 cycles | 20,861 (20,863 in one run), RTL and both netlists | R16 bench and gate simulation |
+| Factor read-modify-write | at most 10 cycles | 8, RTL and both netlists | R16 bench and gate simulation |
+| Strobe to first restored word | at most 5 cycles | 3, RTL and both netlists, also under held and alternating strobes | R16 bench and gate simulation |
+| Flush write behind a restore | at most 2 cycles | at most 1 cycle in `held_strobe` (64 writes) | R16 bench |
+| Scan | 8 chains at 100 MHz | 8 chains, one of them one flop longer (11,745 flops), shift simulation passes on the final netlist | R16, `scripts/scan_shift.py` |
+| Equivalence | final netlist equal to the RTL | proved (scan outputs off, `scan_en` at 0) | R16, `make equiv-final` |
+| DRC and LVS | clean | 0 violations beyond the stock markers, LVS passes | R16 sign-off |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.8% of branches | R16 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | R16 sign-off |
+| Planted faults | each caught | 3 of 3, the lost flush word among them | R16 sign-off, faults |
 
 The latencies of the interface datasheet (section 9) were measured by the
 sign-off's bench on the RTL and by its gate-level simulation of the
 synthesized and the final netlist. They are counts of clock edges on
 cycle-exact SRAM models. The figures that rest on the platform's typical-only
-SRAM views (SRAM read paths, power and IR drop) are estimates.
+SRAM views (SRAM read paths, power and IR drop) are estimates, and the SRAMs'
+leakage at 100 C is not known.
+
+## Release 1.3
+
+**Signed off at record run R16.** Record run R16 (`make signoff
+SIGNOFF_OPTIONS=--record` at commit 9b22813, in the development build) gave
+SIGNOFF PASS with 30 checks passed, `frozen` passing (26 of 26, with no
+change on any metal or via layer), the goals passing (11 of 11) and the
+three planted faults caught, and every own check passed in the same run. It
+wrote the 16 figures of the release 1.3 configuration to `runs/signoff.csv`.
+The release run from a fresh clone is recorded in `runs/r15_vt_swap.rst`.
+CI passed at commit cf34f45 in 17 minutes.
+
+Release 1.3 recovers leakage on the signed-off layout of release 1.2 by
+raising the threshold flavour of standard cells whose slack allows it. The
+R, L and SL flavours of an ASAP7 cell share footprint and pins, so the swap
+moves no cell and changes no wire, and only the implant layers of the GDS
+differ. The RTL, the bench and its cases are those of release 1.2.
+
+- Power first. Plan sections 10.2 to 10.6 give release 1.2's power by unit
+  and class from the sign-off's per-instance power (`make power-table`,
+  `scripts/power_table.py`), and the standard cells' leakage by flavour and
+  kind at SS, 0.63 V, 100 C beside TT (`make leakage`,
+  `scripts/leakage_corners.py`). At SS the clock tree holds 31% of the
+  standard-cell leakage, which the swap leaves as it is. The sign-off's
+  `power_mw` holds both the platform Liberty's own SRAM power and the
+  specification's SRAM estimates (2.5 and 1.2 mW each), so the SRAMs count
+  twice and the power and IR figures are estimates.
+- The swap (`make swap`, `flow/swap.tcl`) runs on release 1.2's final
+  database. It offers every cell outside the clock tree, registers included,
+  RVT and then LVT, in order of leakage saved at SS per ps of delay added,
+  times each batch incrementally on parasitics extracted as the sign-off
+  extracts them, and keeps a swap only while every path through the cell,
+  its input drivers and its clock leaf stays at the setup floor of 19.1 ps
+  and its hold slack does not fall. The floor is the 15 ps bar plus the
+  flow's largest difference from the sign-off at release 1.2's 20 worst
+  endpoints (plan, section 10.7). 10,125 cells were swapped: 2,373 SLVT and
+  5,219 LVT to RVT, 2,533 SLVT to LVT (283 of them registers). The clock
+  tree's cells are unchanged, and so are the twelve SLVT hold buffers, which
+  were offered first but broke the slew limit at RVT (337.1 against 320 ps)
+  and were refused at LVT too.
+- The sign-off configuration is `signoff/nulling_engine_eco3.toml`. Its
+  `[frozen]` table starts from release 1.2's final DEF and keeps the ports,
+  pins, pin order, outline, placement, clock tree and logic and every metal
+  and via layer (M1 to M9, V0 to V9). Goals hold cells added, removed and
+  moved and nets rerouted at 0, record the cells resized, and hold
+  `power_mw` to release 1.2's 159.861 mW, setup at SS in `func` to 15 ps and
+  hold to release 1.2's 11.665 ps.
+- From release 1.3 on, the hand-off SPEF is the final DEF extracted by
+  OpenROAD with the via resistances and rules file that the sign-off uses,
+  and the Liberty views and SDC files are written from it. The layout
+  tool's own extraction reads the same via resistances but differs in its
+  wire and coupling capacitances (`tools/README.rst`). The SDC comparison of
+  the integration notes (section 2.3) now takes its reference side from
+  that extraction: release 1.2's hand-off SPEF fails it by up to 22.5 ps of
+  hold (`runs/spef_comparison.rst`), and release 1.3 passes it in every
+  mode and corner (largest gain +0.00 ps).
+- The planted fault `tests/faults/lost_flush_word.patch` drops the H0 flush
+  write that waits behind a held strobe. The sign-off's `faults` check runs
+  it and the bench entry `held_strobe` catches it with "BENCH FAIL edge
+  42909: re-estimate under held strobes: no history write for beam 2
+  subband 20", the lost-word check that had never been seen to fail. The
+  flush-wait check (63 writes, longest wait 1 cycle) and the restore timing
+  (3 cycles) still pass under the fault, while the restore's data checks
+  fail on the lost word as well.
+
+![Swapped cells of release 1.3 by new flavour](doc/swap_flavours.png)
+
+The picture is drawn by `make picture-swap` (`flow/picture_swap.tcl`) from the
+final layout of record run R16, with the wires hidden. Cells swapped to RVT
+are cyan, cells swapped to LVT yellow, and the SLVT cells left outside the
+clock tree magenta. Unswapped cells are grey.
+
+The figures before and after are listed below, release 1.2 from run R14 and
+release 1.3 from record run R16 (`runs/r15_vt_swap.rst`).
+
+| Figure | Release 1.2 (R14) | Release 1.3 (R16) |
+|---|---|---|
+| Standard-cell leakage at SS, 0.63 V, 100 C | 1,159.4 uW | 783.8 uW (-32.39%) |
+| Standard-cell leakage at TT, 0.7 V, 25 C | 167.8 uW | 107.1 uW (-36.21%) |
+| Of it SLVT, LVT, RVT at SS | 842.2, 213.7, 103.5 uW | 491.3, 175.4, 117.1 uW |
+| Clock tree at SS (kept) | 358.8 uW | 358.8 uW |
+| Standard cells R, L, SL | 44,473, 14,757, 7,860 | 52,065, 12,071, 2,954 |
+| Setup, `func`, SS, TT, FF | +19.7, +258.6, +305.4 ps | +19.3, +216.8, +281.5 ps |
+| Hold, `func`, SS, TT, FF | +30.4, +18.3, +11.7 ps | +31.3, +18.1, +11.8 ps |
+| Setup and hold, `shift`, SS | +294.1, +30.4 ps | +282.7, +31.3 ps |
+| Clock insertion and skew at SS, sign-off's extraction | 307.8, 50.9 ps | 307.8, 50.9 ps |
+| `power_mw` | 159.861 mW | 159.507 mW |
+| Internal, switching, leakage | 105.066, 11.165, 2.830 mW | 104.808, 11.112, 2.786 mW |
+| Sequential, combinational, clock, macro | 10.309, 11.002, 6.148, 132.402 mW | 10.292, 10.666, 6.147, 132.402 mW |
+| Static IR drop | 1.61% (11.27 mV) | 1.61% (11.27 mV) |
+
+Closed in this release:
+
+- Power by unit and class, and leakage at the hot corner, are given in the
+  plan with the runs that gave them.
+- The hand-off SPEF is the sign-off's extraction, and the comparison of the
+  hand-off SDC and SPEF with the sign-off's parasitics passes at every port.
+- The lost-word check of `held_strobe` has been seen to fail.
+- The README's synthesized cell count agrees with its table (53,102).
+
+Open items:
+
+- The leakage target is missed. Standard-cell leakage at SS fell by 32.39%,
+  not the 40% asked for, after three swap orders (`runs/r15_vt_swap.rst`),
+  and by 33.31% even with the guard band cut to the flow's optimism alone.
+  The SLVT and LVT cells left outside the clock tree lie on paths within 10
+  to 40 ps of the floor, and the clock tree's 358.8 uW stay. The row
+  `release_1.3:leakage_ss` in `tb/pending` holds it. The issue asked for
+  `signoff/pending`, but the sign-off refuses a second list of open items
+  beside `tb/pending`, so the row is in the one list.
+- The SRAM views are typical only: the macros' leakage at 100 C is not
+  known, and the power and IR figures are estimates.
+- The hand-off Liberty views of release 1.3 change more than the swap alone
+  would make them, because they are now written on the sign-off's
+  parasitics. A chip must read its timing again with them (integration
+  notes, section 6.7).
+- Carried over from release 1.2: the one scan chain that is one flop longer,
+  the 2.3 um taper on one clock leaf, five surviving mutants without formal
+  proof, INTERNAL_PES = 2 tested only in a unit bench, and the processing
+  element's path class, which the swap now fills to the floor.
 
 ## Release 1.2
 
@@ -93,9 +218,13 @@ first sampling edge after reset (R+4) is taken there, whether it was raised
 then or held across the reset.
 
 `rtl/` holds the RTL of release 1.2, with the gap count change of release 1.1
-folded in. `make` (release 1.2 by default) builds release 1.1 in
-`build/release-1.1` first, which builds release 1.0 in `build/release-1.0`
-with the frozen flow. The RTL of releases 1.1 and 1.0 is made from `rtl/` by
+folded in, and release 1.3 keeps it. On the current commit, `make RELEASE=1.2
+finish` builds release 1.2 in `build/release-1.2`, after release 1.1 in
+`build/release-1.1` and release 1.0 in `build/release-1.0` with the frozen
+flow, and gives the same final DEF as runs R12 to R14 (ce3d5d99), and `make
+RELEASE=1.2 signoff` runs its sign-off (`signoff/nulling_engine_eco2.toml`).
+Its views are written as they were released, on the layout tool's
+extraction. The RTL of releases 1.1 and 1.0 is made from `rtl/` by
 the reverse patches `eco/release-1.1.patch` and `eco/release-1.0.patch`, and
 every file is checked against the checksums kept beside them. Rebuilt this
 way, releases 1.0 and 1.1 give the same synthesized netlists and final DEF as
@@ -139,11 +268,12 @@ Closed in this release:
 
 Open items:
 
-- The hand-off SPEF is the flow's extraction, which sets no via resistance.
-  Read back on it, the hand-off SDC gives up to 12.2 ps more hold slack and
-  5.5 ps more setup slack at a port than the sign-off's own timing of run R11
-  (integration notes, section 2.3). The SDC itself matches the sign-off's
-  reference within 0.005 ps when timed on the sign-off's parasitics.
+- The hand-off SPEF is the layout tool's extraction, whose wire and coupling
+  capacitances differ from the sign-off's (it does read the via
+  resistances). Read back on it, the hand-off SDC gives up to 12.2 ps more
+  hold slack and 5.5 ps more setup slack at a port than the sign-off's own
+  timing of run R11 (integration notes, section 2.3). Release 1.3 closes
+  this.
 - The new register sits on a scan chain, which lengthens that chain by one
   flop. Any test patterns made for release 1.1 must be made again.
 - The clock leaf that takes the new register was routed again, and 2.3 um of
@@ -151,7 +281,7 @@ Open items:
   taper. The sign-off's checks pass with it.
 - The lost-word check of `held_strobe` was not seen to fail, and
   `strobe_reset` was not reached: on release 1.1's RTL the entry stops first
-  at the missing restore words.
+  at the missing restore words. Release 1.3 plants a fault that it catches.
 - Power is 159.9 mW, of which about 132 mW is the macros': the sign-off adds
   the specification's SRAM estimates to the platform Liberty's own macro
   power. The drop passes all the same.
@@ -205,27 +335,34 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model on every committed case and regenerates the cases
 (`make model`), the sign-off command's lock, design, bench, coverage and mutant
-checks on release 1.2's RTL, the benches of releases 1.1 and 1.0 with their
+checks on the RTL of releases 1.2 and 1.3, the benches of releases 1.1 and 1.0 with their
 listed misses, the frozen flow through placement with the equivalence check of
 the placed netlist, the floorplan and scan target check, the timing coverage
 check and the early sign-off run on the placed layout, and the project's
-four-state and scan shift simulations. It took about 10 minutes in a clean
-clone with an empty home folder (commits f079fc9 and 00b5d87). `.ci/run` installs the
+four-state and scan shift simulations. It took 17 minutes in a clean clone
+with an empty home folder at commit cf34f45, beside a sign-off run (about 10
+minutes alone at commits f079fc9 and 00b5d87). `.ci/run` installs the
 model's pinned NumPy (`model/requirements.txt`) in a virtual environment under
 `build/`.
 
-`make signoff` builds releases 1.0 and 1.1 in their own folders, applies the
-ECO of release 1.2, runs the project's own checks on the final layout
-(four-state, scan shift, SLVT share, target check, clock report of the placed
-and the routed tree, trunk layers, bus slack, worst paths, utilization and the
-proof of the final netlist against the RTL), writes the hand-off views of
-releases 1.1 and 1.2, compares them and compares the hand-off SDC with the
-flow at every port, draws the picture and runs the whole sign-off of release
-1.2. `SIGNOFF_OPTIONS` passes `--record` or `--release` to the sign-off, one at
-a time. `RELEASE=1.1` or `RELEASE=1.0` selects an older release, with its own
-build folder and sign-off configuration. The stages of an ECO release are
-`make rtl`, `synth`, `base`, `patch` and `finish`, then `views`,
-`view-changes`, `eco-slack`, `picture` and `picture-eco`. Release 1.0 runs the
+`make signoff` builds releases 1.0, 1.1 and 1.2 in their own folders,
+applies the swap of release 1.3 to release 1.2's final database, runs the
+project's own checks on the final layout (four-state, scan shift, SLVT share,
+target check, clock report of the placed and the routed tree before and after
+the swap, trunk layers, bus slack, worst paths, utilization, leakage at each
+corner against release 1.2 and the proof of the final netlist against the
+RTL), writes the hand-off views of releases 1.2 and 1.3, compares them and
+compares the hand-off SDC and SPEF with the sign-off's extraction at every
+port, draws the pictures and runs the whole sign-off of release 1.3. `SIGNOFF_OPTIONS` passes `--record` or `--release` to the sign-off, one at
+a time. `RELEASE=1.2`, `RELEASE=1.1` or `RELEASE=1.0` selects an older release,
+with its own build folder and sign-off configuration. The stages of release
+1.3 are `make synth`, `base`, `swap` and `finish`, then `views`,
+`view-changes`, `leakage`, `picture` and `picture-swap`, and `make
+guard-band` (with `GUARD_SIGNOFF` naming a sign-off folder of release 1.2)
+and `make power-table` (after a sign-off run) give the tables of the plan.
+Those of a functional ECO release (1.1, 1.2) are `make rtl`, `synth`, `base`,
+`patch` and `finish`, then `views`, `view-changes`, `eco-slack`, `picture`
+and `picture-eco`. Release 1.0 runs the
 frozen flow instead (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
 `finish`). A stage runs again only when the content of its inputs changes.
 Results go to `build/`.
@@ -252,7 +389,7 @@ The project needs these tools:
 | `flow/` | Layout stages and their settings |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configurations of releases 1.0, 1.1 and 1.2, locked limits |
+| `signoff/` | Sign-off configurations of releases 1.0 to 1.3, locked limits |
 | `eco/` | Reverse patches and checksums that make the RTL of releases 1.1 and 1.0 |
 | `doc/` | Specification, interface datasheet, review table, bus plan, integration notes |
 | `runs/` | Run table and run records |
@@ -266,4 +403,4 @@ here an RTL change needs a reason from a report, a review or a failing test.
 The changes since are the gap count fix of release 1.1, for the failing run
 `gap_wrap`, and the strobe edge of release 1.2, for the failing runs
 `held_strobe` and `strobe_reset`. Both were made as ECOs on the signed-off
-layouts.
+layouts. Release 1.3 changes no RTL.
