@@ -113,9 +113,18 @@ Total                             1,159.40   783.83     167.84     107.06
 Reduction                                    32.39%                36.21%
 ================================= ========== ========== ========== ==========
 
-By flavour, SLVT falls from 842.2 to 491.3 uW at SS, LVT from 213.7 to
-175.4 uW, and RVT rises from 103.5 to 117.1 uW. The cells are 52,065 RVT,
-12,071 LVT and 2,954 SLVT, of which 1,190 are the clock tree's.
+By flavour the leakage moves as listed below in uW. The cells are 52,065
+RVT, 12,071 LVT and 2,954 SLVT after the swap (44,473, 14,757 and 7,860
+before), and 1,190 of the SLVT cells are the clock tree's.
+
+========== ========== ========== ========== ==========
+Flavour    SS before  SS after   TT before  TT after
+========== ========== ========== ========== ==========
+RVT        103.47     117.14     7.53       8.53
+LVT        213.74     175.38     22.08      18.09
+SLVT       842.19     491.31     138.23     80.43
+Total      1,159.40   783.83     167.84     107.06
+========== ========== ========== ========== ==========
 
 5. Timing and clock
 ===================
@@ -194,3 +203,30 @@ swap's floor does not bind and every corner keeps over 200 ps. The power
 fell by 0.354 mW, of which 0.258 mW is internal, 0.053 mW switching and
 0.043 mW leakage power, nearly all of it in the combinational cells
 (0.336 mW).
+
+7. Lost-word fault
+==================
+
+The planted fault ``tests/faults/lost_flush_word.patch`` (a deliberate test
+bug) lets the write station's pending flag of the weight history clear on
+the later edges of a held ``beam_strobe``. The H0 flush write that a restore
+read holds back behind the 440-edge hold of ``held_strobe`` is then dropped.
+The sign-off's ``faults`` check of R16 applied it to a copy of the project
+and ran the bench entry ``+test=held_strobe +then=strobe_reset``, which
+failed. Its log (``faults/lost_flush_word/run/bench/``) reads::
+
+    held_strobe: long hold of 440 edges, 3 more flush writes complete behind it
+    BENCH FAIL edge 42868: update beam 2 subband 20: data 0000...0000, expected 008afa60...feaf
+    BENCH FAIL edge 42909: re-estimate under held strobes: no history write for beam 2 subband 20
+    BENCH FAIL edge 42909: update stream after a held strobe: precoder holds beam 2 word 0000...0000 for subband 20, ...
+    held_strobe: 63 flush writes checked, longest wait 1 cycles
+    BENCH FAIL edge 42970: restore beam 2 subband 20: data 0000...0000, expected 008afa60...feaf
+    BENCH FAIL edge 42981: restore of beam 2: precoder holds beam 2 word 0000...0000 for subband 20, ...
+    FIGURE restore_cycles 3
+    BENCH FAIL 5 checks failed
+
+The line at edge 42909 is the lost-word check, seen to fail for the first
+time. The flush-wait check (63 writes, at most one cycle) and the restore
+timing (3 cycles) still pass. The lost word also fails the data checks of
+the update stream and of the later restore of beam 2, which read it back.
+The hex words are shortened here.
