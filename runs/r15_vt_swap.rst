@@ -67,9 +67,10 @@ Bd  As 2 with the setup floor at 15.1 ps, the guard band    10,316  14,786    15
 
 The target was missed by all three attempts, and by the bound as well.
 Attempt 1 lost most of its batches, because a single failing swap took whole
-batches back. Attempts 2 and 3 left every SLVT and LVT cell outside the tree
-on paths within 10 to 40 ps of setup slack at SS, where each further swap
-costs 20 to 50% of a cell's delay. The SLVT cells left (1,589 logic, 119
+batches back. After attempt 2, all but 185 of the 13,073 SLVT and LVT cells left outside
+the tree lie on paths with under 40 ps of setup slack at SS, within 21 ps of
+the floor, where each further swap costs 20 to 50% of a cell's delay (the
+185 are 173 LVT cells and the twelve SLVT hold buffers). The SLVT cells left (1,589 logic, 119
 repair buffers, 44 registers) hold 131.1 uW at SS, and the clock tree
 358.8 uW (46% of what remains). Turning every SLVT cell left outside the tree
 into LVT would save about 110 uW and reach about 42%, but their paths have no

@@ -175,8 +175,9 @@ Open items:
 - The leakage target is missed. Standard-cell leakage at SS fell by 32.39%,
   not the 40% asked for, after three swap orders (`runs/r15_vt_swap.rst`),
   and by 33.31% even with the guard band cut to the flow's optimism alone.
-  The SLVT and LVT cells left outside the clock tree lie on paths within 10
-  to 40 ps of the floor, and the clock tree's 358.8 uW stay. The row
+  All but 185 of the 13,073 SLVT and LVT cells left outside the clock tree
+  lie on paths with under 40 ps of setup slack at SS, within 21 ps of the
+  floor, and the clock tree's 358.8 uW stay. The row
   `release_1.3:leakage_ss` in `tb/pending` holds it. The issue asked for
   `signoff/pending`, but the sign-off refuses a second list of open items
   beside `tb/pending`, so the row is in the one list.
