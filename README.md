@@ -73,14 +73,21 @@ leakage at 100 C is not known.
 
 ## Release 1.3
 
-**Signed off at record run R16.** Record run R16 (`make signoff
-SIGNOFF_OPTIONS=--record` at commit 9b22813, in the development build) gave
-SIGNOFF PASS with 30 checks passed, `frozen` passing (26 of 26, with no
-change on any metal or via layer), the goals passing (11 of 11) and the
-three planted faults caught, and every own check passed in the same run. It
-wrote the 16 figures of the release 1.3 configuration to `runs/signoff.csv`.
-The release run from a fresh clone is recorded in `runs/r15_vt_swap.rst`.
-CI passed at commit cf34f45 in 17 minutes.
+**Signed off and released, with the leakage target open.** Release run R17
+(`make signoff SIGNOFF_OPTIONS=--release` in a fresh clone with an empty
+build folder at commit 8de1c1f, 78 minutes) gave SIGNOFF PASS with the
+release bars applied, 31 checks passed, `frozen` passing (26 of 26, with no
+change on any metal or via layer), `record` passing (18 of 18), the goals
+passing (11 of 11) and the three planted faults caught, and every own check
+passed in the same run. It rebuilt releases 1.0, 1.1 and 1.2 with their
+known final DEFs, and its final DEF, pictures and every figure but the RTL
+simulation time equal those of record run R16. The commits after 8de1c1f
+add only records, documents and the reason text of the open leakage row.
+Record run R16 (`make signoff SIGNOFF_OPTIONS=--record` at commit 9b22813,
+in the development build) gave SIGNOFF PASS with 30 checks passed and wrote
+the 16 figures of the release 1.3 configuration to `runs/signoff.csv`. Both
+are recorded in `runs/r15_vt_swap.rst`. CI passed at commit cf34f45 in 17
+minutes.
 
 Release 1.3 recovers leakage on the signed-off layout of release 1.2 by
 raising the threshold flavour of standard cells whose slack allows it. The
