@@ -231,3 +231,27 @@ time. The flush-wait check (63 writes, at most one cycle) and the restore
 timing (3 cycles) still pass. The lost word also fails the data checks of
 the update stream and of the later restore of beam 2, which read it back.
 The hex words are shortened here.
+
+8. Release run R17
+==================
+
+R17 was ``make signoff SIGNOFF_OPTIONS=--release`` in a fresh clone of
+commit 8de1c1f with an empty build folder, 8 threads, in 78 minutes. It
+built releases 1.0, 1.1 and 1.2, the swap of release 1.3, the own checks and
+the views of releases 1.2 and 1.3, and ran the whole sign-off::
+
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       26 of 26 items passed
+    PASS  goals        11 of 11 items passed
+    PASS  faults       3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS nulling_engine_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+
+The row ``release_1.3:leakage_ss`` of ``tb/pending`` did not stop the
+release, since its key names no configuration. The final DEFs of releases
+1.0, 1.1, 1.2 and 1.3 were ab56d4bb, 9389a07c, ce3d5d99 and 81f888dd, the
+same as in R15 and R16, and so were both pictures. Every figure of its
+report equals R16's but the RTL simulation time (9.1 s against 8.3 s). Every
+own check passed in the same run, among them the SDC comparison of both
+releases' views, the proof of the final netlist and ``make leakage``
+(32.39% at SS).

@@ -52,4 +52,6 @@ R14   af11ddb   SIGNOFF PASS, release   +19.7   0      +11.7  n/a      0     31,
 R15   587764e   swap, partial sign-off  +19.3   0      +11.8  n/a      0     31,536     53.7   ``r15_vt_swap.rst``
 R16   9b22813   SIGNOFF PASS, swap      +19.3   0      +11.8  n/a      0     31,536     53.7   ``r15_vt_swap.rst``
                 record, 1.3
+R17   8de1c1f   SIGNOFF PASS, release   +19.3   0      +11.8  n/a      0     31,536     53.7   ``r15_vt_swap.rst``
+                1.3
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================

@@ -32,7 +32,7 @@ piece.
 The targets of the specification and of release 1.3 and the measured results
 are given below. The figures come from record run R16 (`make signoff
 SIGNOFF_OPTIONS=--record` at commit 9b22813) unless the last column says
-otherwise,.
+otherwise, and release run R17 at commit 8de1c1f gave the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
