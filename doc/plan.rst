@@ -1004,8 +1004,8 @@ standard cells' leakage at SS fell from 1,159.4 to 783.8 uW (32.39%), and at
 TT from 167.8 to 107.1 uW (36.21%). The target of 40% was missed. All but 185
 of the 13,073 cells left SLVT or LVT outside the clock tree lie on paths
 with under 40 ps of setup slack at SS, within 21 ps of the setup floor, and
-two other swap orders and a floor of 15.1 ps gave at
-most 33.31% (``runs/r15_vt_swap.rst``). The sign-off's setup slack at SS is
+two other swap orders and a floor of 15.1 ps gave at most 33.31%
+(``runs/r15_vt_swap.rst``). The sign-off's setup slack at SS is
 +19.28 ps, its hold slack at FF +11.76 ps, and ``power_mw`` 159.507 mW.
 
 11. Reset

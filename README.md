@@ -185,9 +185,9 @@ Open items:
   All but 185 of the 13,073 SLVT and LVT cells left outside the clock tree
   lie on paths with under 40 ps of setup slack at SS, within 21 ps of the
   floor, and the clock tree's 358.8 uW stay. The row
-  `release_1.3:leakage_ss` in `tb/pending` holds it. The issue asked for
-  `signoff/pending`, but the sign-off refuses a second list of open items
-  beside `tb/pending`, so the row is in the one list.
+  `release_1.3:leakage_ss` in `tb/pending` holds it. It is not in
+  `signoff/pending`, because the sign-off keeps one list of open items and
+  refuses a second one beside `tb/pending`.
 - The SRAM views are typical only: the macros' leakage at 100 C is not
   known, and the power and IR figures are estimates.
 - The hand-off Liberty views of release 1.3 change more than the swap alone
