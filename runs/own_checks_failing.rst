@@ -70,6 +70,13 @@ Leakage                              Final netlist with ``((`` opening the pin  
 Power table (``power_table.py``)     Per-instance power file with 1 mW added to   ``combinational_power_mw table 12.0021 sign-off``
                                      the internal power of ``_061637_``           ``11.0021 difference +0.999995 mW FAIL``, the same
                                                                                   for internal power and ``power_mw``, exit 1
+Spare reach (``spare_reach.py``)     Release 1.4's final DEF with the 19 cells    ``FAIL u_boundary_pe.dx_low_im_3[13]$_DFF_P_ is``
+                                     and two tie nets of cluster 012 deleted      ``31.89 um from a complete cluster, beyond 30.0``
+                                                                                  ``um, not listed``, two more such lines, exit 1
+Spare table (``spare_table.py``)     Release 1.4's final DEF with output Y of     ``FAIL tie net spare_007_lo reaches``
+                                     ``spare_008_inv_r_0`` added to net           ``spare_008_inv_r_0 Y, outside cluster 007`` and
+                                     ``spare_007_lo``                             ``FAIL spare_008_inv_r_0 output pin Y is connected``
+                                                                                  ``to spare_007_lo``, exit 1
 ==================================== ============================================ ==========================================================
 
 The scratch copies are not kept in the repository. The three hand-off trials

@@ -37,8 +37,10 @@ proc arrival {pin corner} {
   list $early $late
 }
 
+# Spare registers have their clock pins tied low, off the tree.
 set registers {}
 set macros {}
+set spares 0
 foreach inst [get_cells *] {
   set cell [get_lib_cells -quiet -of_objects $inst]
   if {[llength $cell] == 0} continue
@@ -47,6 +49,10 @@ foreach inst [get_cells *] {
       if {[get_property $pin is_clock]} { lappend macros $pin }
     }
   } elseif {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} {
+    if {[string match spare_* [get_full_name $inst]]} {
+      incr spares
+      continue
+    }
     lappend registers [get_pins -of_objects $inst -filter "is_clock == 1"]
   }
 }
@@ -112,6 +118,7 @@ foreach corner {slow typical fast} {
   }
 }
 
+if {$spares > 0} { lappend lines "spare registers off the tree, not counted: $spares" }
 lappend lines [expr {$failures ? "FAIL $failures clock targets missed" : "PASS insertion, skew and port register spread at every corner"}]
 set report [open $::env(REPORT) w]
 puts $report [join $lines \n]

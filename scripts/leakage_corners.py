@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import sys
 from collections import Counter, defaultdict
 
@@ -94,6 +95,8 @@ def main():
                         help="corner name and its standard-cell Liberty files, separated by spaces")
     parser.add_argument("--macro-liberty", default="", help="Liberty files of the macros, separated by spaces")
     parser.add_argument("--before", help="netlist before a change; the reduction is printed for each corner")
+    parser.add_argument("--group", action="append", default=[], metavar="NAME=PATTERN",
+                        help="instances whose names match a glob pattern; their leakage and share are printed")
     args = parser.parse_args()
 
     try:
@@ -162,6 +165,19 @@ def main():
                   f"reduction_pct={100.0 * saved[flavour] / whole:.2f}")
         print(f"as_rvt corner={corner} from=all uw={whole - sum(saved.values()):.4f} "
               f"reduction_pct={100.0 * sum(saved.values()) / whole:.2f}")
+
+    for group in args.group:
+        name, _, pattern = group.partition("=")
+        members = {key: value for key, value in instances.items() if fnmatch.fnmatchcase(key, pattern)}
+        if not name or not pattern or not members:
+            print(f"FAIL group {group}: no instance matches")
+            return 1
+        group_sums, group_counts = leakage(members, corners, macro_cells)[:2]
+        print()
+        for corner in corners:
+            part = total(group_sums, corner)
+            print(f"group name={name} corner={corner} cells={sum(group_counts.values())} uw={part:.4f} "
+                  f"share_pct={100.0 * part / total(sums, corner):.3f}")
 
     if before is not None:
         old_sums, _, _, _, _, problems = leakage(before, corners, macro_cells)

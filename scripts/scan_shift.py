@@ -287,10 +287,16 @@ def main():
     plain_flops = [name for name, (master, _) in cells.items() if re.match(r"^(DFF|DHL|DLL)", master)]
     traces = trace_chains(cells, sinks, options.chains)
 
+    # Spare scan flops have clock, scan enable and scan input tied low and
+    # stay off the chains.
+    tied_low = {pins.get("L") for master, pins in cells.values() if master.startswith("TIELO")}
+    spares = {name for name in scan_flops
+              if all(cells[name][1].get(pin) in tied_low for pin in ("CLK", "SE", "SI"))}
+
     chained = set()
     for trace in traces:
         chained |= trace["members"]
-    outside = scan_flops - chained
+    outside = scan_flops - chained - spares
     if plain_flops:
         verdicts.append(("structure", "%d flops or latches without scan" % len(plain_flops)))
     elif not scan_flops:
@@ -301,12 +307,14 @@ def main():
     else:
         verdicts.append(("structure", None))
 
-    longest = max([trace["length"] for trace in traces] + [-(-len(scan_flops) // options.chains)])
+    longest = max([trace["length"] for trace in traces] + [-(-len(scan_flops - spares) // options.chains)])
     cycles = longest + EXTRA_CYCLES
     words, error = simulate(options, options.netlist, cycles, macros)
 
     print("%s: %d scan flops, %d chains, %d shift cycles" % (
         options.netlist, len(scan_flops), options.chains, cycles))
+    if spares:
+        print("%d spare scan flops off the chains, clock, scan enable and scan input tied low" % len(spares))
     print("chain  traced  shifted  inverting")
     for chain, trace in enumerate(traces):
         expected = None if trace["error"] else trace["length"]

@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--old", required=True, help="views of the earlier release")
     parser.add_argument("--new", required=True, help="views of this release")
     parser.add_argument("--same", nargs="*", default=[], help="views that must not change")
+    parser.add_argument("--added", nargs="*", default=[], help="views that only this release has")
     args = parser.parse_args()
 
     old_files = sorted(os.listdir(args.old))
@@ -37,7 +38,11 @@ def main():
         new = os.path.join(args.new, name)
         old_sum = digest(old)[:16] if os.path.exists(old) else "-"
         new_sum = digest(new)[:16] if os.path.exists(new) else "-"
-        if old_sum == "-" or new_sum == "-":
+        if name in args.added:
+            result = "added" if old_sum == "-" and new_sum != "-" else "not added"
+            if result != "added":
+                failed.append(name)
+        elif old_sum == "-" or new_sum == "-":
             result = "missing"
             failed.append(name)
         elif old_sum == new_sum:
