@@ -21,9 +21,10 @@ include tools/tools.mk
 # starts from the build of its base. The RTL of an older release is made
 # from that of the next one by a reverse patch in eco/ and checked against
 # the checksums kept beside it. Release 1.0 is rebuilt by the frozen flow.
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 
-RELEASE_BUILD_1.3 = $(ROOT_BUILD)
+RELEASE_BUILD_1.4 = $(ROOT_BUILD)
+RELEASE_BUILD_1.3 = $(ROOT_BUILD)/release-1.3
 RELEASE_BUILD_1.2 = $(ROOT_BUILD)/release-1.2
 RELEASE_BUILD_1.1 = $(ROOT_BUILD)/release-1.1
 RELEASE_BUILD_1.0 = $(ROOT_BUILD)/release-1.0
@@ -31,16 +32,22 @@ RELEASE_BUILD_1.0 = $(ROOT_BUILD)/release-1.0
 BUILD ?= $(RELEASE_BUILD_$(RELEASE))
 
 RTL_NAMES     = nulling_pkg.sv $(sort $(filter-out nulling_pkg.sv,$(notdir $(wildcard rtl/*.sv))))
+RTL_DIR_1.4   = rtl
 RTL_DIR_1.3   = rtl
 RTL_DIR_1.2   = rtl
 RTL_DIR_1.1   = $(RELEASE_BUILD_1.1)/rtl
 RTL_DIR_1.0   = $(RELEASE_BUILD_1.0)/rtl
+RTL_FILES_1.4 = $(addprefix $(RTL_DIR_1.4)/,$(RTL_NAMES))
 RTL_FILES_1.3 = $(addprefix $(RTL_DIR_1.3)/,$(RTL_NAMES))
 RTL_FILES_1.2 = $(addprefix $(RTL_DIR_1.2)/,$(RTL_NAMES))
 RTL_FILES_1.1 = $(addprefix $(RTL_DIR_1.1)/,$(RTL_NAMES))
 RTL_FILES_1.0 = $(addprefix $(RTL_DIR_1.0)/,$(RTL_NAMES))
 
-ifeq ($(RELEASE),1.3)
+ifeq ($(RELEASE),1.4)
+LAYOUT             = spares
+BASE_RELEASE       = 1.3
+SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP)_eco4.toml
+else ifeq ($(RELEASE),1.3)
 LAYOUT             = swap
 BASE_RELEASE       = 1.2
 SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP)_eco3.toml
@@ -60,12 +67,12 @@ else ifeq ($(RELEASE),1.0)
 LAYOUT             = flow
 SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP).toml
 else
-$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
 
 RTL_DIR   = $(RTL_DIR_$(RELEASE))
 RTL_FILES = $(RTL_FILES_$(RELEASE))
-DESIGN    = $(if $(filter 1.2 1.3,$(RELEASE)),design.json,$(BUILD)/design.json)
+DESIGN    = $(if $(filter 1.2 1.3 1.4,$(RELEASE)),design.json,$(BUILD)/design.json)
 
 export RTL_FILES
 export RTL_INCLUDE     = $(RTL_DIR)
@@ -332,6 +339,72 @@ $(CHECK_DIR)/guard_band.tsv: $(BASE_FINAL) $(SWAP_DIR)/base.spef $(GUARD_SIGNOFF
 
 endif
 
+ifeq ($(LAYOUT),spares)
+
+# ----------------------------------------------------------------------------
+# Spare-cell clusters in the fill of the base release's final layout
+# ----------------------------------------------------------------------------
+
+SPARE_DIR = $(BUILD)/spares
+SPARED    = $(SPARE_DIR)/spares.odb
+
+.PHONY: spares
+spares: $(SPARED)
+
+$(SPARE_DIR)/inputs.sha: $(BASE_FINAL) $(SPARE_MIX) flow/spares.tcl flow/spare_routes.tcl flow/spare_wires.tcl \
+                         scripts/spare_sites.py flow/extract.tcl \
+                         flow/stage_report.tcl $(FLOW_COMMON) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(FINISH_SETTINGS) $(SPARE_SETTINGS))
+
+# The stage is timed on its DEF as the sign-off extracts it. The spares keep
+# the base release's netlist, but the proofs and the sign-off read this
+# release's own synthesis, so it is made as well.
+$(SPARED): $(SPARE_DIR)/inputs.sha | $(NETLIST)
+	STAGE_DIR=$(SPARE_DIR) INPUT_DB=$(BASE_FINAL) $(PNR_RUN) $(PNR_LOG) $(SPARE_DIR)/spares.log flow/spares.tcl
+	STAGE_DIR=$(SPARE_DIR) INPUT_DB=$(SPARE_DIR)/placed.odb SPARE_WIRES=$(SPARE_DIR)/tie_wires.txt \
+	  $(PNR_RUN) $(PNR_LOG) $(SPARE_DIR)/spare_routes.log flow/spare_routes.tcl
+	STAGE_DIR=$(SPARE_DIR) INPUT_DB=$(SPARE_DIR)/placed.odb SPARE_WIRES=$(SPARE_DIR)/tie_wires.txt \
+	  $(PNR_RUN) $(PNR_LOG) $(SPARE_DIR)/spare_wires.log flow/spare_wires.tcl
+	$(call extract_spef,$(SPARE_DIR)/spares.def,$(SPARE_DIR)/spares.spef,$(SPARE_DIR)/extract.log)
+	STAGE_DIR=$(SPARE_DIR) INPUT_DB=$@ INPUT_SPEF=$(SPARE_DIR)/spares.spef REPORT_NAME=spares \
+	  $(PNR_RUN) $(PNR_LOG) $(SPARE_DIR)/report.log flow/stage_report.tcl
+
+$(SPARE_DIR)/spare_cells.txt: $(SPARED)
+
+# The base layout's routed clock report; its final SPEF is already the
+# sign-off's extraction.
+$(CHECK_DIR)/clock_base.rpt: $(BASE_FINAL) $(BASE_SPEF) scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(BASE_FINAL) INPUT_SPEF=$(BASE_SPEF) REPORT=$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/clock_base.log scripts/clock_report.tcl
+
+# Reach of every register and clock gate to a complete cluster
+SPARE_FAR = flow/spare_far.tsv
+
+.PHONY: spare-reach
+spare-reach: $(CHECK_DIR)/spare_reach.rpt
+
+$(CHECK_DIR)/spare_reach.rpt: $(FINISH_DIR)/$(DESIGN_TOP).def $(SPARE_MIX) $(SPARE_FAR) scripts/spare_reach.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_reach.py $(FINISH_DIR)/$(DESIGN_TOP).def --mix $(SPARE_MIX) --limit-um $(SPARE_REACH) \
+	  --listed $(SPARE_FAR) > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# The flow's slack against the sign-off's at every endpoint within
+# GUARD_WINDOW ps of the worst, on this release's own sign-off run
+GUARD_SIGNOFF ?= $(ROOT_BUILD)/signoff/$(DESIGN_TOP)_eco4
+GUARD_WINDOW  ?= 40
+
+.PHONY: guard-band
+guard-band: $(CHECK_DIR)/guard_band.tsv
+
+$(CHECK_DIR)/guard_band.tsv: $(FINAL) $(FINISH_DIR)/$(DESIGN_TOP).spef $(GUARD_SIGNOFF)/report.json scripts/guard_band.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(FINAL) INPUT_SPEF=$(FINISH_DIR)/$(DESIGN_TOP).spef SIGNOFF_DIR=$(GUARD_SIGNOFF) ENDPOINT_WINDOW=$(GUARD_WINDOW) REPORT=$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/guard_band.log scripts/guard_band.tcl
+	@grep '^guard_band:' $(CHECK_DIR)/guard_band.log
+
+endif
+
 # ----------------------------------------------------------------------------
 # Fill, final views and GDS
 # ----------------------------------------------------------------------------
@@ -341,13 +414,19 @@ finish: $(GDS)
 FINISH_INPUT_flow  = $(ECOED)
 FINISH_INPUT_patch = $(PATCHED)
 FINISH_INPUT_swap  = $(SWAPPED)
+FINISH_INPUT_spares = $(SPARED)
 FINISH_INPUT       = $(FINISH_INPUT_$(LAYOUT))
 
 # From release 1.3 on, the final SPEF is extracted again from the DEF as the
 # sign-off extracts it and replaces the layout session's, whose wire and
 # coupling capacitances differ from the sign-off's (tools/README.rst).
 EXTRACT_SIGNOFF_1.3 = 1
+EXTRACT_SIGNOFF_1.4 = 1
 EXTRACT_SIGNOFF     = $(or $(EXTRACT_SIGNOFF_$(RELEASE)),0)
+
+# From release 1.4 on, the final stage's own report is timed on that SPEF.
+SIGNOFF_REPORT_1.4 = 1
+SIGNOFF_REPORT     = $(or $(SIGNOFF_REPORT_$(RELEASE)),0)
 
 # Parasitics of a DEF as the sign-off extracts them: DEF, SPEF and log. The
 # date line is cleared, so that an unchanged layout gives the same file.
@@ -358,12 +437,15 @@ INPUT_DEF=$(1) OUTPUT_SPEF=$(2) $(OPENROAD) -threads $(THREADS) -no_init -exit f
 sed -i '3s/^\*DATE .*/*DATE ""/' $(2)
 endef
 
-$(FINISH_DIR)/inputs.sha: $(FINISH_INPUT) flow/finish.tcl flow/extract.tcl flow/merge_gds.py $(FLOW_COMMON) FORCE
+$(FINISH_DIR)/inputs.sha: $(FINISH_INPUT) flow/finish.tcl flow/extract.tcl flow/merge_gds.py $(FLOW_COMMON) \
+                          $(if $(filter 1,$(SIGNOFF_REPORT)),flow/stage_report.tcl) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(FINISH_SETTINGS) EXTRACT_SIGNOFF)
 
 $(FINAL): $(FINISH_DIR)/inputs.sha
 	STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(FINISH_INPUT) $(PNR_RUN) $(PNR_LOG) $(FINISH_DIR)/finish.log flow/finish.tcl
 	$(if $(filter 1,$(EXTRACT_SIGNOFF)),$(call extract_spef,$(FINISH_DIR)/$(DESIGN_TOP).def,$(FINISH_DIR)/$(DESIGN_TOP).spef,$(FINISH_DIR)/extract.log))
+	$(if $(filter 1,$(SIGNOFF_REPORT)),STAGE_DIR=$(FINISH_DIR) INPUT_DB=$@ INPUT_SPEF=$(FINISH_DIR)/$(DESIGN_TOP).spef \
+	  REPORT_NAME=$(DESIGN_TOP) $(PNR_RUN) $(PNR_LOG) $(FINISH_DIR)/report.log flow/stage_report.tcl)
 
 $(GDS): $(FINAL)
 	$(KLAYOUT) -zz -r flow/merge_gds.py \
@@ -410,6 +492,17 @@ $(FINISH_DIR)/$(DESIGN_TOP)_swap.png: $(FINAL) $(SWAP_DIR)/swapped.tsv flow/pict
 	  > $(FINISH_DIR)/picture_swap.log 2>&1 || { tail -20 $(FINISH_DIR)/picture_swap.log; exit 1; }
 	@grep '^picture:' $(FINISH_DIR)/picture_swap.log
 
+# The spare clusters coloured by kind over the placed cells
+.PHONY: picture-spares
+picture-spares: $(FINISH_DIR)/$(DESIGN_TOP)_spares.png
+
+$(FINISH_DIR)/$(DESIGN_TOP)_spares.png: $(FINAL) flow/picture_spares.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINISH_DIR)/$(DESIGN_TOP).def PICTURE=$@ \
+	  PICTURE_RESOLUTION=0.15 $(OPENROAD) -gui -no_init -exit flow/picture_spares.tcl \
+	  > $(FINISH_DIR)/picture_spares.log 2>&1 || { tail -20 $(FINISH_DIR)/picture_spares.log; exit 1; }
+	@grep '^picture:' $(FINISH_DIR)/picture_spares.log
+
 # ----------------------------------------------------------------------------
 # Hand-off views: LEF, Liberty per corner, standalone SDC, pin and macro tables
 # ----------------------------------------------------------------------------
@@ -427,10 +520,12 @@ STANDALONE_SDC    = $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP
 VIEW_TABLES       = $(VIEW_DIR)/$(DESIGN_TOP)_pins.csv $(VIEW_DIR)/$(DESIGN_TOP)_macros.csv
 SDC_COMPARE       = $(VIEW_WORK)/sdc_compare.rpt
 
+SPARE_TABLE = $(if $(filter spares,$(LAYOUT)),$(VIEW_DIR)/$(DESIGN_TOP)_spares.csv)
+
 VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef \
         $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) \
         $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.v .spef .gds) \
-        $(STANDALONE_SDC) $(VIEW_TABLES)
+        $(STANDALONE_SDC) $(VIEW_TABLES) $(SPARE_TABLE)
 
 # Releases 1.0 and 1.1 were handed off with port delays counted from the
 # mean clock arrival, which the flow's timing does not use, so only the
@@ -439,6 +534,7 @@ SDC_REFERENCE_1.0 = mean
 SDC_REFERENCE_1.1 = mean
 SDC_REFERENCE_1.2 = register
 SDC_REFERENCE_1.3 = register
+SDC_REFERENCE_1.4 = register
 SDC_REFERENCE     = $(SDC_REFERENCE_$(RELEASE))
 
 # Releases 1.0 to 1.2 were handed off with the layout session's extraction,
@@ -450,6 +546,7 @@ SPEF_REFERENCE_1.0 = final
 SPEF_REFERENCE_1.1 = final
 SPEF_REFERENCE_1.2 = final
 SPEF_REFERENCE_1.3 = signoff
+SPEF_REFERENCE_1.4 = signoff
 SPEF_REFERENCE     = $(SPEF_REFERENCE_$(RELEASE))
 REFERENCE_SPEF     = $(if $(filter signoff,$(SPEF_REFERENCE)),$(VIEW_WORK)/$(DESIGN_TOP)_signoff.spef,$(FINAL_SPEF))
 
@@ -467,7 +564,8 @@ base-views: $(BASE_FINAL)
 view-changes: $(VIEW_WORK)/view_changes.rpt
 
 $(VIEW_WORK)/view_changes.rpt: base-views $(VIEWS) scripts/view_changes.py
-	python3 scripts/view_changes.py --old $(BASE_VIEWS) --new $(VIEW_DIR) --same $(SAME_VIEWS) > $@; \
+	python3 scripts/view_changes.py --old $(BASE_VIEWS) --new $(VIEW_DIR) --same $(SAME_VIEWS) \
+	  $(if $(SPARE_TABLE),--added $(notdir $(SPARE_TABLE))) > $@; \
 	  status=$$?; cat $@; exit $$status
 
 # The netlist, the DEF and the SPEF come from the same stage as the final database.
@@ -551,6 +649,11 @@ $(VIEW_TABLES) &: $(FINAL) scripts/handoff_tables.tcl
 	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	INPUT_DB=$(FINAL) VIEW_DIR=$(VIEW_DIR) \
 	  $(PNR_RUN) $(PNR_LOG) $(VIEW_WORK)/tables.log scripts/handoff_tables.tcl
+
+# Spare cells of the final DEF: place, kind, flavour and tie nets
+$(VIEW_DIR)/$(DESIGN_TOP)_spares.csv: $(FINAL_DEF) $(SPARE_MIX) scripts/spare_table.py scripts/spare_reach.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_table.py $(FINAL_DEF) --mix $(SPARE_MIX) > $@
 
 # Figures of the integration notes, read from the views
 $(VIEW_WORK)/figures.txt: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt scripts/view_figures.py
@@ -683,7 +786,7 @@ $(CHECK_DIR)/leakage.rpt: $(FINISH_DIR)/$(DESIGN_TOP).v $(LEAKAGE_BEFORE) script
 	@mkdir -p $(@D)
 	python3 scripts/leakage_corners.py $(FINISH_DIR)/$(DESIGN_TOP).v --corner SS "$(LIB_SLOW)" \
 	  --corner TT "$(LIB_TYPICAL)" --macro-liberty "$(MACRO_LIBS)" \
-	  $(if $(LEAKAGE_BEFORE),--before $(LEAKAGE_BEFORE)) > $@.new; \
+	  $(if $(LEAKAGE_BEFORE),--before $(LEAKAGE_BEFORE)) $(if $(filter spares,$(LAYOUT)),--group 'spare=spare_*') > $@.new; \
 	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 equiv: $(PLACED)
@@ -709,9 +812,11 @@ scan-shift: $(PLACED)
 # The same checks on the final netlist, with the SLVT share, the routed clock
 # report, the bus and worst path reports, the utilization and the proof of
 # the final netlist
-SWAP_CHECKS = $(if $(filter swap,$(LAYOUT)),$(CHECK_DIR)/clock_base.rpt leakage picture-swap)
+LAYOUT_CHECKS_swap   = $(CHECK_DIR)/clock_base.rpt leakage picture-swap
+LAYOUT_CHECKS_spares = $(CHECK_DIR)/clock_base.rpt leakage picture-spares spare-reach
+LAYOUT_CHECKS        = $(LAYOUT_CHECKS_$(LAYOUT))
 
-own-checks: $(GDS) checks clock-final bus-slack worst-paths utilization equiv-final $(SWAP_CHECKS)
+own-checks: $(GDS) checks clock-final bus-slack worst-paths utilization equiv-final $(LAYOUT_CHECKS)
 	python3 scripts/four_state.py --no-rtl --netlist $(FINISH_DIR)/$(DESIGN_TOP).v --build $(BUILD)/checks_own/four_state_final
 	python3 scripts/scan_shift.py $(FINISH_DIR)/$(DESIGN_TOP).v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan_final
 	python3 scripts/cell_share.py $(FINISH_DIR)/$(DESIGN_TOP).v --max-slvt $(SLVT_MAX_SHARE)

@@ -142,6 +142,30 @@ export SWAP_BATCH          = 200
 export SWAP_ESTIMATE_SHARE = 1
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Reach in um from a register or clock gate to the centre of a cluster. The
+# centres are chosen for the reach less the margin, since packing moves a
+# cluster's centre off its candidate point.
+export SPARE_MIX            = flow/spare_mix.tsv
+export SPARE_REACH          = 30
+export SPARE_MARGIN         = 2
+export SPARE_STEP           = 3
+export SPARE_MAX_SHARE      = 0.02
+export SPARE_ROUTING_LAYERS = M2-M3
+export SPARE_HOLD_MARGIN    = 5
+
+# Two cells of the mix (SDFHx1, XOR2x1) have pins and blockages on M2. A
+# site is refused where these come within SPARE_CLEARANCE um of a start
+# wire on M1, V1 or M2.
+export SPARE_CHECKED_LAYERS = M1 V1 M2
+
+# Regions of the plan's free-area table, by west edge in um
+export SPARE_REGIONS        = west 0 middle 120 crossbar 240 east 320
+export SPARE_CLEARANCE      = 0.036
+
+# ----------------------------------------------------------------------------
 # Targets held by the target check and the clock report
 # ----------------------------------------------------------------------------
 
@@ -170,3 +194,6 @@ CTS_SETTINGS       = CTS_TRUNK_BUFFERS CTS_TRUNK_LAYERS CTS_TRUNK_WIDTH CTS_TRUN
 ROUTE_SETTINGS     = MIN_CLK_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 FINISH_SETTINGS    = FILL_CELLS
 SWAP_SETTINGS      = EXTRACT_CUT_RESISTANCE SWAP_SETUP_FLOOR SWAP_HOLD_FLOOR SWAP_BATCH SWAP_ESTIMATE_SHARE
+SPARE_SETTINGS     = EXTRACT_CUT_RESISTANCE SPARE_REACH SPARE_MARGIN SPARE_STEP SPARE_MAX_SHARE \
+                     SPARE_ROUTING_LAYERS SPARE_HOLD_MARGIN SPARE_CHECKED_LAYERS SPARE_CLEARANCE \
+                     SPARE_REGIONS

@@ -13,9 +13,9 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/synth/nulling_engine.v"
-def   = "build/final/nulling_engine.def"
-gds   = "build/final/nulling_engine.gds"
+synth = "build/release-1.3/synth/nulling_engine.v"
+def   = "build/release-1.3/final/nulling_engine.def"
+gds   = "build/release-1.3/final/nulling_engine.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen layout of release 1.2
@@ -78,10 +78,10 @@ says    = "FAIL rtl"
 
 [[fault]]
 name    = "scan_link_cut"
-build   = "sed -i '0,/\\.SI(_[0-9]*_)/s//.SI()/' build/final/nulling_engine.v"
-command = "python3 scripts/scan_shift.py build/final/nulling_engine.v"
+build   = "sed -i '0,/\\.SI(_[0-9]*_)/s//.SI()/' build/release-1.3/final/nulling_engine.v"
+command = "python3 scripts/scan_shift.py build/release-1.3/final/nulling_engine.v"
 says    = "FAIL chain"
-needs   = ["build/final/nulling_engine.v"]
+needs   = ["build/release-1.3/final/nulling_engine.v"]
 
 # Drops the H0 flush write that waits behind a held strobe, which only the
 # bench's lost-word check and the later read-back of that word see
