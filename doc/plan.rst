@@ -1291,3 +1291,213 @@ Power                               81 to 101 mW                sign-off power o
 The figures in the Plan column are the plan's estimates. Measured values are
 recorded in the runs table and in the run records; the clock figures of run
 R7 are given in section 13.6.
+
+14. Spare cells
+===============
+
+14.1 Purpose
+------------
+
+Release 1.4 places clusters of unused cells into the fill of release 1.3's
+routed layout. A later functional fix can then be made by changing metal and
+via layers only, so that a chip which has taken the layout keeps its base
+masks. The clusters are added by the stage ``flow/spares.tcl`` on release
+1.3's final database. No start cell is moved, resized or removed, and no
+start wire changes (section 14.6).
+
+14.2 Mix of a cluster
+---------------------
+
+The mix follows the cells that this block's fixes have needed. The patch of
+release 1.1 (the saturating gap count) added 62 cells: 26 inverters, 7
+AND2x2, 7 AO33x2, 6 OA211x2, 4 OR3x1, 3 AND3x1, 2 each of AO21x1, OR2x2,
+OR4x1 and OR5x1, and 1 OA21x2. The patch of release 1.2 (the strobe edge)
+added one SDFHx1 register and one AND2x2. A typical fix of this RTL is a
+gate in a control decode, a register with a synchronous reset or enable
+(ASAP7 has no enable or reset flop, so this is a register and an AND2, or a
+register and an AO22 with an inverter), a two-input select (AO22 and an
+inverter), and an inverter or buffer to drive a longer wire. One cluster
+holds the 19 cells listed below.
+
+=========== ====================== ===== ======== ====================================================
+Kind        Cell                   Count Tie      Use and flavour
+=========== ====================== ===== ======== ====================================================
+``sdfh_r``  SDFHx1_ASAP7_75t_R     2     low      Register of a fix, as in release 1.2. RVT.
+``sdfh_l``  SDFHx1_ASAP7_75t_L     1     low      Register on a path of the processing elements. LVT.
+``inv_r``   INVx1_ASAP7_75t_R      2     low      Inversion, select decode. RVT.
+``inv_l``   INVx1_ASAP7_75t_L      1     low      Inversion on a fast path. LVT.
+``buf_r``   BUFx4f_ASAP7_75t_R     1     low      Drives the wire back from a cluster. RVT.
+``and2_r``  AND2x2_ASAP7_75t_R     1     high     Synchronous reset or enable. RVT.
+``and2_l``  AND2x2_ASAP7_75t_L     1     high     The same on a fast path. LVT.
+``nand2_r`` NAND2x1_ASAP7_75t_R    1     high     Control decode. RVT.
+``nor2_r``  NOR2x1_ASAP7_75t_R     1     low      Control decode. RVT.
+``or2_r``   OR2x2_ASAP7_75t_R      1     low      Control decode. RVT.
+``or3_r``   OR3x1_ASAP7_75t_R      1     low      Wide decode, as in release 1.1. RVT.
+``xor2_r``  XOR2x1_ASAP7_75t_R     1     low      Count or compare bit. RVT.
+``ao21_r``  AO21x1_ASAP7_75t_R     1     high     Set or hold term. RVT.
+``ao22_r``  AO22x1_ASAP7_75t_R     1     high     Two-input select, register with enable. RVT.
+``oa211_r`` OA211x2_ASAP7_75t_R    1     high     Compare and enable, as in release 1.1. RVT.
+``tiehi``   TIEHIx1_ASAP7_75t_R    1     (drives) Holds the high inputs.
+``tielo``   TIELOx1_ASAP7_75t_R    1     (drives) Holds the low inputs and the registers.
+=========== ====================== ===== ======== ====================================================
+
+The threshold flavour is drawn in the base layers, so a metal-only fix
+cannot change it. RVT is taken wherever a fix can afford it, because it
+leaks least. The paths of the processing elements lie within about 20 ps of
+the 19.1 ps setup floor of section 10.7 at SS, where an RVT gate and its
+wire would not fit, so the register, an inverter and an AND2 are also given
+in LVT. No SLVT cell is added, which keeps the SLVT share at release 1.3's
+4.4%. The mix stands in ``flow/spare_mix.tsv``, which the stage and the own
+checks read.
+
+14.3 Count and free area
+------------------------
+
+Release 1.3 places 67,090 standard cells, taps, decoupling cells and fill
+aside. The 37 clusters hold 703 cells, 1.05% of them, against the limit of
+2% (1,341 cells). Spares may only take the sites of fill and decoupling
+cells (class CORE SPACER), which give way and are put back around the new
+cells. The free area of release 1.3 by region, from west to east, is listed
+below with what the spares take of it (``spare_sites.py``, run with the
+stage).
+
+=========== ============== ============ ========== ======== ==========
+Region      West edge (um) Free (um2)   Spares     Clusters Registers
+                                        (um2)
+=========== ============== ============ ========== ======== ==========
+West        0              6,815.3      12.3       5        2,522
+Middle      120            6,102.1      34.9       15       4,074
+Crossbar    240            5,456.5      29.2       11       3,969
+East        320            6,313.5      14.8       6        1,571
+=========== ============== ============ ========== ======== ==========
+
+The spares take 91.2 um2 of 24,687 um2, so the count fits without moving a
+cell. The west region holds the capture buffer, the middle the scheduler and
+the processing elements, the crossbar region the factor store's crossbar
+and, at its south end, the configuration port, and the east region the
+flush unit, the weight history and the weight port. Registers and clock
+gates are counted at their origins.
+
+14.4 Reach and pitch
+--------------------
+
+A one-gate fix through a cluster at distance d takes d of wire from the
+existing driver to the spare and d back to a register's D pin. The delay
+that it adds at SS was computed by ``scripts/spare_pitch.py`` from the slow
+Liberty tables and the platform's wire estimate for M2 to M5 (32.3 ohm/um,
+0.173 fF/um), with a BUFx2 as the existing driver and a 20 ps input slew.
+
+=========== ================== ==================
+Distance    AND2x2, RVT (ps)   AND2x2, LVT (ps)
+=========== ================== ==================
+10 um       40.8               32.7
+20 um       53.1               43.9
+30 um       66.1               55.7
+40 um       80.9               68.4
+60 um       115.3              100.5
+=========== ================== ==================
+
+The gate itself costs about 30 ps. Up to 30 um the wire adds about 1.3 ps a
+um, and beyond it the wire's own RC grows with the square of the length.
+The reach is therefore 30 um, Manhattan, from a register's or clock gate's
+origin to the centre of a complete cluster. A fix at full reach then costs
+66 ps in RVT, about 7% of the period, and 56 ps in LVT. A fix on the
+processing elements' paths must use the nearest cluster's LVT cells, or go
+on a path with more slack. For a diamond of 30 um the ideal cluster pitch is
+42 um (one cluster for each 1,800 um2 of register area).
+
+The stage chooses the centres by a greedy cover. Candidates lie on a 3 um
+grid wherever the free area within 4 um and four rows holds the cluster
+twice over. The candidate that reaches most of the registers not yet
+reached, within 28 um, is taken first, and the 2 um margin allows for the
+cluster's centre moving when its cells are packed. Each cluster's cells are
+then packed, widest first, into the free sites nearest its centre. A site
+is refused where a spare's own M1 or M2 shapes would come within 0.036 um
+of a start wire, or where an input pin has no M2 landing clear of the start
+wires. SDFHx1 and XOR2x1 have M2 shapes, and without the check they shorted
+start wires in a trial of the stage.
+
+With 37 clusters every register and clock gate is within reach. In the
+record run the largest distance is 28.84 um
+(``u_factor_store.g_dbank[1].station[21]``) and the mean 14.71 um
+(``make spare-reach``). No register is listed as beyond reach, so the
+stage's list of exceptions, ``flow/spare_far.tsv``, is empty.
+
+14.5 Tie-off
+------------
+
+Every spare input is held by a tie cell of its own cluster. The registers,
+inverters, the buffer and the OR, NOR and XOR gates are tied low, and the
+AND, NAND, AO and OA gates high, so that each tie net has about 20 pins.
+Outputs are left open. The registers' clock pins are tied low, off the
+clock tree, and their scan inputs and scan enables are tied low too, so
+that the tree, its insertion delay and its skew do not change (section
+14.8). The spare registers are on no scan chain.
+
+A fix that uses a spare register first cuts the register's CLK pin off the
+low tie net, by removing the tie wire's segment and via to that pin. It
+then joins the pin to the nearest ungated leaf net of the tree
+(``clknet_leaf_*``), as release 1.2's patch joined its new register. The
+register adds about 0.6 fF to the leaf, and the leaf's arrival must be
+timed again. D and the other inputs are joined the same way, and SE stays
+low unless the register is meant to join a chain.
+
+The spare cells cannot be tested by scan. Their inputs are constant and
+their outputs drive nothing, so each of their 2,257 pins (61 a cluster)
+carries two stuck-at faults that no pattern can detect: 4,514 of about
+524,000 faults in the block, or 0.86%. The project runs no test pattern
+generation. A pattern generator would class these faults as tied or
+unused, and a coverage figure that counts them would be 0.86 points lower.
+
+14.6 Stage
+----------
+
+``flow/spares.tcl`` reads release 1.3's final database and queries its rows,
+fill cells, registers and wire shapes into a table. ``spare_sites.py``
+chooses the sites, the fill cells on them are removed, and the spares and
+their tie nets are created. The router rips up neighbouring wires to clear
+its own violations, which in a first trial rerouted 67 start nets. The tie
+nets are therefore routed in a scratch session (``flow/spare_routes.tcl``).
+Every start net within 5 um of a cluster is turned into blockages of its
+shapes, every start net is made special, and only the tie nets are routed,
+on M2 and M3. Their wires are written out as encoder steps and copied into
+the stage's database (``flow/spare_wires.tcl``), and fill is put back
+around the new cells. The stage is then timed on its DEF as extracted by
+``flow/extract.tcl``.
+
+The tie wires use M2 and M3, with V1 and V2. Each V1 lands on an M1 pin,
+so M1 gains via enclosures. The sign-off holds M4 to M9, V0 and V3 to V9 as
+frozen layers. The fill is not counted by the sign-off's placement and cell
+figures (section 14.7).
+
+14.7 Sign-off targets
+---------------------
+
+The configuration ``nulling_engine_eco4`` keeps release 1.3's limits. Its
+goals are listed below.
+
+=========================== =============== =========================================
+Figure                      Bound           Derivation
+=========================== =============== =========================================
+``cells_added``             703 exactly     37 clusters of 19 cells
+``cells_removed``           0
+``cells_moved``             0
+``cells_resized``           0
+``nets_rerouted``           0
+``setup_slack_func_SS_ns``  at least 0.015  release 1.3's bar
+``hold_slack_ns``           at least        release 1.3's floor
+                            0.011665
+``power_mw``                at most 159.51  release 1.3's 159.507 mW plus the spares'
+                                            leakage at TT, 0.000247 mW, rounded up
+=========================== =============== =========================================
+
+The spares' leakage is the sum of their Liberty leakage without a state
+condition (``make leakage``): 0.247 uW at TT and 2.740 uW at SS, 0.23% and
+0.35% of the standard cells' leakage.
+
+14.8 Clock
+----------
+
+The spare registers are not on the tree, so the routed clock report must
+give the same insertion and skew at SS before and after the stage, within
+0.5 ps. The report leaves the spare registers out and says how many it left.
