@@ -28,7 +28,8 @@ start  = "build/release-1.3/final/nulling_engine.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M4", "M5", "M6", "M7", "M8", "M9",
           "V0", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 1.4 adds spare-cell clusters and their tie nets in the fill of the signed-off layout of release 1.3"
+except = ["spare_*"]
+reason = "release 1.4 adds spare-cell clusters and their tie nets in the fill of the signed-off layout of release 1.3; the spare registers (spare_*_sdfh_*) count as new sinks of the clock tree and new registers of the logic, though their clock, scan enable and scan input are tied low and their outputs are open"
 
 # ----------------------------------------------------------------------------
 # Targets of the spares
