@@ -389,6 +389,15 @@ $(CHECK_DIR)/spare_reach.rpt: $(FINISH_DIR)/$(DESIGN_TOP).def $(SPARE_MIX) $(SPA
 	python3 scripts/spare_reach.py $(FINISH_DIR)/$(DESIGN_TOP).def --mix $(SPARE_MIX) --limit-um $(SPARE_REACH) \
 	  --listed $(SPARE_FAR) > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
+# Every start net keeps its wiring, and every new net is a tie net
+.PHONY: start-nets
+start-nets: $(CHECK_DIR)/start_nets.rpt
+
+$(CHECK_DIR)/start_nets.rpt: $(BASE_DEF) $(FINISH_DIR)/$(DESIGN_TOP).def scripts/start_nets.py
+	@mkdir -p $(@D)
+	python3 scripts/start_nets.py $(BASE_DEF) $(FINISH_DIR)/$(DESIGN_TOP).def --new spare_ > $@.new; \
+	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
 # The flow's slack against the sign-off's at every endpoint within
 # GUARD_WINDOW ps of the worst, on this release's own sign-off run
 GUARD_SIGNOFF ?= $(ROOT_BUILD)/signoff/$(DESIGN_TOP)_eco4
@@ -813,7 +822,7 @@ scan-shift: $(PLACED)
 # report, the bus and worst path reports, the utilization and the proof of
 # the final netlist
 LAYOUT_CHECKS_swap   = $(CHECK_DIR)/clock_base.rpt leakage picture-swap
-LAYOUT_CHECKS_spares = $(CHECK_DIR)/clock_base.rpt leakage picture-spares spare-reach
+LAYOUT_CHECKS_spares = $(CHECK_DIR)/clock_base.rpt leakage picture-spares spare-reach start-nets
 LAYOUT_CHECKS        = $(LAYOUT_CHECKS_$(LAYOUT))
 
 own-checks: $(GDS) checks clock-final bus-slack worst-paths utilization equiv-final $(LAYOUT_CHECKS)

@@ -77,6 +77,8 @@ Spare table (``spare_table.py``)     Release 1.4's final DEF with output Y of   
                                      ``spare_008_inv_r_0`` added to net           ``spare_008_inv_r_0 Y, outside cluster 007`` and
                                      ``spare_007_lo``                             ``FAIL spare_008_inv_r_0 output pin Y is connected``
                                                                                   ``to spare_007_lo``, exit 1
+Start nets (``start_nets.py``)       Release 1.4's final DEF with the first       ``FAIL start net _000384_ has other wiring``,
+                                     wire point of ``_000384_`` moved by 1 nm     ``FAIL 1 start nets rewired, 0 removed``, exit 1
 ==================================== ============================================ ==========================================================
 
 The scratch copies are not kept in the repository. The three hand-off trials
