@@ -48,9 +48,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The sign-off counts a new net as rerouted, so the 74 tie nets are the
+# whole figure. No start net may change (make start-nets).
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+min    = 74
+max    = 74
 
 [[goal]]
 figure = "cells_resized"
