@@ -63,3 +63,19 @@ nulling_engine_eco3,setup_slack_ns,0.019277
 nulling_engine_eco3,synth_cells,53102
 nulling_engine_eco3,timed_endpoints,55716
 nulling_engine_eco3,wire_length_um,783870
+nulling_engine_eco4,bench_reestimate_cycles,20861
+nulling_engine_eco4,bench_restore_cycles,3
+nulling_engine_eco4,bench_rmw_cycles,8
+nulling_engine_eco4,cell_area_um2,10171.2
+nulling_engine_eco4,core_area_um2,58690
+nulling_engine_eco4,die_area_um2,61125.7
+nulling_engine_eco4,excepted_endpoints,4
+nulling_engine_eco4,exceptions,6
+nulling_engine_eco4,hold_slack_ns,0.011757
+nulling_engine_eco4,max_delays_ns,0.5
+nulling_engine_eco4,period_ns,0.909
+nulling_engine_eco4,power_mw,159.508
+nulling_engine_eco4,setup_slack_ns,0.019144
+nulling_engine_eco4,synth_cells,53102
+nulling_engine_eco4,timed_endpoints,55716
+nulling_engine_eco4,wire_length_um,784395
