@@ -681,6 +681,45 @@ netlist, SPEF, GDS, Liberty views and SDC files. Its timing at the top must
 be read again with the new Liberty views, because the input setup times and
 output delays grow by up to 67 and 49 ps at the slow corner.
 
+6.8 Changes in release 1.4
+--------------------------
+
+Release 1.4 is release 1.3's layout with 703 spare cells and 74 tie nets
+added in its fill (section 7). No start cell was moved, resized or removed,
+and no start wire changed. ``make view-changes`` builds the views of
+releases 1.3 and 1.4 and compares them. The result of record run R20 at
+commit 15dd977 is given below.
+
+==================================== ================ ================ =========
+View                                 Release 1.3      Release 1.4      Result
+==================================== ================ ================ =========
+``nulling_engine.lef``               7e857258578a2173 7e857258578a2173 identical
+``nulling_engine_pins.csv``          a4fb0eebbdcb1d91 a4fb0eebbdcb1d91 identical
+``nulling_engine_macros.csv``        932d99afe44038ad 932d99afe44038ad identical
+``nulling_engine_func_slow.sdc``     5a058a276ad58098 5a058a276ad58098 identical
+``nulling_engine_func_typical.sdc``  4ff18d1db7099c75 4ff18d1db7099c75 identical
+``nulling_engine_func_fast.sdc``     be47d3ca16c96f77 be47d3ca16c96f77 identical
+``nulling_engine_shift_slow.sdc``    faf1e93d756e2768 67332362a7990637 changed
+``nulling_engine_shift_typical.sdc`` a46b1ae5860574b2 a46b1ae5860574b2 identical
+``nulling_engine_shift_fast.sdc``    4d75eb777da0f9a5 4d75eb777da0f9a5 identical
+``nulling_engine_slow.lib``          36e160d848f85c0d 8ab927165788fef3 changed
+``nulling_engine_typical.lib``       f97def2151972d63 86c40d30ec60a90c changed
+``nulling_engine_fast.lib``          377ce80cecfcd48f 88faa55f5e56589a changed
+``nulling_engine.v``                 d680fc0e0d16dea1 fc25e569bd5fe523 changed
+``nulling_engine.spef``              451a209cc30e29ba ad607ba35ea0087a changed
+``nulling_engine.gds``               40bfcf9b6019ac24 124c44706003074e changed
+``nulling_engine_spares.csv``        (none)           1fa7dc906707aed6 added
+==================================== ================ ================ =========
+
+The netlist gains the spare cells and tie nets, and the GDS their layout and
+the fill put back around them. The SPEF gains the tie nets and the coupling
+of their wires to their neighbours, which moves the arrivals of a few nets
+by fractions of a ps. The Liberty views are written on that SPEF, and the
+reference register's arrival of mode ``shift`` at the slow corner moved with
+it, which changed that SDC's port delays. A chip that has taken release 1.3
+keeps its floorplan, pin assignment and timing budgets, and takes the new
+netlist, SPEF, GDS and Liberty views.
+
 7. Spare cells
 ==============
 
@@ -693,21 +732,21 @@ be made in metal alone. Every register and clock gate lies within 30 um
 (Manhattan, from its origin to the centre of a cluster) of a complete
 cluster. The mix of one cluster is listed below.
 
-=============================== ===== ===============================================
-Cell                            Count Inputs tied
-=============================== ===== ===============================================
-SDFHx1, RVT                     2     low (CLK, D, SE, SI)
-SDFHx1, LVT                     1     low (CLK, D, SE, SI)
-INVx1, RVT                      2     low
-INVx1, LVT                      1     low
-BUFx4f, RVT                     1     low
-AND2x2, RVT and LVT             1 + 1 high
-NAND2x1, RVT                    1     high
-NOR2x1, OR2x2, OR3x1, RVT       1 each low
-XOR2x1, RVT                     1     low
-AO21x1, AO22x1, OA211x2, RVT    1 each high
-TIEHIx1, TIELOx1, RVT           1 each (drive the cluster's tie nets)
-=============================== ===== ===============================================
+===================================== ======= ======================================
+Cell                                  Count   Inputs tied
+===================================== ======= ======================================
+SDFHx1, RVT                           2       low (CLK, D, SE, SI)
+SDFHx1, LVT                           1       low (CLK, D, SE, SI)
+INVx1, RVT                            2       low
+INVx1, LVT                            1       low
+BUFx4f, RVT                           1       low
+AND2x2, RVT and LVT                   1 + 1   high
+NAND2x1, RVT                          1       high
+NOR2x1, OR2x2, OR3x1, RVT             1 each  low
+XOR2x1, RVT                           1       low
+AO21x1, AO22x1, OA211x2, RVT          1 each  high
+TIEHIx1, TIELOx1, RVT                 1 each  none (drive the cluster's tie nets)
+===================================== ======= ======================================
 
 The hand-off table ``nulling_engine_spares.csv`` lists every spare cell with
 its instance name (``spare_CCC_KIND_N``), cluster, kind, master, flavour,
@@ -721,8 +760,8 @@ generated by ``scripts/spare_table.py`` from the final DEF.
 A fix made in metal alone may change the wires and vias on M2 to M7 and V1
 to V7, and M1 only where a V1 via lands on a cell pin. It must keep every
 base layer (wells, implants, diffusion, gate, local interconnect and V0),
-every cell's place and master, the power grid (M1 and M2 rails, M5 to M9 straps), the clock
-tree's cells and the pins of the block. A spare gate is taken into use by
+every cell's place and master, the power grid (M1 and M2 rails, M5 to M9
+straps), the clock tree's cells and the pins of the block. A spare gate is taken into use by
 removing its tie wires and vias and routing its pins to the nets of the
 fix. The flavour of a spare cannot change, so a fix on the processing
 elements' paths, which have little setup slack, should use the LVT cells of

@@ -1467,14 +1467,17 @@ around the new cells. The stage is then timed on its DEF as extracted by
 
 The tie wires use M2 and M3, with V1 and V2. Each V1 lands on an M1 pin,
 so M1 gains via enclosures. The sign-off holds M4 to M9, V0 and V3 to V9 as
-frozen layers. The fill is not counted by the sign-off's placement and cell
-figures (section 14.7).
+frozen layers. In record run R20 the sign-off counted neither the 724 fill
+and decoupling cells that gave way nor the 826 put back in its cell figures
+or in ``placement``.
 
 14.7 Sign-off targets
 ---------------------
 
-The configuration ``nulling_engine_eco4`` keeps release 1.3's limits. Its
-goals are listed below.
+The configuration ``nulling_engine_eco4`` keeps release 1.3's limits. The
+spare registers are excepted from the frozen clock tree and logic, since the
+sign-off counts them as new sinks and new registers though their clocks are
+tied low. Its goals are listed below.
 
 =========================== =============== =========================================
 Figure                      Bound           Derivation
@@ -1483,7 +1486,9 @@ Figure                      Bound           Derivation
 ``cells_removed``           0
 ``cells_moved``             0
 ``cells_resized``           0
-``nets_rerouted``           0
+``nets_rerouted``           74 exactly      the 74 new tie nets, which the sign-off
+                                            counts as rerouted; no start net may
+                                            change (``make start-nets``)
 ``setup_slack_func_SS_ns``  at least 0.015  release 1.3's bar
 ``hold_slack_ns``           at least        release 1.3's floor
                             0.011665

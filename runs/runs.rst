@@ -19,9 +19,12 @@ recorded area and core, and R4 to R8 from their final databases. R4's record
 gave 31,102 um2 without the taps. R8 rebuilt the layout of R7 from an empty
 build folder, with the same netlists, DEF and SPEF. R0 and R1 recorded no core.
 R9 to R11 are the functional ECO of release 1.1 on the final layout of
-release 1.0, R12 to R14 that of release 1.2 on release 1.1's, and R15 and
-later the threshold-voltage swap of release 1.3 on release 1.2's, which
-routes nothing. An ECO routes only the touched nets, so the global router's
+release 1.0, R12 to R14 that of release 1.2 on release 1.1's, R15 to
+R17 the threshold-voltage swap of release 1.3 on release 1.2's, which
+routes nothing. R19 and later add the spare cells of release 1.4 to release
+1.3's layout, with new tie nets only. R18 repeated R17 at a later commit and
+is not recorded. R19's slacks are the flow's final report on the sign-off's
+extraction. An ECO routes only the touched nets, so the global router's
 overflow does not apply.
 
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
@@ -54,4 +57,7 @@ R16   9b22813   SIGNOFF PASS, swap      +19.3   0      +11.8  n/a      0     31,
                 record, 1.3
 R17   8de1c1f   SIGNOFF PASS, release   +19.3   0      +11.8  n/a      0     31,536     53.7   ``r15_vt_swap.rst``
                 1.3
+R19   2432d15   spares, trials          +19.0   0      +11.8  n/a      0     31,627     53.9   ``r19_spares.rst``
+R20   15dd977   SIGNOFF PASS, spares    +19.1   0      +11.8  n/a      0     31,627     53.9   ``r19_spares.rst``
+                record, 1.4
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================

@@ -12,57 +12,61 @@ east edge, and configuration packets and the beam strobe enter on the south
 edge. It is a flat ASAP7 block at 1.1 GHz, with 53,102 standard cells after
 synthesis and 21 SRAM macros.
 
-![Layout of release 1.3, record run R16](doc/layout.png)
+![Spare-cell clusters of release 1.4, record run R20](doc/spare_clusters.png)
 
-The picture is drawn by `make picture` (`flow/picture.tcl`) from the final
-layout of record run R16, with the M8 and M9 power straps, the lower straps,
-the signal wires and the fill hidden. The SRAM groups of the capture buffer
-(C0 to C7), the factor store (R0 to R6, D0 and D1) and the weight history (H0
-to H3) are named, and the clock trunk (yellow) and the upper clock tree
-(magenta) are drawn over the placed cells. The specification is
-`doc/plan.rst`, the ports, registers, collisions and measured latencies are in
-`doc/interface.rst`, the bus plan is in `doc/bus_plan.rst`, and the
-integration notes and hand-off views are in `doc/integration.rst`.
+Release 1.4 holds 37 clusters of spare cells in the fill of the routed
+layout, so that a later fix can be made in metal alone. The picture is drawn
+by `make picture-spares` (`flow/picture_spares.tcl`) from the final layout of
+record run R20: spare registers magenta, inverters and buffers cyan, gates
+yellow and tie cells red, each cluster numbered, over the placed cells in
+grey. `doc/layout.png` is the whole layout of the same run (`make picture`),
+with the SRAM groups named and the clock trunk and upper tree drawn. The
+specification is `doc/plan.rst`, the ports, registers, collisions and
+measured latencies are in `doc/interface.rst`, the bus plan is in
+`doc/bus_plan.rst`, and the integration notes and hand-off views are in
+`doc/integration.rst`.
 
 The block is flat: one netlist and one layout, with no hardened partitions.
 Timing across partitions and a share-out of the IR drop between levels
 therefore do not apply. The sign-off times and analyses the whole block in one
 piece.
 
-The targets of the specification and of release 1.3 and the measured results
-are given below. The figures come from record run R16 (`make signoff
-SIGNOFF_OPTIONS=--record` at commit 9b22813) unless the last column says
-otherwise, and release run R17 at commit 8de1c1f gave the same.
+The targets of the specification and of release 1.4 and the measured results
+are given below. The figures come from record run R20 (`make signoff
+SIGNOFF_OPTIONS=--record` at commit 15dd977) unless the last column says
+otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, mode `func` | 909 ps at SS, 0.63 V, 100 C; release 1.3 keeps at least 15 ps of setup and release 1.2's 11.7 ps of hold | met: +19.3 ps setup (SS), +11.8 ps hold (FF) | R16 sign-off, slack and goals |
-| Clock, mode `shift` | 10 ns | met: +282.7 ps setup, +11.8 ps hold | R16 sign-off, slack |
-| Clock uncertainty | 30 ps setup, 8 ps hold | applied in both modes | R16 sign-off, sdc |
-| Clock insertion | at most 350 ps | 307.8 ps at SS routed, on the sign-off's extraction, before and after the swap | R16 clock report, `make clock-final` |
-| Clock skew | at most 80 ps | 50.9 ps at SS routed, before and after the swap | R16 clock report |
-| Port budgets (pilot 364, weight 455, configuration and strobe 409 ps) | met | met, port registers within 28.7 ps of the mean arrival (at most 45.5) | R16 sign-off, slack and clocks |
-| Outline | die at most 61,126 um2, 3:1, west and east short | die 423.954 um x 144.180 um (61,126 um2), core 3.000:1 | R16 sign-off, goals |
-| Frozen layout | release 1.2's ports, pins, pin order, outline, placement, clock tree, logic and every layer M1 to M9, V0 to V9 | kept: 0 cells added, removed or moved, 0 nets rerouted, 10,125 cells of another flavour | R16 sign-off, frozen (26 of 26) and goals |
-| Standard-cell leakage at SS, 0.63 V, 100 C | at least 40% below release 1.2 (1,159.4 uW) | **missed:** 783.8 uW, 32.39% below (listed in `tb/pending`) | R16, `make leakage` |
-| Standard-cell leakage at TT | reported | 107.1 uW, 36.21% below release 1.2 (167.8 uW) | R16, `make leakage` |
-| Power on the workload | not above release 1.2's 159.861 mW | 159.507 mW: internal 104.808, switching 11.112, leakage 2.786; sequential 10.292, combinational 10.666, clock 6.147, macros 132.402 (estimate, with the SRAM estimates) | R16 sign-off, power and goals |
-| SLVT share | at most 35% of cells; release 1.3 not above release 1.2's 11.7% | 4.4% of the final netlist (2,954 cells, 1,190 of them the clock tree's) | R16, `scripts/cell_share.py` |
-| Static IR drop | at most 3% per rail | 1.61% (11.3 mV) at 159.5 mW, estimate | R16 sign-off, ir |
-| Hand-off SDC and SPEF | no port gains more than 1 ps over the sign-off's timing | largest gain +0.00 ps setup, hold -0.03 to +0.00 ps, on the sign-off's extraction | R16, `make views` (`scripts/sdc_compare.py`) |
-| Utilization | from 50% | 53.73% at the end (cells, taps and macros over the core) | R16, `make utilization` |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply pins on M9 | R16 sign-off, routing |
-| Standard cells | planned 52,000 (ceiling 104,000) | 53,102 after synthesis, 67,090 placed | R16 sign-off, size and placement |
-| Re-estimate after the last pilot | at most 24,000 cycles | 20,861 (20,863 in one run), RTL and both netlists | R16 bench and gate simulation |
-| Factor read-modify-write | at most 10 cycles | 8, RTL and both netlists | R16 bench and gate simulation |
-| Strobe to first restored word | at most 5 cycles | 3, RTL and both netlists, also under held and alternating strobes | R16 bench and gate simulation |
-| Flush write behind a restore | at most 2 cycles | at most 1 cycle in `held_strobe` (64 writes) | R16 bench |
-| Scan | 8 chains at 100 MHz | 8 chains, one of them one flop longer (11,745 flops), shift simulation passes on the final netlist | R16, `scripts/scan_shift.py` |
-| Equivalence | final netlist equal to the RTL | proved (scan outputs off, `scan_en` at 0) | R16, `make equiv-final` |
-| DRC and LVS | clean | 0 violations beyond the stock markers, LVS passes | R16 sign-off |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.8% of branches | R16 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | R16 sign-off |
-| Planted faults | each caught | 3 of 3, the lost flush word among them | R16 sign-off, faults |
+| Clock, mode `func` | 909 ps at SS, 0.63 V, 100 C; release 1.4 keeps at least 15 ps of setup and release 1.3's 11.665 ps of hold | met: +19.1 ps setup (SS), +11.8 ps hold (FF) | R20 sign-off, slack and goals |
+| Clock, mode `shift` | 10 ns | met: +282.7 ps setup, +11.8 ps hold | R20 sign-off, slack |
+| Clock uncertainty | 30 ps setup, 8 ps hold | applied in both modes | R20 sign-off, sdc |
+| Clock insertion | at most 350 ps, unchanged within 0.5 ps | 307.8 ps at SS routed, before and after the spares | R20 clock report, `make clock-final` |
+| Clock skew | at most 80 ps, unchanged within 0.5 ps | 50.9 ps at SS routed, before and after the spares | R20 clock report |
+| Port budgets (pilot 364, weight 455, configuration and strobe 409 ps) | met | met, port registers within 28.7 ps of the mean arrival (at most 45.5) | R20 sign-off, slack and clocks |
+| Outline | die at most 61,126 um2, 3:1, west and east short | die 423.954 um x 144.180 um (61,126 um2), core 3.000:1 | R20 sign-off, goals |
+| Frozen layout | release 1.3's ports, pins, pin order, outline, placement, clock tree and logic, and M4 to M9, V0 and V3 to V9 | kept (22 of 22 items), with the spare registers excepted from the clock tree and logic; 0 cells removed, moved or resized | R20 sign-off, frozen and goals |
+| Spare cells | about 1% of the 67,090 placed cells, at most 2% | 703 cells (1.05%), 37 clusters of 19 cells in 17 kinds, RVT and LVT, none SLVT | R20 sign-off `cells_added`, `make spares` |
+| Spare reach | every register and clock gate within 30 um of a complete cluster, or listed | 12,136 of 12,136 within reach, largest 28.84 um, mean 14.71 um, none listed | R20, `make spare-reach` |
+| Start nets | no start net rerouted; tie wires on new nets only | 0 of 75,462 start nets changed, 74 new tie nets on M2 and M3 (the sign-off's `nets_rerouted` counts them: 74) | R20, `make start-nets`, sign-off goals |
+| Flow against sign-off slack | measured at every endpoint within 40 ps of the worst | setup at SS (1,136 endpoints): -34.9 to +0.13 ps; hold at FF (20,357): -14.3 to +1.0 ps | R20, `make guard-band` |
+| Power on the workload | not above release 1.3's 159.507 mW plus the spares' leakage at TT, 159.51 mW | 159.508 mW: internal 104.808, switching 11.113, leakage 2.787; macros 132.402 (estimate, with the SRAM estimates) | R20 sign-off, power and goals |
+| Standard-cell leakage at SS, 0.63 V, 100 C | reported, with the spares' share | 786.6 uW, of it the spares 2.74 uW (0.35%); release 1.3's 40% target stays missed (listed in `tb/pending`) | R20, `make leakage` |
+| SLVT share | at most 35% of cells; not above release 1.3's 4.4% | 4.4% (2,954 cells, as in release 1.3) | R20, `scripts/cell_share.py` |
+| Static IR drop | at most 3% per rail | 1.61% (11.3 mV) at 159.5 mW, estimate | R20 sign-off, ir |
+| Hand-off SDC and SPEF | no port gains more than 1 ps over the sign-off's timing | largest gain +0.00 ps setup, hold -0.04 to +0.00 ps, on the sign-off's extraction | R20, `make views` (`scripts/sdc_compare.py`) |
+| Utilization | from 50% | 53.89% at the end (cells, taps and macros over the core) | R20, `make utilization` |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, supply pins on M9 | R20 sign-off, routing |
+| Standard cells | planned 52,000 (ceiling 104,000) | 53,102 after synthesis, 67,793 placed with the spares | R20 sign-off, size and placement |
+| Re-estimate after the last pilot | at most 24,000 cycles | 20,861 (20,863 in one run), RTL and both netlists | R20 bench and gate simulation |
+| Factor read-modify-write | at most 10 cycles | 8, RTL and both netlists | R20 bench and gate simulation |
+| Strobe to first restored word | at most 5 cycles | 3, RTL and both netlists, also under held and alternating strobes | R20 bench and gate simulation |
+| Scan | 8 chains at 100 MHz, chains as in release 1.3 | 8 chains as in release 1.3 (11,745 flops), shift simulation passes on the final netlist; the 111 spare registers are on no chain | R20, `scripts/scan_shift.py` |
+| Equivalence | final netlist equal to the RTL | proved (scan outputs off, `scan_en` at 0) | R20, `make equiv-final` |
+| DRC and LVS | clean | 0 violations beyond the stock markers, LVS passes | R20 sign-off |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.8% of branches | R20 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | R20 sign-off |
+| Planted faults | each caught | 3 of 3 | R20 sign-off, faults |
 
 The latencies of the interface datasheet (section 9) were measured by the
 sign-off's bench on the RTL and by its gate-level simulation of the
@@ -70,6 +74,90 @@ synthesized and the final netlist. They are counts of clock edges on
 cycle-exact SRAM models. The figures that rest on the platform's typical-only
 SRAM views (SRAM read paths, power and IR drop) are estimates, and the SRAMs'
 leakage at 100 C is not known.
+
+## Release 1.4
+
+**Record run passed; release run R21 pending at the time of writing.**
+Record run R20 (`make signoff SIGNOFF_OPTIONS=--record` at commit 15dd977,
+in the development build) gave SIGNOFF PASS with 30 checks passed, `frozen`
+passing (22 of 22), the goals passing (14 of 14) and the three planted
+faults caught, and every own check passed in the same run. It wrote the 16
+figures of the release 1.4 configuration to `runs/signoff.csv`. The record
+is `runs/r19_spares.rst`.
+
+Release 1.4 adds spare cells to the signed-off layout of release 1.3, so that
+the next functional fix can be made in metal alone and a chip that has taken
+the layout keeps its base masks. No function changes: the RTL, the bench and
+its cases are those of releases 1.2 and 1.3.
+
+- The plan (specification, section 14) derives the mix of a cluster from
+  the cells that the patches of releases 1.1 and 1.2 added and from the
+  logic of a typical fix: three SDFHx1 scan registers (two RVT, one LVT),
+  three inverters, a BUFx4f, AND2, NAND2, NOR2, OR2, OR3, XOR2, AO21, AO22
+  and OA211 gates, and one tie-high and one tie-low cell. RVT is used where
+  a fix can afford it, and LVT for the register, an inverter and an AND2,
+  because the processing elements' paths lie within about 20 ps of the
+  floor. The reach of 30 um comes from the delay of a one-gate fix at SS
+  (66 ps in RVT at 30 um, 115 ps at 60 um, `scripts/spare_pitch.py`).
+- The stage (`make spares`, `flow/spares.tcl`) queries the rows, the fill
+  and decoupling cells, the registers and the start wires of release 1.3's
+  final database, chooses 37 cluster centres by a greedy cover of every
+  register and clock gate, and packs each cluster into fill sites where its
+  shapes and pin landings keep clear of the start wires. Fill gives way and
+  is put back around the spares. Every spare input is tied to the low or high
+  tie net of its own cluster, outputs are left open, and the registers'
+  clock, scan enable and scan input are tied low, off the clock tree and the
+  scan chains. The 74 tie nets are routed on M2 and M3 in a scratch session
+  in which the start wires near the clusters are held as blockages, and
+  copied into the stage's database, so that no start net is touched. The
+  stage and the final report are timed on the DEF extracted as the sign-off
+  extracts it.
+- The sign-off configuration is `signoff/nulling_engine_eco4.toml`. Its
+  `[frozen]` table starts from release 1.3's final DEF and keeps the ports,
+  pins, pin order, outline, placement, clock tree and logic and the layers
+  M4 to M9, V0 and V3 to V9. It excepts the spare registers (`spare_*`),
+  which the sign-off counts as new sinks of the tree and new registers
+  though their clocks are tied low. Goals hold 703 cells added, none
+  removed, moved or resized, `power_mw` at 159.51 mW (release 1.3's
+  159.507 mW plus the spares' 0.25 uW of leakage at TT, rounded up), setup
+  at SS to 15 ps and hold to 11.665 ps.
+- The hand-off views gain the spare-cell table `nulling_engine_spares.csv`
+  (instance, cluster, kind, master, flavour, origin, orientation and tie
+  nets), written by `scripts/spare_table.py` from the final DEF, and the
+  integration notes gain section 7 on the spares and on what a metal-only
+  fix may change. Against release 1.3, the LEF, pin table and macro table
+  are identical by checksum, and so are five of the six SDC files. The GDS,
+  netlist, SPEF, Liberty views and `shift` SDC at SS changed, with the
+  reasons in the integration notes, section 6.8.
+
+Closed in this release:
+
+- Spare cells are in the layout, every register and clock gate within reach
+  of a complete cluster, and the hand-off lists them.
+- The final stage's own report of release 1.4 is timed on the sign-off's
+  extraction (`flow/stage_report.tcl`). On release 1.3's layout the layout
+  tool's extraction had given +0.1 ps of setup where the sign-off gave
+  +19.3 ps.
+- The difference between the flow's and the sign-off's slack has been
+  measured at every endpoint within 40 ps of the worst (`make guard-band`,
+  `runs/r19_spares.rst`, section 5).
+
+Open items:
+
+- The sign-off's `nets_rerouted` counts the 74 new tie nets, so the issue's
+  bound of 0 could not stand as written. The goal holds the figure at
+  exactly 74, and `make start-nets` shows that no start net changed.
+- The spare cells cannot be tested by scan: 4,514 stuck-at faults (0.86% of
+  the block's) are undetectable by construction. No test patterns are made
+  in this project.
+- The flow's hold slack lies up to 1.0 ps above the sign-off's at the pins
+  of one regfile macro, 27.6 ps or more from the worst hold endpoint, and up
+  to 34.9 ps below it at some setup endpoints. The cause was not analysed.
+- Carried over from release 1.3: the 40% leakage target (`tb/pending`,
+  best 32.39%), the typical-only SRAM views, the Liberty views that a chip
+  must read again, the one scan chain that is one flop longer, the 2.3 um
+  clock-leaf taper, five surviving mutants without formal proof and
+  INTERNAL_PES = 2 tested only in a unit bench.
 
 ## Release 1.3
 
@@ -343,7 +431,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model on every committed case and regenerates the cases
 (`make model`), the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL of releases 1.2 and 1.3, the benches of releases 1.1 and 1.0 with their
+checks on the RTL of releases 1.2 to 1.4, the benches of releases 1.1 and 1.0 with their
 listed misses, the frozen flow through placement with the equivalence check of
 the placed netlist, the floorplan and scan target check, the timing coverage
 check and the early sign-off run on the placed layout, and the project's
@@ -353,27 +441,32 @@ minutes alone at commits f079fc9 and 00b5d87). `.ci/run` installs the
 model's pinned NumPy (`model/requirements.txt`) in a virtual environment under
 `build/`.
 
-`make signoff` builds releases 1.0, 1.1 and 1.2 in their own folders,
-applies the swap of release 1.3 to release 1.2's final database, runs the
+`make signoff` builds releases 1.0, 1.1, 1.2 and 1.3 in their own folders,
+adds the spare cells of release 1.4 to release 1.3's final database, runs the
 project's own checks on the final layout (four-state, scan shift, SLVT share,
 target check, clock report of the placed and the routed tree before and after
-the swap, trunk layers, bus slack, worst paths, utilization, leakage at each
-corner against release 1.2 and the proof of the final netlist against the
-RTL), writes the hand-off views of releases 1.2 and 1.3, compares them and
-compares the hand-off SDC and SPEF with the sign-off's extraction at every
-port, draws the pictures and runs the whole sign-off of release 1.3. `SIGNOFF_OPTIONS` passes `--record` or `--release` to the sign-off, one at
-a time. `RELEASE=1.2`, `RELEASE=1.1` or `RELEASE=1.0` selects an older release,
-with its own build folder and sign-off configuration. The stages of release
-1.3 are `make synth`, `base`, `swap` and `finish`, then `views`,
+the spares, trunk layers, bus slack, worst paths, utilization, leakage at each
+corner with the spares' share, spare reach, start nets and the proof of the
+final netlist against the RTL), writes the hand-off views of releases 1.3 and
+1.4, compares them and compares the hand-off SDC and SPEF with the sign-off's
+extraction at every port, draws the pictures and runs the whole sign-off of
+release 1.4. `SIGNOFF_OPTIONS` passes `--record` or `--release` to the
+sign-off, one at a time. `RELEASE=1.3`, `1.2`, `1.1` or `1.0` selects an
+older release, with its own build folder (`build/release-1.3` and so on) and
+sign-off configuration, so that `make RELEASE=1.3 finish` rebuilds release
+1.3 with its known final DEF and `make RELEASE=1.3 signoff` signs it off.
+The stages of release 1.4 are `make synth`, `base`, `spares` and `finish`,
+then `views`, `view-changes`, `leakage`, `spare-reach`, `start-nets`,
+`picture` and `picture-spares`, and `make guard-band` (after a sign-off run)
+gives the slack comparison of the run record. Those of the swap release
+(1.3) are `make synth`, `base`, `swap` and `finish`, then `views`,
 `view-changes`, `leakage`, `picture` and `picture-swap`, and `make
-guard-band` (with `GUARD_SIGNOFF` naming a sign-off folder of release 1.2)
-and `make power-table` (after a sign-off run) give the tables of the plan.
-Those of a functional ECO release (1.1, 1.2) are `make rtl`, `synth`, `base`,
-`patch` and `finish`, then `views`, `view-changes`, `eco-slack`, `picture`
-and `picture-eco`. Release 1.0 runs the
-frozen flow instead (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
-`finish`). A stage runs again only when the content of its inputs changes.
-Results go to `build/`.
+power-table` (after a sign-off run) gives the tables of the plan. Those of a
+functional ECO release (1.1, 1.2) are `make rtl`, `synth`, `base`, `patch`
+and `finish`, then `views`, `view-changes`, `eco-slack`, `picture` and
+`picture-eco`. Release 1.0 runs the frozen flow instead (`synth`,
+`floorplan`, `place`, `cts`, `route`, `eco`, `finish`). A stage runs again
+only when the content of its inputs changes. Results go to `build/`.
 
 The project needs these tools:
 
@@ -397,7 +490,7 @@ The project needs these tools:
 | `flow/` | Layout stages and their settings |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configurations of releases 1.0 to 1.3, locked limits |
+| `signoff/` | Sign-off configurations of releases 1.0 to 1.4, locked limits |
 | `eco/` | Reverse patches and checksums that make the RTL of releases 1.1 and 1.0 |
 | `doc/` | Specification, interface datasheet, review table, bus plan, integration notes |
 | `runs/` | Run table and run records |
@@ -411,4 +504,4 @@ here an RTL change needs a reason from a report, a review or a failing test.
 The changes since are the gap count fix of release 1.1, for the failing run
 `gap_wrap`, and the strobe edge of release 1.2, for the failing runs
 `held_strobe` and `strobe_reset`. Both were made as ECOs on the signed-off
-layouts. Release 1.3 changes no RTL.
+layouts. Releases 1.3 and 1.4 change no RTL.
