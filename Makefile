@@ -861,7 +861,8 @@ ci: rtl
 	$(MAKE) --no-print-directory RELEASE=1.0 rtl
 	signoff run signoff/$(DESIGN_TOP).toml --only bench --out $(BUILD)/signoff/ci-release-1.0
 	RELEASE=1.0 BUILD=$(RELEASE_BUILD_1.0) bash scripts/ci_flow.sh
-	$(MAKE) four-state scan-shift
+	$(MAKE) four-state
+	$(MAKE) --no-print-directory RELEASE=1.0 scan-shift
 	@echo "ci: 7 passed, 0 failed"
 
 # A full rebuild to GDS, the own checks, then the whole sign-off run.
