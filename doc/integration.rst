@@ -770,8 +770,8 @@ the nearest cluster.
 A spare register is on no scan chain and off the clock tree, with CLK, SE
 and SI tied low. To use it, its CLK pin is cut from the low tie net and
 joined to the nearest ungated leaf net of the clock tree
-(``clknet_leaf_*``), whose load grows by about 0.6 fF, and the leaf's
-arrival is timed again. SE stays low unless the register is to join a
-chain. The register has no reset, so a fix that needs one uses the
-cluster's AND2 on D.
+(``clknet_leaf_*``). The leaf's load grows by the pin's 0.45 fF and the new
+wire, and the leaf's arrival is timed again. SE stays low unless the
+register is to join a chain. The register has no reset, so a fix that
+needs one uses the cluster's AND2 on D.
 

@@ -1428,7 +1428,8 @@ stage's list of exceptions, ``flow/spare_far.tsv``, is empty.
 
 Every spare input is held by a tie cell of its own cluster. The registers,
 inverters, the buffer and the OR, NOR and XOR gates are tied low, and the
-AND, NAND, AO and OA gates high, so that each tie net has about 20 pins.
+AND, NAND, AO and OA gates high. The low tie net reaches 25 inputs and the
+high one 17, which keeps both nets short.
 Outputs are left open. The registers' clock pins are tied low, off the
 clock tree, and their scan inputs and scan enables are tied low too, so
 that the tree, its insertion delay and its skew do not change (section
@@ -1438,8 +1439,8 @@ A fix that uses a spare register first cuts the register's CLK pin off the
 low tie net, by removing the tie wire's segment and via to that pin. It
 then joins the pin to the nearest ungated leaf net of the tree
 (``clknet_leaf_*``), as release 1.2's patch joined its new register. The
-register adds about 0.6 fF to the leaf, and the leaf's arrival must be
-timed again. D and the other inputs are joined the same way, and SE stays
+register's clock pin adds 0.45 fF (SS Liberty) and the new wire's
+capacitance to the leaf, and the leaf's arrival must be timed again. D and the other inputs are joined the same way, and SE stays
 low unless the register is meant to join a chain.
 
 The spare cells cannot be tested by scan. Their inputs are constant and

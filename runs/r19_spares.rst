@@ -191,8 +191,20 @@ floor of 11.7 ps rests on the 20 worst endpoints, where the flow lies at
 most 0.030 ps above, so it still covers the block's worst hold endpoint but
 not these macro pins. The flow lies below the sign-off by more than 1 ps at
 310 setup and 353 hold endpoints, up to 34.9 ps at
-``u_boundary_pe.s_wide_im_11[41]``. The cause of these differences was not
-analysed further.
+``u_boundary_pe.s_wide_im_11[41]``.
+
+The difference lies in the timer, not in the parasitics or the session. At
+that endpoint the layout tool gave +20.24 ps with one corner loaded and with
+the SPEF read before the constraints, as with three corners. OpenROAD, on
+the same DEF, SPEF, Liberty and constraints, gave +55.13 ps, the sign-off's
+figure. On the path from ``u_boundary_pe.s_wide_im_10[0][12]`` the two
+timers agree to 0.5 ps at every cell but five: one AO332x1 (+5.4 ps in the
+layout tool) and four FAx1 carry outputs (+7.0 to +8.5 ps each). The
+Liberty of both cells gives several arcs between the same pins, each under
+a ``when`` condition. The hold endpoints at the regfile pins were not
+traced. The layout tool is thus pessimistic where such cells lie on a path,
+which the guard band of the swap already took as a difference of either
+sign (``tools/README.rst``).
 
 6. Release run R21
 ==================

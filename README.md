@@ -151,8 +151,11 @@ Open items:
   the block's) are undetectable by construction. No test patterns are made
   in this project.
 - The flow's hold slack lies up to 1.0 ps above the sign-off's at the pins
-  of one regfile macro, 27.6 ps or more from the worst hold endpoint, and up
-  to 34.9 ps below it at some setup endpoints. The cause was not analysed.
+  of one regfile macro, 27.6 ps or more from the worst hold endpoint; these
+  endpoints were not traced. At setup the flow lies up to 34.9 ps below the
+  sign-off, because the layout tool's timer gives full adders and AO332
+  cells, whose Liberty holds conditional arcs, up to 8.5 ps more delay than
+  OpenROAD does on the same files (`runs/r19_spares.rst`, section 5).
 - Carried over from release 1.3: the 40% leakage target (`tb/pending`,
   best 32.39%), the typical-only SRAM views, the Liberty views that a chip
   must read again, the one scan chain that is one flop longer, the 2.3 um
@@ -435,9 +438,10 @@ checks on the RTL of releases 1.2 to 1.4, the benches of releases 1.1 and 1.0 wi
 listed misses, the frozen flow through placement with the equivalence check of
 the placed netlist, the floorplan and scan target check, the timing coverage
 check and the early sign-off run on the placed layout, and the project's
-four-state and scan shift simulations. It took 17 minutes in a clean clone
-with an empty home folder at commit cf34f45, beside a sign-off run (about 10
-minutes alone at commits f079fc9 and 00b5d87). `.ci/run` installs the
+four-state and scan shift simulations. It took 9.4 minutes in a clean clone
+with an empty home folder at commit c6b25e3, beside release run R21, and
+17.5 minutes at commit dd929f4, where the scan shift simulation still made
+the release chain build through release 1.3. `.ci/run` installs the
 model's pinned NumPy (`model/requirements.txt`) in a virtual environment under
 `build/`.
 
