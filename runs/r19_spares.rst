@@ -209,4 +209,25 @@ sign (``tools/README.rst``).
 6. Release run R21
 ==================
 
-RELEASE_R21
+R21 was ``make signoff SIGNOFF_OPTIONS=--release`` in a fresh clone of
+commit 29b2e8f with an empty build folder, 8 threads, in 83 minutes, beside
+two CI runs. It built releases 1.0, 1.1, 1.2 and 1.3, the spares of release
+1.4, the own checks and the views of releases 1.3 and 1.4, and ran the whole
+sign-off::
+
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       22 of 22 items passed
+    PASS  goals        14 of 14 items passed
+    PASS  faults       3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS nulling_engine_eco4: 31 passed; not applicable: antenna, rebuilt, levels
+
+The final DEFs of releases 1.0, 1.1, 1.2 and 1.3 were ab56d4bb, 9389a07c,
+ce3d5d99 and 81f888dd, as in runs R16 to R18, and release 1.4's was
+8ac6a92a, as in R20. Every figure of its report equals R20's but the RTL
+simulation time (8.3 s against 11.9 s). Every own check passed in the same
+run, among them ``make spare-reach`` (largest 28.84 um), ``make start-nets``
+(no start net changed), the proof of the final netlist, the scan chains,
+the clock reports and the SDC comparison of both releases' views. The
+commits after 29b2e8f add records and documents and change only the CI
+target of the Makefile.

@@ -60,4 +60,6 @@ R17   8de1c1f   SIGNOFF PASS, release   +19.3   0      +11.8  n/a      0     31,
 R19   2432d15   spares, trials          +19.0   0      +11.8  n/a      0     31,627     53.9   ``r19_spares.rst``
 R20   15dd977   SIGNOFF PASS, spares    +19.1   0      +11.8  n/a      0     31,627     53.9   ``r19_spares.rst``
                 record, 1.4
+R21   29b2e8f   SIGNOFF PASS, release   +19.1   0      +11.8  n/a      0     31,627     53.9   ``r19_spares.rst``
+                1.4
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================

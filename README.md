@@ -34,7 +34,7 @@ piece.
 The targets of the specification and of release 1.4 and the measured results
 are given below. The figures come from record run R20 (`make signoff
 SIGNOFF_OPTIONS=--record` at commit 15dd977) unless the last column says
-otherwise.
+otherwise, and release run R21 at commit 29b2e8f gave the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -77,13 +77,20 @@ leakage at 100 C is not known.
 
 ## Release 1.4
 
-**Record run passed; release run R21 pending at the time of writing.**
-Record run R20 (`make signoff SIGNOFF_OPTIONS=--record` at commit 15dd977,
-in the development build) gave SIGNOFF PASS with 30 checks passed, `frozen`
-passing (22 of 22), the goals passing (14 of 14) and the three planted
-faults caught, and every own check passed in the same run. It wrote the 16
-figures of the release 1.4 configuration to `runs/signoff.csv`. The record
-is `runs/r19_spares.rst`.
+**Signed off and released.** Release run R21 (`make signoff
+SIGNOFF_OPTIONS=--release` in a fresh clone with an empty build folder at
+commit 29b2e8f, 83 minutes) gave SIGNOFF PASS with the release bars applied,
+31 checks passed, `frozen` passing (22 of 22), `record` passing (18 of 18),
+the goals passing (14 of 14) and the three planted faults caught, and every
+own check passed in the same run. It rebuilt releases 1.0 to 1.3 with their
+known final DEFs (ab56d4bb, 9389a07c, ce3d5d99, 81f888dd), and its final DEF
+(8ac6a92a) and every figure but the RTL simulation time equal those of
+record run R20. The commits after 29b2e8f add records and documents and
+change only the CI target. Record run R20 (`make signoff
+SIGNOFF_OPTIONS=--record` at commit 15dd977, in the development build) gave
+SIGNOFF PASS with 30 checks passed and wrote the 16 figures of the release
+1.4 configuration to `runs/signoff.csv`. Both are recorded in
+`runs/r19_spares.rst`. CI passed at commit c6b25e3 in 9.4 minutes.
 
 Release 1.4 adds spare cells to the signed-off layout of release 1.3, so that
 the next functional fix can be made in metal alone and a chip that has taken
