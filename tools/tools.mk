@@ -37,6 +37,7 @@ SIM_RUN       = $(SIM) sim
 EQUIV         = eqcheck
 EQUIV_RUN     = tools/equiv.sh
 ECO_POINTS_RUN = tools/eco_points.sh
+ECO_DIFF_RUN   = tools/eco_diff.sh
 export EQUIV_BUDGET_S ?= 1500
 
 # ----------------------------------------------------------------------------
