@@ -1507,3 +1507,199 @@ condition (``make leakage``): 0.247 uW at TT and 2.740 uW at SS, 0.23% and
 The spare registers are not on the tree, so the routed clock report must
 give the same insertion and skew at SS before and after the stage, within
 0.5 ps. The report leaves the spare registers out and says how many it left.
+
+15. Metal-only fix of release 1.5
+=================================
+
+15.1 Change
+-----------
+
+Release 1.5 keeps an event that meets its clear. A write of CLEAR_DISCARDED
+whose response edge meets a burst discard leaves STATUS.DISCARDED at 1, and a
+drop counter whose clear meets a drop reads 1 (interface datasheet, sections
+7.2 and 8). The fix is made on release 1.4's routed layout with its spare
+cells, so that only metal and via layers change. No cell is added, removed,
+moved or resized, and the fill stays as it is.
+
+15.2 Logic difference
+---------------------
+
+The equivalence tool compares release 1.4's final netlist with the
+synthesis of the new RTL, registers paired by name, clock gates read as
+enables and ``scan_en`` held at 0 (``make eco-points``). Spare cells, taps,
+fill and the scan outputs are taken out of the final netlist first. Of
+52,914 compare points, exactly four differ, each the next state of one
+register of the capture buffer. Each differs only when its clear, its event
+and no core reset meet, and the new next state is then 1.
+
+=========================================== ========================================== ======================
+Register                                    Release 1.4 next state (clock enabled)     Differs when
+=========================================== ========================================== ======================
+``u_capture_buffer.dropped_pilots[0]``      ``!(reset_core | clear_surplus) & !q``     ``clear_surplus & pilot_surplus & !reset_core``
+``u_capture_buffer.early_pilots[0]``        ``!(reset_core | clear_early) & !q``       ``clear_early & pilot_early & !reset_core``
+``u_capture_buffer.disabled_pilots[0]``     ``!(reset_core | clear_disabled) & !q``    ``clear_disabled & pilot_disabled & !reset_core``
+``u_capture_buffer.burst_discarded``        ``!reset_core & !clear_discarded &         ``clear_discarded & discard_now & !reset_core``
+                                            (discard_now | q)``
+=========================================== ========================================== ======================
+
+The other bits of the counters do not change, since a clear sets them to 0
+in both releases. The clock gates of the counters already open on a clear,
+so no enable changes. Every fix therefore has the form ``D = D14 | (clear &
+event & !reset_core)``, where ``D14`` is the release 1.4 net at the
+register's D pin, which stays as it is and is moved to an input of the fix.
+
+15.3 Gates of the fix
+---------------------
+
+The fixes take cells of two clusters. Cluster 027 (centre 291.0 um, 59.4 um)
+lies 15 to 22 um from three of the registers and cluster 030 (311.9 um,
+44.8 um) 17 um from ``early_pilots[0]``. Each fix is built from the kinds
+that its cluster still has free, so that a third cluster is not opened. The
+table gives every used spare, the nets on its inputs and the Manhattan
+distance from each start net's driver to the cluster. The fix table
+``flow/metal_eco.tsv`` holds the same connections and is read by the stage.
+
+================== ==================== ================================================== =========
+Register           Spare (cluster 0NN)  Inputs                                             Driver
+                                                                                           distance
+================== ==================== ================================================== =========
+dropped_pilots[0]  027 ``nor2_r_0``     A ``!clear_surplus`` (QN), B ``reset_core``        15.5, 11.2 um
+                                        (``net3841``)
+\                  027 ``and2_r_0``     A ``_032339_`` (valid & enable & !quiet),           11.7, 20.4 um
+                                        B ``_016955_`` (``count_now[4]``)
+\                  027 ``ao21_r_0``     A1 NOR2, A2 AND2, B ``D14`` (``_032848_``);        16.0 um
+                                        drives D
+disabled_pilots[0] 027 ``inv_r_0``      A ``!clear_disabled`` (QN)                          15.1 um
+\                  027 ``oa211_r_0``    A1, A2 INV, B ``!reset_core`` (QN), C               8.2, 19.6 um
+                                        ``!capture_enable`` (QN)
+\                  027 ``ao22_r_0``     A1 OA211, A2 ``pilot_valid_q`` (``_021950_``),      12.2, 16.4 um
+                                        B1 ``D14`` (``_032863_``), B2 stays high; drives D
+burst_discarded    027 ``inv_r_1``      A ``!clear_discarded`` (QN)                         21.0 um
+\                  027 ``and2_l_0``     A INV, B ``discard_now`` (``_045916_``)             24.9 um
+\                  027 ``nand2_r_0``    A AND2, B ``!reset_core`` (QN)                      7.8 um
+\                  027 ``inv_l_0``      A NAND2                                             
+\                  027 ``or2_r_0``      A ``D14`` (``_054996_``), B INV; drives D           22.5 um
+early_pilots[0]    030 ``nor2_r_0``     A ``!clear_early`` (QN), B ``reset_core``           25.5, 32.3 um
+                                        (``net3841``)
+\                  030 ``ao21_r_0``     A1 NOR2, A2 ``pilot_early`` (``_032340_``),         24.5, 14.2 um
+                                        B ``D14`` (``_032831_``); drives D
+================== ==================== ================================================== =========
+
+The clears, ``reset_core``, ``capture_enable`` and ``D14`` are found by the
+registers' RTL names (QN and D pins). The event terms and ``reset_core``
+itself have no register of their own. They are named by their nets in
+release 1.4's netlist, and the final proof against the RTL shows that each
+carries the function given. ``reset_core`` is the inverter on the reset
+register's QN. ``pilot_disabled`` is built from its two terms, and
+``pilot_surplus`` from the AND3 of the valid, enable and quiet terms and
+``count_now[4]``. No start cell loses its last load, since each ``D14``
+net now drives the fix.
+
+15.4 Timing
+-----------
+
+The slack at the four D pins in release 1.4, on its final layout as the
+sign-off extracts it, is given below. The fix adds at most five gates and
+two wires of up to 33 um on a path. By the pitch table of section 14.4, a
+gate and 30 um of wire take about 66 ps at SS, so the longest path of the
+fix (clear register, five gates of cluster 027, the wire back to
+``burst_discarded``) takes about 250 ps, against 226.7 ps of slack on that
+register's present worst path and 909 ps of period. A path from a clear
+register starts at a register beside the block's configuration port and ends
+in the capture buffer within 50 um, so it is far from the setup floor of
+19.1 ps. Every path through the fix is longer than the one that it
+replaces, so hold slack at these pins can only grow, and no delay cell is
+needed. The tapped nets gain one or two loads and are rerouted, so the
+paths that they already drive are timed again after the stage; the stage
+report and the sign-off judge them.
+
+=================================== =============== ==============
+Endpoint (D pin)                    Setup at SS     Hold at FF
+=================================== =============== ==============
+``dropped_pilots[0]``               412.9 ps        55.8 ps
+``disabled_pilots[0]``              413.7 ps        58.2 ps
+``early_pilots[0]``                 406.5 ps        57.8 ps
+``burst_discarded``                 226.7 ps        43.8 ps
+=================================== =============== ==============
+
+15.5 Layers and changed nets
+----------------------------
+
+The changed nets are routed on M2 to M6, as the start nets that they
+replace were (two of the tapped nets, ``_009966_`` and ``_032339_``, reach
+M6). Their V1 vias land on M1 pins, and the router's pin access patches
+on M1 change with them. The fix therefore writes M1 to M6 and V1 to V5,
+and holds M7 to M9, V0 and V6 to V9. The nets that change are listed in
+``flow/metal_eco_nets.tsv``:
+
+- 13 new nets, the outputs of the 13 used spares;
+- 12 tapped start nets, which gain the fix's inputs (the four clears' QN,
+  ``reset_core`` and its QN, ``capture_enable``'s QN, ``pilot_valid_q``,
+  the valid, enable and quiet AND3, ``count_now[4]``, ``pilot_early`` and
+  ``discard_now``);
+- the four ``D14`` nets, which move from the D pins to the fix;
+- the four tie nets of clusters 027 and 030, whose inputs move off.
+
+These 33 nets are the ``nets_rerouted`` goal. Each changed start net loses
+its wire and is routed whole again.
+
+15.6 Stage
+----------
+
+``flow/metal_eco.tcl`` reads release 1.4's final database and the fix
+table, resolves every source before the first edit, checks that each spare
+input is on its cluster's tie net and each spare output open, moves the
+pins, and removes the wires of the changed nets. The changed nets are then
+routed in a scratch session (``flow/metal_eco_routes.tcl``) as the tie nets
+of release 1.4 were: every other net within 5 um of a changed net's pins is
+turned into blockages of its shapes and every other net is made special.
+Their wires are copied into the edited database (``flow/metal_eco_wires.tcl``),
+and the stage is timed on its DEF as the sign-off extracts it. ``make
+start-nets`` shows that the listed nets, and only they, changed.
+
+15.7 Sign-off targets
+---------------------
+
+The configuration ``nulling_engine_eco5`` keeps the limits of release 1.4.
+Its frozen items are the ports, pins, pin order, outline, placement, base
+layers and clock tree, and the layers M7 to M9, V0 and V6 to V9. Its goals
+are listed below.
+
+=========================== =============== =========================================
+Figure                      Bound           Derivation
+=========================== =============== =========================================
+``cells_added``             0
+``cells_removed``           0
+``cells_moved``             0
+``cells_resized``           0
+``nets_rerouted``           33 exactly      section 15.5
+``setup_slack_func_SS_ns``  at least 0.015  release 1.4's bar
+``hold_slack_ns``           at least        release 1.4's floor
+                            0.011665
+``power_mw``                at most 159.51  release 1.4's bound, unless the fix's
+                                            own switching derives a higher one
+                                            (section 15.8)
+=========================== =============== =========================================
+
+15.8 Power of the fix
+---------------------
+
+The fix adds 13 switching cells and about 400 um of wire on the changed
+nets. Every tapped net but the clears toggles with the pilot stream. A bound
+on its own switching power at TT takes every changed net at one transition
+a cycle with the wire capacitance of section 14.4 (0.173 fF/um) and the
+cells' input pins: about 75 fF, so 0.5 x 75 fF x (0.7 V)^2 x 1.1 GHz =
+0.020 mW, and the cells' internal energy at most as much again. Release
+1.4's 159.508 mW plus 0.040 mW rounds up to 159.55 mW. The goal stays at
+159.51 mW unless the measured power of the fixed layout exceeds it, in
+which case it is raised to the figure measured, rounded up to the next
+0.01 mW, and never above 159.55 mW.
+
+15.9 Reach after the fix
+------------------------
+
+Clusters 027 and 030 are no longer complete. Every register and clock gate
+whose nearest complete cluster is then beyond 30 um is listed with its
+distance and the reason in ``flow/spare_far.tsv``, and ``make spare-reach``
+gives, for each register of the capture buffer, the distance to the nearest
+unused spare of each kind.
