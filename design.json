@@ -44,12 +44,12 @@
       "+test=workload",
       "+test=reset",
       "+test=empty_history +then=close_after_quiet",
-      "+test=partial_burst",
+      "+test=partial_burst +then=control_clear",
       "+test=quiet_time",
       "+test=zero_and_silent +then=forget_extremes",
       "+test=flush",
-      "+test=strobe_race",
-      "+test=counters",
+      "+test=strobe_race +then=history_deadline",
+      "+test=counters +then=clear_collision",
       "+test=factor_window",
       "+test=gap_wrap",
       "+test=held_strobe +then=strobe_reset"

@@ -150,3 +150,37 @@ DC5  A strobe held high. Every edge that sampled    major     Release 1.2 takes 
      edges could load a second weight word over a             switch.                                  across and raised at the
      waiting one in the flush unit.                                                                    reset release)
 ==== ============================================== ========= ======================================== ==============================
+
+4. Review of release 1.4
+========================
+
+The interface datasheet, RTL and testbench of release 1.4 were reviewed
+against the requirements for functional faults that a few gates can fix. The
+PE arithmetic, the scheduler's job pipeline and INTERNAL_PES = 2 were not
+traced. Section numbers in this table refer to the Nulling engine interface
+datasheet.
+
+==== ============================================== ========= ======================================== ==============================
+Id   Failing case                                   Severity  Fix                                      Covered by
+==== ============================================== ========= ======================================== ==============================
+RV1  A CLEAR_DISCARDED write whose response edge    moderate  An event that meets its clear is kept,   clear_collision, run after
+     meets a burst discard at its gap close. The              so DISCARDED reads 1 and a counter       counters (each clear against
+     clear wins, so STATUS.DISCARDED reads 0                  reads 1 (sections 7.2 and 8). Release    its event at one edge, alone
+     though the burst closed with no re-estimate,             1.5 changes the capture buffer.          and among drops on every edge
+     and software keeps the old weights without                                                        from W-2 to W+2, and
+     knowing. The three drop counters lose a drop                                                      discards one edge either
+     the same way, and the collision table gave no                                                     side). Fails on releases 1.0
+     outcome for DISCARDED.                                                                            to 1.4 (tb/pending).
+RV2  A HISTORY_DATA read of an H0 word whose        low       The datasheet gives L+11 (section 6.4).  history_deadline, run after
+     header is transferred at edge L, with strobes            Letting the read pass the flush write    strobe_race (eight reads
+     taken at L-1, L+4 and L+6 and a flush write to           would break the two-cycle bound on       placed 2 to 9 edges before H0
+     H0 falling due after L+2. H0 is busy on four             flush writes. No RTL change.             flush writes, each response
+     cycles in a row, and the header comes after                                                       edge printed). Three reach
+     edge L+11, where the datasheet said L+10.                                                         L+11 and fail with
+                                                                                                       +history_response=10.
+RV3  A write of a clear bit alone to CONTROL        note      One sentence in section 7.2.             control_clear, run after
+     (0x100) also writes CAPTURE_ENABLE as 0 and                                                       partial_burst (each clear bit
+     stops capture. This follows the register                                                          alone stops capture, and a
+     table, but the datasheet did not warn of it.                                                      read-modify-write that keeps
+                                                                                                       bit 0 keeps it on)
+==== ============================================== ========= ======================================== ==============================

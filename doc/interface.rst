@@ -323,13 +323,19 @@ while the return link is ready.
 Access                        Response header presented after edge
 ============================= ================================================
 Register read or write, error L+2
-HISTORY_DATA                  L+10
+HISTORY_DATA                  L+11
 FACTOR_DATA                   L+12 while STATUS.BUSY is low, otherwise after
                               the end of the re-estimate
 ============================= ================================================
 
 A read response's data word follows its header on the next cycle at which the
 return link is ready.
+
+The datasheets of releases 1.0 to 1.4 gave L+10 for HISTORY_DATA, for the
+same engine. L+11 is reached when restores and a flush write hold the read's
+history bank for four cycles in a row, for example under strobes taken at
+edges L-1, L+4 and L+6 with a flush write to that bank falling due between
+them (section 8).
 
 7. Register map
 ===============
@@ -371,8 +377,14 @@ the last history write of the re-estimate.
 -----------
 
 The fields of CONTROL are given below. A clear bit acts when 1 is written and
-always reads as 0. When a clear and a dropped snapshot meet in one cycle the
-counter reads 0 afterwards.
+always reads as 0. An event that meets its clear is kept, so the counter or
+DISCARDED reads 1 afterwards (section 8). Release 1.5 changed this. In
+releases 1.0 to 1.4 the clear won, so the snapshot was not counted and the
+discard left DISCARDED at 0.
+
+Every write to CONTROL also sets CAPTURE_ENABLE from bit 0, so a write of a
+clear bit alone (0x100, for example) stops capture, and a clear that must
+leave capture running is written with bit 0 set.
 
 ===== ================= ===== ======================================================
 Bit   Field             Reset Meaning
@@ -508,8 +520,19 @@ written before a data read         that executes the read, so packets in order g
 Flush overflow in a subband        No history write. The old word and valid bit stay, and the
                                    subband is set in OVERFLOW_MASK.
 Burst that never completes         Closes after BURST_GAP cycles without a snapshot (section 4.1).
-Counter clear and drop in one      The counter is cleared and the drop is not counted.
-cycle
+CLEAR_SURPLUS and a surplus        When the CONTROL write's response is presented after edge W, the
+snapshot at one edge               snapshots sampled up to edge W-1 are cleared. A surplus snapshot
+                                   sampled at edge W meets the clear and is kept, so SURPLUS_DROPS
+                                   reads 1, and snapshots from edge W+1 on are added to it.
+CLEAR_EARLY and an early snapshot  As for CLEAR_SURPLUS. An early snapshot sampled at edge W is kept
+at one edge                        and EARLY_DROPS reads 1.
+CLEAR_DISABLED and a disabled      As for CLEAR_SURPLUS. A snapshot sampled at edge W while
+snapshot at one edge               CAPTURE_ENABLE is 0 is kept and DISABLED_DROPS reads 1.
+CLEAR_DISCARDED and a discard at   When the CONTROL write's response is presented after edge W, a
+one edge                           discard whose last idle edge (e+BURST_GAP in section 4.1) is W-1
+                                   or earlier is cleared. A burst discarded with edge W as its last
+                                   idle edge, so with its last snapshot sampled at edge
+                                   W-BURST_GAP, is kept and DISCARDED reads 1.
 ================================== ==================================================================
 
 9. Measured figures

@@ -25,7 +25,6 @@ module nulling_engine_tb;
   localparam int RESTORE_LIMIT     = 5;
   localparam int RESTORE_DELAY     = 3;
   localparam int REGISTER_RESPONSE = 2;
-  localparam int HISTORY_RESPONSE  = 10;
   localparam int FACTOR_RESPONSE   = 12;
   localparam int LINK_TIMEOUT      = 30000;
 
@@ -682,6 +681,10 @@ module nulling_engine_tb;
   bit          link_backpressure = '0;
   int unsigned link_tag          = '0;
 
+  // Latest edge after L that presents the header of a HISTORY_DATA read
+  // (interface datasheet, section 6.4), set by +history_response=N
+  int          history_response  = 11;
+
   task automatic link_acquire();
     while (link_busy) begin
       @(negedge clk);
@@ -766,7 +769,7 @@ module nulling_engine_tb;
     end
     deadline = last_edge + REGISTER_RESPONSE;
     if (link_go_command == COMMAND_READ && link_go_address == ADDR_HISTORY_DATA) begin
-      deadline = last_edge + HISTORY_RESPONSE;
+      deadline = last_edge + history_response;
     end else if (link_go_command == COMMAND_READ && link_go_address == ADDR_FACTOR_DATA) begin
       deadline = last_edge + FACTOR_RESPONSE;
     end
@@ -1359,24 +1362,86 @@ module nulling_engine_tb;
     end
   endtask
 
+  // Response delay of a write, from the edge L that transfers its data word
+  // to the edge W after which its response is presented, measured once by
+  // a write of the given value so that later writes can be placed at W
+  int unsigned write_delay = 0;
+
+  task automatic measure_write_delay(input logic [7:0] address, input logic [31:0] value);
+    int unsigned data_edge;
+    int unsigned written_edge;
+    timed_write(address, value, -1, 0, data_edge, written_edge);
+    write_delay = written_edge - data_edge;
+    if (written_edge == 0 || write_delay < 1 || write_delay > REGISTER_RESPONSE) begin
+      fail($sformatf("write to register %h answered after edge L+%0d", address, int'(written_edge - data_edge)));
+      write_delay = 0;
+    end
+  endtask
+
+  // Write whose data word is transferred at edge W minus the measured delay,
+  // so that its response is presented after edge W
+  task automatic write_at(input logic [7:0] address, input logic [31:0] value, input int unsigned write_edge);
+    logic [31:0] header;
+    int unsigned header_edge;
+    int unsigned data_edge;
+    link_acquire();
+    while (edge_count + 24 < write_edge - write_delay) begin
+      @(negedge clk);
+    end
+    link_tag      = (link_tag + 1) % 256;
+    cfg_expecting = 1'b1;
+    link_send({2'(COMMAND_WRITE), 14'(random_word()), 8'(link_tag), address}, header_edge);
+    while (cfg_in_ready !== 1'b1 || edge_count + 1 < write_edge - write_delay) begin
+      @(negedge clk);
+    end
+    if (edge_count + 1 != write_edge - write_delay) begin
+      fail($sformatf("data word of register %h for edge %0d came %0d edges late", address, write_edge - write_delay,
+                     edge_count + 1 - (write_edge - write_delay)));
+    end
+    response_edge = 0;
+    cfg_in_valid  = 1'b1;
+    cfg_in_data   = value;
+    data_edge     = edge_count + 1;
+    @(negedge clk);
+    cfg_in_valid = 1'b0;
+    cfg_in_data  = random_word();
+    link_receive(data_edge + REGISTER_RESPONSE, 1'b1, header);
+    cfg_expecting = 1'b0;
+    link_busy     = 1'b0;
+    if (header[31:30] !== 2'(RESPONSE_WRITTEN) || header[19:0] !== {4'b0, 8'(link_tag), address}) begin
+      fail($sformatf("write of %h to register %h answered %h", value, address, header));
+    end
+    if (response_edge != write_edge) begin
+      fail($sformatf("write of %h to register %h answered after edge %0d, planned %0d", value, address,
+                     response_edge, write_edge));
+    end
+  endtask
+
+  function automatic string edge_name(input int offset);
+    if (offset == 0) begin
+      return "W";
+    end
+    return $sformatf("W%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+  endfunction
+
   // The clear of a CONTROL write applies at the edge W that presents the
-  // response. A drop sampled up to W is cleared, the one sampled at W
-  // included, and a drop sampled at W+1 counts.
+  // response. A drop sampled at W-1 is cleared and one sampled at W+1
+  // counts. The drop sampled at W meets the clear, which clear_collision
+  // checks (interface datasheet, section 8).
   task automatic check_clear_meets_drop(input logic [7:0] counter, input logic [31:0] control, input logic [31:0] clear,
                                         input int subband, input string name);
     int unsigned data_edge;
     int unsigned written_edge;
     int          delay;
     int unsigned sample_edge;
-    string       drop_edge;
     timed_write(ADDR_CONTROL, control, -1, subband, data_edge, written_edge);
     delay = int'(written_edge - data_edge);
     if (written_edge == 0 || delay < 1 || delay > REGISTER_RESPONSE) begin
       fail($sformatf("CONTROL write answered after edge L+%0d", delay));
       return;
     end
-    $display("clear of %s: response after edge L+%0d, drops sampled at W-1, W and W+1", name, delay);
-    for (int offset = -1; offset <= 1; offset++) begin
+    $display("clear of %s: response after edge L+%0d, drops sampled at W-1 and W+1", name, delay);
+    for (int offset = -1; offset <= 1; offset += 2) begin
       drive_pilot(subband, random_wide(), sample_edge);
       pilot_idle(2);
       timed_write(ADDR_CONTROL, control | clear, delay + offset, subband, data_edge, written_edge);
@@ -1384,15 +1449,8 @@ module nulling_engine_tb;
         fail($sformatf("CONTROL write answered after edge L+%0d, L+%0d before", written_edge - data_edge, delay));
       end
       pilot_idle(2);
-      if (offset < 0) begin
-        drop_edge = "W-1";
-      end else if (offset > 0) begin
-        drop_edge = "W+1";
-      end else begin
-        drop_edge = "W";
-      end
       register_expect(counter, offset > 0 ? 32'd1 : 32'd0, '1,
-                      $sformatf("%s after a clear at W with a drop sampled at %s", name, drop_edge));
+                      $sformatf("%s after a clear at W with a drop sampled at %s", name, edge_name(offset)));
     end
   endtask
 
@@ -2000,8 +2058,9 @@ module nulling_engine_tb;
     strobe_and_check(5);
   endtask
 
-  // Drop counters: a clear against a drop in one cycle for each counter, and
-  // EARLY_DROPS counted up to its top through the quiet times of four bursts
+  // Drop counters: a clear against a drop one edge before and one edge after
+  // it for each counter, and EARLY_DROPS counted up to its top through the
+  // quiet times of four bursts
   task automatic run_counters();
     logic [31:0] subband_nine;
     int          early;
@@ -2253,41 +2312,15 @@ module nulling_engine_tb;
   // bench keeps edge W+1 idle, since a snapshot there would restart the gap
   // count. (Were the new value already judged at edge W, the close would
   // fire at W and the probe would meet the same outcome.)
-  int unsigned gap_write_delay = 0;
 
-  // Write of BURST_GAP whose data word is transferred at edge W minus the
-  // response delay measured at the start, so that it applies at edge W, and
-  // the probe of the given subband sampled at edge W + probe_offset
+  // Write of BURST_GAP that applies at edge W, and the probe of the given
+  // subband sampled at edge W + probe_offset
   task automatic gap_write_at(input logic [31:0] gap, input int unsigned write_edge, input int probe_offset,
                               input int probe_subband);
-    logic [31:0] header;
-    int unsigned header_edge;
-    int unsigned data_edge;
     int unsigned probe_edge;
-    link_acquire();
-    while (edge_count + 24 < write_edge - gap_write_delay) begin
-      @(negedge clk);
-    end
-    link_tag      = (link_tag + 1) % 256;
-    cfg_expecting = 1'b1;
-    link_send({2'(COMMAND_WRITE), 14'(random_word()), 8'(link_tag), ADDR_BURST_GAP}, header_edge);
-    while (cfg_in_ready !== 1'b1 || edge_count + 1 < write_edge - gap_write_delay) begin
-      @(negedge clk);
-    end
-    if (edge_count + 1 != write_edge - gap_write_delay) begin
-      fail($sformatf("BURST_GAP data word for edge %0d came %0d edges late", write_edge - gap_write_delay,
-                     edge_count + 1 - (write_edge - gap_write_delay)));
-    end
-    response_edge = 0;
-    cfg_in_valid  = 1'b1;
-    cfg_in_data   = gap;
-    data_edge     = edge_count + 1;
-    @(negedge clk);
-    cfg_in_valid = 1'b0;
-    cfg_in_data  = random_word();
-    probe_edge   = 0;
+    probe_edge = 0;
     fork
-      link_receive(data_edge + REGISTER_RESPONSE, 1'b1, header);
+      write_at(ADDR_BURST_GAP, gap, write_edge);
       begin
         // drive_pilot waits for the next falling edge itself
         while (edge_count + 2 < write_edge + probe_offset) begin
@@ -2297,15 +2330,9 @@ module nulling_engine_tb;
         pilot_idle(1);
       end
     join
-    cfg_expecting   = 1'b0;
-    link_busy       = 1'b0;
     last_pilot_edge = probe_edge;
-    if (header[31:30] !== 2'(RESPONSE_WRITTEN) || header[19:0] !== {4'b0, 8'(link_tag), ADDR_BURST_GAP}) begin
-      fail($sformatf("write of %h to BURST_GAP answered %h", gap, header));
-    end
-    if (response_edge != write_edge || probe_edge != write_edge + probe_offset) begin
-      fail($sformatf("BURST_GAP write answered after edge %0d and probe sampled at %0d, planned %0d and %0d",
-                     response_edge, probe_edge, write_edge, write_edge + probe_offset));
+    if (probe_edge != write_edge + probe_offset) begin
+      fail($sformatf("probe sampled at edge %0d, planned %0d", probe_edge, write_edge + probe_offset));
     end
   endtask
 
@@ -2400,17 +2427,13 @@ module nulling_engine_tb;
   // 65,536 holds the second and third bursts open: the probe restarts their
   // count and they close BURST_GAP edges after it.
   task automatic run_gap_wrap();
-    int unsigned data_edge;
-    int unsigned written_edge;
     watchdog_edges = 275000;
     start_up();
     load_burst(0, "random_b2_099", 0);
 
     // Response delay of a write, used to place the four writes
-    timed_write(ADDR_BURST_GAP, '0, -1, 0, data_edge, written_edge);
-    gap_write_delay = written_edge - data_edge;
-    if (written_edge == 0 || gap_write_delay < 1 || gap_write_delay > REGISTER_RESPONSE) begin
-      fail($sformatf("BURST_GAP write answered after edge L+%0d", int'(written_edge - data_edge)));
+    measure_write_delay(ADDR_BURST_GAP, '0);
+    if (write_delay == 0) begin
       return;
     end
 
@@ -2624,6 +2647,312 @@ module nulling_engine_tb;
   endtask
 
   // ==========================================================================
+  // Clears meeting their events
+  // ==========================================================================
+
+  // A CONTROL write whose response is presented after edge W clears what
+  // was counted before it. A drop sampled at edge W, or a discard whose gap
+  // close has W as its last idle edge, meets the clear and is kept
+  // (interface datasheet, sections 7.2 and 8).
+  localparam int DISCARD_GAP = 32;
+
+  // Pilots of one subband (random ones for -1) sampled at every edge from
+  // first_edge to last_edge
+  task automatic pilots_at(input int unsigned first_edge, input int unsigned last_edge, input int subband);
+    int unsigned sample_edge;
+    while (edge_count + 2 < first_edge) begin
+      @(negedge clk);
+    end
+    if (edge_count + 2 > first_edge) begin
+      fail($sformatf("pilots for edge %0d came too late", first_edge));
+    end
+    for (int unsigned next = first_edge; next <= last_edge; next++) begin
+      drive_pilot(subband < 0 ? random_range(0, SUBBANDS - 1) : subband, random_wide(), sample_edge);
+      last_pilot_edge = sample_edge;
+    end
+    pilot_idle(1);
+  endtask
+
+  // Two drops well before the clear, so that it has a count to clear, then
+  // the clear at W with drops sampled at every edge from W+first to W+last.
+  // The count afterwards is that of the drops sampled at W or later.
+  task automatic clear_meets_drops(input logic [7:0] counter, input logic [31:0] control, input logic [31:0] clear,
+                                   input int subband, input int first, input int last, input string name);
+    int unsigned write_edge;
+    int          expected;
+    string       edges;
+    drive_drops(2, subband);
+    write_edge = edge_count + 40;
+    fork
+      write_at(ADDR_CONTROL, control | clear, write_edge);
+      pilots_at(write_edge + first, write_edge + last, subband);
+    join
+    pilot_idle(2);
+    expected = 0;
+    for (int offset = first; offset <= last; offset++) begin
+      expected += offset >= 0;
+    end
+    edges = first == last ? edge_name(first) : $sformatf("%s to %s", edge_name(first), edge_name(last));
+    $display("clear_collision: %s cleared at W = %0d, drops sampled at %s", name, write_edge, edges);
+    register_expect(counter, 32'(expected), '1, $sformatf("%s after a clear at W with drops sampled at %s", name,
+                                                          edges));
+  endtask
+
+  // Three snapshots, none of them completing a subband, end at edge
+  // D - DISCARD_GAP, so that the gap close discards the burst with D =
+  // W + offset as its last idle edge. The snapshot at D+1 opens the next
+  // burst. STATUS is read before that burst is discarded in turn.
+  task automatic clear_meets_discard(input int offset);
+    int unsigned write_edge;
+    int unsigned idle_edge;
+    string       name;
+    write_edge = edge_count + DISCARD_GAP + 40;
+    idle_edge  = write_edge + offset;
+    name       = $sformatf("CLEAR_DISCARDED at W and a discard with last idle edge %s", edge_name(offset));
+    fork
+      write_at(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE | CONTROL_CLEAR_DISCARDED, write_edge);
+      begin
+        pilots_at(idle_edge - DISCARD_GAP - 2, idle_edge - DISCARD_GAP, -1);
+        pilots_at(idle_edge + 1, idle_edge + 1, -1);
+      end
+    join
+    $display("clear_collision: %s, W = %0d", name, write_edge);
+    register_expect(ADDR_STATUS, offset >= 0 ? 32'h0000_0034 : 32'h0000_0014, '1,
+                    $sformatf("STATUS after %s", name));
+    pilot_idle(DISCARD_GAP + 8);
+    register_expect(ADDR_STATUS, 32'h0000_0030, '1, $sformatf("STATUS after the next burst's discard (%s)", name));
+  endtask
+
+  // Each of the four clears meets its event at one edge: DISCARDED with
+  // discards one edge before, at and after W, and each drop counter with a
+  // drop at W alone and with drops on every edge from W-2 to W+2, in an
+  // open burst, in the quiet time of its re-estimate and with capture
+  // disabled. Every result is read back through the configuration link.
+  task automatic run_clear_collision();
+    logic [31:0] full_mask;
+    watchdog_edges = 20000;
+    start_up();
+    load_burst(0, "random_b2_099", 0);
+    measure_write_delay(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE);
+    if (write_delay == 0) begin
+      return;
+    end
+
+    // STATUS.DISCARDED
+    register_write(ADDR_BURST_GAP, 32'(DISCARD_GAP));
+    for (int offset = -1; offset <= 1; offset++) begin
+      clear_meets_discard(offset);
+    end
+    register_write(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE | CONTROL_CLEAR_DISCARDED);
+    register_expect(ADDR_STATUS, 32'h0000_0010, '1, "STATUS after CLEAR_DISCARDED");
+
+    // SURPLUS_DROPS with subbands 9 and 20 full and the burst held open
+    full_mask = (32'd1 << 9) | (32'd1 << 20);
+    register_write(ADDR_BURST_GAP, '0);
+    configure_burst(0, 0);
+    send_subbands(0, full_mask);
+    clear_meets_drops(ADDR_SURPLUS_DROPS, CONTROL_CAPTURE_ENABLE, CONTROL_CLEAR_SURPLUS, 9, 0, 0, "SURPLUS_DROPS");
+    clear_meets_drops(ADDR_SURPLUS_DROPS, CONTROL_CAPTURE_ENABLE, CONTROL_CLEAR_SURPLUS, 20, -2, 2, "SURPLUS_DROPS");
+    register_expect(ADDR_STATUS, 32'h0000_0014, '1, "STATUS with subbands 9 and 20 full");
+
+    // EARLY_DROPS in the quiet time of that burst's re-estimate
+    register_write(ADDR_BURST_GAP, 32'd64);
+    close_burst(0, 0, 1'b1);
+    wait_close();
+    clear_meets_drops(ADDR_EARLY_DROPS, CONTROL_CAPTURE_ENABLE, CONTROL_CLEAR_EARLY, -1, 0, 0, "EARLY_DROPS");
+    clear_meets_drops(ADDR_EARLY_DROPS, CONTROL_CAPTURE_ENABLE, CONTROL_CLEAR_EARLY, -1, -2, 2, "EARLY_DROPS");
+    register_expect(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "STATUS.QUIET after the early drops");
+    finish_estimate(1'b1);
+    check_precoder("burst of subbands 9 and 20");
+
+    // DISABLED_DROPS
+    register_write(ADDR_CONTROL, '0);
+    clear_meets_drops(ADDR_DISABLED_DROPS, '0, CONTROL_CLEAR_DISABLED, 17, 0, 0, "DISABLED_DROPS");
+    clear_meets_drops(ADDR_DISABLED_DROPS, '0, CONTROL_CLEAR_DISABLED, -1, -2, 2, "DISABLED_DROPS");
+    register_write(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE);
+    register_expect(ADDR_STATUS, 32'h0000_0010, '1, "STATUS at the end");
+  endtask
+
+  // ==========================================================================
+  // History read against restores and a flush write
+  // ==========================================================================
+
+  // A HISTORY_DATA read of a word in H0 whose header is transferred at edge
+  // L, while strobes taken at L-1, L+4 and L+6 restore beam 1 and a flush
+  // write to H0 falls due. The read goes last on its bank (interface
+  // datasheet, section 8), and its header must still be presented by edge
+  // L + history_response (section 6.4).
+  int history_delay_max = 0;
+
+  task automatic history_read_at(input int beam, input int subband, input int part, input int unsigned read_edge,
+                                 output int delay);
+    logic [31:0] request;
+    logic [31:0] header;
+    logic [31:0] value;
+    logic [31:0] expected;
+    link_acquire();
+    while (edge_count + 1 < read_edge) begin
+      @(negedge clk);
+    end
+    if (edge_count + 1 > read_edge || cfg_in_ready !== 1'b1) begin
+      fail($sformatf("HISTORY_DATA read header for edge %0d not sent in time", read_edge));
+    end
+    link_tag      = (link_tag + 1) % 256;
+    request       = {2'(COMMAND_READ), 14'(random_word()), 8'(link_tag), ADDR_HISTORY_DATA};
+    cfg_expecting = 1'b1;
+    response_edge = 0;
+    cfg_in_valid  = 1'b1;
+    cfg_in_data   = request;
+    @(negedge clk);
+    cfg_in_valid = 1'b0;
+    cfg_in_data  = random_word();
+    link_receive(0, 1'b0, header);
+    link_receive(0, 1'b0, value);
+    cfg_expecting = 1'b0;
+    link_busy     = 1'b0;
+    delay    = int'(response_edge - read_edge);
+    expected = part == 7 ? 32'b0 : history_word[beam][subband][32*part +: 32];
+    if (header !== {2'(RESPONSE_DATA), 14'b0, 8'(link_tag), ADDR_HISTORY_DATA}) begin
+      fail($sformatf("HISTORY_DATA read answered %h", header));
+    end else if (value !== expected) begin
+      fail($sformatf("HISTORY_DATA beam %0d subband %0d part %0d reads %h, expected %h", beam, subband, part, value,
+                     expected));
+    end
+  endtask
+
+  // One read whose header is transferred at edge read_edge, lead edges
+  // before the undisturbed bank write of the flush word of subband
+  task automatic history_deadline_trial(input int subband, input int lead);
+    int unsigned read_edge;
+    int          read_subband;
+    int          part;
+    int          delay;
+    read_edge    = estimate_last_pilot_edge + flush_place[subband] - lead;
+    read_subband = 4 * random_range(0, SUBBANDS / 4 - 1);
+    part         = random_range(0, 7);
+    if (edge_count + 40 > read_edge) begin
+      fail($sformatf("history_deadline: no time to place the read before the flush write of subband %0d", subband));
+      return;
+    end
+    register_write(ADDR_HISTORY_SELECT, {13'b0, 3'd1, 3'b0, 5'(read_subband), 5'b0, 3'(part)});
+    fork
+      begin
+        strobe_at(read_edge - 1, 1);
+        strobe_at(read_edge + 4, 1);
+        strobe_at(read_edge + 6, 1);
+      end
+      history_read_at(1, read_subband, part, read_edge, delay);
+    join
+    wait_restore();
+    $display("history_deadline: H0 read of subband %0d at L = %0d, flush write of subband %0d due at L+%0d: response after edge L+%0d, bound L+%0d",
+             read_subband, read_edge, subband, lead, delay, history_response);
+    if (delay > history_delay_max) begin
+      history_delay_max = delay;
+    end
+    if (delay < 1 || delay > history_response) begin
+      fail($sformatf("HISTORY_DATA read of H0 beside restores and a flush write: response after edge L+%0d, bound L+%0d",
+                     delay, history_response));
+    end
+  endtask
+
+  // An undisturbed re-estimate of random_b2_099 for beam 1 gives the place
+  // of every flush write. The same burst is then estimated for beam 2 with
+  // one read per H0 word of the flush, each placed so that the flush write
+  // falls due 2 to 9 edges after the read's header. Every flush write is
+  // held to its undisturbed place, and beams 1 and 2 are read back.
+  task automatic run_history_deadline();
+    watchdog_edges = 60000;
+    start_up();
+    load_burst(0, "random_b2_099", 0);
+
+    configure_burst(0, 1);
+    send_burst(0, -1, 0);
+    start_flush_watch(FLUSH_RECORD);
+    close_burst(0, 1, 1'b0);
+    finish_estimate(1'b0);
+    check_flush_complete("undisturbed re-estimate");
+    strobe_and_check(1);
+
+    configure_burst(0, 2);
+    send_burst(0, -1, 0);
+    start_flush_watch(FLUSH_COMPARE);
+    close_burst(0, 2, 1'b0);
+    for (int trial = 0; trial < SUBBANDS / 4; trial++) begin
+      history_deadline_trial(4 * trial, 2 + trial);
+    end
+    finish_estimate(1'b0);
+    check_flush_complete("re-estimate beside history reads");
+    start_flush_watch(FLUSH_OFF);
+    $display("history_deadline: longest response after edge L+%0d, flush writes waited up to %0d cycles",
+             history_delay_max, flush_wait_max);
+    if (flush_wait_max == 0) begin
+      fail("history_deadline: no flush write met a restore");
+    end
+    strobe_and_check(2);
+    strobe_and_check(1);
+  endtask
+
+  // ==========================================================================
+  // Clear bits written alone
+  // ==========================================================================
+
+  // A CONTROL write sets CAPTURE_ENABLE from bit 0 of its data (interface
+  // datasheet, section 7.2). For each clear bit: the bit written alone stops
+  // capture, so the next pilots are disabled drops, and a read-modify-write
+  // of CONTROL with the bit added keeps capture on, so the next pilot opens
+  // or joins a burst.
+  task automatic run_control_clear();
+    logic [31:0] clears [4];
+    logic [31:0] value;
+    logic [31:0] open_status;
+    int unsigned sample_edge;
+    int          disabled;
+    string       name;
+    watchdog_edges = 10000;
+    start_up();
+    clears      = '{CONTROL_CLEAR_SURPLUS, CONTROL_CLEAR_EARLY, CONTROL_CLEAR_DISABLED, CONTROL_CLEAR_DISCARDED};
+    disabled    = 0;
+    open_status = 32'h0000_0010;
+    for (int index = 0; index < 4; index++) begin
+      name = $sformatf("a write of %h alone", clears[index]);
+      register_write(ADDR_CONTROL, clears[index]);
+      register_expect(ADDR_CONTROL, '0, '1, $sformatf("CONTROL after %s", name));
+      if (clears[index] == CONTROL_CLEAR_DISABLED) begin
+        disabled = 0;
+      end
+      for (int pilot = 0; pilot < 2; pilot++) begin
+        drive_pilot(random_range(0, SUBBANDS - 1), random_wide(), sample_edge);
+      end
+      pilot_idle(1);
+      disabled += 2;
+      register_expect(ADDR_DISABLED_DROPS, 32'(disabled), '1, $sformatf("DISABLED_DROPS after pilots following %s", name));
+      register_expect(ADDR_STATUS, open_status, '1, $sformatf("STATUS after pilots following %s", name));
+
+      register_write(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE);
+      name = $sformatf("a read-modify-write adding %h", clears[index]);
+      register_read(ADDR_CONTROL, value);
+      register_write(ADDR_CONTROL, value | clears[index]);
+      register_expect(ADDR_CONTROL, CONTROL_CAPTURE_ENABLE, '1, $sformatf("CONTROL after %s", name));
+      if (clears[index] == CONTROL_CLEAR_DISABLED) begin
+        disabled = 0;
+      end
+      drive_pilot(index, random_wide(), sample_edge);
+      pilot_idle(1);
+      open_status = 32'h0000_0014;
+      register_expect(ADDR_STATUS, open_status, '1, $sformatf("STATUS after a pilot following %s", name));
+      register_expect(ADDR_DISABLED_DROPS, 32'(disabled), '1, $sformatf("DISABLED_DROPS after a pilot following %s",
+                                                                         name));
+    end
+
+    // The burst of four pilots is discarded at a short gap.
+    register_write(ADDR_BURST_GAP, 32'd16);
+    repeat (40) @(negedge clk);
+    register_expect(ADDR_STATUS, 32'h0000_0030, '1, "STATUS after the gap close");
+    register_expect(ADDR_SURPLUS_DROPS, '0, '1, "SURPLUS_DROPS");
+    register_expect(ADDR_EARLY_DROPS, '0, '1, "EARLY_DROPS");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2694,7 +3023,10 @@ module nulling_engine_tb;
     overflow_mask       = '0;
     est_beam_register   = '0;
     traffic_stop        = 1'b0;
-    gap_write_delay     = 0;
+    write_delay         = 0;
+    flush_writes        = 0;
+    flush_wait_max      = 0;
+    history_delay_max   = 0;
     response_edge       = 0;
     update_start_cycles = 0;
     update_start_edge   = 0;
@@ -2717,6 +3049,9 @@ module nulling_engine_tb;
       "gap_wrap":          run_gap_wrap();
       "held_strobe":       run_held_strobe();
       "strobe_reset":      run_strobe_reset();
+      "clear_collision":   run_clear_collision();
+      "history_deadline":  run_history_deadline();
+      "control_clear":     run_control_clear();
       default:             fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -2740,6 +3075,7 @@ module nulling_engine_tb;
     end
     random_start = random_state;
     void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("history_response=%d", history_response));
     run_test(test);
     if ($value$plusargs("then=%s", then_test)) begin
       repeat (200) @(negedge clk);
