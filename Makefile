@@ -16,14 +16,17 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 
 # rtl/ holds the RTL of the newest release. Releases 1.1 and 1.2 are
-# functional ECOs on the final layout of the release before, and release 1.3
-# changes only threshold flavours on release 1.2's, so a release build
+# functional ECOs on the final layout of the release before, release 1.3
+# changes only threshold flavours on release 1.2's, release 1.4 adds spare
+# cells and release 1.5 is a metal-only ECO on them, so a release build
 # starts from the build of its base. The RTL of an older release is made
 # from that of the next one by a reverse patch in eco/ and checked against
-# the checksums kept beside it. Release 1.0 is rebuilt by the frozen flow.
-RELEASE ?= 1.4
+# the checksums kept beside it. Releases 1.2 to 1.4 share one RTL. Release
+# 1.0 is rebuilt by the frozen flow.
+RELEASE ?= 1.5
 
-RELEASE_BUILD_1.4 = $(ROOT_BUILD)
+RELEASE_BUILD_1.5 = $(ROOT_BUILD)
+RELEASE_BUILD_1.4 = $(ROOT_BUILD)/release-1.4
 RELEASE_BUILD_1.3 = $(ROOT_BUILD)/release-1.3
 RELEASE_BUILD_1.2 = $(ROOT_BUILD)/release-1.2
 RELEASE_BUILD_1.1 = $(ROOT_BUILD)/release-1.1
@@ -32,18 +35,24 @@ RELEASE_BUILD_1.0 = $(ROOT_BUILD)/release-1.0
 BUILD ?= $(RELEASE_BUILD_$(RELEASE))
 
 RTL_NAMES     = nulling_pkg.sv $(sort $(filter-out nulling_pkg.sv,$(notdir $(wildcard rtl/*.sv))))
-RTL_DIR_1.4   = rtl
-RTL_DIR_1.3   = rtl
-RTL_DIR_1.2   = rtl
+RTL_DIR_1.5   = rtl
+RTL_DIR_1.4   = $(RELEASE_BUILD_1.4)/rtl
+RTL_DIR_1.3   = $(RTL_DIR_1.4)
+RTL_DIR_1.2   = $(RTL_DIR_1.4)
 RTL_DIR_1.1   = $(RELEASE_BUILD_1.1)/rtl
 RTL_DIR_1.0   = $(RELEASE_BUILD_1.0)/rtl
+RTL_FILES_1.5 = $(addprefix $(RTL_DIR_1.5)/,$(RTL_NAMES))
 RTL_FILES_1.4 = $(addprefix $(RTL_DIR_1.4)/,$(RTL_NAMES))
 RTL_FILES_1.3 = $(addprefix $(RTL_DIR_1.3)/,$(RTL_NAMES))
 RTL_FILES_1.2 = $(addprefix $(RTL_DIR_1.2)/,$(RTL_NAMES))
 RTL_FILES_1.1 = $(addprefix $(RTL_DIR_1.1)/,$(RTL_NAMES))
 RTL_FILES_1.0 = $(addprefix $(RTL_DIR_1.0)/,$(RTL_NAMES))
 
-ifeq ($(RELEASE),1.4)
+ifeq ($(RELEASE),1.5)
+LAYOUT             = metal_eco
+BASE_RELEASE       = 1.4
+SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP)_eco5.toml
+else ifeq ($(RELEASE),1.4)
 LAYOUT             = spares
 BASE_RELEASE       = 1.3
 SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP)_eco4.toml
@@ -67,12 +76,18 @@ else ifeq ($(RELEASE),1.0)
 LAYOUT             = flow
 SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP).toml
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
 endif
 
 RTL_DIR   = $(RTL_DIR_$(RELEASE))
 RTL_FILES = $(RTL_FILES_$(RELEASE))
-DESIGN    = $(if $(filter 1.2 1.3 1.4,$(RELEASE)),design.json,$(BUILD)/design.json)
+DESIGN_1.5 = design.json
+DESIGN_1.4 = $(RELEASE_BUILD_1.4)/design.json
+DESIGN_1.3 = $(DESIGN_1.4)
+DESIGN_1.2 = $(DESIGN_1.4)
+DESIGN_1.1 = $(RELEASE_BUILD_1.1)/design.json
+DESIGN_1.0 = $(RELEASE_BUILD_1.0)/design.json
+DESIGN     = $(DESIGN_$(RELEASE))
 
 export RTL_FILES
 export RTL_INCLUDE     = $(RTL_DIR)
@@ -82,6 +97,9 @@ export SDC_HELPER_DIR  = /opt/signoff
 export THREADS
 
 # Older RTL, one reverse patch at a time
+$(RTL_FILES_1.4) &: $(RTL_FILES_1.5) eco/release-1.4.patch eco/release-1.4.sha256
+	scripts/older_rtl.sh $(RTL_DIR_1.5) $(RTL_DIR_1.4) eco/release-1.4.patch eco/release-1.4.sha256
+
 $(RTL_FILES_1.1) &: $(RTL_FILES_1.2) eco/release-1.1.patch eco/release-1.1.sha256
 	scripts/older_rtl.sh $(RTL_DIR_1.2) $(RTL_DIR_1.1) eco/release-1.1.patch eco/release-1.1.sha256
 
@@ -89,6 +107,9 @@ $(RTL_FILES_1.0) &: $(RTL_FILES_1.1) eco/release-1.0.patch eco/release-1.0.sha25
 	scripts/older_rtl.sh $(RTL_DIR_1.1) $(RTL_DIR_1.0) eco/release-1.0.patch eco/release-1.0.sha256
 
 # The design description of an older release names its RTL copy
+$(RELEASE_BUILD_1.4)/design.json: design.json $(RTL_FILES_1.4)
+	sed 's|"rtl/|"$(RTL_DIR_1.4)/|' $< > $@
+
 $(RELEASE_BUILD_1.1)/design.json: design.json $(RTL_FILES_1.1)
 	sed 's|"rtl/|"$(RTL_DIR_1.1)/|' $< > $@
 
@@ -371,6 +392,83 @@ $(SPARED): $(SPARE_DIR)/inputs.sha | $(NETLIST)
 
 $(SPARE_DIR)/spare_cells.txt: $(SPARED)
 
+endif
+
+ifeq ($(LAYOUT),metal_eco)
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO on the spare cells of the base release's final layout
+# ----------------------------------------------------------------------------
+
+METAL_ECO_DIR = $(BUILD)/metal_eco
+METAL_ECOED   = $(METAL_ECO_DIR)/metal_eco.odb
+
+.PHONY: metal-eco eco-points
+metal-eco: $(METAL_ECOED)
+
+# The registers whose next state differs between the base release's final
+# netlist and this release's synthesis, registers paired by name
+eco-points: $(METAL_ECO_DIR)/points.txt
+
+$(METAL_ECO_DIR)/points.txt: $(BASE_V) $(NETLIST) $(ECO_DIFF_RUN)
+	@mkdir -p $(@D)
+	$(ECO_DIFF_RUN) $(BASE_V) $(NETLIST) $(METAL_ECO_DIR)/points $@
+
+$(METAL_ECO_DIR)/inputs.sha: $(BASE_FINAL) $(METAL_ECO_TABLE) flow/metal_eco.tcl flow/metal_eco_routes.tcl \
+                             flow/metal_eco_wires.tcl flow/extract.tcl flow/stage_report.tcl $(FLOW_COMMON) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(METAL_ECO_SETTINGS))
+
+# Three sessions: the pins are moved and the changed nets' wires removed,
+# the changed nets are routed in a scratch session against the held layout,
+# and their wires are copied into the edited database.
+$(METAL_ECOED): $(METAL_ECO_DIR)/inputs.sha | $(NETLIST)
+	STAGE_DIR=$(METAL_ECO_DIR) INPUT_DB=$(BASE_FINAL) \
+	  $(PNR_RUN) $(PNR_LOG) $(METAL_ECO_DIR)/metal_eco.log flow/metal_eco.tcl
+	STAGE_DIR=$(METAL_ECO_DIR) INPUT_DB=$(METAL_ECO_DIR)/edited.odb METAL_ECO_NETS=$(METAL_ECO_DIR)/changed_nets.txt \
+	  METAL_ECO_WIRES=$(METAL_ECO_DIR)/wires.txt \
+	  $(PNR_RUN) $(PNR_LOG) $(METAL_ECO_DIR)/metal_eco_routes.log flow/metal_eco_routes.tcl
+	STAGE_DIR=$(METAL_ECO_DIR) INPUT_DB=$(METAL_ECO_DIR)/edited.odb METAL_ECO_NETS=$(METAL_ECO_DIR)/changed_nets.txt \
+	  METAL_ECO_WIRES=$(METAL_ECO_DIR)/wires.txt \
+	  $(PNR_RUN) $(PNR_LOG) $(METAL_ECO_DIR)/metal_eco_wires.log flow/metal_eco_wires.tcl
+	$(call extract_spef,$(METAL_ECO_DIR)/metal_eco.def,$(METAL_ECO_DIR)/metal_eco.spef,$(METAL_ECO_DIR)/extract.log)
+	STAGE_DIR=$(METAL_ECO_DIR) INPUT_DB=$@ INPUT_SPEF=$(METAL_ECO_DIR)/metal_eco.spef REPORT_NAME=metal_eco \
+	  $(PNR_RUN) $(PNR_LOG) $(METAL_ECO_DIR)/report.log flow/stage_report.tcl
+
+$(METAL_ECO_DIR)/used_spares.txt $(METAL_ECO_DIR)/changed_nets.txt: $(METAL_ECOED)
+
+$(METAL_ECO_DIR)/net_names.txt: $(METAL_ECO_DIR)/changed_nets.txt
+	cut -f1 $< > $@
+
+# Every GDS layer against the base release's; only the plan's may change
+METAL_ECO_MASKS = M1,M2,M3,M4,M5,M6,V1,V2,V3,V4,V5
+
+.PHONY: mask-changes
+mask-changes: $(CHECK_DIR)/mask_changes.rpt
+
+$(CHECK_DIR)/mask_changes.rpt: $(GDS) $(BASE_BUILD)/final/$(DESIGN_TOP).gds scripts/mask_changes.py
+	@mkdir -p $(@D)
+	python3 scripts/mask_changes.py $(BASE_BUILD)/final/$(DESIGN_TOP).gds $(GDS) --top $(DESIGN_TOP) \
+	  --layer-map $(LAYER_MAP) --allowed $(METAL_ECO_MASKS) --threads $(THREADS) --report $@.new; \
+	  status=$$?; [ $$status -eq 0 ] && mv $@.new $@
+
+# The used spares and the changed wires over the capture buffer
+.PHONY: picture-metal-eco
+picture-metal-eco: $(FINISH_DIR)/$(DESIGN_TOP)_metal_eco.png
+
+$(FINISH_DIR)/$(DESIGN_TOP)_metal_eco.png: $(FINAL) $(METAL_ECO_DIR)/used_spares.txt $(METAL_ECO_DIR)/net_names.txt \
+                                           flow/picture_metal_eco.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINISH_DIR)/$(DESIGN_TOP).def PICTURE=$@ \
+	  ECO_CELLS=$(METAL_ECO_DIR)/used_spares.txt ECO_NETS=$(METAL_ECO_DIR)/net_names.txt \
+	  PICTURE_UNIT=u_capture_buffer PICTURE_MARGIN=5 PICTURE_WIDTH=1600 \
+	  $(OPENROAD) -gui -no_init -exit flow/picture_metal_eco.tcl \
+	  > $(FINISH_DIR)/picture_metal_eco.log 2>&1 || { tail -20 $(FINISH_DIR)/picture_metal_eco.log; exit 1; }
+	@grep '^picture:' $(FINISH_DIR)/picture_metal_eco.log
+
+endif
+
+ifneq ($(filter spares metal_eco,$(LAYOUT)),)
+
 # The base layout's routed clock report; its final SPEF is already the
 # sign-off's extraction.
 $(CHECK_DIR)/clock_base.rpt: $(BASE_FINAL) $(BASE_SPEF) scripts/clock_report.tcl
@@ -387,20 +485,25 @@ spare-reach: $(CHECK_DIR)/spare_reach.rpt
 $(CHECK_DIR)/spare_reach.rpt: $(FINISH_DIR)/$(DESIGN_TOP).def $(SPARE_MIX) $(SPARE_FAR) scripts/spare_reach.py
 	@mkdir -p $(@D)
 	python3 scripts/spare_reach.py $(FINISH_DIR)/$(DESIGN_TOP).def --mix $(SPARE_MIX) --limit-um $(SPARE_REACH) \
-	  --listed $(SPARE_FAR) > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+	  --listed $(SPARE_FAR) --kinds-for u_capture_buffer > $@.new; status=$$?; \
+	  grep -E '^(incomplete|FAIL|PASS)' $@.new | head -40; [ $$status -eq 0 ] && mv $@.new $@
 
-# Every start net keeps its wiring, and every new net is a tie net
+# Every start net keeps its wiring, and every new net is a tie net or one
+# of the listed nets of a metal-only fix
 .PHONY: start-nets
 start-nets: $(CHECK_DIR)/start_nets.rpt
 
-$(CHECK_DIR)/start_nets.rpt: $(BASE_DEF) $(FINISH_DIR)/$(DESIGN_TOP).def scripts/start_nets.py
+START_NET_OPTIONS_spares    = --new spare_
+START_NET_OPTIONS_metal_eco = --listed $(METAL_ECO_LISTED)
+
+$(CHECK_DIR)/start_nets.rpt: $(BASE_DEF) $(FINISH_DIR)/$(DESIGN_TOP).def scripts/start_nets.py $(METAL_ECO_LISTED)
 	@mkdir -p $(@D)
-	python3 scripts/start_nets.py $(BASE_DEF) $(FINISH_DIR)/$(DESIGN_TOP).def --new spare_ > $@.new; \
+	python3 scripts/start_nets.py $(BASE_DEF) $(FINISH_DIR)/$(DESIGN_TOP).def $(START_NET_OPTIONS_$(LAYOUT)) > $@.new; \
 	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 # The flow's slack against the sign-off's at every endpoint within
 # GUARD_WINDOW ps of the worst, on this release's own sign-off run
-GUARD_SIGNOFF ?= $(ROOT_BUILD)/signoff/$(DESIGN_TOP)_eco4
+GUARD_SIGNOFF ?= $(ROOT_BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 GUARD_WINDOW  ?= 40
 
 .PHONY: guard-band
@@ -424,6 +527,7 @@ FINISH_INPUT_flow  = $(ECOED)
 FINISH_INPUT_patch = $(PATCHED)
 FINISH_INPUT_swap  = $(SWAPPED)
 FINISH_INPUT_spares = $(SPARED)
+FINISH_INPUT_metal_eco = $(METAL_ECOED)
 FINISH_INPUT       = $(FINISH_INPUT_$(LAYOUT))
 
 # From release 1.3 on, the final SPEF is extracted again from the DEF as the
@@ -431,10 +535,12 @@ FINISH_INPUT       = $(FINISH_INPUT_$(LAYOUT))
 # coupling capacitances differ from the sign-off's (tools/README.rst).
 EXTRACT_SIGNOFF_1.3 = 1
 EXTRACT_SIGNOFF_1.4 = 1
+EXTRACT_SIGNOFF_1.5 = 1
 EXTRACT_SIGNOFF     = $(or $(EXTRACT_SIGNOFF_$(RELEASE)),0)
 
 # From release 1.4 on, the final stage's own report is timed on that SPEF.
 SIGNOFF_REPORT_1.4 = 1
+SIGNOFF_REPORT_1.5 = 1
 SIGNOFF_REPORT     = $(or $(SIGNOFF_REPORT_$(RELEASE)),0)
 
 # Parasitics of a DEF as the sign-off extracts them: DEF, SPEF and log. The
@@ -468,7 +574,7 @@ picture: $(FINISH_DIR)/$(DESIGN_TOP).png
 $(FINISH_DIR)/$(DESIGN_TOP).png: $(FINAL) flow/picture.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINISH_DIR)/$(DESIGN_TOP).def PICTURE=$@ \
-	  PICTURE_RESOLUTION=0.25 $(OPENROAD) -gui -no_init -exit flow/picture.tcl \
+	  PICTURE_RESOLUTION=0.36 $(OPENROAD) -gui -no_init -exit flow/picture.tcl \
 	  > $(FINISH_DIR)/picture.log 2>&1 || { tail -20 $(FINISH_DIR)/picture.log; exit 1; }
 
 # The ECO picture marks the cells listed in ECO_CELLS, one name a line. Its
@@ -529,7 +635,7 @@ STANDALONE_SDC    = $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP
 VIEW_TABLES       = $(VIEW_DIR)/$(DESIGN_TOP)_pins.csv $(VIEW_DIR)/$(DESIGN_TOP)_macros.csv
 SDC_COMPARE       = $(VIEW_WORK)/sdc_compare.rpt
 
-SPARE_TABLE = $(if $(filter spares,$(LAYOUT)),$(VIEW_DIR)/$(DESIGN_TOP)_spares.csv)
+SPARE_TABLE = $(if $(filter spares metal_eco,$(LAYOUT)),$(VIEW_DIR)/$(DESIGN_TOP)_spares.csv)
 
 VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef \
         $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) \
@@ -544,6 +650,7 @@ SDC_REFERENCE_1.1 = mean
 SDC_REFERENCE_1.2 = register
 SDC_REFERENCE_1.3 = register
 SDC_REFERENCE_1.4 = register
+SDC_REFERENCE_1.5 = register
 SDC_REFERENCE     = $(SDC_REFERENCE_$(RELEASE))
 
 # Releases 1.0 to 1.2 were handed off with the layout session's extraction,
@@ -556,6 +663,7 @@ SPEF_REFERENCE_1.1 = final
 SPEF_REFERENCE_1.2 = final
 SPEF_REFERENCE_1.3 = signoff
 SPEF_REFERENCE_1.4 = signoff
+SPEF_REFERENCE_1.5 = signoff
 SPEF_REFERENCE     = $(SPEF_REFERENCE_$(RELEASE))
 REFERENCE_SPEF     = $(if $(filter signoff,$(SPEF_REFERENCE)),$(VIEW_WORK)/$(DESIGN_TOP)_signoff.spef,$(FINAL_SPEF))
 
@@ -574,7 +682,7 @@ view-changes: $(VIEW_WORK)/view_changes.rpt
 
 $(VIEW_WORK)/view_changes.rpt: base-views $(VIEWS) scripts/view_changes.py
 	python3 scripts/view_changes.py --old $(BASE_VIEWS) --new $(VIEW_DIR) --same $(SAME_VIEWS) \
-	  $(if $(SPARE_TABLE),--added $(notdir $(SPARE_TABLE))) > $@; \
+	  $(if $(filter spares,$(LAYOUT)),--added $(notdir $(SPARE_TABLE))) > $@; \
 	  status=$$?; cat $@; exit $$status
 
 # The netlist, the DEF and the SPEF come from the same stage as the final database.
@@ -795,7 +903,7 @@ $(CHECK_DIR)/leakage.rpt: $(FINISH_DIR)/$(DESIGN_TOP).v $(LEAKAGE_BEFORE) script
 	@mkdir -p $(@D)
 	python3 scripts/leakage_corners.py $(FINISH_DIR)/$(DESIGN_TOP).v --corner SS "$(LIB_SLOW)" \
 	  --corner TT "$(LIB_TYPICAL)" --macro-liberty "$(MACRO_LIBS)" \
-	  $(if $(LEAKAGE_BEFORE),--before $(LEAKAGE_BEFORE)) $(if $(filter spares,$(LAYOUT)),--group 'spare=spare_*') > $@.new; \
+	  $(if $(LEAKAGE_BEFORE),--before $(LEAKAGE_BEFORE)) $(if $(filter spares metal_eco,$(LAYOUT)),--group 'spare=spare_*') > $@.new; \
 	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 equiv: $(PLACED)
@@ -823,6 +931,7 @@ scan-shift: $(PLACED)
 # the final netlist
 LAYOUT_CHECKS_swap   = $(CHECK_DIR)/clock_base.rpt leakage picture-swap
 LAYOUT_CHECKS_spares = $(CHECK_DIR)/clock_base.rpt leakage picture-spares spare-reach start-nets
+LAYOUT_CHECKS_metal_eco = $(CHECK_DIR)/clock_base.rpt leakage picture-metal-eco spare-reach start-nets mask-changes
 LAYOUT_CHECKS        = $(LAYOUT_CHECKS_$(LAYOUT))
 
 own-checks: $(GDS) checks clock-final bus-slack worst-paths utilization equiv-final $(LAYOUT_CHECKS)
@@ -850,20 +959,29 @@ model:
 # ----------------------------------------------------------------------------
 
 # The test command of the repository: function checks of the sign-off on
-# the RTL of the newest release, the benches of releases 1.0 and 1.1 with
-# their listed misses, the frozen flow through placement with its checks,
-# both own simulations and the model.
+# the RTL of the newest release, the benches of releases 1.4, 1.1 and 1.0
+# with their listed misses, the frozen flow through placement with its
+# checks, both own simulations and the model. The summary counts the steps
+# that ran.
+CI_STEPS = "$(MAKE) model" \
+           "signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci" \
+           "$(MAKE) --no-print-directory RELEASE=1.4 rtl" \
+           "signoff run signoff/$(DESIGN_TOP)_eco4.toml --only bench --out $(BUILD)/signoff/ci-release-1.4" \
+           "$(MAKE) --no-print-directory RELEASE=1.1 rtl" \
+           "signoff run signoff/$(DESIGN_TOP)_eco.toml --only bench --out $(BUILD)/signoff/ci-release-1.1" \
+           "$(MAKE) --no-print-directory RELEASE=1.0 rtl" \
+           "signoff run signoff/$(DESIGN_TOP).toml --only bench --out $(BUILD)/signoff/ci-release-1.0" \
+           "RELEASE=1.0 BUILD=$(RELEASE_BUILD_1.0) bash scripts/ci_flow.sh" \
+           "$(MAKE) four-state" \
+           "$(MAKE) --no-print-directory RELEASE=1.0 scan-shift"
+
 ci: rtl
-	$(MAKE) model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) --no-print-directory RELEASE=1.1 rtl
-	signoff run signoff/$(DESIGN_TOP)_eco.toml --only bench --out $(BUILD)/signoff/ci-release-1.1
-	$(MAKE) --no-print-directory RELEASE=1.0 rtl
-	signoff run signoff/$(DESIGN_TOP).toml --only bench --out $(BUILD)/signoff/ci-release-1.0
-	RELEASE=1.0 BUILD=$(RELEASE_BUILD_1.0) bash scripts/ci_flow.sh
-	$(MAKE) four-state
-	$(MAKE) --no-print-directory RELEASE=1.0 scan-shift
-	@echo "ci: 7 passed, 0 failed"
+	@passed=0; for step in $(CI_STEPS); do \
+	  echo "ci: step $$((passed + 1)): $$step"; \
+	  if ! eval "$$step"; then echo "ci: $$passed passed, 1 failed: $$step"; exit 1; fi; \
+	  passed=$$((passed + 1)); \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
 
 # A full rebuild to GDS, the own checks, then the whole sign-off run.
 # SIGNOFF_OPTIONS passes --record or --release to the sign-off.

@@ -1563,37 +1563,47 @@ distance from each start net's driver to the cluster. The fix table
 Register           Spare (cluster 0NN)  Inputs                                             Driver
                                                                                            distance
 ================== ==================== ================================================== =========
-dropped_pilots[0]  027 ``nor2_r_0``     A ``!clear_surplus`` (QN), B ``reset_core``        15.5, 11.2 um
-                                        (``net3841``)
+dropped_pilots[0]  027 ``nor2_r_0``     A ``!clear_surplus`` (QN), B ``reset_core``        15.5, 15.1 um
+                                        (``net3294``)
 \                  027 ``and2_r_0``     A ``_032339_`` (valid & enable & !quiet),           11.7, 20.4 um
                                         B ``_016955_`` (``count_now[4]``)
 \                  027 ``ao21_r_0``     A1 NOR2, A2 AND2, B ``D14`` (``_032848_``);        16.0 um
                                         drives D
 disabled_pilots[0] 027 ``inv_r_0``      A ``!clear_disabled`` (QN)                          15.1 um
-\                  027 ``oa211_r_0``    A1, A2 INV, B ``!reset_core`` (QN), C               8.2, 19.6 um
+\                  027 ``oa211_r_0``    A1, A2 INV, B ``!reset_core`` (``net4083``), C      9.6, 19.6 um
                                         ``!capture_enable`` (QN)
 \                  027 ``ao22_r_0``     A1 OA211, A2 ``pilot_valid_q`` (``_021950_``),      12.2, 16.4 um
                                         B1 ``D14`` (``_032863_``), B2 stays high; drives D
 burst_discarded    027 ``inv_r_1``      A ``!clear_discarded`` (QN)                         21.0 um
-\                  027 ``and2_l_0``     A INV, B ``discard_now`` (``_045916_``)             24.9 um
-\                  027 ``nand2_r_0``    A AND2, B ``!reset_core`` (QN)                      7.8 um
+\                  027 ``and2_l_0``     A INV, B ``discard_now`` (``net7388``)              24.6 um
+\                  027 ``nand2_r_0``    A AND2, B ``!reset_core`` (``net4083``)             9.6 um
 \                  027 ``inv_l_0``      A NAND2                                             
 \                  027 ``or2_r_0``      A ``D14`` (``_054996_``), B INV; drives D           22.5 um
-early_pilots[0]    030 ``nor2_r_0``     A ``!clear_early`` (QN), B ``reset_core``           25.5, 32.3 um
-                                        (``net3841``)
+early_pilots[0]    030 ``nor2_r_0``     A ``!clear_early`` (QN), B ``reset_core``           25.5, 12.3 um
+                                        (``net6328``)
 \                  030 ``ao21_r_0``     A1 NOR2, A2 ``pilot_early`` (``_032340_``),         24.5, 14.2 um
                                         B ``D14`` (``_032831_``); drives D
 ================== ==================== ================================================== =========
 
-The clears, ``reset_core``, ``capture_enable`` and ``D14`` are found by the
-registers' RTL names (QN and D pins). The event terms and ``reset_core``
-itself have no register of their own. They are named by their nets in
-release 1.4's netlist, and the final proof against the RTL shows that each
-carries the function given. ``reset_core`` is the inverter on the reset
-register's QN. ``pilot_disabled`` is built from its two terms, and
-``pilot_surplus`` from the AND3 of the valid, enable and quiet terms and
-``count_now[4]``. No start cell loses its last load, since each ``D14``
-net now drives the fix.
+The clears, ``capture_enable`` and ``D14`` are found by the registers' RTL
+names (QN and D pins). The event terms and the reset have no register of
+their own here. They are named by their nets in release 1.4's netlist, and
+the final proof against the RTL shows that each carries the function given.
+``pilot_disabled`` is built from its two terms, and ``pilot_surplus`` from
+the AND3 of the valid, enable and quiet terms and ``count_now[4]``. No
+start cell loses its last load, since each ``D14`` net now drives the fix.
+
+The reset is taken from leaves of its buffer tree that drive only paths
+with slack, not from its root. In the first trial of the stage (run R22)
+the fixes tapped the reset register's QN and the inverter after it
+(``net3841``). Both lie on the reset tree's path to the scheduler, which had
+28.1 ps of setup slack at SS, and the added loads and wire made it -96.4 ps
+at ``u_scheduler.slot[3]``. The leaves ``net3294`` and ``net6328``
+(``reset_core``) and ``net4083`` (``!reset_core``) have 240.6, 258.7 and
+271.0 ps of setup slack on their own paths in release 1.4. For the same
+reason ``discard_now`` is taken from its buffered copy ``net7388``, which
+drives only ``burst_discarded`` (226.7 ps), and not from the AND3 output
+``_045916_``, whose paths have 51.5 ps.
 
 15.4 Timing
 -----------
@@ -1626,21 +1636,20 @@ Endpoint (D pin)                    Setup at SS     Hold at FF
 ----------------------------
 
 The changed nets are routed on M2 to M6, as the start nets that they
-replace were (two of the tapped nets, ``_009966_`` and ``_032339_``, reach
-M6). Their V1 vias land on M1 pins, and the router's pin access patches
+replace were (the tapped net ``_032339_`` reaches M6). Their V1 vias land on M1 pins, and the router's pin access patches
 on M1 change with them. The fix therefore writes M1 to M6 and V1 to V5,
 and holds M7 to M9, V0 and V6 to V9. The nets that change are listed in
 ``flow/metal_eco_nets.tsv``:
 
 - 13 new nets, the outputs of the 13 used spares;
-- 12 tapped start nets, which gain the fix's inputs (the four clears' QN,
-  ``reset_core`` and its QN, ``capture_enable``'s QN, ``pilot_valid_q``,
-  the valid, enable and quiet AND3, ``count_now[4]``, ``pilot_early`` and
-  ``discard_now``);
+- 13 tapped start nets, which gain the fix's inputs (the four clears' QN,
+  three leaves of the reset tree, ``capture_enable``'s QN,
+  ``pilot_valid_q``, the valid, enable and quiet AND3, ``count_now[4]``,
+  ``pilot_early`` and ``discard_now``);
 - the four ``D14`` nets, which move from the D pins to the fix;
 - the four tie nets of clusters 027 and 030, whose inputs move off.
 
-These 33 nets are the ``nets_rerouted`` goal. Each changed start net loses
+These 34 nets are the ``nets_rerouted`` goal. Each changed start net loses
 its wire and is routed whole again.
 
 15.6 Stage
@@ -1672,7 +1681,7 @@ Figure                      Bound           Derivation
 ``cells_removed``           0
 ``cells_moved``             0
 ``cells_resized``           0
-``nets_rerouted``           33 exactly      section 15.5
+``nets_rerouted``           34 exactly      section 15.5
 ``setup_slack_func_SS_ns``  at least 0.015  release 1.4's bar
 ``hold_slack_ns``           at least        release 1.4's floor
                             0.011665

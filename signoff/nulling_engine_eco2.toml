@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Release 1.2 is release 1.1's final layout with the strobe ECO, on the RTL
-# in rtl/.
+# of releases 1.2 to 1.4 that make writes to build/release-1.4.
 include  = ["signoff/nulling_engine.limits.toml", "signoff/nulling_engine.common.toml"]
-design   = "design.json"
+design   = "build/release-1.4/design.json"
 patience = 3
 
 # ----------------------------------------------------------------------------

@@ -3,9 +3,10 @@
 # ============================================================================
 
 # Release 1.4 is release 1.3's final layout with spare-cell clusters in its
-# fill, on the unchanged RTL in rtl/.
+# fill, on the RTL of releases 1.2 to 1.4 that make writes to
+# build/release-1.4.
 include  = ["signoff/nulling_engine.limits.toml", "signoff/nulling_engine.common.toml"]
-design   = "design.json"
+design   = "build/release-1.4/design.json"
 patience = 3
 
 # ----------------------------------------------------------------------------
@@ -13,9 +14,9 @@ patience = 3
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/synth/nulling_engine.v"
-def   = "build/final/nulling_engine.def"
-gds   = "build/final/nulling_engine.gds"
+synth = "build/release-1.4/synth/nulling_engine.v"
+def   = "build/release-1.4/final/nulling_engine.def"
+gds   = "build/release-1.4/final/nulling_engine.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen layout of release 1.3
@@ -84,10 +85,10 @@ says    = "FAIL rtl"
 
 [[fault]]
 name    = "scan_link_cut"
-build   = "sed -i '0,/\\.SI(_[0-9]*_)/s//.SI()/' build/final/nulling_engine.v"
-command = "python3 scripts/scan_shift.py build/final/nulling_engine.v"
+build   = "sed -i '0,/\\.SI(_[0-9]*_)/s//.SI()/' build/release-1.4/final/nulling_engine.v"
+command = "python3 scripts/scan_shift.py build/release-1.4/final/nulling_engine.v"
 says    = "FAIL chain"
-needs   = ["build/final/nulling_engine.v"]
+needs   = ["build/release-1.4/final/nulling_engine.v"]
 
 # Drops the H0 flush write that waits behind a held strobe, which only the
 # bench's lost-word check and the later read-back of that word see
