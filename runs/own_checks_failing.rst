@@ -1,4 +1,5 @@
-.. =====================================================================.. own_checks_failing.rst : each own check seen to fail once
+.. ============================================================================
+.. own_checks_failing.rst : each own check seen to fail once
 .. ============================================================================
 
 =================================================
@@ -79,6 +80,29 @@ Spare table (``spare_table.py``)     Release 1.4's final DEF with output Y of   
                                                                                   ``to spare_007_lo``, exit 1
 Start nets (``start_nets.py``)       Release 1.4's final DEF with the first       ``FAIL start net _000384_ has other wiring``,
                                      wire point of ``_000384_`` moved by 1 nm     ``FAIL 1 start nets rewired, 0 removed``, exit 1
+Mask changes (``mask_changes.py``)   Release 1.3's final GDS against release       13 lines such as ``FAIL Active drawing (11/0) changed,``
+                                     1.4's, with M2 to M5 and V1 to V4 allowed     ``not allowed: XOR 37.7925 um2, 0 texts``, exit 1
+Mask changes                         Release 1.4's final GDS with                  ``FAIL 17 problems; layers changed outside the allowed``
+                                     ``u_capture_buffer.burst_close$_DFF_P_``      ``list: well drawing, well pin, fin drawing, ...``
+                                     moved 0.054 um east, the same list            ``BOUNDARY drawing``, every difference within 313.470
+                                                                                   70.461 314.912 70.740 um, exit 1
+Mask changes                         Release 1.4's final GDS with one box on       ``FAIL GDS layer 200/7 is not in the layer map ...`` and
+                                     layer 200/7, and M22 in the allowed list      ``FAIL allowed layer M22 is not in the layer map ...``,
+                                                                                   exit 1
+Spare reach (``spare_reach.py``)     Release 1.4's final DEF with one input each   ``incomplete spare_012: uses spare_012_and2_r_0``
+                                     of three cells of cluster 012 moved from      ``(B=_010020_), ...``, ``FAIL u_boundary_pe.dx_low_im_3``
+                                     its tie nets onto signal nets                 ``[13]$_DFF_P_ is 31.89 um from a complete cluster,``
+                                                                                   ``beyond 30.0 um, not listed``, two more, exit 1
+Spare reach                          Release 1.4's final DEF with inputs of two    ``FAIL u_capture_buffer.snapshot_count[20][2]$_DFFE_PP_``
+                                     cells of cluster 028 moved onto signal nets   ``is 44.47 um from a complete cluster``, 161 more
+                                                                                   registers and clock gates beyond 30 um, exit 1
+Spare table (``spare_table.py``)     Release 1.4's final DEF with input A of       ``FAIL spare_028_inv_r_0 input A is not connected``,
+                                     ``spare_028_inv_r_0`` taken off its tie net   exit 1
+                                     and left open
+Metal ECO picture                    A cell list with ``spare_099_inv_r_0`` and a  ``2 names of eco_cells_bad.txt and eco_nets_bad.txt``
+(``picture_metal_eco.tcl``)          net list with ``no_such_net``                 ``are not in ...: cell spare_099_inv_r_0, net``
+                                                                                   ``no_such_net``, exit 1, no picture
+Metal ECO picture                    ``PICTURE_UNIT`` set to ``u_capture_bufer``   ``no placed cell of u_capture_bufer in ...``, exit 1
 ==================================== ============================================ ==========================================================
 
 The scratch copies are not kept in the repository. The three hand-off trials
@@ -100,3 +124,12 @@ The trial of the comparison on the sign-off's extraction was run at commit
 292c2a7 of a side branch (in main from 587764e) by ``make sdc-compare`` on a copy of release 1.2's build of run R14,
 with the reference of release 1.3 set on the command line. The script
 failed in every mode and corner and exited with 1.
+
+The trials of the mask comparison, the spare reach, the spare table and the
+metal ECO picture were run with the scripts as they were committed with
+the mask comparison, on scratch copies of the final views of releases 1.3
+and 1.4 rebuilt by the flow. Release 1.4's GDS against itself passed in 47 s, and
+each failing comparison took 43 to 46 s on 8 threads. The reach trial on
+cluster 028 shows that a fix which takes any cell of that cluster puts 162
+registers and clock gates beyond the reach, so each such fix needs rows in
+``flow/spare_far.tsv``.

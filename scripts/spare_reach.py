@@ -17,6 +17,8 @@ PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s*SYNTHESIZED)?\s*\)")
 NET_OPTION = re.compile(r"\+\s*(?!SYNTHESIZED)[A-Z]")
 SWAPPED_ORIENTS = {"R90", "R270", "FE", "FW", "E", "W", "FR90", "FR270"}
+TIE_MASTER = re.compile(r"^TIE(HI|LO)")
+TIE_NET = re.compile(r"^spare_(\d{3})_(lo|hi)$")
 
 
 # ----------------------------------------------------------------------------
@@ -255,21 +257,88 @@ def spare_cells(components, mix, masters):
     return spares, problems
 
 
+def spare_use(spares, components, masters, mix, connections):
+    """Use of each spare as {name: (used, signals, ties)}, with the wiring faults found.
+
+    A spare is used when one of its inputs is off its cluster's tie net, or
+    its output drives a net with another pin on it. A tie cell is never used.
+    signals and ties hold pin=net for the other nets and the tie nets.
+    """
+    pin_nets = defaultdict(list)
+    for net, pins in connections.items():
+        for instance, pin in pins:
+            pin_nets[(instance, pin)].append(net)
+
+    problems = []
+    for net, pins in sorted(connections.items()):
+        match = TIE_NET.match(net)
+        if not match:
+            continue
+        for instance, pin in pins:
+            if instance not in spares or spares[instance][0] != match.group(1):
+                problems.append(f"tie net {net} reaches {instance} {pin}, outside cluster {match.group(1)}")
+
+    use = {}
+    for name, (cluster, kind, _) in spares.items():
+        master = components[name][0]
+        tie = mix[kind][2]
+        tie_master = TIE_MASTER.match(master)
+        used = False
+        signals = []
+        ties = []
+        for pin, direction in masters[master]["pins"].items():
+            nets = pin_nets.get((name, pin), [])
+            if len(nets) > 1:
+                problems.append(f"{name} {pin} is on {len(nets)} nets: {' '.join(nets)}")
+                used = True
+                continue
+            net = nets[0] if nets else None
+            if direction == "INPUT":
+                wanted = f"spare_{cluster}_{tie}"
+                if net == wanted and tie in ("lo", "hi"):
+                    ties.append(f"{pin}={net}")
+                elif net is None:
+                    problems.append(f"{name} input {pin} is not connected")
+                    used = True
+                else:
+                    signals.append(f"{pin}={net}")
+                    used = True
+            elif tie_master:
+                wanted = f"spare_{cluster}_{tie_master.group(1).lower()}"
+                if net != wanted:
+                    problems.append(f"{name} output {pin} drives {net or 'nothing'}, not the tie net {wanted}")
+                else:
+                    ties.append(f"{pin}={net}")
+            elif net is not None:
+                if TIE_NET.match(net):
+                    problems.append(f"{name} {direction.lower() if direction else 'undirected'} pin {pin} "
+                                    f"is connected to the tie net {net}")
+                    continue
+                signals.append(f"{pin}={net}")
+                if any(other != (name, pin) for other in connections[net]):
+                    used = True
+        use[name] = (used, signals, ties)
+    return use, problems
+
+
 # ----------------------------------------------------------------------------
 # Clusters and distances
 # ----------------------------------------------------------------------------
+
+def cell_box(name, components, masters, units):
+    master, x, y, orient = components[name]
+    width, height = masters[master]["size"]
+    if orient in SWAPPED_ORIENTS:
+        width, height = height, width
+    return (x / units, y / units, x / units + width, y / units + height)
+
 
 def clusters(spares, components, masters, mix, units):
     """Centre in um and missing kinds of each cluster, as {cluster: (centre, lacking)}."""
     boxes = {}
     held = defaultdict(Counter)
     for name, (cluster, kind, _) in spares.items():
-        master, x, y, orient = components[name]
-        width, height = masters[master]["size"]
-        if orient in SWAPPED_ORIENTS:
-            width, height = height, width
-        x0, y0 = x / units, y / units
-        box = (x0, y0, x0 + width, y0 + height)
+        box = cell_box(name, components, masters, units)
         old = boxes.get(cluster, box)
         boxes[cluster] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
         held[cluster][kind] += 1
@@ -323,12 +392,14 @@ def main():
     parser.add_argument("--limit-um", type=float, required=True)
     parser.add_argument("--listed", help="registers allowed beyond the limit: instance, distance um, reason")
     parser.add_argument("--lef", action="append", help="LEF files, separated by spaces")
+    parser.add_argument("--kinds-for", action="append", default=[], metavar="UNIT",
+                        help="hierarchy unit whose registers get the distance to each kind of unused spare")
     args = parser.parse_args()
 
     try:
         mix = read_mix(args.mix)
         masters = read_lefs(lef_paths(args.lef))
-        design, units, components, _ = read_def(args.def_file)
+        design, units, components, connections = read_def(args.def_file, with_nets=True)
         listed = read_listed(args.listed) if args.listed else {}
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
@@ -341,17 +412,26 @@ def main():
         problems.append(f"master {master} is in no LEF ({count} instance{'s' if count > 1 else ''})")
     spares, spare_problems = spare_cells(components, mix, masters)
     problems += spare_problems
+    use, use_problems = spare_use(spares, components, masters, mix, connections)
+    problems += use_problems
+    used = {name for name, (taken, _, _) in use.items() if taken}
 
     cells_per_cluster = sum(count for _, count, _ in mix.values())
     print(f"spare_reach: {os.path.basename(args.def_file)} ({design}), limit {args.limit_um:.1f} um, "
           f"{len(mix)} kinds and {cells_per_cluster} cells a cluster")
     print("Distance is Manhattan, from a register's origin to the centre of the nearest complete cluster.")
+    print("A cluster is complete when it holds its whole mix and none of its cells is used.")
     print()
 
     # Clusters
     found = clusters(spares, components, masters, mix, units)
-    complete = {cluster: centre for cluster, (centre, lacking) in found.items() if not lacking}
-    incomplete = {cluster: lacking for cluster, (_, lacking) in found.items() if lacking}
+    used_by_cluster = defaultdict(list)
+    for name in sorted(used):
+        used_by_cluster[spares[name][0]].append(name)
+    complete = {cluster: centre for cluster, (centre, lacking) in found.items()
+                if not lacking and not used_by_cluster[cluster]}
+    incomplete = {cluster: lacking for cluster, (_, lacking) in found.items()
+                  if lacking or used_by_cluster[cluster]}
 
     # Registers and clock gates
     registers = []
@@ -387,11 +467,24 @@ def main():
     print()
 
     print(f"Clusters: {len(found)}, {len(complete)} complete and {len(incomplete)} incomplete, "
-          f"{len(spares)} spare cells ({len(found) * cells_per_cluster} if every cluster were complete)")
+          f"{len(spares)} spare cells ({len(found) * cells_per_cluster} if every cluster were complete), "
+          f"{len(used)} used")
     for cluster, lacking in incomplete.items():
-        text = ", ".join(f"{kind} ({held} of {count})" for kind, held, count in lacking)
-        print(f"incomplete spare_{cluster}: lacks {text}")
+        reasons = []
+        if lacking:
+            reasons.append("lacks " + ", ".join(f"{kind} ({held} of {count})" for kind, held, count in lacking))
+        if used_by_cluster[cluster]:
+            reasons.append("uses " + ", ".join(f"{name} ({' '.join(use[name][1])})"
+                                               for name in used_by_cluster[cluster]))
+        print(f"incomplete spare_{cluster}: {'; '.join(reasons)}")
     print()
+
+    for unit in args.kinds_for:
+        members = [(name, master, x, y) for name, master, x, y in registers if hierarchy_unit(name) == unit]
+        if not members:
+            problems.append(f"no register or clock gate of unit {unit} in the DEF")
+            continue
+        print_kind_distances(unit, members, spares, used, mix, components, masters, units)
 
     # Registers beyond the limit, listed or not
     beyond = sorted(((distance, name) for name, distance in distances.items() if distance > args.limit_um),
@@ -425,6 +518,56 @@ def main():
           f"{args.limit_um:.1f} um of {len(complete)} complete clusters, {len(beyond)} listed beyond, "
           f"largest {max(distances.values()):.2f} um")
     return 0
+
+
+def print_kind_distances(unit, members, spares, used, mix, components, masters, units):
+    """Distance from each register of a unit to the nearest unused spare of every kind."""
+    centres = defaultdict(list)
+    for name, (_, kind, _) in spares.items():
+        if name not in used:
+            x0, y0, x1, y1 = cell_box(name, components, masters, units)
+            centres[kind].append(((x0 + x1) / 2, (y0 + y1) / 2))
+    kinds = list(mix)
+
+    table = []
+    for name, master, x, y in sorted(members):
+        distances = [min((abs(x - cx) + abs(y - cy) for cx, cy in centres[kind]), default=None)
+                     for kind in kinds]
+        table.append((name, master, distances))
+
+    print(f"Unused spares near {unit}: {len(members):,} registers and clock gates")
+    print("Distance is Manhattan, in um, from a register's origin to the centre of the nearest unused spare")
+    print("of each kind.")
+    print()
+    widths = [max(len("Instance"), *(len(name) for name, _, _ in table)), 18] + \
+             [max(len(kind), 6) for kind in kinds]
+    right = tuple(range(2, len(widths)))
+    print(rule(widths))
+    print(row(["Instance", "Master"] + kinds, widths, right=right))
+    print(rule(widths))
+    for name, master, distances in table:
+        print(row([name, master] + [f"{distance:.1f}" if distance is not None else "none" for distance in distances],
+                  widths, right=right))
+    print(rule(widths))
+    print()
+
+    print(f"Largest distance to an unused spare of each kind, over the {len(members):,} of {unit}:")
+    print()
+    widths = [8, 20, 7, 11, 8, max(8, *(len(name) for name, _, _ in table))]
+    print(rule(widths))
+    print(row(["Kind", "Master", "Unused", "Largest um", "Mean um", "Farthest"], widths, right=(2, 3, 4)))
+    print(rule(widths))
+    for number, kind in enumerate(kinds):
+        measured = [(distances[number], name) for name, _, distances in table if distances[number] is not None]
+        if measured:
+            largest, farthest = max(measured)
+            mean = sum(distance for distance, _ in measured) / len(measured)
+            values = [f"{largest:.2f}", f"{mean:.2f}", farthest]
+        else:
+            values = ["none", "-", "-"]
+        print(row([kind, mix[kind][0], f"{len(centres[kind])}"] + values, widths, right=(2, 3, 4)))
+    print(rule(widths))
+    print()
 
 
 def unit_line(unit, members, distances, widths):
