@@ -477,7 +477,9 @@ $(CHECK_DIR)/clock_base.rpt: $(BASE_FINAL) $(BASE_SPEF) scripts/clock_report.tcl
 	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/clock_base.log scripts/clock_report.tcl
 
 # Reach of every register and clock gate to a complete cluster
-SPARE_FAR = flow/spare_far.tsv
+SPARE_FAR_spares    = flow/spare_far.tsv
+SPARE_FAR_metal_eco = flow/spare_far_1.5.tsv
+SPARE_FAR           = $(SPARE_FAR_$(LAYOUT))
 
 .PHONY: spare-reach
 spare-reach: $(CHECK_DIR)/spare_reach.rpt

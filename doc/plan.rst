@@ -1709,6 +1709,6 @@ which case it is raised to the figure measured, rounded up to the next
 
 Clusters 027 and 030 are no longer complete. Every register and clock gate
 whose nearest complete cluster is then beyond 30 um is listed with its
-distance and the reason in ``flow/spare_far.tsv``, and ``make spare-reach``
+distance and the reason in ``flow/spare_far_1.5.tsv``, and ``make spare-reach``
 gives, for each register of the capture buffer, the distance to the nearest
 unused spare of each kind.

@@ -391,6 +391,8 @@ def main():
     parser.add_argument("--mix", required=True)
     parser.add_argument("--limit-um", type=float, required=True)
     parser.add_argument("--listed", help="registers allowed beyond the limit: instance, distance um, reason")
+    parser.add_argument("--write-unlisted", nargs=2, metavar=("FILE", "REASON"),
+                        help="write a row with REASON for every unlisted register beyond the limit")
     parser.add_argument("--lef", action="append", help="LEF files, separated by spaces")
     parser.add_argument("--kinds-for", action="append", default=[], metavar="UNIT",
                         help="hierarchy unit whose registers get the distance to each kind of unused spare")
@@ -493,6 +495,10 @@ def main():
     for distance, name in beyond:
         if name in listed:
             print(f"listed {name} {distance:.2f} um (listed at {listed[name][0]:.2f} um): {listed[name][1]}")
+    if args.write_unlisted:
+        with open(args.write_unlisted[0], "w") as out:
+            for distance, name in unlisted:
+                out.write(f"{name}\t{distance:.2f}\t{args.write_unlisted[1]}\n")
     for distance, name in unlisted[:20]:
         problems.append(f"{name} is {distance:.2f} um from a complete cluster, beyond {args.limit_um:.1f} um, "
                         f"not listed")
