@@ -51,7 +51,8 @@ KLAYOUT       = klayout
 # Hooks sourced by the layout stages
 # ----------------------------------------------------------------------------
 
-export CTS_TRUNK_HOOK = tools/hooks/cts_trunk.tcl
+export CTS_TRUNK_HOOK   = tools/hooks/cts_trunk.tcl
+export ROUTE_CHECK_HOOK = tools/hooks/route_check.tcl
 
 # laypnr's tree builder spends skew on data paths unless it is bounded (ps).
 export CTS_TOOL_OPTIONS = -max_skew 40
