@@ -415,7 +415,8 @@ $(METAL_ECO_DIR)/points.txt: $(BASE_V) $(NETLIST) $(ECO_DIFF_RUN)
 	$(ECO_DIFF_RUN) $(BASE_V) $(NETLIST) $(METAL_ECO_DIR)/points $@
 
 $(METAL_ECO_DIR)/inputs.sha: $(BASE_FINAL) $(METAL_ECO_TABLE) flow/metal_eco.tcl flow/metal_eco_routes.tcl \
-                             flow/metal_eco_wires.tcl flow/extract.tcl flow/stage_report.tcl $(FLOW_COMMON) FORCE
+                             flow/metal_eco_wires.tcl $(ROUTE_CHECK_HOOK) flow/extract.tcl flow/stage_report.tcl \
+                             $(FLOW_COMMON) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(METAL_ECO_SETTINGS))
 
 # Three sessions: the pins are moved and the changed nets' wires removed,

@@ -1659,11 +1659,15 @@ its wire and is routed whole again.
 table, resolves every source before the first edit, checks that each spare
 input is on its cluster's tie net and each spare output open, moves the
 pins, and removes the wires of the changed nets. The changed nets are then
-routed in a scratch session (``flow/metal_eco_routes.tcl``) as the tie nets
-of release 1.4 were: every other net within 5 um of a changed net's pins is
-turned into blockages of its shapes and every other net is made special.
-Their wires are copied into the edited database (``flow/metal_eco_wires.tcl``),
-and the stage is timed on its DEF as the sign-off extracts it. ``make
+routed in a scratch session (``flow/metal_eco_routes.tcl``) in which every
+other net is made special, so that the router keeps its wires and routes
+around them. Their wires are copied into the edited database
+(``flow/metal_eco_wires.tcl``), the router's rule check runs on the result
+and fails the stage on any violation, and the stage is timed on its DEF as
+the sign-off extracts it. Unlike the spare stage, no wire is turned into a
+blockage: in trial R22 the blockages left two end-of-line keep-out
+violations on M2 between ``_009975_`` and ``_034697_`` in the final layout,
+which the router could not clear against a blockage. ``make
 start-nets`` shows that the listed nets, and only they, changed.
 
 15.7 Sign-off targets

@@ -169,13 +169,11 @@ export SPARE_CLEARANCE      = 0.036
 # Metal-only ECO on the spare cells
 # ----------------------------------------------------------------------------
 
-# The fix table of the plan and the nets that it may rewire. The changed
-# nets are routed on M2 to M6 with every other net within the margin (um)
-# of them held as blockages.
-export METAL_ECO_TABLE       = flow/metal_eco.tsv
-export METAL_ECO_LISTED      = flow/metal_eco_nets.tsv
-export METAL_ECO_LAYERS      = M2-M6
-export METAL_ECO_HOLD_MARGIN = 5
+# The fix table of the plan and the nets that it may rewire, routed on M2
+# to M6
+export METAL_ECO_TABLE  = flow/metal_eco.tsv
+export METAL_ECO_LISTED = flow/metal_eco_nets.tsv
+export METAL_ECO_LAYERS = M2-M6
 
 # ----------------------------------------------------------------------------
 # Targets held by the target check and the clock report
@@ -209,4 +207,4 @@ SWAP_SETTINGS      = EXTRACT_CUT_RESISTANCE SWAP_SETUP_FLOOR SWAP_HOLD_FLOOR SWA
 SPARE_SETTINGS     = EXTRACT_CUT_RESISTANCE SPARE_REACH SPARE_MARGIN SPARE_STEP SPARE_MAX_SHARE \
                      SPARE_ROUTING_LAYERS SPARE_HOLD_MARGIN SPARE_CHECKED_LAYERS SPARE_CLEARANCE \
                      SPARE_REGIONS
-METAL_ECO_SETTINGS = EXTRACT_CUT_RESISTANCE METAL_ECO_LAYERS METAL_ECO_HOLD_MARGIN
+METAL_ECO_SETTINGS = EXTRACT_CUT_RESISTANCE METAL_ECO_LAYERS

@@ -3,9 +3,8 @@
 # ============================================================================
 
 # A scratch session. The router rips up neighbours to clear its own
-# violations, so every other net near a changed one is turned into blockages
-# of its shapes and every other net is made special. Only the changed nets
-# are then routed, and their wires are written out as encoder steps.
+# violations, so every other net is made special. Only the changed nets are
+# then routed, and their wires are written out as encoder steps.
 
 source flow/common.tcl
 load_design
@@ -13,78 +12,30 @@ load_design
 set tech [ord::get_db_tech]
 
 # ----------------------------------------------------------------------------
-# Windows around the changed nets
+# Changed nets, every other net held
 # ----------------------------------------------------------------------------
 
-set margin [expr {int($::env(METAL_ECO_HOLD_MARGIN) * $dbu)}]
+# A special net keeps its wires, and the router routes around them as around
+# any other net's. Turning the wires near a changed net into blockages
+# instead, as the spare stage does, left two end-of-line keep-out violations
+# against them that the router could not clear.
 set eco_nets {}
-set windows {}
 set listing [open $::env(METAL_ECO_NETS)]
 while {[gets $listing line] >= 0} {
   set net [$block findNet [lindex [split $line \t] 0]]
   if {$net eq "NULL"} { error "metal_eco_routes: no net [lindex [split $line \t] 0]" }
   if {[$net getWire] ne "NULL"} { error "metal_eco_routes: [$net getName] still has a wire" }
   lappend eco_nets $net
-  set x0 {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    if {$x0 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    } else {
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
-    }
-  }
-  lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
 close $listing
-puts "metal_eco_routes: [llength $eco_nets] changed nets"
-
-proc in_window {box} {
-  foreach window $::windows {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { return 1 }
-  }
-  return 0
-}
-
-# ----------------------------------------------------------------------------
-# Start nets held as blockages
-# ----------------------------------------------------------------------------
 
 set held 0
-set blockages 0
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
 foreach net [$block getNets] {
-  if {$net in $eco_nets} continue
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [in_window [$wire getBBox]]} {
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        foreach box [$via getBoxes] {
-          odb::dbObstruction_create $block [$box getTechLayer] \
-            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-          incr blockages
-        }
-      } else {
-        odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        incr blockages
-      }
-    }
-    odb::dbWire_destroy $wire
-    incr held
-  }
+  if {$net in $eco_nets || [$net isSpecial]} continue
   $net setSpecial
+  incr held
 }
-puts "metal_eco_routes: $held nets held as $blockages blockages"
+puts "metal_eco_routes: [llength $eco_nets] changed nets, $held nets held"
 
 # ----------------------------------------------------------------------------
 # Changed nets alone

@@ -56,3 +56,7 @@ global_connect
 check_placement -verbose
 
 save_stage metal_eco
+
+# Rule check of the routed result
+set route_check_report $stage_dir/route_check.rpt
+source $::env(ROUTE_CHECK_HOOK)
