@@ -79,3 +79,19 @@ nulling_engine_eco4,setup_slack_ns,0.019144
 nulling_engine_eco4,synth_cells,53102
 nulling_engine_eco4,timed_endpoints,55716
 nulling_engine_eco4,wire_length_um,784395
+nulling_engine_eco5,bench_reestimate_cycles,20861
+nulling_engine_eco5,bench_restore_cycles,3
+nulling_engine_eco5,bench_rmw_cycles,8
+nulling_engine_eco5,cell_area_um2,10171.2
+nulling_engine_eco5,core_area_um2,58690
+nulling_engine_eco5,die_area_um2,61125.7
+nulling_engine_eco5,excepted_endpoints,4
+nulling_engine_eco5,exceptions,6
+nulling_engine_eco5,hold_slack_ns,0.011757
+nulling_engine_eco5,max_delays_ns,0.5
+nulling_engine_eco5,period_ns,0.909
+nulling_engine_eco5,power_mw,159.509
+nulling_engine_eco5,setup_slack_ns,0.019149
+nulling_engine_eco5,synth_cells,52936
+nulling_engine_eco5,timed_endpoints,55716
+nulling_engine_eco5,wire_length_um,784726
