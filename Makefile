@@ -574,11 +574,14 @@ $(GDS): $(FINAL)
 # controls need its GUI, which runs without a screen.
 picture: $(FINISH_DIR)/$(DESIGN_TOP).png
 
+# The GUI leaves out cells smaller than a pixel, so the layout is drawn at
+# 0.25 um a pixel and then scaled down to 1,200 pixels wide.
 $(FINISH_DIR)/$(DESIGN_TOP).png: $(FINAL) flow/picture.tcl
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINISH_DIR)/$(DESIGN_TOP).def PICTURE=$@ \
-	  PICTURE_RESOLUTION=0.36 $(OPENROAD) -gui -no_init -exit flow/picture.tcl \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINISH_DIR)/$(DESIGN_TOP).def PICTURE=$(FINISH_DIR)/$(DESIGN_TOP)_full.png \
+	  PICTURE_RESOLUTION=0.25 $(OPENROAD) -gui -no_init -exit flow/picture.tcl \
 	  > $(FINISH_DIR)/picture.log 2>&1 || { tail -20 $(FINISH_DIR)/picture.log; exit 1; }
+	convert $(FINISH_DIR)/$(DESIGN_TOP)_full.png -resize 1200x $@
 
 # The ECO picture marks the cells listed in ECO_CELLS, one name a line. Its
 # region is ECO_AREA (x0 y0 x1 y1 in um) or else their bounding box with
