@@ -19,8 +19,8 @@ release 1.2 and run R13 its release run.
 ===============
 
 The bench runs ``held_strobe`` and ``strobe_reset`` were written from the
-datasheet by a helper who does not change the weight history, and committed
-while they failed on release 1.1's RTL (merge 107f58a). They share one bench
+datasheet apart from the weight history's RTL, and committed while they
+failed on release 1.1's RTL (merge 107f58a). They share one bench
 entry (``+test=held_strobe +then=strobe_reset``), and ``zero_and_silent`` and
 ``forget_extremes`` now share another, so that the bench stays at twelve
 entries. The cases are listed below.

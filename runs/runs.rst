@@ -65,4 +65,6 @@ R21   29b2e8f   SIGNOFF PASS, release   +19.1   0      +11.8  n/a      0     31,
 R22   d53a10c   metal-only fix, trials  -96.4   -336.1 +11.8  n/a      2     31,627     53.9   ``r22_metal_eco.rst``
 R23   ec4a2aa   SIGNOFF PASS, metal     +19.1   0      +11.8  n/a      0     31,627     53.9   ``r22_metal_eco.rst``
                 ECO record, 1.5
+R24   6f3cbc5   SIGNOFF PASS, release   +19.1   0      +11.8  n/a      0     31,627     53.9   ``r22_metal_eco.rst``
+                1.5
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
