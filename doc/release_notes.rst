@@ -2,16 +2,112 @@
 Nulling engine release notes
 ============================
 
-The nulling engine (``nulling_engine``) has had five releases, each signed
+The nulling engine (``nulling_engine``) has had six releases, each signed
 off on its own layout. Release 1.0 was laid out by the whole flow, from
 synthesis to routing. Releases 1.1 and 1.2 are functional ECOs, release 1.3
-is a threshold-voltage swap and release 1.4 adds spare cells, each made on
-the signed-off layout of the release before. The releases are described below,
-newest first, with the runs that signed them off and the items that each
-closed and left open. The last section records the RTL freeze, after which
-every RTL change was made as an ECO.
+is a threshold-voltage swap, release 1.4 adds spare cells and release 1.5 is
+a metal-only fix on them, each made on the signed-off layout of the release
+before. The releases are described below, newest first, with the runs that
+signed them off and the items that each closed and left open. The last
+section records the RTL freeze, after which every RTL change was made as an
+ECO.
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+**Signed off and released.** Release run R24 (``make signoff
+SIGNOFF_OPTIONS=--release`` in a fresh clone with an empty build folder at
+commit 6f3cbc5, 76 minutes) gave SIGNOFF PASS with the release bars applied,
+31 checks passed, ``frozen`` passing (15 of 15), ``record`` passing (18 of
+18), the goals passing (13 of 13) and the three planted faults caught, and
+every own check passed in the same run. It rebuilt releases 1.0 to 1.4 with
+their known final DEFs (ab56d4bb, 9389a07c, ce3d5d99, 81f888dd, 8ac6a92a),
+and its final DEF (e1b67aba) and every figure but the RTL simulation time
+equal those of record run R23 (``make signoff SIGNOFF_OPTIONS=--record`` at
+commit ec4a2aa), which wrote the 16 figures of the release 1.5
+configuration to ``runs/signoff.csv``. Both are recorded in
+``runs/r22_metal_eco.rst``. CI passed at commit eb5c026 in 9.2 minutes.
+
+Release 1.5 corrects what a review of release 1.4's datasheet, RTL and bench
+against the requirements found (design review, rows RV1 to RV3), and makes
+its one RTL change on release 1.4's routed layout in metal alone, with the
+spare cells that release 1.4 placed for it.
+
+- RV1: a drop counter's clear or the DISCARDED clear took priority over an
+  event in the same cycle, so a drop or a discarded burst met by its clear
+  was lost. From release 1.5 the event is kept: the counter reads 1 and
+  DISCARDED reads 1 (interface datasheet, sections 7.2 and 8). RV2: a
+  HISTORY_DATA read of an H0 word can respond after edge L+11, not L+10,
+  when restores and a flush write take H0 for four cycles in a row; the
+  datasheet now gives L+11 (section 6.4) and no RTL changes. RV3: a write of
+  a clear bit alone to CONTROL also writes CAPTURE_ENABLE to 0, which
+  section 7.2 now says.
+- The datasheet rows were written first, then the bench cases
+  ``clear_collision``, ``history_deadline`` and ``control_clear``, chained
+  onto three of the twelve runs. ``clear_collision`` failed seven checks on
+  release 1.4's RTL and ``history_deadline`` three reads against the old
+  bound; ``control_clear`` passes on release 1.4, whose RTL it describes, and
+  was seen failing on two patched copies of the configuration port.
+  ``clear_collision`` stays listed for releases 1.0 to 1.4 in ``tb/pending``.
+  The cases pass on the new RTL, the synthesized netlist and the final
+  netlist.
+- The plan (specification, section 15) takes the logic difference from the
+  equivalence tool: of 52,914 compare points between release 1.4's final
+  netlist and the new synthesis, four differ, bit 0 of each drop counter and
+  DISCARDED, each only when its clear, its event and no core reset meet. The
+  fix uses 13 spares of clusters 027 and 030 and taps start nets near them.
+  The reset is taken from leaves of its buffer tree, because a first trial
+  that tapped its root made the scheduler's reset path -96.4 ps at SS.
+- The stage (``make metal-eco``, ``flow/metal_eco.tcl``) moves 45 pins on
+  release 1.4's final database and routes the 34 changed nets on M2 to M6 in
+  a scratch session in which every other net is held as a special net. It
+  ends with the router's rule check, which found two end-of-line keep-out
+  violations in a trial that held the nearby wires as blockages, and none
+  since. ``make start-nets`` shows that exactly the 34 listed nets changed,
+  and ``make mask-changes`` that only M2 to M6 and V1 to V5 changed in the
+  GDS.
+- The sign-off configuration is ``signoff/nulling_engine_eco5.toml``. Its
+  ``[frozen]`` table starts from release 1.4's final DEF and keeps the
+  ports, pins, pin order, outline, placement, base layers and clock tree,
+  and the layers M7 to M9, V0 and V6 to V9. Its goals hold
+  ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``
+  at 0, ``nets_rerouted`` at exactly 34, setup at SS at least 15 ps, hold at
+  least 11.665 ps and ``power_mw`` at most 159.51 mW.
+- The README is short, with the release sections moved to these notes, and
+  the CI summary line counts the steps that ran.
+
+Closed in release 1.5: RV1 to RV3, with their bench cases; the metal-only
+fix with SIGNOFF PASS and ``frozen`` passing on the base layers; setup
++19.15 ps at SS and hold +11.76 ps at FF; power 159.509 mW; clock insertion
+307.8 ps and skew 50.8 ps at SS, within 0.1 ps of release 1.4; IR drop
+1.61%; SLVT share 4.4% as before.
+
+Open after release 1.5:
+
+- The 493 registers and clock gates whose nearest complete spare cluster
+  is now beyond 30 um (at most 37.23 um) are listed in
+  ``flow/spare_far_1.5.tsv``, with the reason.
+- The L+11 bound rests on reasoning and on one swept strobe pattern, not on
+  an exhaustive search.
+- The M1 enclosures of the new V1 vias count as M1 changes in the
+  sign-off's frozen check, so M1 is not among its frozen layers, though the
+  GDS comparison finds M1 unchanged.
+- The layout tool's timer is up to 34.9 ps more pessimistic than the
+  sign-off's at FAx1 and AO332x1 cells, and up to 1.0 ps optimistic on hold
+  at the pins of regfile ``u_factor_store.g_rbank[5]``, which is not traced.
+- Carried over: the 40% leakage target of release 1.3 (best 32.39%, in
+  ``tb/pending``), typical-only SRAM views (power and IR figures are
+  estimates), the Liberty views that a chip must read again, the spare
+  cells' untestable stuck-at faults (no ATPG), one scan chain one flop
+  longer, the 2.3 um clock-leaf taper, five surviving mutants without formal
+  proof, and INTERNAL_PES = 2 tested only in a unit bench.
+
+Releases 1.0 to 1.4 are built by ``make`` in ``build/release-1.0`` to
+``build/release-1.4``, and ``make RELEASE=1.4 signoff`` (or 1.3 to 1.0)
+signs one off. Their benches now hold the release 1.5 cases, and their
+``clear_collision`` runs are listed in ``tb/pending``.
+
+2. Release 1.4
 ==============
 
 **Signed off and released.** Release run R21 (``make signoff
@@ -28,6 +124,133 @@ at commit 15dd977, in the development build) gave SIGNOFF PASS with 30 checks
 passed and wrote the 16 figures of the release 1.4 configuration to
 ``runs/signoff.csv``. Both are recorded in ``runs/r19_spares.rst``. CI passed
 at commit c6b25e3 in 9.4 minutes.
+
+The targets of the specification and of release 1.4 and the measured results are given below. The figures come from record run R20 (``make signoff SIGNOFF_OPTIONS=--record`` at commit 15dd977) unless the last column says otherwise, and release run R21 at commit 29b2e8f gave the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 35 20
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Clock, mode ``func``
+     - 909 ps at SS, 0.63 V, 100 C; release 1.4 keeps at least 15 ps of setup and release 1.3's 11.665 ps of hold
+     - met: +19.1 ps setup (SS), +11.8 ps hold (FF)
+     - R20 sign-off, slack and goals
+   * - Clock, mode ``shift``
+     - 10 ns
+     - met: +282.7 ps setup, +11.8 ps hold
+     - R20 sign-off, slack
+   * - Clock uncertainty
+     - 30 ps setup, 8 ps hold
+     - applied in both modes
+     - R20 sign-off, sdc
+   * - Clock insertion
+     - at most 350 ps, unchanged within 0.5 ps
+     - 307.8 ps at SS routed, before and after the spares
+     - R20 clock report, ``make clock-final``
+   * - Clock skew
+     - at most 80 ps, unchanged within 0.5 ps
+     - 50.9 ps at SS routed, before and after the spares
+     - R20 clock report
+   * - Port budgets (pilot 364, weight 455, configuration and strobe 409 ps)
+     - met
+     - met, port registers within 28.7 ps of the mean arrival (at most 45.5)
+     - R20 sign-off, slack and clocks
+   * - Outline
+     - die at most 61,126 um2, 3:1, west and east short
+     - die 423.954 um x 144.180 um (61,126 um2), core 3.000:1
+     - R20 sign-off, goals
+   * - Frozen layout
+     - release 1.3's ports, pins, pin order, outline, placement, clock tree and logic, and M4 to M9, V0 and V3 to V9
+     - kept (22 of 22 items), with the spare registers excepted from the clock tree and logic; 0 cells removed, moved or resized
+     - R20 sign-off, frozen and goals
+   * - Spare cells
+     - about 1% of the 67,090 placed cells, at most 2%
+     - 703 cells (1.05%), 37 clusters of 19 cells in 17 kinds, RVT and LVT, none SLVT
+     - R20 sign-off ``cells_added``, ``make spares``
+   * - Spare reach
+     - every register and clock gate within 30 um of a complete cluster, or listed
+     - 12,136 of 12,136 within reach, largest 28.84 um, mean 14.71 um, none listed
+     - R20, ``make spare-reach``
+   * - Start nets
+     - no start net rerouted; tie wires on new nets only
+     - 0 of 75,462 start nets changed, 74 new tie nets on M2 and M3 (the sign-off's ``nets_rerouted`` counts them: 74)
+     - R20, ``make start-nets``, sign-off goals
+   * - Flow against sign-off slack
+     - measured at every endpoint within 40 ps of the worst
+     - setup at SS (1,136 endpoints): -34.9 to +0.13 ps; hold at FF (20,357): -14.3 to +1.0 ps
+     - R20, ``make guard-band``
+   * - Power on the workload
+     - not above release 1.3's 159.507 mW plus the spares' leakage at TT, 159.51 mW
+     - 159.508 mW: internal 104.808, switching 11.113, leakage 2.787; macros 132.402 (estimate, with the SRAM estimates)
+     - R20 sign-off, power and goals
+   * - Standard-cell leakage at SS, 0.63 V, 100 C
+     - reported, with the spares' share
+     - 786.6 uW, of it the spares 2.74 uW (0.35%); release 1.3's 40% target stays missed (listed in ``tb/pending``)
+     - R20, ``make leakage``
+   * - SLVT share
+     - at most 35% of cells; not above release 1.3's 4.4%
+     - 4.4% (2,954 cells, as in release 1.3)
+     - R20, ``scripts/cell_share.py``
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.61% (11.3 mV) at 159.5 mW, estimate
+     - R20 sign-off, ir
+   * - Hand-off SDC and SPEF
+     - no port gains more than 1 ps over the sign-off's timing
+     - largest gain +0.00 ps setup, hold -0.04 to +0.00 ps, on the sign-off's extraction
+     - R20, ``make views`` (``scripts/sdc_compare.py``)
+   * - Utilization
+     - from 50%
+     - 53.89% at the end (cells, taps and macros over the core)
+     - R20, ``make utilization``
+   * - Signal layers
+     - M1 to M7, M8 and M9 for power
+     - signals on M2 to M7, supply pins on M9
+     - R20 sign-off, routing
+   * - Standard cells
+     - planned 52,000 (ceiling 104,000)
+     - 53,102 after synthesis, 67,793 placed with the spares
+     - R20 sign-off, size and placement
+   * - Re-estimate after the last pilot
+     - at most 24,000 cycles
+     - 20,861 (20,863 in one run), RTL and both netlists
+     - R20 bench and gate simulation
+   * - Factor read-modify-write
+     - at most 10 cycles
+     - 8, RTL and both netlists
+     - R20 bench and gate simulation
+   * - Strobe to first restored word
+     - at most 5 cycles
+     - 3, RTL and both netlists, also under held and alternating strobes
+     - R20 bench and gate simulation
+   * - Scan
+     - 8 chains at 100 MHz, chains as in release 1.3
+     - 8 chains as in release 1.3 (11,745 flops), shift simulation passes on the final netlist; the 111 spare registers are on no chain
+     - R20, ``scripts/scan_shift.py``
+   * - Equivalence
+     - final netlist equal to the RTL
+     - proved (scan outputs off, ``scan_en`` at 0)
+     - R20, ``make equiv-final``
+   * - DRC and LVS
+     - clean
+     - 0 violations beyond the stock markers, LVS passes
+     - R20 sign-off
+   * - Coverage
+     - 90% of lines and branches
+     - 99.2% of lines, 97.8% of branches
+     - R20 sign-off
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 28 of 30, 17 of 20
+     - R20 sign-off
+   * - Planted faults
+     - each caught
+     - 3 of 3
+     - R20 sign-off, faults
 
 Release 1.4 adds spare cells to the signed-off layout of release 1.3, so that
 the next functional fix can be made in metal alone and a chip that has taken
@@ -115,7 +338,7 @@ Open items:
   clock-leaf taper, five surviving mutants without formal proof and
   INTERNAL_PES = 2 tested only in a unit bench.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 **Signed off and released, with the leakage target open.** Release run R17
@@ -248,7 +471,7 @@ Open items:
   proof, INTERNAL_PES = 2 tested only in a unit bench, and the processing
   element's path class, which the swap now fills to the floor.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 **Signed off and released.** Release run R13 (``make signoff
@@ -352,7 +575,7 @@ Open items:
 - The gap count's own paths keep +29.8 ps of setup slack at SS in the flow
   (release 1.1).
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release run R10 (``make signoff SIGNOFF_OPTIONS=--release`` at commit 9e80a11)
@@ -368,7 +591,7 @@ fails the run ``held_strobe``, which is listed in ``tb/pending``. Its hand-off
 SDC is written as it was released, from the mean clock arrival
 (``SDC_REFERENCE = mean``).
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release run R8 (``make signoff SIGNOFF_OPTIONS=--release`` at commit f782d1b)
@@ -387,7 +610,7 @@ of runs R9 and R10. ``make RELEASE=1.0 signoff`` runs its sign-off
 (``signoff/nulling_engine.toml``), whose bench fails ``gap_wrap`` and
 ``held_strobe``, both listed in ``tb/pending``.
 
-6. RTL freeze
+7. RTL freeze
 =============
 
 RTL freeze is declared at commit 1fe8ac2 (no RTL change since commit dfb881f).
