@@ -32,6 +32,14 @@ RELEASE_BUILD_1.2 = $(ROOT_BUILD)/release-1.2
 RELEASE_BUILD_1.1 = $(ROOT_BUILD)/release-1.1
 RELEASE_BUILD_1.0 = $(ROOT_BUILD)/release-1.0
 
+# Release 2.0 is the 1.25 GHz grade of release 1.5: its own synthesis and
+# layout on release 1.5's floorplan (2.0-flow), then the threshold-voltage
+# swap (2.0-swap) and the spare cells (2.0) on the routed layout, as
+# releases 1.3 and 1.4 did on theirs.
+RELEASE_BUILD_2.0      = $(ROOT_BUILD)/release-2.0
+RELEASE_BUILD_2.0-swap = $(ROOT_BUILD)/release-2.0-swap
+RELEASE_BUILD_2.0-flow = $(ROOT_BUILD)/release-2.0-flow
+
 BUILD ?= $(RELEASE_BUILD_$(RELEASE))
 
 RTL_NAMES     = nulling_pkg.sv $(sort $(filter-out nulling_pkg.sv,$(notdir $(wildcard rtl/*.sv))))
@@ -47,6 +55,12 @@ RTL_FILES_1.3 = $(addprefix $(RTL_DIR_1.3)/,$(RTL_NAMES))
 RTL_FILES_1.2 = $(addprefix $(RTL_DIR_1.2)/,$(RTL_NAMES))
 RTL_FILES_1.1 = $(addprefix $(RTL_DIR_1.1)/,$(RTL_NAMES))
 RTL_FILES_1.0 = $(addprefix $(RTL_DIR_1.0)/,$(RTL_NAMES))
+RTL_DIR_2.0        = rtl
+RTL_DIR_2.0-swap   = rtl
+RTL_DIR_2.0-flow   = rtl
+RTL_FILES_2.0      = $(RTL_FILES_1.5)
+RTL_FILES_2.0-swap = $(RTL_FILES_1.5)
+RTL_FILES_2.0-flow = $(RTL_FILES_1.5)
 
 ifeq ($(RELEASE),1.5)
 LAYOUT             = metal_eco
@@ -75,8 +89,35 @@ PATCH_CONE_OPTIONS =
 else ifeq ($(RELEASE),1.0)
 LAYOUT             = flow
 SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP).toml
+else ifeq ($(RELEASE),2.0)
+LAYOUT             = spares
+BASE_RELEASE       = 2.0-swap
+GRADE              = 1g25
+else ifeq ($(RELEASE),2.0-swap)
+LAYOUT             = swap
+BASE_RELEASE       = 2.0-flow
+GRADE              = 1g25
+else ifeq ($(RELEASE),2.0-flow)
+LAYOUT             = flow
+GRADE              = 1g25
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 2.0, 2.0-swap or 2.0-flow)
+endif
+
+# The 1.25 GHz grade: its own clock, release 1.5's core and pins, and one
+# synthesis and placement for its three layout steps
+ifeq ($(GRADE),1g25)
+SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP)_1g25.toml
+GRADE_SDC_FUNC     = constraints/func_1g25.sdc
+export CORE_SIZE   = 419.634 139.860
+FLOW_RELEASE       = 2.0-flow
+GRADE_SYNTH_DIR    = $(RELEASE_BUILD_2.0-flow)/synth
+export PIN_SOURCE_DEF = $(RELEASE_BUILD_1.5)/final/$(DESIGN_TOP).def
+else
+GRADE_SDC_FUNC     = constraints/func.sdc
+export CORE_SIZE   =
+export PIN_SOURCE_DEF =
+FLOW_RELEASE       = 1.0
 endif
 
 RTL_DIR   = $(RTL_DIR_$(RELEASE))
@@ -87,11 +128,14 @@ DESIGN_1.3 = $(DESIGN_1.4)
 DESIGN_1.2 = $(DESIGN_1.4)
 DESIGN_1.1 = $(RELEASE_BUILD_1.1)/design.json
 DESIGN_1.0 = $(RELEASE_BUILD_1.0)/design.json
+DESIGN_2.0      = design_1g25.json
+DESIGN_2.0-swap = design_1g25.json
+DESIGN_2.0-flow = design_1g25.json
 DESIGN     = $(DESIGN_$(RELEASE))
 
 export RTL_FILES
 export RTL_INCLUDE     = $(RTL_DIR)
-export SDC_FUNC        = constraints/func.sdc
+export SDC_FUNC        = $(GRADE_SDC_FUNC)
 export SDC_SHIFT       = constraints/shift.sdc
 export SDC_HELPER_DIR  = /opt/signoff
 export THREADS
@@ -119,15 +163,16 @@ $(RELEASE_BUILD_1.0)/design.json: design.json $(RTL_FILES_1.0)
 .PHONY: rtl
 rtl: $(RTL_FILES) $(DESIGN)
 
-# The placed and clocked layouts of a later release are release 1.0's.
+# The placed and clocked layouts of a later release are those of its
+# grade's flow: release 1.0's, or 2.0-flow's.
 BASE_BUILD = $(RELEASE_BUILD_$(BASE_RELEASE))
 ifneq ($(LAYOUT),flow)
-STAGE_BUILD = $(RELEASE_BUILD_1.0)
+STAGE_BUILD = $(RELEASE_BUILD_$(FLOW_RELEASE))
 else
 STAGE_BUILD = $(BUILD)
 endif
 
-SYNTH_DIR     = $(BUILD)/synth
+SYNTH_DIR     = $(or $(GRADE_SYNTH_DIR),$(BUILD)/synth)
 FLOORPLAN_DIR = $(STAGE_BUILD)/floorplan
 PLACE_DIR     = $(STAGE_BUILD)/place
 CTS_DIR       = $(STAGE_BUILD)/cts
@@ -199,8 +244,14 @@ floorplan: $(FLOORPLAN)
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
 
-$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) FORCE
+$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) $(PIN_SOURCE_DEF) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(FLOORPLAN_SETTINGS))
+
+# A grade's pins come from release 1.5's final layout, which is built first.
+ifneq ($(PIN_SOURCE_DEF),)
+$(PIN_SOURCE_DEF): FORCE
+	$(MAKE) --no-print-directory RELEASE=1.5 BUILD=$(RELEASE_BUILD_1.5) finish
+endif
 
 $(FLOORPLAN): $(FLOORPLAN_DIR)/inputs.sha
 	STAGE_DIR=$(FLOORPLAN_DIR) $(PNR_RUN) $(PNR_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
@@ -478,9 +529,10 @@ $(CHECK_DIR)/clock_base.rpt: $(BASE_FINAL) $(BASE_SPEF) scripts/clock_report.tcl
 	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/clock_base.log scripts/clock_report.tcl
 
 # Reach of every register and clock gate to a complete cluster
-SPARE_FAR_spares    = flow/spare_far.tsv
-SPARE_FAR_metal_eco = flow/spare_far_1.5.tsv
-SPARE_FAR           = $(SPARE_FAR_$(LAYOUT))
+SPARE_FAR_1.4 = flow/spare_far.tsv
+SPARE_FAR_1.5 = flow/spare_far_1.5.tsv
+SPARE_FAR_2.0 = flow/spare_far_2.0.tsv
+SPARE_FAR     = $(SPARE_FAR_$(RELEASE))
 
 .PHONY: spare-reach
 spare-reach: $(CHECK_DIR)/spare_reach.rpt
@@ -539,11 +591,14 @@ FINISH_INPUT       = $(FINISH_INPUT_$(LAYOUT))
 EXTRACT_SIGNOFF_1.3 = 1
 EXTRACT_SIGNOFF_1.4 = 1
 EXTRACT_SIGNOFF_1.5 = 1
+EXTRACT_SIGNOFF_2.0-swap = 1
+EXTRACT_SIGNOFF_2.0 = 1
 EXTRACT_SIGNOFF     = $(or $(EXTRACT_SIGNOFF_$(RELEASE)),0)
 
 # From release 1.4 on, the final stage's own report is timed on that SPEF.
 SIGNOFF_REPORT_1.4 = 1
 SIGNOFF_REPORT_1.5 = 1
+SIGNOFF_REPORT_2.0 = 1
 SIGNOFF_REPORT     = $(or $(SIGNOFF_REPORT_$(RELEASE)),0)
 
 # Parasitics of a DEF as the sign-off extracts them: DEF, SPEF and log. The
@@ -657,6 +712,7 @@ SDC_REFERENCE_1.2 = register
 SDC_REFERENCE_1.3 = register
 SDC_REFERENCE_1.4 = register
 SDC_REFERENCE_1.5 = register
+SDC_REFERENCE_2.0 = register
 SDC_REFERENCE     = $(SDC_REFERENCE_$(RELEASE))
 
 # Releases 1.0 to 1.2 were handed off with the layout session's extraction,
@@ -670,6 +726,7 @@ SPEF_REFERENCE_1.2 = final
 SPEF_REFERENCE_1.3 = signoff
 SPEF_REFERENCE_1.4 = signoff
 SPEF_REFERENCE_1.5 = signoff
+SPEF_REFERENCE_2.0 = signoff
 SPEF_REFERENCE     = $(SPEF_REFERENCE_$(RELEASE))
 REFERENCE_SPEF     = $(if $(filter signoff,$(SPEF_REFERENCE)),$(VIEW_WORK)/$(DESIGN_TOP)_signoff.spef,$(FINAL_SPEF))
 
@@ -677,18 +734,20 @@ views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt $(VIEW_WORK)/figures.txt \
        $(if $(filter register,$(SDC_REFERENCE)),$(SDC_COMPARE))
 
 # The views of the base release beside those of the ECO: the LEF, the pin
-# order and the macro placement must not change.
-BASE_VIEWS = $(BASE_BUILD)/views
+# order and the macro placement must not change. A grade is held to the
+# views of release 1.5, whose chip floorplan it shares.
+VIEW_BASE_RELEASE = $(if $(GRADE),1.5,$(BASE_RELEASE))
+BASE_VIEWS = $(RELEASE_BUILD_$(VIEW_BASE_RELEASE))/views
 SAME_VIEWS = $(DESIGN_TOP).lef $(DESIGN_TOP)_pins.csv $(DESIGN_TOP)_macros.csv
 
-base-views: $(BASE_FINAL)
-	$(MAKE) --no-print-directory RELEASE=$(BASE_RELEASE) BUILD=$(BASE_BUILD) views
+base-views: $(if $(GRADE),,$(BASE_FINAL))
+	$(MAKE) --no-print-directory RELEASE=$(VIEW_BASE_RELEASE) BUILD=$(RELEASE_BUILD_$(VIEW_BASE_RELEASE)) views
 
 view-changes: $(VIEW_WORK)/view_changes.rpt
 
 $(VIEW_WORK)/view_changes.rpt: base-views $(VIEWS) scripts/view_changes.py
 	python3 scripts/view_changes.py --old $(BASE_VIEWS) --new $(VIEW_DIR) --same $(SAME_VIEWS) \
-	  $(if $(filter spares,$(LAYOUT)),--added $(notdir $(SPARE_TABLE))) > $@; \
+	  $(if $(filter 1.4,$(RELEASE)),--added $(notdir $(SPARE_TABLE))) > $@; \
 	  status=$$?; cat $@; exit $$status
 
 # The netlist, the DEF and the SPEF come from the same stage as the final database.
@@ -871,6 +930,26 @@ $(CHECK_DIR)/eco_slack.rpt: $(FINAL) $(FINAL_SPEF) $(BASE_FINAL) $(BASE_SPEF) sc
 	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/eco_slack_$(RELEASE).log scripts/endpoint_slack.tcl
 	cat $(CHECK_DIR)/eco_slack_$(BASE_RELEASE).rpt $(CHECK_DIR)/eco_slack_$(RELEASE).rpt > $@
 	cat $@
+
+# Setup slack of the placed layout by path class, with the counts below 0
+# and below -40 ps, under ideal clocks as placement times it. The window
+# takes in every endpoint.
+.PHONY: path-classes
+path-classes: $(CHECK_DIR)/path_classes.rpt
+
+$(CHECK_DIR)/path_classes.rpt: $(PLACED) $(SDC_FUNC) scripts/path_classes.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(PLACED) WINDOW=1000 REPORT=$@ $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/path_classes.log scripts/path_classes.tcl
+	cat $@
+
+# The 1.25 GHz grade's limits equal the specification's but for the
+# functional period and the two SRAM estimates.
+LIMITS_DIFFER = timing.clock[clk|func].period_ns power.macro_mw.fakeram7_64x256 power.macro_mw.fakeregfile_128x64
+
+.PHONY: limits-compare
+limits-compare:
+	python3 scripts/limits_compare.py signoff/$(DESIGN_TOP).limits.toml signoff/$(DESIGN_TOP)_1g25.limits.toml \
+	  $(foreach item,$(LIMITS_DIFFER),--differ '$(item)')
 
 utilization: $(CHECK_DIR)/utilization.rpt
 

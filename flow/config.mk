@@ -136,8 +136,15 @@ export EXTRACT_CUT_RESISTANCE = V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 \
 # bar of 15 ps plus the flow's largest difference from the sign-off at
 # release 1.2's 20 worst endpoints at SS, and release 1.2's hold slack at FF
 # plus the largest difference there
-export SWAP_SETUP_FLOOR    = 19.1
-export SWAP_HOLD_FLOOR     = 11.7
+export SWAP_SETUP_FLOOR    = $(if $(GRADE),$(GRADE_SWAP_SETUP_FLOOR),19.1)
+export SWAP_HOLD_FLOOR     = $(if $(GRADE),$(GRADE_SWAP_HOLD_FLOOR),11.7)
+
+# The 1.25 GHz grade has no setup bar above zero. At the 20 worst endpoints
+# the flow's slack lay within 0.5 ps of the sign-off's (guard band of release
+# 1.4), so a floor of 5 ps keeps margin at sign-off. Hold keeps the flow's
+# repair margin.
+GRADE_SWAP_SETUP_FLOOR     = 5
+GRADE_SWAP_HOLD_FLOOR      = 10
 export SWAP_BATCH          = 200
 export SWAP_ESTIMATE_SHARE = 1
 
@@ -193,7 +200,7 @@ export CLOCK_PORT_SPREAD_MAX ?= 30
 COMMON_SETTINGS    = PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LIB_SLOW LIB_TYPICAL \
                      LIB_FAST DONT_USE_CELLS SYNTH_RUN PNR_RUN
 SYNTH_SETTINGS     = CLOCK_GATE_CELL SYNTH_EFFORT
-FLOORPLAN_SETTINGS = PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN TAP_CELL_NAME \
+FLOORPLAN_SETTINGS = PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO $(if $(CORE_SIZE),CORE_SIZE PIN_SOURCE_DEF) CORE_MARGIN TAP_CELL_NAME \
                      TAP_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CAPTURE_SPAN FACTOR_SPAN \
                      HISTORY_SPAN CAPTURE_CHANNEL FACTOR_CHANNEL HISTORY_CHANNEL IO_PLACER_H \
                      IO_PLACER_V PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH SCAN_CHAINS

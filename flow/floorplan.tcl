@@ -35,6 +35,12 @@ set core_height [expr {2 * $row_height * ceil(sqrt($core_area / $aspect) / (2 * 
 set core_width  [expr {$site_width * ceil($aspect * $core_height / $site_width)}]
 set margin      $::env(CORE_MARGIN)
 
+# A speed grade keeps the outline fixed at RTL freeze, whatever its netlist's
+# area, so that it drops into the same chip floorplan.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
+
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 

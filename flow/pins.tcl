@@ -94,5 +94,32 @@ for {set k 0} {$k < $chains} {incr k} {
 lassign [span_of {0.45 0.55}] from to
 set_io_pin_constraint -pin_names scan_en -region top:[edge_range $from $to]
 
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-  -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+# A speed grade takes every signal pin from the final layout of the release
+# whose chip floorplan it shares, because the pin placer's choice within a
+# region follows the netlist.
+if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
+  set source [open $::env(PIN_SOURCE_DEF)]
+  set text [read $source]
+  close $source
+  regexp {\nPINS [0-9]+ ;(.*)\nEND PINS} $text -> pin_text
+  regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> def_units
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set placed 0
+  foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $pin_text] {
+    set center [list [expr {($x + ($x0 + $x1) / 2.0) / $def_units}] [expr {($y + ($y0 + $y1) / 2.0) / $def_units}]]
+    set size   [list [expr {($x1 - $x0) / $def_units}] [expr {($y1 - $y0) / $def_units}]]
+    place_pin -pin_name $name -layer $layer -location $center -pin_size $size
+    incr placed
+  }
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
+  }
+  if {$placed != $ports} {
+    error "pins: $placed pins taken from $::env(PIN_SOURCE_DEF), but the block has $ports signal ports"
+  }
+  puts "pins: $placed pins placed as in $::env(PIN_SOURCE_DEF)"
+} else {
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+    -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+}

@@ -1,18 +1,6 @@
 # ============================================================================
-# nulling_engine.common.toml : settings that both releases share
+# nulling_engine.common.toml : settings that every release shares
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros: own models, since the platform's are wrong or empty

@@ -5,7 +5,8 @@
 # Release 1.0 as the frozen flow rebuilds it (make RELEASE=1.0), on the
 # copy of its RTL that make writes to build/release-1.0. Its bench holds
 # runs that fail on that RTL, listed in tb/pending.
-include  = ["signoff/nulling_engine.limits.toml", "signoff/nulling_engine.common.toml"]
+include  = ["signoff/nulling_engine.limits.toml", "signoff/nulling_engine.common.toml",
+            "signoff/nulling_engine.modes.toml"]
 design   = "build/release-1.0/design.json"
 patience = 3
 

@@ -4,7 +4,8 @@
 
 # Release 1.1 is release 1.0's final layout with the gap count ECO (make
 # RELEASE=1.1), on the copy of its RTL that make writes to build/release-1.1.
-include  = ["signoff/nulling_engine.limits.toml", "signoff/nulling_engine.common.toml"]
+include  = ["signoff/nulling_engine.limits.toml", "signoff/nulling_engine.common.toml",
+            "signoff/nulling_engine.modes.toml"]
 design   = "build/release-1.1/design.json"
 patience = 3
 

@@ -4,7 +4,8 @@
 
 # Release 1.3 is release 1.2's final layout with threshold flavours swapped,
 # on the RTL of releases 1.2 to 1.4 that make writes to build/release-1.4.
-include  = ["signoff/nulling_engine.limits.toml", "signoff/nulling_engine.common.toml"]
+include  = ["signoff/nulling_engine.limits.toml", "signoff/nulling_engine.common.toml",
+            "signoff/nulling_engine.modes.toml"]
 design   = "build/release-1.4/design.json"
 patience = 3
 

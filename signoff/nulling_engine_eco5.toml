@@ -5,7 +5,8 @@
 # Release 1.5 is release 1.4's final layout with four registers of the
 # capture buffer rewired through its spare cells, in metal alone, on the RTL
 # in rtl/.
-include  = ["signoff/nulling_engine.limits.toml", "signoff/nulling_engine.common.toml"]
+include  = ["signoff/nulling_engine.limits.toml", "signoff/nulling_engine.common.toml",
+            "signoff/nulling_engine.modes.toml"]
 design   = "design.json"
 patience = 3
 

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+# ============================================================================
+# limits_compare.py : a grade's limits against the locked limits
+# ============================================================================
+
+import argparse
+import sys
+import tomllib
+
+
+def table_key(entry):
+    # Tables of a list are told apart by name and modes, or by figure
+    parts = []
+    for key in ("name", "figure", "modes"):
+        if key in entry:
+            value = entry[key]
+            parts.append(",".join(value) if isinstance(value, list) else str(value))
+    return "|".join(parts)
+
+
+def flatten(value, path, items):
+    if isinstance(value, dict):
+        for key, inner in value.items():
+            flatten(inner, f"{path}.{key}" if path else key, items)
+    elif isinstance(value, list) and value and all(isinstance(entry, dict) for entry in value):
+        for entry in value:
+            where = f"{path}[{table_key(entry)}]"
+            if where in items:
+                raise ValueError(f"two tables at {where}")
+            items[where] = None
+            flatten(entry, where, items)
+    else:
+        items[path] = value
+
+
+def read_items(path):
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    items = {}
+    flatten(data, "", items)
+    return {key: value for key, value in items.items() if value is not None}
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("locked")
+parser.add_argument("grade")
+parser.add_argument("--differ", action="append", required=True,
+                    help="an item that must differ, such as timing.clock[clk|func].period_ns")
+args = parser.parse_args()
+
+try:
+    locked = read_items(args.locked)
+    grade = read_items(args.grade)
+except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+    print(f"FAIL cannot read the limits: {error}")
+    sys.exit(1)
+
+allowed = set(args.differ)
+failures = []
+for name in sorted(set(locked) | set(grade)):
+    old = locked.get(name, "(absent)")
+    new = grade.get(name, "(absent)")
+    same = old == new
+    if name in allowed:
+        if same:
+            failures.append(f"{name} must differ and is {old!r} in both")
+        else:
+            print(f"differs as allowed: {name}: {old!r} -> {new!r}")
+    elif not same:
+        failures.append(f"{name}: {old!r} -> {new!r}")
+
+for name in sorted(allowed - set(locked) - set(grade)):
+    failures.append(f"{name} is in neither file")
+
+print(f"limits_compare: {len(locked)} locked items, {len(grade)} grade items, "
+      f"{len(allowed)} allowed to differ, {len(failures)} faults")
+for failure in failures:
+    print(f"FAIL {failure}")
+if failures:
+    sys.exit(1)
+print("PASS the grade's limits equal the locked limits but for the allowed items")
