@@ -1044,12 +1044,14 @@ model:
 # ----------------------------------------------------------------------------
 
 # The test command of the repository: function checks of the sign-off on
-# the RTL of the newest release, the benches of releases 1.4, 1.1 and 1.0
-# with their listed misses, the frozen flow through placement with its
-# checks, both own simulations and the model. The summary counts the steps
-# that ran.
+# the RTL of release 1.5, the 1.25 GHz grade's limits and bench, the benches
+# of releases 1.4, 1.1 and 1.0 with their listed misses, the frozen flow
+# through placement with its checks, both own simulations and the model. The
+# summary counts the steps that ran.
 CI_STEPS = "$(MAKE) model" \
            "signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci" \
+           "$(MAKE) --no-print-directory limits-compare" \
+           "signoff run signoff/$(DESIGN_TOP)_1g25.toml --only lock,design,bench --out $(BUILD)/signoff/ci-release-2.0" \
            "$(MAKE) --no-print-directory RELEASE=1.4 rtl" \
            "signoff run signoff/$(DESIGN_TOP)_eco4.toml --only bench --out $(BUILD)/signoff/ci-release-1.4" \
            "$(MAKE) --no-print-directory RELEASE=1.1 rtl" \
