@@ -423,7 +423,7 @@ SPARED    = $(SPARE_DIR)/spares.odb
 .PHONY: spares
 spares: $(SPARED)
 
-$(SPARE_DIR)/inputs.sha: $(BASE_FINAL) $(SPARE_MIX) flow/spares.tcl flow/spare_routes.tcl flow/spare_wires.tcl \
+$(SPARE_DIR)/inputs.sha: $(BASE_FINAL) $(SPARE_MIX) flow/spares.tcl flow/spare_routes.tcl flow/spare_wires.tcl $(ROUTE_CHECK_HOOK) \
                          scripts/spare_sites.py flow/extract.tcl \
                          flow/stage_report.tcl $(FLOW_COMMON) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(FINISH_SETTINGS) $(SPARE_SETTINGS))
@@ -441,7 +441,7 @@ $(SPARED): $(SPARE_DIR)/inputs.sha | $(NETLIST)
 	STAGE_DIR=$(SPARE_DIR) INPUT_DB=$@ INPUT_SPEF=$(SPARE_DIR)/spares.spef REPORT_NAME=spares \
 	  $(PNR_RUN) $(PNR_LOG) $(SPARE_DIR)/report.log flow/stage_report.tcl
 
-$(SPARE_DIR)/spare_cells.txt: $(SPARED)
+$(SPARE_DIR)/spare_cells.txt $(SPARE_DIR)/changed_nets.tsv: $(SPARED)
 
 endif
 
@@ -548,10 +548,11 @@ $(CHECK_DIR)/spare_reach.rpt: $(FINISH_DIR)/$(DESIGN_TOP).def $(SPARE_MIX) $(SPA
 .PHONY: start-nets
 start-nets: $(CHECK_DIR)/start_nets.rpt
 
-START_NET_OPTIONS_spares    = --new spare_
+START_NET_OPTIONS_spares    = --new spare_ --listed $(SPARE_DIR)/changed_nets.tsv
 START_NET_OPTIONS_metal_eco = --listed $(METAL_ECO_LISTED)
 
-$(CHECK_DIR)/start_nets.rpt: $(BASE_DEF) $(FINISH_DIR)/$(DESIGN_TOP).def scripts/start_nets.py $(METAL_ECO_LISTED)
+$(CHECK_DIR)/start_nets.rpt: $(BASE_DEF) $(FINISH_DIR)/$(DESIGN_TOP).def scripts/start_nets.py \
+                              $(if $(filter spares,$(LAYOUT)),$(SPARE_DIR)/changed_nets.tsv,$(METAL_ECO_LISTED))
 	@mkdir -p $(@D)
 	python3 scripts/start_nets.py $(BASE_DEF) $(FINISH_DIR)/$(DESIGN_TOP).def $(START_NET_OPTIONS_$(LAYOUT)) > $@.new; \
 	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
