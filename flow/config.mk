@@ -154,10 +154,13 @@ export SWAP_ESTIMATE_SHARE = 1
 
 # Reach in um from a register or clock gate to the centre of a cluster. The
 # centres are chosen for the reach less the margin, since packing moves a
-# cluster's centre off its candidate point.
+# cluster's centre off its candidate point. In the 1.25 GHz grade's placement
+# packing spread two clusters beside the capture SRAMs over 14 and 24 um of
+# row, which left 55 scheduler registers up to 35.75 um from a cluster at a
+# margin of 2 um, so the grade takes 6 um.
 export SPARE_MIX            = flow/spare_mix.tsv
 export SPARE_REACH          = 30
-export SPARE_MARGIN         = 2
+export SPARE_MARGIN         = $(if $(GRADE),6,2)
 export SPARE_STEP           = 3
 export SPARE_MAX_SHARE      = 0.02
 export SPARE_ROUTING_LAYERS = M2-M3
