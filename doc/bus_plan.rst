@@ -317,7 +317,7 @@ what the detailed router can fill.
 7. Measurement
 ==============
 
-The figures of sections 1 to 5 are written by the bus slack check of the flow
+The figures of sections 1 to 5 and 8 are written by the bus slack check of the flow
 (``make bus-slack``). It times setup at the slow corner and hold at the fast
 corner in sessions of their own, follows the wire of every timed path of each
 segment and bank, and fails when a segment matches no register, has no timed
@@ -335,3 +335,85 @@ outline, which leaves out the M4 stubs to the pins on its edge. Hold slack was
 taken at the fast corner only, and setup slack at the slow corner only. The
 macro views give 50 ps of hold time at the SRAM inputs. Their setup time was
 not compared with the 50 ps estimate of the plan.
+
+8. Release 2.0 at 800 ps
+========================
+
+The 1.25 GHz grade has the same buses, widths, stations and macro
+placement, placed and routed again at 800 ps. The tables below are those
+that the bus slack check printed on the final layout of record run R26
+(``make RELEASE=2.0 bus-slack``), at SS for setup and FF for hold, measured
+as section 7 describes. Every segment keeps positive slack at the shorter
+period.
+
+Bus lengths of release 2.0: sums of the segments' median and longest routed paths in um
+
+================ =========== ====== =======
+Bus              Segments    Median Longest
+================ =========== ====== =======
+Pilot write bus  P1+P2+P3    184.3  811.4
+Capture read bus C1+C2+C3    129.4  269.0
+Crossbar         X3+X4 R5    179.8  247.5
+Weight bus       H1+H2+H3+H4 172.6  323.8
+================ =========== ====== =======
+
+Pilot write bus, release 2.0
+
+=== ========= ========== ============================== ====================== ============ ===========
+Seg Median um Longest um Layers                         Layers over the macros Setup ps, SS Hold ps, FF
+=== ========= ========== ============================== ====================== ============ ===========
+P1  27.3      296.5      M2 38%, M4 36%, M6 16%         none                   +8.0         +45.1
+P2  10.4      238.3      M4 51%, M2 22%, M6 14%, M3 12% none                   +66.3        +20.9
+P3  146.6     276.6      M6 43%, M7 17%, M5 15%, M4 14% M6 83%, M7 11%         +76.9        +18.2
+=== ========= ========== ============================== ====================== ============ ===========
+
+Capture read bus, release 2.0
+
+=== ========= ========== ====================================== ====================== ============ ===========
+Seg Median um Longest um Layers                                 Layers over the macros Setup ps, SS Hold ps, FF
+=== ========= ========== ====================================== ====================== ============ ===========
+C1  122.3     237.0      M5 32%, M3 19%, M7 15%, M6 15%, M4 14% M5 55%, M6 28%, M7 16% +228.2       +205.5
+C2  4.0       12.3       M2 41%, M4 32%, M3 26%                 none                   +551.3       +20.6
+C3  3.1       19.7       M2 44%, M3 30%, M4 25%                 none                   +569.2       +18.8
+=== ========= ========== ====================================== ====================== ============ ===========
+
+Crossbar, release 2.0
+
+=== ============= ============= ====================================== ====================== ============ ===========
+Seg Median um     Longest um    Layers                                 Layers over the macros Setup ps, SS Hold ps, FF
+=== ============= ============= ====================================== ====================== ============ ===========
+X1  27.8 to 74.1  30.0 to 76.3  M5 32%, M7 21%, M3 20%, M4 12%, M6 10% M6 100%                +204.9 (R4)  +53.2 (D0)
+X2  8.1 to 44.7   14.0 to 64.0  M5 22%, M3 21%, M6 21%, M4 15%, M2 12% M6 76%, M5 24%         +457.0 (D0)  +20.2 (R6)
+X3  6.4 to 100.0  14.5 to 111.8 M5 41%, M6 19%, M7 18%, M3 14%         M6 70%, M5 29%         +450.1 (R4)  +160.6 (R2)
+X4  40.4 to 141.4 57.7 to 162.1 M4 29%, M6 24%, M5 21%, M3 12%         M6 72%, M5 25%         +196.7 (R5)  +43.8 (D1)
+X5  38.7 to 86.3  48.7 to 103.8 M5 26%, M6 25%, M7 17%, M4 15%, M3 10% M6 94%                 +397.6 (R4)  +39.7 (R0)
+X6  6.9 to 33.3   13.0 to 42.4  M3 29%, M2 19%, M5 18%, M6 16%, M4 15% M6 100%                +328.4 (R5)  +20.5 (R3)
+=== ============= ============= ====================================== ====================== ============ ===========
+
+Weight bus, release 2.0
+
+=== ========= ========== ============================== ====================== ============ ===========
+Seg Median um Longest um Layers                         Layers over the macros Setup ps, SS Hold ps, FF
+=== ========= ========== ============================== ====================== ============ ===========
+H1  1.9       27.9       M2 42%, M3 38%, M4 15%         none                   +533.3       +18.5
+H2  58.7      116.8      M7 38%, M5 24%, M6 14%, M4 13% M7 55%, M5 29%, M6 16% +415.5       +22.2
+H3  97.9      143.8      M5 35%, M3 27%, M7 19%         M5 61%, M7 29%, M6 10% +326.5       +180.5
+H4  14.1      35.3       M4 41%, M2 39%, M3 13%         none                   +14.7        +56.3
+=== ========= ========== ============================== ====================== ============ ===========
+
+Crossbar by bank, release 2.0 (longest routed path in um, setup slack in ps)
+
+==== ====== ====== ============= ============= ============== ============== =============
+Bank Pins x Pins y X1            X2            X4             X5             X6
+==== ====== ====== ============= ============= ============== ============== =============
+D0   274.2  23.2   74.7 / +373.8 38.0 / +457.0 78.6 / +419.1  51.6 / +455.5  13.5 / +436.6
+D1   284.0  23.2   76.3 / +373.8 22.2 / +472.4 57.7 / +466.9  54.1 / +466.6  13.1 / +476.7
+R0   241.3  120.9  46.5 / +272.0 17.6 / +475.9 139.9 / +268.2 48.7 / +406.5  14.5 / +435.5
+R1   251.1  120.9  30.0 / +286.9 25.8 / +467.0 118.4 / +307.4 53.1 / +405.4  16.8 / +434.4
+R2   274.2  120.9  42.7 / +276.7 14.0 / +464.1 132.9 / +287.1 84.3 / +402.3  13.0 / +435.6
+R3   284.0  120.9  49.7 / +256.2 14.0 / +466.6 115.5 / +321.3 88.7 / +403.3  15.6 / +430.9
+R4   241.3  23.2   71.5 / +204.9 64.0 / +479.1 84.5 / +377.4  101.8 / +397.6 42.4 / +430.0
+R5   251.1  23.2   63.6 / +220.4 59.4 / +474.5 162.1 / +196.7 103.8 / +399.2 42.1 / +328.4
+R6   307.1  120.9  58.6 / +255.9 35.1 / +465.3 132.6 / +281.4 89.1 / +403.2  33.0 / +369.9
+==== ====== ====== ============= ============= ============== ============== =============
+

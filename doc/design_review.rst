@@ -184,3 +184,50 @@ RV3  A write of a clear bit alone to CONTROL        note      One sentence in se
      table, but the datasheet did not warn of it.                                                      read-modify-write that keeps
                                                                                                        bit 0 keeps it on)
 ==== ============================================== ========= ======================================== ==============================
+
+5. Review of the 1.25 GHz grade plan
+====================================
+
+The plan of the 1.25 GHz grade (specification, section 16, as first drafted
+with re-pipelined PEs) was reviewed against the requirements and the
+released specification and datasheet, and its budgets were recomputed. The
+stage budget, the port budgets, the read-modify-write, row-to-row and
+restore budgets, the bank rotation, the row buffers, the re-estimate and
+the power and IR estimates were found sound. Hold at FF, the SRAMs' minimum
+period and pulse width, reset, clock-gate enable and scheduler control
+paths, the bench's timed collision cases at new latencies and the
+datasheet's period were not checked by the review. The trial at 800 ps then
+met every path class with the RTL unchanged (specification, section 16.3),
+so no latency moved and SG1 and SG4 cover an unchanged RTL.
+
+==== ============================================== ========= ======================================== ==============================
+Id   Failing case                                   Severity  Fix                                      Covered by
+==== ============================================== ========= ======================================== ==============================
+SG1  One RTL with a define for both grades. Stages  moderate  No stage is added, so the grade has no   Release run R27 rebuilding
+     added under the define change the text that              define and the RTL, the reverse patches  releases 1.0 to 1.5 with their
+     the reverse patches of releases 1.0 to 1.4               and the older RTL's checksums do not     known final DEFs; make
+     apply to and may rename registers, which                 change. Release 1.5's final netlist      eco-points of release 1.5
+     would stop the rebuild of releases 1.0 to 1.5            stays equal to the one RTL.              finding the same four
+     and the register pairing of release 1.5's                                                         registers; release 1.5's
+     metal-only fix.                                                                                   final netlist proved equal to
+                                                                                                       the RTL (make equiv-final).
+SG2  A level with its own limits file was held to   rejected  None. The lock check passes on the       ``make limits-compare`` in CI:
+     fail the lock check and never pass.                      grade's configuration, noting that its   PASS with the period and both
+                                                              limits are its own. The grade's limits   SRAM estimates differing, seen
+                                                              are held to the locked ones by an own    failing on a file with the
+                                                              check, which allows only the period and  cell ceiling changed as well.
+                                                              the two SRAM estimates to differ.        Lock check on the grade's
+                                                                                                       configuration in CI.
+SG3  The plan's 53,500 cells do not give its 55 to  low       The plan gives about 53,400 cells        Specification, section 16.6:
+     56% utilization, and four new register ranks             synthesized, about 68,500 placed and     55,346 cells synthesized,
+     carry about 400 bits before any hold buffer.             about 54.5% utilization.                 68,183 at the end with the
+                                                                                                       spares, 54.02% utilization,
+                                                                                                       no register added.
+SG4  At two internal PEs the row-1 boundary         low       The row-1 boundary operation has two     The array's unit bench at two
+     operation gives its result LAT_BOUNDARY + 3              beats at two internal PEs (specification internal PEs, bit-exact
+     cycles after its operand (17, or 20 with the             sections 5.2 and 16.4), LAT_BOUNDARY + 3 against the model on every
+     plan's stages). With one 14-cycle beat the               is 17 of 28, and the scheduler's         case and the overlapped
+     first row-1 operation would use the previous             elaboration check holds the row hold     bursts: rmw 8, 10,520 cycles
+     job's rotation.                                          against LANES beats.                     from close to estimate (run
+                                                                                                       R25).
+==== ============================================== ========= ======================================== ==============================

@@ -856,3 +856,84 @@ V4           45/0    vias
 M6           60/0    wires
 V5           55/0    vias
 ============ ======= ==========================================
+
+8. 1.25 GHz grade (release 2.0)
+===============================
+
+8.1 What the chip sees
+----------------------
+
+Release 2.0 is the same block for a chip clocked at 1.25 GHz. It has the
+outline, pins, pin order, macro placement and LEF of release 1.5, so it
+drops into the same floorplan and pin assignment, and the same RTL, so the
+function, registers, cycle counts and scan chains are those of release 1.5.
+The chip sees the differences listed below.
+
+============================== ==================================== ====================================
+Item                           Release 1.5 (1.1 GHz)                Release 2.0 (1.25 GHz)
+============================== ==================================== ====================================
+Functional period              909 ps                               800 ps
+Port budgets                   pilot 364, weight 455, configuration same in ps, so the block keeps 109 ps
+                               and strobe 409 ps                    less of each port path
+SRAM estimates for power and   2.5 mW for each 64x256, 1.2 mW for   2.85 mW and 1.37 mW
+IR drop                        each 128x64
+Power on the workload          159.5 mW (estimate)                  181.08 mW (estimate)
+Static IR drop                 1.61%                                1.88%
+Clock insertion, routed, SS    307.8 ps, skew 50.8 ps               308.7 ps, skew 39.9 ps
+Minimum period in the slow     see section 6.3                      796.7 ps
+Liberty view
+Standard-cell leakage, SS      786.6 uW                             942.3 uW
+SLVT cells                     4.4%                                 6.6%
+Spare cells                    703 in 37 clusters, 13 used by the   855 in 45 clusters, none used
+                               release 1.5 fix
+Netlist, SPEF, Liberty, SDC,   release 1.5's                        the grade's own, from its own
+GDS                                                                 layout
+============================== ==================================== ====================================
+
+A chip built for release 1.5 keeps its floorplan, pin assignment, power
+connection and block budgets in ps. It takes release 2.0's netlist, SPEF,
+Liberty, SDC and GDS views whole, since every cell inside the block was
+placed and routed again. A metal-only fix written for release 1.5's spare
+cells does not apply to release 2.0, whose clusters stand elsewhere and are
+listed in its own spare table. The Liberty views are written on the
+sign-off's extraction of the final layout, as from release 1.3 on, and must
+be read again by the chip like release 1.5's (section 6.7).
+
+8.2 Views against release 1.5
+-----------------------------
+
+``make RELEASE=2.0 view-changes`` builds the views of both releases and
+compares them. The result of record run R26 is given below.
+
+==================================== ================ ================ =========
+View                                 Release 1.5      Release 2.0      Result
+==================================== ================ ================ =========
+``nulling_engine.lef``               7e857258578a2173 7e857258578a2173 identical
+``nulling_engine_pins.csv``          a4fb0eebbdcb1d91 a4fb0eebbdcb1d91 identical
+``nulling_engine_macros.csv``        932d99afe44038ad 932d99afe44038ad identical
+``nulling_engine_func_slow.sdc``     26468e0b2d21c69f 2a295291a8882130 changed
+``nulling_engine_func_typical.sdc``  fda0e80bbad1e4d3 001f7cee2539c9fd changed
+``nulling_engine_func_fast.sdc``     3b45acb459dfde97 32dc267100afa62f changed
+``nulling_engine_shift_slow.sdc``    b69988329e50c88b 46447999f875a5d3 changed
+``nulling_engine_shift_typical.sdc`` 30b8be6eee86c31c 2302932b8198a171 changed
+``nulling_engine_shift_fast.sdc``    2a37dfe9a44bad46 4a51b95d7f44a0d3 changed
+``nulling_engine_slow.lib``          845d18d3dea978e2 ff4ca18997deff10 changed
+``nulling_engine_typical.lib``       7ddf7e0f9aa5b1a9 32d73d96097817b4 changed
+``nulling_engine_fast.lib``          e3c1924c2f0efb74 9aec25ca0cc535e4 changed
+``nulling_engine.v``                 61272c460d984f30 17bfc015d0331aab changed
+``nulling_engine.spef``              e8681d3d1c59f7d1 7ebfe18dc683582f changed
+``nulling_engine.gds``               0f398dc5dc7fe313 82819b74458d1d74 changed
+``nulling_engine_spares.csv``        ba00d67b8827fdb7 d239741f2988ee09 changed
+==================================== ================ ================ =========
+
+The LEF, the pin order and the macro placement are identical, because the
+grade's floorplan takes the core size and every pin from release 1.5's
+final layout and places the macros by the same script. The LEF holds the
+outline, the pins and whole-layer obstructions, so the new routing inside
+does not show in it. The SDC files name the grade's period, and each
+resolves its port budgets against the grade's own reference register
+(section 2.3). The hand-off SDC passes the comparison of section 2.3 in
+every mode and corner. Release 1.5's GDS in this table was written again by
+this machine's build. Its checksum differs from the one in section 6.9
+(859aa52b1a10cbb9), though its final DEF is e1b67aba in both; the
+difference was not traced.

@@ -13,6 +13,11 @@ input is sampled by a register right behind the pin, and an output is driven by
 a register right in front of it. All timing in this document is given in rising
 edges of ``clk``.
 
+The block comes in two speed grades with the same RTL, ports, registers and
+cycle behaviour: release 1.5 at 1.1 GHz (909 ps) and release 2.0 at 1.25 GHz
+(800 ps). Every bound of this datasheet is given in edges and holds for
+both. Times in ns follow from the grade's period (section 9).
+
 An input is *sampled at edge e* when the rising edge e loads it into its input
 register. An output is *presented after edge e* when edge e loads its output
 register, so the receiver can sample it at edge e+1.
@@ -33,7 +38,8 @@ inputs, output delay for outputs) in mode ``func``.
 ============== ===== ===== ================ ======== ===============================================
 Port           Dir   Width Edge             Budget   Meaning
 ============== ===== ===== ================ ======== ===============================================
-clk            in    1     southwest corner          Clock, 909 ps in ``func``, 10 ns in ``shift``
+clk            in    1     southwest corner          Clock in ``func``: 909 ps (release 1.5) or
+                                                         800 ps (release 2.0); 10 ns in ``shift``
 rst_n          in    1     southwest corner          Reset, asserted low, asynchronous at the pin
 pilot_valid    in    1     west             364 ps   A snapshot is present
 pilot_subband  in    5     west             364 ps   Subband of the snapshot

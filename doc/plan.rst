@@ -413,7 +413,8 @@ Operation n of a beat runs       cycle n           cycle n div 2,
                                                    internal PE n mod 2
 ================================ ================= =================
 
-Before row 1, a job spends one beat on its row 1 boundary operation. Operations
+Before row 1, a job spends one row step on its row 1 boundary operation: one
+beat at one internal PE and two beats (28 cycles) at two. Operations
 are numbered n = 0 to 27 within a beat. Row 1 comes first and row 7 last, and
 within row r the operation of column r+1 comes first, so that the x_out that
 the next row's boundary cell needs leaves the internal PE early.
@@ -1716,3 +1717,209 @@ whose nearest complete cluster is then beyond 30 um is listed with its
 distance and the reason in ``flow/spare_far_1.5.tsv``, and ``make spare-reach``
 gives, for each register of the capture buffer, the distance to the nearest
 unused spare of each kind.
+
+16. 1.25 GHz grade (release 2.0)
+================================
+
+16.1 Targets
+------------
+
+Release 2.0 is the nulling engine for a chip variant clocked at 1.25 GHz. It
+keeps release 1.5's function, ports, outline, pin order and macro placement,
+so that it drops into the same chip floorplan. Every limit of this
+specification holds in the same units, with the functional period at 800 ps
+in place of 909 ps and the SRAM estimates for the IR drop and power scaled to
+the new clock. The items that differ are listed below. The grade's limits
+file equals the specification's item by item but for these three, which
+``make limits-compare`` shows.
+
+===================================== ================ ================
+Item                                  1.1 GHz grade    1.25 GHz grade
+===================================== ================ ================
+Functional period at SS               909 ps           800 ps
+SRAM estimate, ``fakeram7_64x256``    2.5 mW           2.85 mW
+SRAM estimate, ``fakeregfile_128x64`` 1.2 mW           1.37 mW
+===================================== ================ ================
+
+The cycle bounds stay in cycles (re-estimate 24,000, read-modify-write 10,
+restore 5, boundary row-to-row latency 28). Uncertainty, derates, corners,
+port budgets in ps, the scan shift at 100 MHz, the clock insertion and skew
+limits, the SLVT share and the cell ceiling are unchanged. The port budgets
+keep their absolute values, which leaves the block 109 ps less inside each
+port path.
+
+16.2 Stage budget
+-----------------
+
+At 800 ps a stage has the time below for its logic and wire, counted as in
+section 13.7.
+
+============================================================= ===========
+Item                                                          Time
+============================================================= ===========
+Period                                                        800 ps
+Setup uncertainty                                             -30 ps
+Clock to output, ``DFFHQNx1`` LVT                             -72 ps
+Setup time                                                    -20 ps
+Local skew                                                    -40 ps
+5% derate on the path                                         -40 ps
+Left for logic and wire                                       598 ps
+============================================================= ===========
+
+Release 1.0's worst stages at 909 ps arrived 790 to 824 ps after the
+launching edge with the cell mix that synthesis chose for that period, so a
+cell mix and sizing for 800 ps must find about 110 ps on them. The SRAM
+read stage keeps 218 ps of access (estimate), which leaves about 440 ps for
+the wire to its station.
+
+16.3 Trial netlist and placement
+--------------------------------
+
+Release 1.5's RTL was synthesized unchanged at 800 ps, with scan flops,
+clock gates, the 5% derates and the uncertainty in, and placed on release
+1.5's floorplan (``make RELEASE=2.0-flow place``). Synthesis chose more LVT
+and SLVT cells and larger drives (55,346 cells against 52,936, of which 9.6%
+SLVT against 4.4%), with the same 11,745 registers. The placed setup slack
+at SS under ideal clocks is given below by path class (``make RELEASE=2.0-flow
+path-classes``). No endpoint of any class lies below 0 ps.
+
+============== ========== ========== ====== ======== ==============================================
+Class          Worst ps   Endpoints  < 0    < -40    Worst path
+============== ========== ========== ====== ======== ==============================================
+PE arithmetic  +3.8       6,641      0      0        ``u_boundary_pe.x_norm_im_2`` to ``dx_high_im_3``
+Reset          +256.7     328        0      0        ``u_reset_sync.reset_core`` to the history's
+                                                     valid bits
+Gate enables   +68.3      332        0      0        capture buffer drop counter to its gate
+Scheduler      +53.2      7,209      0      0        ``pool`` to ``ahead_pool``
+Crossbar       +188.7     1,516      0      0        ``u_scheduler.r_read_bank`` to the request
+                                                     station
+SRAM reads     +450.0     360        0      0        R4 read data to its read station
+Ports          +85.0      603        0      0        ``pilot_subband`` to its input register
+Other          +66.3      10,869     0      0        history configuration read
+============== ========== ========== ====== ======== ==============================================
+
+The whole grade then closed in the flow with the RTL unchanged (section
+16.7), so no register rank is added. LAT_INTERNAL, LAT_DIAG and
+LAT_BOUNDARY keep their values of 5, 5 and 14, and the RTL, the reverse
+patches of releases 1.0 to 1.4 and the RTL checksums of those releases do
+not change. One RTL serves both grades without a define, and release 1.5's
+final netlist stays equal to it.
+
+16.4 Cycle budgets
+------------------
+
+The pipeline depths do not change, so the cycle budgets of sections 5 and
+13 hold as they are. They are listed below with the row-1 boundary lead at
+two internal PEs. At two internal PEs a job advances one row every two
+beats, so its row-1 boundary operation has two beats (28 cycles) between its
+operand and the first row-1 operation, and the scheduler's elaboration check
+holds every row hold against LANES beats.
+
+============================================= ============== =========== =======
+Budget                                        Release 2.0    Plan        Limit
+============================================= ============== =========== =======
+Factor and diagonal read-modify-write          8 cycles       9           10
+Boundary row-to-row latency                    22 cycles      26          28
+Row-1 boundary lead, LAT_BOUNDARY + 3          17 cycles      20          28
+Re-estimate after the last pilot               20,861 cycles  20,865      24,000
+Strobe to first restored word                  3 cycles       3           5
+============================================= ============== =========== =======
+
+The row buffers, the bank rotation and the next access to a factor entry
+are those of sections 5.3 and 5.4, since no latency moves. At 800 ps the
+re-estimate takes 16.69 us and the quiet time of section 6.3 16.50 us.
+
+16.5 SRAM clock pins
+--------------------
+
+The Liberty views of ``fakeram7_64x256`` and ``fakeregfile_128x64`` give a
+minimum period of 0.157 ns on every clock pin and no minimum pulse width, so
+800 ps is far inside them. The views are typical only, and the figures that
+rest on them stay estimates.
+
+16.6 Cells and utilization
+--------------------------
+
+The cells of the grade are built up from release 1.5's counts below. The
+final count holds the flow's repair buffers, the hold buffers, the taps and
+the spare cells of section 14, of which the grade has 855 in 45 clusters
+(section 16.7).
+
+=================================== ============= ============= =====================
+Item                                Release 1.5   Release 2.0   Difference
+=================================== ============= ============= =====================
+Registers                           11,745        11,745        0
+Cells after synthesis               52,936        55,346        +2,410 (sizing, flavour)
+Cells after the flow                67,090        67,328        +238
+Cells with the spare cells          67,793        68,183        +390
+SLVT cells at the end               4.4%          6.6%          +2.2 points
+Utilization of the fixed core       53.89%        54.02%        +0.13 points
+=================================== ============= ============= =====================
+
+16.7 Layout steps
+-----------------
+
+The grade is built anew from its synthesis at 800 ps on release 1.5's
+floorplan scripts: the same core size, macro placement, grid and clock
+trunk, with every signal pin placed where release 1.5's final layout has it
+(the pin placer's choice within a region follows the netlist, so the pins
+are read from that DEF). Placement, clock tree, routing and the ECO stage
+then run as in release 1.0 (``RELEASE=2.0-flow``), the threshold-voltage
+swap of section 10.8 runs on the routed layout (``RELEASE=2.0-swap``), and
+the spare cells of section 14 are added to the swapped layout
+(``RELEASE=2.0``), with clusters chosen again for the new placement. The
+swap's setup floor is 5 ps and its hold floor 10 ps, since the grade has no
+setup bar above zero and the flow's slack lay within 0.5 ps of the
+sign-off's at the worst endpoints of release 1.4. The cluster centres are
+chosen for 24 um of reach (a margin of 6 um), because packing beside the
+capture SRAMs spread clusters over up to 24 um of row at the 2 um margin of
+release 1.4. That gives 45 clusters of 855 cells (1.25% of the cells, limit
+2%), with every register and clock gate within 28.05 um of one.
+
+The flow's worst slack at SS after each step is listed below, on the
+placement's estimate, then the tree's, the router's extraction and, from
+the swap on, the extraction as the sign-off makes it.
+
+================================ ============ =========== ============
+Step                             Setup ps     Hold ps     SLVT cells
+================================ ============ =========== ============
+Placement (ideal clocks)         +3.8         -6.0        9.6% synth.
+Clock tree                       +20.4        +10.0
+Routing                          +9.7         +10.0
+ECO on the routed layout         +9.9         +12.1       17.6%
+Threshold-voltage swap           +5.0         +12.2       6.7%
+Spare cells                      +3.3         +12.2       6.6%
+================================ ============ =========== ============
+
+16.8 SLVT plan
+--------------
+
+Synthesis and the flow's repair choose SLVT where a path needs it, and the
+swap then takes every cell with slack to spare to RVT, or else LVT, one at
+a time above its floors. The plan was at most 20% SLVT. The flow left 17.6%
+(11,880 cells) before the swap and 6.6% (4,510) at the end, against the
+limit of 35%. The standard-cell leakage of the final netlists from the
+Liberty of each corner (``scripts/leakage_corners.py``, release 2.0 with its
+spare cells) is listed below.
+
+============================== ============ ============
+Netlist                        SS, uW       TT, uW
+============================== ============ ============
+Release 1.2                    1,159.4      167.8
+Release 1.5                    786.6        107.3
+Release 2.0 before the swap    1,535.1      230.0
+Release 2.0                    942.3        131.5
+============================== ============ ============
+
+The swap took 38.8% of the grade's leakage at SS. The grade ends 18.7%
+below release 1.2 and 19.8% above release 1.5, whose period is longer.
+
+16.9 Power and IR drop
+----------------------
+
+Power scales with the clock at the same activity per cycle, so release
+1.5's 159.5 mW on the workload becomes about 181 mW at 1.25 GHz, and about
+185 mW with the SRAM estimates scaled. The static IR drop scales with the
+current, from 1.61% to about 1.9% against the limit of 3%. The sign-off
+measured 181.08 mW and 1.88% (13.2 mV) on the workload (record run R26), and both
+rest on the typical-only SRAM views, so they are estimates.

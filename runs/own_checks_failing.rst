@@ -103,6 +103,13 @@ Metal ECO picture                    A cell list with ``spare_099_inv_r_0`` and 
 (``picture_metal_eco.tcl``)          net list with ``no_such_net``                 ``are not in ...: cell spare_099_inv_r_0, net``
                                                                                    ``no_such_net``, exit 1, no picture
 Metal ECO picture                    ``PICTURE_UNIT`` set to ``u_capture_bufer``   ``no placed cell of u_capture_bufer in ...``, exit 1
+Limits comparison                    The grade's limits with the cell ceiling      ``FAIL cells: 104000 -> 110000``, ``1 faults``, exit 1
+(``limits_compare.py``)              raised to 110,000 as well
+Start nets with the spare stage's    Release 2.0's spare layout, whose stage       ``FAIL 43 start nets rewired``, seven of them
+list (``start_nets.py``)             listed 36 of the 43 start nets that the       ``not listed``, exit 1
+                                     router moved (by wire length and box alone)
+Spare stage rule check               Release 2.0's tie wires as the scratch        ``spare_wires: 2 tie nets with violations:``
+(``spare_wires.tcl``)                session left them (run R25)                   ``spare_002_lo spare_006_hi``, five violations
 ==================================== ============================================ ==========================================================
 
 The scratch copies are not kept in the repository. The three hand-off trials
@@ -133,3 +140,11 @@ each failing comparison took 43 to 46 s on 8 threads. The reach trial on
 cluster 028 shows that a fix which takes any cell of that cluster puts 162
 registers and clock gates beyond the reach, so each such fix needs rows in
 ``flow/spare_far.tsv``.
+
+The limits comparison was seen failing at commit dd0337e on a scratch copy of
+the grade's limits file. The start-net and rule-check trials were release
+2.0's own spare stage in run R25 (commit 567ba27 and the one before): the
+first listed the moved start nets by the length and box of their wires,
+which missed seven, and now compares every shape. The final spare stage
+(centres for 24 um) found no tie net with a violation, so its repair did not
+run in the record run.

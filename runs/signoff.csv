@@ -15,6 +15,22 @@ nulling_engine,setup_slack_ns,0.019663
 nulling_engine,synth_cells,53115
 nulling_engine,timed_endpoints,55712
 nulling_engine,wire_length_um,783594
+nulling_engine_1g25,bench_reestimate_cycles,20861
+nulling_engine_1g25,bench_restore_cycles,3
+nulling_engine_1g25,bench_rmw_cycles,8
+nulling_engine_1g25,cell_area_um2,10248.7
+nulling_engine_1g25,core_area_um2,58690
+nulling_engine_1g25,die_area_um2,61125.7
+nulling_engine_1g25,excepted_endpoints,4
+nulling_engine_1g25,exceptions,6
+nulling_engine_1g25,hold_slack_ns,0.012163
+nulling_engine_1g25,max_delays_ns,0.5
+nulling_engine_1g25,period_ns,0.8
+nulling_engine_1g25,power_mw,181.079
+nulling_engine_1g25,setup_slack_ns,0.003554
+nulling_engine_1g25,synth_cells,55346
+nulling_engine_1g25,timed_endpoints,55716
+nulling_engine_1g25,wire_length_um,799080
 nulling_engine_eco,bench_reestimate_cycles,20861
 nulling_engine_eco,bench_restore_cycles,3
 nulling_engine_eco,bench_rmw_cycles,8
