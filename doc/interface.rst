@@ -593,6 +593,22 @@ sign-off's report folder) and from its run ``strobe_race``::
 
     FIGURE reestimate_cycles 20863
 
+Release 2.0 runs the same RTL at 800 ps. Its record run R26 gave the same
+figures on the RTL and on both netlists as the table above, and every line
+that the bench prints in its runs is the same at both periods but the
+period itself. The figures in time at each grade's period are listed below.
+
+========================================= =========== ================ ================
+Figure                                    Cycles      Release 1.5      Release 2.0
+                                                      (909 ps)         (800 ps)
+========================================= =========== ================ ================
+reestimate_cycles                         20,861      18.96 us         16.69 us
+Limit of the re-estimate                  24,000      21.82 us         19.20 us
+Quiet time after a burst close            20,620      18.74 us         16.50 us
+rmw_cycles                                8           7.27 ns          6.40 ns
+restore_cycles                            3           2.73 ns          2.40 ns
+========================================= =========== ================ ================
+
 The three figures are counts of clock edges. The simulations use the
 project's models of the SRAM macros, which are cycle-exact and carry no
 delay, so the counts do not rest on the macros' timing views. The macros'

@@ -2,17 +2,84 @@
 Nulling engine release notes
 ============================
 
-The nulling engine (``nulling_engine``) has had six releases, each signed
+The nulling engine (``nulling_engine``) has had seven releases, each signed
 off on its own layout. Release 1.0 was laid out by the whole flow, from
 synthesis to routing. Releases 1.1 and 1.2 are functional ECOs, release 1.3
 is a threshold-voltage swap, release 1.4 adds spare cells and release 1.5 is
 a metal-only fix on them, each made on the signed-off layout of the release
-before. The releases are described below, newest first, with the runs that
-signed them off and the items that each closed and left open. The last
-section records the RTL freeze, after which every RTL change was made as an
-ECO.
+before. Release 2.0 is the 1.25 GHz grade of release 1.5, laid out anew on
+its outline, pins and macro placement. The releases are described below,
+newest first, with the runs that signed them off and the items that each
+closed and left open. The last section records the RTL freeze, after which
+every RTL change was made as an ECO.
 
-1. Release 1.5
+1. Release 2.0
+==============
+
+**Signed off.** Record run R26 gave SIGNOFF PASS at 800 ps (below). Release
+run R27 (``make RELEASE=2.0 signoff SIGNOFF_OPTIONS=--release`` in a fresh
+clone with an empty build folder at commit 94074dc) was running when this
+section was written. Release 1.5 passed the release bars again in run R28
+(``make RELEASE=1.5 signoff SIGNOFF_OPTIONS=--release`` at commit 94074dc,
+in the development build) with its final DEF e1b67aba. CI passed at commit
+b7ee86e in 12.9 minutes.
+
+Release 2.0 is the nulling engine for a chip variant clocked at 1.25 GHz. It
+has the function, RTL, ports, outline, pin order, macro placement and LEF of
+release 1.5, so that it drops into the same chip floorplan, and its own
+synthesis and layout at 800 ps (specification, section 16).
+
+- Limits: ``signoff/nulling_engine_1g25.limits.toml`` equals the
+  specification's limits item by item but for the functional period (0.800
+  ns) and the SRAM estimates (2.85 and 1.37 mW), which ``make
+  limits-compare`` shows in CI. It was seen failing on a copy with the cell
+  ceiling changed as well. The lock check passes on the grade's
+  configuration and notes that its limits are its own (design review SG2).
+- Trial: release 1.5's RTL synthesized at 800 ps (55,346 cells, 9.6% SLVT)
+  and placed on release 1.5's floorplan met every path class at SS under
+  ideal clocks, the PE arithmetic least at +3.8 ps, with no endpoint below
+  0 ps (``make RELEASE=2.0-flow path-classes``). The whole flow then closed,
+  so no register rank was added. The RTL, the pipeline depths, the cycle
+  counts, the reverse patches and the checksums of releases 1.0 to 1.4 are
+  unchanged, and the grade needs no define (SG1).
+- Layout: the floorplan takes release 1.5's core size and every signal pin
+  from its final DEF, since the pin placer's choice follows the netlist
+  (499 pins moved in the first trial). Placement, clock tree, routing and
+  the ECO stage run as in release 1.0, then release 1.3's threshold-voltage
+  swap (12,838 cells, SLVT from 17.6% to 6.7%, leakage at SS from 1,535 to
+  939 uW) and release 1.4's spare cells, 45 clusters of 855 cells chosen
+  for the new placement. The spare stage now ends with the router's rule
+  check, and a tie net that the held scratch session could only route
+  through a neighbour is routed again in the whole layout.
+- Sign-off: ``signoff/nulling_engine_1g25.toml`` holds release 1.5's ports,
+  pins, pin order and outline frozen, with the released bench's twelve
+  runs. Record run R26 (``make RELEASE=2.0 signoff SIGNOFF_OPTIONS=--record``
+  at commit d360bef, 58 minutes) gave SIGNOFF PASS with 30 checks passing:
+  setup +3.6 ps at SS and 800 ps, hold +12.2 ps, clock insertion 308.7 ps
+  and skew 39.9 ps at SS, 181.08 mW and 1.88% IR drop on the workload
+  (estimates), SLVT 6.6%, 68,183 cells, 54.02% utilization.
+- Bench: the locked bench passes on the RTL and both netlists at 800 ps
+  with the figures of release 1.5 (read-modify-write 8, restore 3,
+  re-estimate 20,861 cycles), and every timed collision case prints the
+  same edges as at 909 ps. The array's unit bench passes at two internal
+  PEs (SG4).
+
+Closed in release 2.0: the 1.25 GHz grade with SIGNOFF PASS at 800 ps,
+release 1.5's outline, pins, pin order, macro placement and LEF kept, the
+spare reach within 30 um for every register and clock gate, and design
+review rows SG1 to SG4.
+
+Open after release 2.0:
+
+- Setup margin at 800 ps is 3.6 ps at SS. The flow's slack reads up to
+  2.6 ps more than the sign-off's at port input registers (``make
+  RELEASE=2.0 guard-band``), within 0.5 ps at the 20 worst endpoints.
+- Release 2.0's spare clusters are not those of release 1.5, so a
+  metal-only fix must be planned for each grade.
+- Carried over from release 1.5: the items listed in section 2 but its own
+  spare reach list and M1 frozen item, which belong to release 1.5's layout.
+
+2. Release 1.5
 ==============
 
 **Signed off and released.** Release run R24 (``make signoff
@@ -107,7 +174,7 @@ Releases 1.0 to 1.4 are built by ``make`` in ``build/release-1.0`` to
 signs one off. Their benches now hold the release 1.5 cases, and their
 ``clear_collision`` runs are listed in ``tb/pending``.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 **Signed off and released.** Release run R21 (``make signoff
@@ -338,7 +405,7 @@ Open items:
   clock-leaf taper, five surviving mutants without formal proof and
   INTERNAL_PES = 2 tested only in a unit bench.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 **Signed off and released, with the leakage target open.** Release run R17
@@ -471,7 +538,7 @@ Open items:
   proof, INTERNAL_PES = 2 tested only in a unit bench, and the processing
   element's path class, which the swap now fills to the floor.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 **Signed off and released.** Release run R13 (``make signoff
@@ -575,7 +642,7 @@ Open items:
 - The gap count's own paths keep +29.8 ps of setup slack at SS in the flow
   (release 1.1).
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release run R10 (``make signoff SIGNOFF_OPTIONS=--release`` at commit 9e80a11)
@@ -591,7 +658,7 @@ fails the run ``held_strobe``, which is listed in ``tb/pending``. Its hand-off
 SDC is written as it was released, from the mean clock arrival
 (``SDC_REFERENCE = mean``).
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release run R8 (``make signoff SIGNOFF_OPTIONS=--release`` at commit f782d1b)
@@ -610,7 +677,7 @@ of runs R9 and R10. ``make RELEASE=1.0 signoff`` runs its sign-off
 (``signoff/nulling_engine.toml``), whose bench fails ``gap_wrap`` and
 ``held_strobe``, both listed in ``tb/pending``.
 
-7. RTL freeze
+8. RTL freeze
 =============
 
 RTL freeze is declared at commit 1fe8ac2 (no RTL change since commit dfb881f).

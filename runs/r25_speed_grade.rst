@@ -110,20 +110,108 @@ The first record attempt then stopped at ``make spare-reach``: 55 registers
 of the scheduler's row buffer (``g_copy[0]``), placed beside the capture
 SRAMs, lay up to 35.75 um from a complete cluster, because packing had
 spread clusters 4 and 6 over 24 and 14.5 um of row, far more than the 2 um
-margin that the centres were chosen for. The grade takes a margin of 6 um.
-{{REACH}}
+margin that the centres were chosen for. The grade takes a margin of 6 um,
+which gave 45 clusters of 855 cells (1.25% of the cells) and::
+
+    PASS 12,136 registers and clock gates, 12,136 within 30.0 um of 45 complete clusters, 0 listed beyond, largest 28.05 um
+
+In that spare stage no tie net had a violation, so none was routed again,
+and ``make start-nets`` found every start net unchanged.
 
 4. Record run R26
 =================
 
-{{R26}}
+Record run R26 (``make RELEASE=2.0 signoff SIGNOFF_OPTIONS=--record`` at
+commit d360bef, development build, 8 threads, 58 minutes) built the views of
+release 2.0 and of release 1.5, ran every own check and the whole sign-off
+of ``signoff/nulling_engine_1g25.toml``::
+
+    PASS  frozen       4 of 4 items passed, 229 s
+    PASS  slack        36 of 36 items passed, 203 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 175 s
+    SIGNOFF PASS nulling_engine_1g25: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The sign-off wrote the grade's 16 figures to ``runs/signoff.csv``. The own
+checks passed in the same run: equivalence of the final netlist, scan shift
+on all eight chains, SLVT share 6.6%, utilization 54.02%, the clock report
+at every corner, the bus slack of 64 segments, spare reach and start nets,
+the hand-off SDC comparison, and ``make view-changes`` against release 1.5
+(LEF, pin and macro tables identical). The figures against release 1.5 are
+listed below.
+
+=============================== ================== ==================
+Figure                          Release 1.5 (R23)  Release 2.0 (R26)
+=============================== ================== ==================
+Period                          909 ps             800 ps
+Cells after synthesis           52,936             55,346
+Cells placed, with spares       67,793             68,183
+Utilization                     53.89%             54.02%
+SLVT share                      4.4%               6.6%
+Setup, func, SS                 +19.1 ps           +3.6 ps
+Setup, func, TT and FF          see R23            +123.2 and +180.0 ps
+Hold, func, FF and SS           +11.8 ps (FF)      +12.2 and +31.7 ps
+Setup and hold, shift           +282.7, +11.8 ps   +284.4, +12.2 ps
+Clock insertion, routed SS      307.8 ps           308.7 ps
+Clock insertion, routed TT, FF  see R23            239.9, 207.2 ps
+Skew, routed SS, TT, FF         50.8 ps at SS      39.9, 30.5, 27.1 ps
+Power on the workload           159.51 mW          181.08 mW
+Static IR drop                  1.61%              1.88% (13.2 mV)
+Leakage at SS, standard cells   786.6 uW           942.3 uW
+Leakage at TT, standard cells   107.3 uW           131.5 uW
+Re-estimate, rmw, restore       20,861, 8, 3       20,861, 8, 3
+=============================== ================== ==================
+
+Release 1.2's standard-cell leakage is 1,159.4 uW at SS and 167.8 uW at
+TT, so release 2.0 lies 18.7% below it at SS. Power and IR drop rest on the
+typical-only SRAM views and the grade's SRAM estimates.
+
+The flow's slack against the sign-off's at every endpoint within 40 ps of
+the worst (``make RELEASE=2.0 guard-band`` on R26)::
+
+    guard_band: setup at SS, 1350 endpoints from 3.554 ps, flow minus sign-off from -21.045 to +2.590 ps, mean -1.363 ps
+    guard_band: hold at FF, 20167 endpoints from 12.163 ps, flow minus sign-off from -9.660 to +0.991 ps, mean -0.107 ps
+
+At the 20 worst setup endpoints the difference lies between -0.493 and
++0.038 ps. The flow is optimistic by up to 2.6 ps at port input registers
+(``u_capture_buffer.pilot_subband_q[1]``, ``pilot_valid_q``), none of which
+is near the worst path.
 
 5. Release run R27
 ==================
 
-{{R27}}
+Release run R27 (``make RELEASE=2.0 signoff SIGNOFF_OPTIONS=--release`` in a
+fresh clone with an empty build folder at commit 94074dc) was running when
+this record was written. By then it had rebuilt releases 1.0 to 1.5 with
+their known final DEFs (release 1.0 ab56d4bb, release 1.4 8ac6a92a, release
+1.5 e1b67aba) and release 2.0's layout steps with the DEFs of R26 (2.0-flow
+37ff6d38, release 2.0 e5f23ead).
+
+Run R28 (``make RELEASE=1.5 signoff SIGNOFF_OPTIONS=--release`` at commit
+94074dc, 58 minutes) ran release 1.5's own checks and sign-off again in the
+development build, on its final DEF e1b67aba, and gave::
+
+    PASS  frozen       15 of 15 items passed, 346 s
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nulling_engine_eco5: 31 passed; not applicable: antenna, rebuilt, levels
+
+Release 1.5's changed-register run (``make eco-points``) on its synthesis of
+this commit found the same four registers (``eco_diff: 4 changed points of
+52914 compared``), and its final netlist was proved equal to the RTL in R28
+(``make equiv-final``).
 
 6. Not checked
 ==============
 
-{{NOTCHECKED}}
+- No RTL stage was added, so the plan's re-pipelined latencies (6, 6 and
+  17) were never built or simulated; the unit bench at two internal PEs ran
+  with the unchanged latencies.
+- The setup margin at 800 ps (3.6 ps) was not raised; the swap floor of 5 ps
+  and the spare ties set it.
+- The clock figures of the partial sign-off of 2.0-flow in R25 are not used
+  (its folder was rewritten while it ran).
+- Release 1.5's GDS written by this build has another checksum than the one
+  handed off in R23, with the same final DEF; the difference was not traced.
+- Release 1.5's sign-off at the new head ran in the development build, not
+  from a fresh clone (section 5).

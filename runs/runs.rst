@@ -25,7 +25,10 @@ routes nothing. R19 and later add the spare cells of release 1.4 to release
 1.3's layout, with new tie nets only. R18 repeated R17 at a later commit and
 is not recorded. R19's slacks are the flow's final report on the sign-off's
 extraction. An ECO routes only the touched nets, so the global router's
-overflow does not apply.
+overflow does not apply. R25 and later are the 1.25 GHz grade (release 2.0),
+laid out anew from synthesis at 800 ps; their slacks are at 800 ps. R25's
+row is the sign-off's slack check alone on the routed layout of 2.0-flow,
+before the swap and the spare cells, and its area is that layout's.
 
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
 Run   Commit    Stage reached           WNS     TNS    Hold   Overflow DRC   Area um2   Util % Record
@@ -67,4 +70,11 @@ R23   ec4a2aa   SIGNOFF PASS, metal     +19.1   0      +11.8  n/a      0     31,
                 ECO record, 1.5
 R24   6f3cbc5   SIGNOFF PASS, release   +19.1   0      +11.8  n/a      0     31,627     53.9   ``r22_metal_eco.rst``
                 1.5
+R25   567ba27   1.25 GHz grade, trials, +17.1   0      +11.8  0        0     31,594     53.8   ``r25_speed_grade.rst``
+                partial sign-off of
+                2.0-flow
+R26   d360bef   SIGNOFF PASS, record    +3.6    0      +12.2  0        0     31,705     54.0   ``r25_speed_grade.rst``
+                2.0 at 800 ps
+R28   94074dc   SIGNOFF PASS, release   +19.1   0      +11.8  n/a      0     31,627     53.9   ``r25_speed_grade.rst``
+                bars on 1.5 again
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
