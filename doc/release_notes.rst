@@ -16,13 +16,18 @@ every RTL change was made as an ECO.
 1. Release 2.0
 ==============
 
-**Signed off.** Record run R26 gave SIGNOFF PASS at 800 ps (below). Release
-run R27 (``make RELEASE=2.0 signoff SIGNOFF_OPTIONS=--release`` in a fresh
-clone with an empty build folder at commit 94074dc) was running when this
-section was written. Release 1.5 passed the release bars again in run R28
-(``make RELEASE=1.5 signoff SIGNOFF_OPTIONS=--release`` at commit 94074dc,
-in the development build) with its final DEF e1b67aba. CI passed at commit
-b7ee86e in 12.9 minutes.
+**Signed off and released.** Release run R27 (``make RELEASE=2.0 signoff
+SIGNOFF_OPTIONS=--release`` in a fresh clone with an empty build folder at
+commit 94074dc, 104 minutes) gave SIGNOFF PASS with the release bars
+applied, 31 checks passed, ``frozen`` 4 of 4, ``record`` 18 of 18, the goals
+4 of 4 and the three planted faults caught, and every own check passed in
+the same run. It rebuilt releases 1.0 to 1.5 with their known final DEFs
+(ab56d4bb, 9389a07c, ce3d5d99, 81f888dd, 8ac6a92a, e1b67aba), and its final
+DEF of release 2.0 (e5f23ead) and every figure but the RTL simulation time
+equal those of record run R26. Release 1.5 passed the release bars again in
+run R28 (``make RELEASE=1.5 signoff SIGNOFF_OPTIONS=--release`` at commit
+94074dc, in the development build) with its final DEF e1b67aba. CI passed
+at commits b7ee86e and b3089ec in 12.9 and 12.8 minutes.
 
 Release 2.0 is the nulling engine for a chip variant clocked at 1.25 GHz. It
 has the function, RTL, ports, outline, pin order, macro placement and LEF of

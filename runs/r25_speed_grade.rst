@@ -1,16 +1,17 @@
 .. ============================================================================
-.. r25_speed_grade.rst : 1.25 GHz grade, runs R25 to R27
+.. r25_speed_grade.rst : 1.25 GHz grade, runs R25 to R28
 .. ============================================================================
 
 ==========================================
-R25 to R27: 1.25 GHz grade, release 2.0
+R25 to R28: 1.25 GHz grade, release 2.0
 ==========================================
 
 Release 2.0 is release 1.5 at an 800 ps period, on the same outline, pins
 and macro placement. Run R25 is the development of the grade on this
 machine's build of releases 1.0 to 1.5, whose final DEFs equal the known
 ones (ab56d4bb, 9389a07c, ce3d5d99, 81f888dd, 8ac6a92a, e1b67aba). R26 is
-the record run and R27 the release run. Release 1.5's figures below are
+the record run and R27 the release run of release 2.0, and R28 runs release
+1.5's sign-off with the release bars again at the same commit as R27. Release 1.5's figures below are
 those of its record run R23.
 
 1. Trial at 800 ps
@@ -181,11 +182,20 @@ is near the worst path.
 ==================
 
 Release run R27 (``make RELEASE=2.0 signoff SIGNOFF_OPTIONS=--release`` in a
-fresh clone with an empty build folder at commit 94074dc) was running when
-this record was written. By then it had rebuilt releases 1.0 to 1.5 with
-their known final DEFs (release 1.0 ab56d4bb, release 1.4 8ac6a92a, release
-1.5 e1b67aba) and release 2.0's layout steps with the DEFs of R26 (2.0-flow
-37ff6d38, release 2.0 e5f23ead).
+fresh clone with an empty build folder at commit 94074dc, 8 threads, 104
+minutes) rebuilt releases 1.0 to 1.5 with their known final DEFs (ab56d4bb,
+9389a07c, ce3d5d99, 81f888dd, 8ac6a92a, e1b67aba) and release 2.0's steps
+with the DEFs of R26 (2.0-flow 37ff6d38, 2.0-swap 214daf37, release 2.0
+e5f23ead), ran every own check and the whole sign-off with the release
+bars::
+
+    PASS  frozen       4 of 4 items passed, 267 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 147 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nulling_engine_1g25: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure of its report equals R26's but ``rtl_simulation_s``.
 
 Run R28 (``make RELEASE=1.5 signoff SIGNOFF_OPTIONS=--release`` at commit
 94074dc, 58 minutes) ran release 1.5's own checks and sign-off again in the

@@ -75,6 +75,8 @@ R25   567ba27   1.25 GHz grade, trials, +17.1   0      +11.8  0        0     31,
                 2.0-flow
 R26   d360bef   SIGNOFF PASS, record    +3.6    0      +12.2  0        0     31,705     54.0   ``r25_speed_grade.rst``
                 2.0 at 800 ps
+R27   94074dc   SIGNOFF PASS, release   +3.6    0      +12.2  0        0     31,705     54.0   ``r25_speed_grade.rst``
+                2.0
 R28   94074dc   SIGNOFF PASS, release   +19.1   0      +11.8  n/a      0     31,627     53.9   ``r25_speed_grade.rst``
                 bars on 1.5 again
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================

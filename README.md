@@ -66,11 +66,15 @@ cycle behaviour are the same (`runs/r25_speed_grade.rst`).
 
 ## Status
 
-Release 2.0 is signed off: record run R26 gave SIGNOFF PASS at 800 ps with
-30 checks passing. Release run R27 (`make RELEASE=2.0 signoff
+Release 2.0 is signed off and released: record run R26 gave SIGNOFF PASS at 800 ps with
+30 checks passing, and release run R27 (`make RELEASE=2.0 signoff
 SIGNOFF_OPTIONS=--release` in a fresh clone with an empty build folder at
-commit 94074dc) was still running at this commit; its releases 1.0 to 1.5
-and 2.0 rebuilt to their known final DEFs (1.5: e1b67aba, 2.0: e5f23ead).
+commit 94074dc, 104 minutes) gave SIGNOFF PASS with the release bars, 31
+passed, `frozen` 4 of 4 and `record` 18 of 18, with every figure equal to
+R26's but the RTL simulation time. It rebuilt releases 1.0 to 1.5 with their
+known final DEFs (ab56d4bb, 9389a07c, ce3d5d99, 81f888dd, 8ac6a92a,
+e1b67aba) and release 2.0's DEF e5f23ead, equal to R26's. The commits after
+94074dc add records and documents only.
 
 Release 1.5 stays the 1.1 GHz product, signed off and released by release
 run R24 at commit 6f3cbc5. Run R28 (`make RELEASE=1.5 signoff
@@ -108,8 +112,8 @@ benches of releases 1.4, 1.1 and 1.0 with their listed misses, the frozen
 flow through placement with the equivalence check of the placed netlist, the
 early sign-off on the placed layout and the project's own simulations and
 checks, and ends with a count of the steps that ran ("ci: 13 passed, 0
-failed"). It took 12.9 minutes at commit b7ee86e, in a clean clone with an
-empty home folder, beside a running release build.
+failed"). It took 12.8 minutes at commit b3089ec, in a clean clone with an
+empty home folder, beside a running sign-off.
 
 `make signoff` signs off release 1.5 and `make RELEASE=2.0 signoff` release
 2.0. Each builds what it needs from a clean checkout: releases 1.0 to 1.4 in
