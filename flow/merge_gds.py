@@ -31,5 +31,11 @@ if empty:
     print(f"merge_gds: {len(empty)} cells without geometry, such as {empty[:5]}")
     sys.exit(1)
 
-layout.write(out)
+# The stream carries no write date and its own library name, so that one DEF
+# always gives the same bytes. The reader would otherwise pass on the name of
+# the last cell library read.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+save.gds2_libname = top.name
+layout.write(out, save)
 print(f"merge_gds: wrote {out} with top cell {top.name}")
