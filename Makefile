@@ -40,6 +40,13 @@ RELEASE_BUILD_2.0      = $(ROOT_BUILD)/release-2.0
 RELEASE_BUILD_2.0-swap = $(ROOT_BUILD)/release-2.0-swap
 RELEASE_BUILD_2.0-flow = $(ROOT_BUILD)/release-2.0-flow
 
+# Release 3.0 is release 1.5 on a compact outline at 1.1 GHz: its own
+# synthesis and layout (3.0-flow), then the swap (3.0-swap) and the spare
+# cells (3.0).
+RELEASE_BUILD_3.0      = $(ROOT_BUILD)/release-3.0
+RELEASE_BUILD_3.0-swap = $(ROOT_BUILD)/release-3.0-swap
+RELEASE_BUILD_3.0-flow = $(ROOT_BUILD)/release-3.0-flow
+
 BUILD ?= $(RELEASE_BUILD_$(RELEASE))
 
 RTL_NAMES     = nulling_pkg.sv $(sort $(filter-out nulling_pkg.sv,$(notdir $(wildcard rtl/*.sv))))
@@ -61,6 +68,12 @@ RTL_DIR_2.0-flow   = rtl
 RTL_FILES_2.0      = $(RTL_FILES_1.5)
 RTL_FILES_2.0-swap = $(RTL_FILES_1.5)
 RTL_FILES_2.0-flow = $(RTL_FILES_1.5)
+RTL_DIR_3.0        = rtl
+RTL_DIR_3.0-swap   = rtl
+RTL_DIR_3.0-flow   = rtl
+RTL_FILES_3.0      = $(RTL_FILES_1.5)
+RTL_FILES_3.0-swap = $(RTL_FILES_1.5)
+RTL_FILES_3.0-flow = $(RTL_FILES_1.5)
 
 ifeq ($(RELEASE),1.5)
 LAYOUT             = metal_eco
@@ -92,31 +105,55 @@ SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP).toml
 else ifeq ($(RELEASE),2.0)
 LAYOUT             = spares
 BASE_RELEASE       = 2.0-swap
-GRADE              = 1g25
+PRODUCT            = 1g25
 else ifeq ($(RELEASE),2.0-swap)
 LAYOUT             = swap
 BASE_RELEASE       = 2.0-flow
-GRADE              = 1g25
+PRODUCT            = 1g25
 else ifeq ($(RELEASE),2.0-flow)
 LAYOUT             = flow
-GRADE              = 1g25
+PRODUCT            = 1g25
+else ifeq ($(RELEASE),3.0)
+LAYOUT             = spares
+BASE_RELEASE       = 3.0-swap
+PRODUCT            = compact
+else ifeq ($(RELEASE),3.0-swap)
+LAYOUT             = swap
+BASE_RELEASE       = 3.0-flow
+PRODUCT            = compact
+else ifeq ($(RELEASE),3.0-flow)
+LAYOUT             = flow
+PRODUCT            = compact
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 2.0, 2.0-swap or 2.0-flow)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 2.0, 2.0-swap, 2.0-flow, 3.0, 3.0-swap or 3.0-flow)
 endif
 
-# The 1.25 GHz grade: its own clock, release 1.5's core and pins, and one
-# synthesis and placement for its three layout steps
-ifeq ($(GRADE),1g25)
+# Products derived from release 1.5 have their own synthesis and placement
+# for their three layout steps, and settings of their own in flow/config.mk.
+# The 1.25 GHz grade keeps release 1.5's core and pins at its own clock.
+# The compact outline keeps release 1.5's clock and the order of its pins
+# on each edge.
+ifeq ($(PRODUCT),1g25)
 SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP)_1g25.toml
-GRADE_SDC_FUNC     = constraints/func_1g25.sdc
+PRODUCT_SDC_FUNC   = constraints/func_1g25.sdc
 export CORE_SIZE   = 419.634 139.860
 FLOW_RELEASE       = 2.0-flow
-GRADE_SYNTH_DIR    = $(RELEASE_BUILD_2.0-flow)/synth
+PRODUCT_SYNTH_DIR  = $(RELEASE_BUILD_2.0-flow)/synth
 export PIN_SOURCE_DEF = $(RELEASE_BUILD_1.5)/final/$(DESIGN_TOP).def
+export PIN_ORDER_DEF  =
+else ifeq ($(PRODUCT),compact)
+SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP)_compact.toml
+PRODUCT_SDC_FUNC   = constraints/func.sdc
+export CORE_SIZE   = 374.220 124.740
+FLOW_RELEASE       = 3.0-flow
+PRODUCT_SYNTH_DIR  = $(RELEASE_BUILD_3.0-flow)/synth
+export PIN_SOURCE_DEF =
+export PIN_ORDER_DEF  = $(RELEASE_BUILD_1.5)/final/$(DESIGN_TOP).def
 else
-GRADE_SDC_FUNC     = constraints/func.sdc
+PRODUCT_SDC_FUNC   = constraints/func.sdc
 export CORE_SIZE   =
 export PIN_SOURCE_DEF =
+export PIN_ORDER_DEF  =
 FLOW_RELEASE       = 1.0
 endif
 
@@ -131,11 +168,14 @@ DESIGN_1.0 = $(RELEASE_BUILD_1.0)/design.json
 DESIGN_2.0      = design_1g25.json
 DESIGN_2.0-swap = design_1g25.json
 DESIGN_2.0-flow = design_1g25.json
+DESIGN_3.0      = design.json
+DESIGN_3.0-swap = design.json
+DESIGN_3.0-flow = design.json
 DESIGN     = $(DESIGN_$(RELEASE))
 
 export RTL_FILES
 export RTL_INCLUDE     = $(RTL_DIR)
-export SDC_FUNC        = $(GRADE_SDC_FUNC)
+export SDC_FUNC        = $(PRODUCT_SDC_FUNC)
 export SDC_SHIFT       = constraints/shift.sdc
 export SDC_HELPER_DIR  = /opt/signoff
 export THREADS
@@ -172,7 +212,7 @@ else
 STAGE_BUILD = $(BUILD)
 endif
 
-SYNTH_DIR     = $(or $(GRADE_SYNTH_DIR),$(BUILD)/synth)
+SYNTH_DIR     = $(or $(PRODUCT_SYNTH_DIR),$(BUILD)/synth)
 FLOORPLAN_DIR = $(STAGE_BUILD)/floorplan
 PLACE_DIR     = $(STAGE_BUILD)/place
 CTS_DIR       = $(STAGE_BUILD)/cts
@@ -244,12 +284,13 @@ floorplan: $(FLOORPLAN)
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/scan_swap.tcl
 
-$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) $(PIN_SOURCE_DEF) FORCE
+$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) $(PIN_SOURCE_DEF) $(PIN_ORDER_DEF) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(FLOORPLAN_SETTINGS))
 
-# A grade's pins come from release 1.5's final layout, which is built first.
-ifneq ($(PIN_SOURCE_DEF),)
-$(PIN_SOURCE_DEF): FORCE
+# A derived product's pins, or their order, come from release 1.5's final
+# layout, which is built first.
+ifneq ($(PIN_SOURCE_DEF)$(PIN_ORDER_DEF),)
+$(PIN_SOURCE_DEF) $(PIN_ORDER_DEF): FORCE
 	$(MAKE) --no-print-directory RELEASE=1.5 BUILD=$(RELEASE_BUILD_1.5) finish
 endif
 
@@ -397,8 +438,15 @@ $(CHECK_DIR)/clock_base.rpt: $(BASE_FINAL) $(SWAP_DIR)/base.spef scripts/clock_r
 
 # The flow's slack against the sign-off's at the base release's 20 worst
 # endpoints, which sets the swap's floors. It reads the base release's own
-# sign-off run (make RELEASE=1.2 signoff).
-GUARD_SIGNOFF ?= $(ROOT_BUILD)/signoff/$(DESIGN_TOP)_eco2
+# sign-off run (make RELEASE=1.2 signoff), or on the compact outline the
+# sign-off's timing of the routed 3.0-flow layout (make RELEASE=3.0-swap
+# guard-signoff).
+GUARD_SIGNOFF_compact = $(ROOT_BUILD)/signoff/$(DESIGN_TOP)_compact-flow
+GUARD_SIGNOFF ?= $(or $(GUARD_SIGNOFF_$(PRODUCT)),$(ROOT_BUILD)/signoff/$(DESIGN_TOP)_eco2)
+
+.PHONY: guard-signoff
+guard-signoff: $(BASE_FINAL)
+	signoff run $(SIGNOFF_CONFIG) --only slack -D layout=$(notdir $(BASE_BUILD)) --out $(GUARD_SIGNOFF)
 
 .PHONY: guard-band
 guard-band: $(CHECK_DIR)/guard_band.tsv
@@ -532,6 +580,7 @@ $(CHECK_DIR)/clock_base.rpt: $(BASE_FINAL) $(BASE_SPEF) scripts/clock_report.tcl
 SPARE_FAR_1.4 = flow/spare_far.tsv
 SPARE_FAR_1.5 = flow/spare_far_1.5.tsv
 SPARE_FAR_2.0 = flow/spare_far_2.0.tsv
+SPARE_FAR_3.0 = flow/spare_far_3.0.tsv
 SPARE_FAR     = $(SPARE_FAR_$(RELEASE))
 
 .PHONY: spare-reach
@@ -594,12 +643,15 @@ EXTRACT_SIGNOFF_1.4 = 1
 EXTRACT_SIGNOFF_1.5 = 1
 EXTRACT_SIGNOFF_2.0-swap = 1
 EXTRACT_SIGNOFF_2.0 = 1
+EXTRACT_SIGNOFF_3.0-swap = 1
+EXTRACT_SIGNOFF_3.0 = 1
 EXTRACT_SIGNOFF     = $(or $(EXTRACT_SIGNOFF_$(RELEASE)),0)
 
 # From release 1.4 on, the final stage's own report is timed on that SPEF.
 SIGNOFF_REPORT_1.4 = 1
 SIGNOFF_REPORT_1.5 = 1
 SIGNOFF_REPORT_2.0 = 1
+SIGNOFF_REPORT_3.0 = 1
 SIGNOFF_REPORT     = $(or $(SIGNOFF_REPORT_$(RELEASE)),0)
 
 # Parasitics of a DEF as the sign-off extracts them: DEF, SPEF and log. The
@@ -611,7 +663,7 @@ INPUT_DEF=$(1) OUTPUT_SPEF=$(2) $(OPENROAD) -threads $(THREADS) -no_init -exit f
 sed -i '3s/^\*DATE .*/*DATE ""/' $(2)
 endef
 
-$(FINISH_DIR)/inputs.sha: $(FINISH_INPUT) flow/finish.tcl flow/extract.tcl flow/merge_gds.py $(FLOW_COMMON) \
+$(FINISH_DIR)/inputs.sha: $(FINISH_INPUT) flow/finish.tcl flow/extract.tcl $(FLOW_COMMON) \
                           $(if $(filter 1,$(SIGNOFF_REPORT)),flow/stage_report.tcl) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(FINISH_SETTINGS) EXTRACT_SIGNOFF)
 
@@ -621,7 +673,8 @@ $(FINAL): $(FINISH_DIR)/inputs.sha
 	$(if $(filter 1,$(SIGNOFF_REPORT)),STAGE_DIR=$(FINISH_DIR) INPUT_DB=$@ INPUT_SPEF=$(FINISH_DIR)/$(DESIGN_TOP).spef \
 	  REPORT_NAME=$(DESIGN_TOP) $(PNR_RUN) $(PNR_LOG) $(FINISH_DIR)/report.log flow/stage_report.tcl)
 
-$(GDS): $(FINAL)
+# The GDS is written without time stamps, so that one layout gives one file.
+$(GDS): $(FINAL) flow/merge_gds.py
 	$(KLAYOUT) -zz -r flow/merge_gds.py \
 	  -rd design_def=$(FINISH_DIR)/$(DESIGN_TOP).def -rd out=$@ -rd layer_map=$(LAYER_MAP) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(GDS_FILES)"
@@ -714,6 +767,7 @@ SDC_REFERENCE_1.3 = register
 SDC_REFERENCE_1.4 = register
 SDC_REFERENCE_1.5 = register
 SDC_REFERENCE_2.0 = register
+SDC_REFERENCE_3.0 = register
 SDC_REFERENCE     = $(SDC_REFERENCE_$(RELEASE))
 
 # Releases 1.0 to 1.2 were handed off with the layout session's extraction,
@@ -728,6 +782,7 @@ SPEF_REFERENCE_1.3 = signoff
 SPEF_REFERENCE_1.4 = signoff
 SPEF_REFERENCE_1.5 = signoff
 SPEF_REFERENCE_2.0 = signoff
+SPEF_REFERENCE_3.0 = signoff
 SPEF_REFERENCE     = $(SPEF_REFERENCE_$(RELEASE))
 REFERENCE_SPEF     = $(if $(filter signoff,$(SPEF_REFERENCE)),$(VIEW_WORK)/$(DESIGN_TOP)_signoff.spef,$(FINAL_SPEF))
 
@@ -735,21 +790,30 @@ views: $(VIEWS) $(VIEW_WORK)/sdc_readback.rpt $(VIEW_WORK)/figures.txt \
        $(if $(filter register,$(SDC_REFERENCE)),$(SDC_COMPARE))
 
 # The views of the base release beside those of the ECO: the LEF, the pin
-# order and the macro placement must not change. A grade is held to the
-# views of release 1.5, whose chip floorplan it shares.
-VIEW_BASE_RELEASE = $(if $(GRADE),1.5,$(BASE_RELEASE))
+# order and the macro placement must not change. A derived product is
+# compared with the views of release 1.5.
+VIEW_BASE_RELEASE = $(if $(PRODUCT),1.5,$(BASE_RELEASE))
 BASE_VIEWS = $(RELEASE_BUILD_$(VIEW_BASE_RELEASE))/views
-SAME_VIEWS = $(DESIGN_TOP).lef $(DESIGN_TOP)_pins.csv $(DESIGN_TOP)_macros.csv
 
-base-views: $(if $(GRADE),,$(BASE_FINAL))
+# The compact outline moves every pin and macro, so it keeps only release
+# 1.5's pin direction, edge and order, and its LEF is compared class by class.
+VIEWS_MOVED_compact = 1
+VIEWS_MOVED = $(VIEWS_MOVED_$(PRODUCT))
+SAME_VIEWS  = $(if $(VIEWS_MOVED),,$(DESIGN_TOP).lef $(DESIGN_TOP)_pins.csv $(DESIGN_TOP)_macros.csv)
+SAME_ORDER  = $(if $(VIEWS_MOVED),$(DESIGN_TOP)_pins.csv)
+LEF_CHANGES = $(if $(VIEWS_MOVED),$(VIEW_WORK)/lef_changes.rpt)
+LEF_COMPARE = $(if $(LEF_CHANGES),python3 scripts/lef_changes.py $(BASE_VIEWS)/$(DESIGN_TOP).lef \
+              $(VIEW_DIR)/$(DESIGN_TOP).lef > $(LEF_CHANGES) || status=1; cat $(LEF_CHANGES); )
+
+base-views: $(if $(PRODUCT),,$(BASE_FINAL))
 	$(MAKE) --no-print-directory RELEASE=$(VIEW_BASE_RELEASE) BUILD=$(RELEASE_BUILD_$(VIEW_BASE_RELEASE)) views
 
 view-changes: $(VIEW_WORK)/view_changes.rpt
 
-$(VIEW_WORK)/view_changes.rpt: base-views $(VIEWS) scripts/view_changes.py
-	python3 scripts/view_changes.py --old $(BASE_VIEWS) --new $(VIEW_DIR) --same $(SAME_VIEWS) \
-	  $(if $(filter 1.4,$(RELEASE)),--added $(notdir $(SPARE_TABLE))) > $@; \
-	  status=$$?; cat $@; exit $$status
+$(VIEW_WORK)/view_changes.rpt: base-views $(VIEWS) scripts/view_changes.py $(if $(LEF_CHANGES),scripts/lef_changes.py)
+	python3 scripts/view_changes.py --old $(BASE_VIEWS) --new $(VIEW_DIR) $(if $(SAME_VIEWS),--same $(SAME_VIEWS)) \
+	  $(if $(SAME_ORDER),--same-order $(SAME_ORDER) )$(if $(filter 1.4,$(RELEASE)),--added $(notdir $(SPARE_TABLE))) > $@; \
+	  status=$$?; cat $@; $(LEF_COMPARE)exit $$status
 
 # The netlist, the DEF and the SPEF come from the same stage as the final database.
 $(FINISH_DIR)/$(DESIGN_TOP).v $(FINAL_DEF) $(FINAL_SPEF): $(FINAL)
@@ -943,14 +1007,51 @@ $(CHECK_DIR)/path_classes.rpt: $(PLACED) $(SDC_FUNC) scripts/path_classes.tcl
 	INPUT_DB=$(PLACED) WINDOW=1000 REPORT=$@ $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/path_classes.log scripts/path_classes.tcl
 	cat $@
 
-# The 1.25 GHz grade's limits equal the specification's but for the
-# functional period and the two SRAM estimates.
-LIMITS_DIFFER = timing.clock[clk|func].period_ns power.macro_mw.fakeram7_64x256 power.macro_mw.fakeregfile_128x64
+# A trial floorplan judged on its placement before the clock tree: cell
+# density of each region's placeable area and a global route with the route
+# stage's settings, whose congestion report lies beside the report.
+.PHONY: floorplan-trial
+floorplan-trial: $(CHECK_DIR)/floorplan_trial.rpt
+
+$(CHECK_DIR)/floorplan_trial.rpt: $(PLACED) scripts/floorplan_trial.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(PLACED) REPORT=$@ $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/floorplan_trial.log scripts/floorplan_trial.tcl
+	@grep -E 'GRT-9010|GRT-9011' $(CHECK_DIR)/floorplan_trial.log
+
+# Static IR drop of the placed layout, an estimate before routing for
+# choosing the grid's strap pitches. The block draws the workload's power
+# of its product's sign-off (release 1.5 in run R23, the 1.25 GHz grade in
+# run R26), with the macro estimates of its limits file.
+IR_POWER_MW      = $(or $(IR_POWER_MW_$(PRODUCT)),159.51)
+IR_POWER_MW_1g25 = 181.08
+IR_LIMITS        = signoff/$(DESIGN_TOP)$(if $(PRODUCT),_$(PRODUCT)).limits.toml
+
+.PHONY: ir-trial
+ir-trial: $(CHECK_DIR)/ir_trial.rpt
+
+$(CHECK_DIR)/ir_trial.rpt: $(PLACED) $(IR_LIMITS) scripts/ir_trial.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(PLACED) POWER_MW=$(IR_POWER_MW) LIMITS=$(IR_LIMITS) REPORT=$@ \
+	  $(PNR_RUN) $(PNR_LOG) $(CHECK_DIR)/ir_trial.log scripts/ir_trial.tcl
+	cat $@
+
+# Each derived product's limits, as its sign-off configuration includes
+# them, equal the specification's but for its own items: the functional
+# period and the two SRAM estimates of the 1.25 GHz grade, the die-area goal
+# of the compact outline. Every product is compared before the target fails.
+LIMITS_PRODUCTS       = 1g25 compact
+LIMITS_CONFIG_1g25    = signoff/$(DESIGN_TOP)_1g25.toml
+LIMITS_CONFIG_compact = signoff/$(DESIGN_TOP)_compact.toml
+LIMITS_DIFFER_1g25    = timing.clock[clk|func].period_ns power.macro_mw.fakeram7_64x256 power.macro_mw.fakeregfile_128x64
+LIMITS_DIFFER_compact = goal[die_area_um2].max
 
 .PHONY: limits-compare
 limits-compare:
-	python3 scripts/limits_compare.py signoff/$(DESIGN_TOP).limits.toml signoff/$(DESIGN_TOP)_1g25.limits.toml \
-	  $(foreach item,$(LIMITS_DIFFER),--differ '$(item)')
+	@status=0; $(foreach product,$(LIMITS_PRODUCTS),\
+	  echo "limits-compare $(product): $(LIMITS_CONFIG_$(product))"; \
+	  python3 scripts/limits_compare.py signoff/$(DESIGN_TOP).limits.toml $(LIMITS_CONFIG_$(product)) \
+	    $(foreach item,$(LIMITS_DIFFER_$(product)),--differ '$(item)') || status=1;) \
+	  exit $$status
 
 utilization: $(CHECK_DIR)/utilization.rpt
 
@@ -1045,14 +1146,16 @@ model:
 # ----------------------------------------------------------------------------
 
 # The test command of the repository: function checks of the sign-off on
-# the RTL of release 1.5, the 1.25 GHz grade's limits and bench, the benches
-# of releases 1.4, 1.1 and 1.0 with their listed misses, the frozen flow
-# through placement with its checks, both own simulations and the model. The
-# summary counts the steps that ran.
+# the RTL of release 1.5, the limits of both derived products, the 1.25 GHz
+# grade's bench, the compact outline's configuration and design (its bench
+# is release 1.5's), the benches of releases 1.4, 1.1 and 1.0 with their
+# listed misses, the frozen flow through placement with its checks, both own
+# simulations and the model. The summary counts the steps that ran.
 CI_STEPS = "$(MAKE) model" \
            "signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci" \
            "$(MAKE) --no-print-directory limits-compare" \
            "signoff run signoff/$(DESIGN_TOP)_1g25.toml --only lock,design,bench --out $(BUILD)/signoff/ci-release-2.0" \
+           "signoff run signoff/$(DESIGN_TOP)_compact.toml --only lock,design --out $(BUILD)/signoff/ci-release-3.0" \
            "$(MAKE) --no-print-directory RELEASE=1.4 rtl" \
            "signoff run signoff/$(DESIGN_TOP)_eco4.toml --only bench --out $(BUILD)/signoff/ci-release-1.4" \
            "$(MAKE) --no-print-directory RELEASE=1.1 rtl" \

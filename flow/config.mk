@@ -61,12 +61,27 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # Macro columns as shares of the core length
-export CAPTURE_SPAN      = 0.04 0.45
-export FACTOR_SPAN       = 0.55 0.75
-export HISTORY_SPAN      = 0.80 1.00
-export CAPTURE_CHANNEL   = 16.2
+export SPAN_UNIT         = $(or $(SPAN_UNIT_$(PRODUCT)),share)
+export CAPTURE_SPAN      = $(or $(CAPTURE_SPAN_$(PRODUCT)),0.04 0.45)
+export FACTOR_SPAN       = $(or $(FACTOR_SPAN_$(PRODUCT)),0.55 0.75)
+export HISTORY_SPAN      = $(or $(HISTORY_SPAN_$(PRODUCT)),0.80 1.00)
+export CAPTURE_CHANNEL   = $(or $(CAPTURE_CHANNEL_$(PRODUCT)),16.2)
 export FACTOR_CHANNEL    = 9.72
 export HISTORY_CHANNEL   = 14.04
+
+# The compact outline's columns in um from the core's west edge
+# (specification, section 17.3). A capture channel carries the 521 signal
+# pins of each of its two facing SRAMs to the spine, about 1,040 vertical
+# tracks at the mouth, which take 21.6 um of M3, M5 and M7 at the route
+# stage's adjustment. At release 1.5's 16.2 um the surplus went over the
+# SRAMs on M6 and overflowed at their pin edges (specification, section
+# 17.4).
+SPAN_UNIT_compact        = um
+export PIN_COLUMN_CENTRE = $(if $(filter compact,$(PRODUCT)),both)
+CAPTURE_SPAN_compact     = 2.16 177.28
+CAPTURE_CHANNEL_compact  = 18.9
+FACTOR_SPAN_compact      = 200.00 284.00
+HISTORY_SPAN_compact     = 293.00 374.22
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -136,15 +151,21 @@ export EXTRACT_CUT_RESISTANCE = V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 \
 # bar of 15 ps plus the flow's largest difference from the sign-off at
 # release 1.2's 20 worst endpoints at SS, and release 1.2's hold slack at FF
 # plus the largest difference there
-export SWAP_SETUP_FLOOR    = $(if $(GRADE),$(GRADE_SWAP_SETUP_FLOOR),19.1)
-export SWAP_HOLD_FLOOR     = $(if $(GRADE),$(GRADE_SWAP_HOLD_FLOOR),11.7)
+export SWAP_SETUP_FLOOR    = $(or $(SWAP_SETUP_FLOOR_$(PRODUCT)),19.1)
+export SWAP_HOLD_FLOOR     = $(or $(SWAP_HOLD_FLOOR_$(PRODUCT)),11.7)
 
 # The 1.25 GHz grade has no setup bar above zero. At the 20 worst endpoints
 # the flow's slack lay within 0.5 ps of the sign-off's (guard band of release
 # 1.4), so a floor of 5 ps keeps margin at sign-off. Hold keeps the flow's
 # repair margin.
-GRADE_SWAP_SETUP_FLOOR     = 5
-GRADE_SWAP_HOLD_FLOOR      = 10
+SWAP_SETUP_FLOOR_1g25      = 5
+SWAP_HOLD_FLOOR_1g25       = 10
+
+# The compact outline keeps the bar of 15 ps. Its floor is that bar plus the
+# flow's largest difference from the sign-off on its own routed layout, and
+# never below release 1.5's.
+SWAP_SETUP_FLOOR_compact   = 19.1
+SWAP_HOLD_FLOOR_compact    = 11.7
 export SWAP_BATCH          = 200
 export SWAP_ESTIMATE_SHARE = 1
 
@@ -160,7 +181,9 @@ export SWAP_ESTIMATE_SHARE = 1
 # margin of 2 um, so the grade takes 6 um.
 export SPARE_MIX            = flow/spare_mix.tsv
 export SPARE_REACH          = 30
-export SPARE_MARGIN         = $(if $(GRADE),6,2)
+export SPARE_MARGIN         = $(or $(SPARE_MARGIN_$(PRODUCT)),2)
+SPARE_MARGIN_1g25           = 6
+SPARE_MARGIN_compact        = 6
 export SPARE_STEP           = 3
 export SPARE_MAX_SHARE      = 0.02
 export SPARE_ROUTING_LAYERS = M2-M3
@@ -196,6 +219,12 @@ export CLOCK_INSERTION_MAX   ?= 350
 export CLOCK_SKEW_MAX        ?= 80
 export CLOCK_PORT_SPREAD_MAX ?= 30
 
+# Die area in um2, held only on the compact outline. It is set by product
+# and not with ?=, because a make of another release passes its own empty
+# value down in the environment.
+export DIE_AREA_MAX           = $(DIE_AREA_MAX_$(PRODUCT))
+DIE_AREA_MAX_compact          = 48900
+
 # ----------------------------------------------------------------------------
 # Settings that each stage's input hash covers
 # ----------------------------------------------------------------------------
@@ -203,7 +232,8 @@ export CLOCK_PORT_SPREAD_MAX ?= 30
 COMMON_SETTINGS    = PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LIB_SLOW LIB_TYPICAL \
                      LIB_FAST DONT_USE_CELLS SYNTH_RUN PNR_RUN
 SYNTH_SETTINGS     = CLOCK_GATE_CELL SYNTH_EFFORT
-FLOORPLAN_SETTINGS = PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO $(if $(CORE_SIZE),CORE_SIZE PIN_SOURCE_DEF) CORE_MARGIN TAP_CELL_NAME \
+FLOORPLAN_SETTINGS = PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO $(if $(CORE_SIZE),CORE_SIZE PIN_SOURCE_DEF) \
+                     $(if $(PIN_ORDER_DEF),PIN_ORDER_DEF SPAN_UNIT PIN_COLUMN_CENTRE) CORE_MARGIN TAP_CELL_NAME \
                      TAP_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CAPTURE_SPAN FACTOR_SPAN \
                      HISTORY_SPAN CAPTURE_CHANNEL FACTOR_CHANNEL HISTORY_CHANNEL IO_PLACER_H \
                      IO_PLACER_V PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH SCAN_CHAINS

@@ -39,7 +39,11 @@ proc place_in_column {inst x row pins} {
     set orient [expr {$pins eq "east" ? "R180" : "MX"}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  if {$pins eq "east"} { clear_pin_column $inst }
+  if {[info exists ::env(PIN_COLUMN_CENTRE)] && $::env(PIN_COLUMN_CENTRE) eq "both"} {
+    centre_pin_column $inst $pins
+  } elseif {$pins eq "east"} {
+    clear_pin_column $inst
+  }
   $inst setPlacementStatus FIRM
 }
 
@@ -63,10 +67,51 @@ proc clear_pin_column {inst} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [$inst getOrient] -exact
 }
 
+# On the compact outline a register-file column facing west held an M5 track
+# through the middle of its pins (trials 2 and 4 of release 3.0). The router
+# then dropped vias onto the pins from that track, and their enclosures broke
+# the end-of-line rules against the macro's own M4 supply stripes, about 700
+# violations a column. Release 1.5's west-facing columns lay 6 and 11 nm off
+# a track and routed clean. There, every macro is moved west until its pin
+# column lies midway between two tracks.
+proc centre_pin_column {inst pins} {
+  global block dbu
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set pin_width 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set pin_width [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getDX]
+    break
+  }
+  if {$pin_width == 0} { error "macros: no signal pin on [[$inst getMaster] getName]" }
+  set box [$inst getBBox]
+  set pin_end [expr {$pins eq "east" ? [$box xMax] : [$box xMin] + $pin_width}]
+  set below [expr {($pin_end - $origin) % $step}]
+  set wanted [expr {$pin_width + ($step - $pin_width) / 2}]
+  set shift [expr {($below - $wanted + $step) % $step}]
+  if {$shift == 0} return
+  set x [expr {double([$box xMin] - $shift) / $dbu}]
+  set y [expr {double([$box yMin]) / $dbu}]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [$inst getOrient] -exact
+}
+
 proc span_of {shares} {
   global core_x0 core_length
   lassign $shares from to
   list [expr {$core_x0 + $from * $core_length}] [expr {$core_x0 + $to * $core_length}]
+}
+
+# A macro span is given as shares of the core length, or on the compact
+# outline in micrometres from the core's west edge (SPAN_UNIT um).
+proc macro_span {span} {
+  global core_x0
+  if {[info exists ::env(SPAN_UNIT)] && $::env(SPAN_UNIT) eq "um"} {
+    lassign $span from to
+    return [list [expr {$core_x0 + $from}] [expr {$core_x0 + $to}]]
+  }
+  span_of $span
 }
 
 proc expect_count {group macros count} {
@@ -84,7 +129,7 @@ proc expect_count {group macros count} {
 set capture [find_macros fakeram7_64x256 {^u_capture_buffer\.g_bank\[(\d+)\]\.u_sram\.u_macro$}]
 expect_count capture $capture 8
 
-lassign [span_of $::env(CAPTURE_SPAN)] start end
+lassign [macro_span $::env(CAPTURE_SPAN)] start end
 set width   [expr {double([[[dict get $capture 0] getMaster] getWidth]) / $dbu}]
 set channel $::env(CAPTURE_CHANNEL)
 set gap     [expr {($end - $start) - 4 * $width - 2 * $channel}]
@@ -111,7 +156,7 @@ set dbanks [find_macros fakeregfile_128x64 {^u_factor_store\.g_dbank\[(\d+)\]\.u
 expect_count "R bank" $rbanks 7
 expect_count "D bank" $dbanks 2
 
-lassign [span_of $::env(FACTOR_SPAN)] start end
+lassign [macro_span $::env(FACTOR_SPAN)] start end
 set width   [expr {double([[[dict get $rbanks 0] getMaster] getWidth]) / $dbu}]
 set channel $::env(FACTOR_CHANNEL)
 set gap     [expr {(($end - $start) - 5 * $width - 3 * $channel) / 2}]
@@ -141,7 +186,7 @@ foreach {inst column row} $factor_layout {
 set history [find_macros fakeram7_64x256 {^u_weight_history\.g_bank\[(\d+)\]\.u_sram\.u_macro$}]
 expect_count history $history 4
 
-lassign [span_of $::env(HISTORY_SPAN)] start end
+lassign [macro_span $::env(HISTORY_SPAN)] start end
 set width   [expr {double([[[dict get $history 0] getMaster] getWidth]) / $dbu}]
 set channel $::env(HISTORY_CHANNEL)
 set east    [expr {$end - $width - 0.05}]

@@ -110,6 +110,28 @@ list (``start_nets.py``)             listed 36 of the 43 start nets that the    
                                      router moved (by wire length and box alone)
 Spare stage rule check               Release 2.0's tie wires as the scratch        ``spare_wires: 2 tie nets with violations:``
 (``spare_wires.tcl``)                session left them (run R25)                   ``spare_002_lo spare_006_hi``, five violations
+Limits comparison of release 3.0     The compact outline's configuration and      ``FAIL cells: 104000 -> 110000``, ``1 faults``, exit 1
+(``limits_compare.py``)              its limits copied outside the repository,
+                                     the cell ceiling raised to 110,000 as well
+Target check with the compact        Release 1.0's placed database, which has     ``FAIL outline core 419.634 x 139.860 um (set``
+outline's settings                   release 1.5's outline                        ``374.220 x 124.740)``, ``FAIL die area die 423.954 x``
+(``target_check.tcl``)                                                            ``144.180 um, 61125.7 um2 (at most 48900 um2)``, all
+                                                                                  three macro groups outside their spans, ``FAIL 5``
+                                                                                  ``targets missed``, exit 1
+Pin order of the views               Release 1.5's pins table with ``rst_n`` and  ``FAIL pin order of nulling_engine_pins.csv: 586 pins``
+(``view_changes.py --same-order``)   ``clk`` swapped, against the same table      ``compared, 2 differ``, ``rst_n: input west 1 -> input``
+                                                                                  ``west 2`` and the same line for ``clk``, exit 1
+LEF comparison (``lef_changes.py``)  Release 1.5's LEF with pin ``pilot_valid``   ``FAIL pin pilot_valid layer M4 -> M3``, ``FAIL 1``
+                                     on M3, against the same LEF                  ``problems in the ports, pin layers, edges or``
+                                                                                  ``directions``, exit 1
+LEF comparison                       Release 1.5's LEF without ``scan_out[7]``    ``FAIL port scan_out[7] missing``, exit 1
+LEF comparison                       Release 1.5's LEF with the line              ``FAIL ...:310: unparsed line in pin:``
+                                     ``ANTENNAGATEAREA 0.024 LAYER M4 ;`` in pin  ``ANTENNAGATEAREA 0.024 LAYER M4 ;``, exit 1
+                                     ``cfg_in_valid``
+LEF comparison                       Release 1.5's LEF with ``weight_valid`` an   ``FAIL pin weight_valid direction OUTPUT -> INPUT``,
+                                     input                                        exit 1
+LEF comparison                       Release 1.5's LEF with the shape of          ``FAIL pin pilot_valid edge west -> east``, exit 1
+                                     ``pilot_valid`` moved to the east edge
 ==================================== ============================================ ==========================================================
 
 The scratch copies are not kept in the repository. The three hand-off trials
@@ -148,3 +170,16 @@ first listed the moved start nets by the length and box of their wires,
 which missed seven, and now compares every shape. The final spare stage
 (centres for 24 um) found no tie net with a violation, so its repair did not
 run in the record run.
+
+The limits comparison and the target check of release 3.0 were seen failing
+on top of commit ec76c91. The copied configuration of the limits trial
+includes the copied limits file, and the trial was run as follows::
+
+   make limits-compare LIMITS_CONFIG_compact=/tmp/limits-trial/nulling_engine_compact.toml
+
+Release 2.0's comparison in the same call passed, and make exited with 2.
+The target check was run on ``build/release-1.0/place/place.odb`` with the
+settings that make gives ``RELEASE=3.0-flow`` (``CORE_SIZE`` 374.220 124.740,
+``DIE_AREA_MAX`` 48900, ``SPAN_UNIT`` um). With the settings of
+``RELEASE=1.0`` the same database passed every target, and so did release
+2.0's placed database with the settings of ``RELEASE=2.0-flow``.

@@ -13,6 +13,8 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 set die   [$block getDieArea]
+set die_x0 [expr {double([$die xMin]) / $dbu}]
+set die_y0 [expr {double([$die yMin]) / $dbu}]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y1 [expr {double([$die yMax]) / $dbu}]
 set length [expr {$core_x1 - $core_x0}]
@@ -37,13 +39,47 @@ proc box_of {inst} {
   list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
 }
 
+# A macro span is given as shares of the core length, or in micrometres
+# from the core's west edge where SPAN_UNIT is um, as the floorplan reads it.
+proc span_range {span} {
+  global core_x0 core_x1
+  lassign $span from to
+  if {$::env(SPAN_UNIT) eq "um"} {
+    return [list [expr {$core_x0 + $from}] [expr {$core_x0 + $to}]]
+  }
+  if {$::env(SPAN_UNIT) ne "share"} { error "target check: SPAN_UNIT is $::env(SPAN_UNIT), not share or um" }
+  set core_length [expr {$core_x1 - $core_x0}]
+  list [expr {$core_x0 + $from * $core_length}] [expr {$core_x0 + $to * $core_length}]
+}
+
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
 
+# Releases 1.x derive a 3:1 core from 50% starting utilization. A product
+# with CORE_SIZE set keeps that core, and the compact one also holds the die
+# area under DIE_AREA_MAX.
 set aspect [expr {$length / $height}]
-result outline [expr {abs($aspect - $::env(CORE_ASPECT_RATIO)) < 0.01}] \
-  [format "core %.2f x %.2f um, aspect %.3f (target %s)" $length $height $aspect $::env(CORE_ASPECT_RATIO)]
+set fixed_core [expr {$::env(CORE_SIZE) ne ""}]
+if {$fixed_core} {
+  lassign $::env(CORE_SIZE) size_x size_y
+  set size_ok   [expr {abs($length - $size_x) <= 0.005 && abs($height - $size_y) <= 0.005}]
+  set aspect_ok [expr {abs($aspect / $::env(CORE_ASPECT_RATIO) - 1.0) <= 0.01}]
+  result outline [expr {$size_ok && $aspect_ok}] \
+    [format "core %.3f x %.3f um (set %s x %s), aspect %.3f (target %s within 1%%)" \
+      $length $height $size_x $size_y $aspect $::env(CORE_ASPECT_RATIO)]
+} else {
+  result outline [expr {abs($aspect - $::env(CORE_ASPECT_RATIO)) < 0.01}] \
+    [format "core %.2f x %.2f um, aspect %.3f (target %s)" $length $height $aspect $::env(CORE_ASPECT_RATIO)]
+}
+
+if {$::env(DIE_AREA_MAX) ne ""} {
+  set die_length [expr {$die_x1 - $die_x0}]
+  set die_height [expr {$die_y1 - $die_y0}]
+  set die_area   [expr {$die_length * $die_height}]
+  result "die area" [expr {$die_area <= $::env(DIE_AREA_MAX)}] \
+    [format "die %.3f x %.3f um, %.1f um2 (at most %s um2)" $die_length $die_height $die_area $::env(DIE_AREA_MAX)]
+}
 
 set cell_area 0.0
 set macro_area 0.0
@@ -61,8 +97,13 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($length * $height)}]
-result utilization [expr {$utilization <= $::env(UTILIZATION_MAX) && $::env(CORE_UTILIZATION) == 50}] \
-  [format "%.1f %% placed (at most %s %%), started from %s %%" $utilization $::env(UTILIZATION_MAX) $::env(CORE_UTILIZATION)]
+if {$fixed_core} {
+  result utilization [expr {$utilization <= $::env(UTILIZATION_MAX)}] \
+    [format "%.1f %% placed (at most %s %%), core fixed by size" $utilization $::env(UTILIZATION_MAX)]
+} else {
+  result utilization [expr {$utilization <= $::env(UTILIZATION_MAX) && $::env(CORE_UTILIZATION) == 50}] \
+    [format "%.1f %% placed (at most %s %%), started from %s %%" $utilization $::env(UTILIZATION_MAX) $::env(CORE_UTILIZATION)]
+}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -87,9 +128,9 @@ foreach {group pattern master count span} $groups {
   }
   result "macros $group" [expr {[llength $members] == $count}] "[llength $members] of $count found"
 
-  lassign $::env($span) from to
-  set low  [expr {$core_x0 + $from * $length - 0.5}]
-  set high [expr {$core_x0 + $to * $length + 0.5}]
+  lassign [span_range $::env($span)] low high
+  set low  [expr {$low - 0.5}]
+  set high [expr {$high + 0.5}]
   set bad {}
   set unpaired {}
   foreach inst $members {
@@ -140,16 +181,21 @@ foreach {group pattern master count span} $groups {
 # Keep-outs
 # ----------------------------------------------------------------------------
 
+# Compared in database units, so that a cell that abuts a halo is not
+# counted inside it by rounding
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
+set halo_dx [expr {round($halo_x * $dbu)}]
+set halo_dy [expr {round($halo_y * $dbu)}]
 set intruders 0
 set example ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-  lassign [box_of $inst] x0 y0 x1 y1
+  set box [$inst getBBox]
   foreach macro $macros {
-    lassign [box_of $macro] mx0 my0 mx1 my1
-    if {$x1 > $mx0 - $halo_x && $x0 < $mx1 + $halo_x && $y1 > $my0 - $halo_y && $y0 < $my1 + $halo_y} {
+    set mbox [$macro getBBox]
+    if {[$box xMax] > [$mbox xMin] - $halo_dx && [$box xMin] < [$mbox xMax] + $halo_dx &&
+        [$box yMax] > [$mbox yMin] - $halo_dy && [$box yMin] < [$mbox yMax] + $halo_dy} {
       incr intruders
       set example [$inst getName]
       break
@@ -205,7 +251,7 @@ proc check_pins {label patterns edge {x_range {}} {y_range {}}} {
 check_pins pilot  {pilot_*}  west
 check_pins weight {weight_*} east
 check_pins config {cfg_*}    south
-check_pins beam   {beam_*}   south [list [expr {$core_x0 + 0.80 * $length}] $die_x1]
+check_pins beam   {beam_*}   south [list [lindex [span_range $::env(HISTORY_SPAN)] 0] $die_x1]
 check_pins clock  {clk rst_n} west {} {0 10}
 check_pins scan_en {scan_en} north
 set chains $::env(SCAN_CHAINS)
