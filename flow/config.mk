@@ -71,11 +71,11 @@ export HISTORY_CHANNEL   = 14.04
 
 # The compact outline's columns in um from the core's west edge
 # (specification, section 17.3). A capture channel carries the 521 signal
-# pins of each of its two facing SRAMs to the spine, about 1,040 vertical
-# tracks at the mouth, which take 21.6 um of M3, M5 and M7 at the route
-# stage's adjustment. At release 1.5's 16.2 um the surplus went over the
-# SRAMs on M6 and overflowed at their pin edges (specification, section
-# 17.4).
+# pins of each of its two facing SRAMs to the spine. At release 1.5's 16.2 um
+# the global route overflowed at the channels' mouths, and at 21.6 um the
+# processing region lost the room that its placed slack needed; 18.9 um kept
+# the mouths clear. The register-file columns keep release 1.5's 6.52 um
+# between backs (runs record of release 3.0).
 SPAN_UNIT_compact        = um
 export PIN_COLUMN_CENTRE = $(if $(filter compact,$(PRODUCT)),both)
 CAPTURE_SPAN_compact     = 2.16 177.28
@@ -162,8 +162,9 @@ SWAP_SETUP_FLOOR_1g25      = 5
 SWAP_HOLD_FLOOR_1g25       = 10
 
 # The compact outline keeps the bar of 15 ps. Its floor is that bar plus the
-# flow's largest difference from the sign-off on its own routed layout, and
-# never below release 1.5's.
+# flow's largest excess over the sign-off on its own routed layout, and never
+# below release 1.5's. At the 20 worst endpoints of 3.0-flow the flow read
+# 0.06 to 3.76 ps below the sign-off at SS, so release 1.5's floor stands.
 SWAP_SETUP_FLOOR_compact   = 19.1
 SWAP_HOLD_FLOOR_compact    = 11.7
 export SWAP_BATCH          = 200
