@@ -417,3 +417,84 @@ R5   251.1  23.2   63.6 / +220.4 59.4 / +474.5 162.1 / +196.7 103.8 / +399.2 42.
 R6   307.1  120.9  58.6 / +255.9 35.1 / +465.3 132.6 / +281.4 89.1 / +403.2  33.0 / +369.9
 ==== ====== ====== ============= ============= ============== ============== =============
 
+9. Release 3.0 on the compact outline
+=====================================
+
+Release 3.0 has the buses, widths and stations of release 1.5 on the
+compact outline (specification, section 17). The capture span is 175 um
+long, the processing region 116 um and the history 81 um, and the core is
+124.74 um high. The tables below are those that the bus slack check printed
+on the final layout of record run R30 (``make RELEASE=3.0 bus-slack``), at
+SS for setup and FF for hold, measured as section 7 describes. Every
+segment keeps positive slack, the pilot write bus's P3 least at +51.8 ps.
+
+Bus lengths of release 3.0: sums of the segments' median and longest routed paths in um
+
+================ =========== ====== =======
+Bus              Segments    Median Longest
+================ =========== ====== =======
+Pilot write bus  P1+P2+P3    159.7  819.3
+Capture read bus C1+C2+C3    135.5  264.6
+Crossbar         X3+X4 R5    183.0  243.1
+Weight bus       H1+H2+H3+H4 163.0  293.5
+================ =========== ====== =======
+
+Pilot write bus, release 3.0
+
+=== ========= ========== ============================== ====================== ============ ===========
+Seg Median um Longest um Layers                         Layers over the macros Setup ps, SS Hold ps, FF
+=== ========= ========== ============================== ====================== ============ ===========
+P1  18.1      283.7      M2 36%, M4 36%, M6 17%         none                   +117.2       +20.7
+P2  9.6       259.2      M4 45%, M2 23%, M6 16%, M3 14% none                   +65.5        +19.5
+P3  132.0     276.4      M6 44%, M4 17%, M7 15%, M5 13% M6 79%, M7 12%         +51.8        +20.6
+=== ========= ========== ============================== ====================== ============ ===========
+
+Capture read bus, release 3.0
+
+=== ========= ========== ====================================== ====================== ============ ===========
+Seg Median um Longest um Layers                                 Layers over the macros Setup ps, SS Hold ps, FF
+=== ========= ========== ====================================== ====================== ============ ===========
+C1  130.7     228.2      M5 30%, M6 18%, M3 17%, M7 15%, M4 14% M5 46%, M6 41%, M7 13% +229.3       +184.0
+C2  2.7       11.2       M2 44%, M3 42%, M4 12%                 none                   +684.9       +18.5
+C3  2.1       25.2       M3 35%, M2 32%, M4 22%                 M6 63%, M5 37%         +654.0       +18.9
+=== ========= ========== ====================================== ====================== ============ ===========
+
+Crossbar, release 3.0
+
+=== ============= ============= ====================================== ====================== ============ ===========
+Seg Median um     Longest um    Layers                                 Layers over the macros Setup ps, SS Hold ps, FF
+=== ============= ============= ====================================== ====================== ============ ===========
+X1  26.9 to 71.5  27.7 to 75.5  M5 28%, M7 21%, M3 17%, M6 16%, M4 11% M6 98%                 +332.5 (R0)  +54.2 (D0)
+X2  8.6 to 38.2   10.1 to 68.6  M3 25%, M6 24%, M5 19%, M2 16%, M4 15% M6 87%, M5 13%         +501.4 (D1)  +20.4 (R0)
+X3  3.5 to 97.8   10.7 to 107.6 M5 49%, M6 21%, M7 16%                 M5 57%, M6 39%         +561.8 (R4)  +153.2 (R6)
+X4  22.8 to 142.9 40.2 to 162.5 M4 32%, M6 25%, M5 21%, M3 10%         M6 66%, M5 27%         +303.9 (R0)  +29.1 (D1)
+X5  13.7 to 65.6  28.0 to 76.3  M6 32%, M5 25%, M4 15%, M7 13%, M3 12% M6 93%                 +543.2 (R2)  +27.7 (D0)
+X6  8.2 to 50.2   15.4 to 60.4  M5 29%, M3 24%, M2 14%, M6 14%, M4 11% M6 92%                 +317.9 (R1)  +19.6 (R2)
+=== ============= ============= ====================================== ====================== ============ ===========
+
+Weight bus, release 3.0
+
+=== ========= ========== ====================================== ====================== ============ ===========
+Seg Median um Longest um Layers                                 Layers over the macros Setup ps, SS Hold ps, FF
+=== ========= ========== ====================================== ====================== ============ ===========
+H1  2.0       19.8       M2 45%, M3 43%                         none                   +638.2       +20.1
+H2  55.2      121.3      M7 32%, M5 23%, M4 15%, M6 14%, M3 11% M7 61%, M5 24%, M6 16% +496.5       +24.1
+H3  93.8      117.5      M5 36%, M3 24%, M7 18%, M4 11%         M5 61%, M7 28%, M6 11% +409.9       +180.7
+H4  12.0      34.9       M2 41%, M4 39%, M3 14%                 none                   +166.6       +49.3
+=== ========= ========== ====================================== ====================== ============ ===========
+
+Crossbar by bank, release 3.0 (longest routed path in um, setup slack in ps)
+
+==== ====== ====== ============= ============= ============== ============= =============
+Bank Pins x Pins y X1            X2            X4             X5            X6
+==== ====== ====== ============= ============= ============== ============= =============
+D0   243.4  23.2   62.5 / +423.2 18.8 / +514.3 44.0 / +564.3  29.0 / +589.0 22.6 / +562.9
+D1   253.2  23.2   64.9 / +420.9 13.4 / +501.4 40.2 / +572.6  28.0 / +582.6 17.1 / +576.5
+R0   210.5  105.8  57.5 / +332.5 23.3 / +552.4 158.1 / +303.9 40.2 / +544.9 15.7 / +345.6
+R1   220.2  105.8  36.2 / +371.9 27.1 / +541.1 150.0 / +392.3 41.7 / +543.8 17.6 / +317.9
+R2   243.4  105.8  27.7 / +404.4 10.1 / +589.1 153.6 / +377.6 73.2 / +543.2 15.4 / +318.7
+R3   253.2  105.8  36.0 / +383.3 13.4 / +551.4 141.1 / +360.2 76.3 / +544.8 16.7 / +329.1
+R4   210.5  23.2   75.5 / +362.1 68.6 / +542.2 88.3 / +457.7  67.9 / +581.0 54.1 / +535.1
+R5   220.2  23.2   69.9 / +379.7 60.0 / +524.6 149.9 / +316.2 65.4 / +579.5 60.4 / +528.6
+R6   276.4  105.8  52.5 / +341.5 19.1 / +583.5 162.5 / +349.5 76.0 / +546.4 34.1 / +554.6
+==== ====== ====== ============= ============= ============== ============= =============

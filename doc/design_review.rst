@@ -231,3 +231,65 @@ SG4  At two internal PEs the row-1 boundary         low       The row-1 boundary
      job's rotation.                                          against LANES beats.                     from close to estimate (run
                                                                                                        R25).
 ==== ============================================== ========= ======================================== ==============================
+
+6. Review of the compact-outline plan
+=====================================
+
+The plan of the compact outline (specification, section 17, as first
+drafted) was reviewed against the requirements and the released project's
+scripts and records, and its sizes were recomputed. The region lengths along
+the 374 um core, the capture spine, the 233 pins of the east edge (22.3 um
+needed on 27.1 um), the cycle bounds with release 1.5's stations and the
+clock estimate were found sound. The routing tracks of the long buses at the
+new spine height and the IR drop at the higher power density were not
+checked by the review. The floorplan trials then measured both with the
+global route and the IR estimate of a placement (specification, sections
+17.4 and 17.6).
+
+==== ============================================== ========= ======================================== ==============================
+Id   Failing case                                   Severity  Fix                                      Covered by
+==== ============================================== ========= ======================================== ==============================
+CO1  The swap floor of 15 ps has no guard band.     serious   Swap floor of 15 ps plus the guard band  The goal
+     Release 1.5 swapped at 19.1 ps (the bar plus             measured on the compact layout, never    setup_slack_func_SS_ns of at
+     the flow's 4.06 ps difference from the                   below 19.1 ps, set for the compact       least 0.015 in the record and
+     sign-off). Release 2.0 swapped at 5 ps and               outline alone. The flow read 0.06 to     release runs of release 3.0.
+     signed off at +3.6 ps, so a floor of 15 ps               3.76 ps below the sign-off at the 20     The guard-band table of the
+     would end near 13.6 ps. The grade setting of             worst endpoints of the routed 3.0-flow   compact layout (make
+     the flow gave 5 ps to any grade build, and no            layout, so the floor is 19.1 ps. A       RELEASE=3.0-swap guard-band,
+     limit or goal would catch the miss.                      sign-off goal holds setup at SS to at    specification, section 17.9).
+                                                              least 15 ps (specification, sections
+                                                              17.1 and 17.9).
+CO2  Pin order left to the placer. Release 1.5's    serious   Each edge is placed as one ordered run   The sign-off's frozen check of
+     order of single pins (rst_n before clk, which            in the order read from release 1.5's     ports and pin order against
+     end of each scan chain comes first, scan_en              final DEF, and the floorplan stage reads release 1.5's final DEF. The
+     between scan_in[3] and scan_out[3]) followed             every edge's order back and fails if it  pin-order comparison of the
+     its netlist, and any flip fails the frozen               differs (specification, section 17.5).   views (make RELEASE=3.0
+     pin-order check. Copying the pins from release                                                    view-changes), seen failing on
+     1.5's DEF, as release 2.0 does, cannot work,                                                      a pin table with rst_n and clk
+     because its east and north pins lie outside                                                       swapped.
+     the new die.
+CO3  The drafted core of 374.4 x 124.8 um gives a   serious   Core fixed by size, 374.22 x 124.74 um   The sign-off's die-area goal.
+     die of 378.72 x 129.12 um (48,900.3 um2), over           (6,930 sites, 231 row pairs), and die    The target check, which passes
+     the goal. 124.8 um is not a whole number of              378.54 x 129.06 um (48,854 um2). The     on 3.0-flow and was seen
+     row pairs, and at 63% utilization the                    target check is set per release          failing on release 1.0's
+     floorplan rounds up to 232 pairs (49,269 um2)            (specification, section 17.2).           placement with "FAIL outline
+     once the cells pass about 8,200 um2. The                                                          core 419.634 x 139.860 um" and
+     target check also accepted only 50% starting                                                      "FAIL die area ... 61125.7 um2
+     utilization.                                                                                      (at most 48900 um2)".
+CO4  The processing region's free area counted the  moderate  The trial is judged on placeable area.   The five floorplan trials of
+     register files' halos. About 6,500 um2 of                The fallback puts the scheduler in the   release 3.0 with density by
+     cells on about 11,400 um2 placeable is 57%,              capture spine east of the eastern        region, congestion map and
+     near the placement density of 0.62, not 53%.             capture channel and narrows the capture  placed slack by class (make
+     The fallback of moving the register-file                 pin channels. It was not needed, since   RELEASE=3.0-flow
+     columns toward the edges gains nothing, since            the placement put 4,641 um2 of cells on  floorplan-trial,
+     they already stand against the edges.                    11,019 um2 (42.1%, specification,        specification, sections 17.3
+                                                              section 17.3).                           and 17.4).
+CO5  Spare reach of 30 um on about half the free    moderate  Packing margin of 6 um for the compact   make RELEASE=3.0 spare-reach
+     area. Release 2.0 at 54% already left 55                 outline, and every register and clock    in the record run of release
+     registers up to 35.75 um from a cluster at a 2           gate within 30 um of a complete cluster, 3.0, with the empty far list,
+     um margin, the 6 um margin was given only to             none listed (specification, section      largest distance 29.40
+     grade builds, and "or listed" would hide the             17.10). The margin is the spread of the  um. The margin was not
+     same miss.                                               1.25 GHz grade's clusters, because no    measured on a compact trial.
+                                                              spare stage ran on a compact trial.
+==== ============================================== ========= ======================================== ==============================
+

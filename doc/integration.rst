@@ -937,3 +937,168 @@ every mode and corner. Release 1.5's GDS in this table was written again by
 this machine's build. Its checksum differs from the one in section 6.9
 (859aa52b1a10cbb9), though its final DEF is e1b67aba in both; the
 difference was not traced.
+
+9. Compact outline (release 3.0)
+================================
+
+9.1 What the chip sees
+----------------------
+
+Release 3.0 is release 1.5's block on a smaller die, for a chip that needs
+less area. It has the RTL of release 1.5, so the function, registers, cycle
+counts and scan chains are those of release 1.5, and the same ports, on the
+same edges and layers and in the same order along each edge. It was placed
+and routed anew, so the chip sees the differences listed below.
+
+=============================== ==================================== ====================================
+Item                            Release 1.5                          Release 3.0
+=============================== ==================================== ====================================
+Die                             423.954 x 144.180 um (61,126 um2)    378.540 x 129.060 um (48,854 um2)
+Core and margin                 419.634 x 139.860 um, 2.16 um        374.220 x 124.740 um, 2.16 um
+Pin positions                   section 2.1                          section 9.2
+Macro positions                 section 6.4                          section 9.3, same masters and
+                                                                     orientations
+LEF                             outline, pins and obstructions of    the new outline, pin positions and
+                                release 1.5                          obstructions
+M9 supply straps                19 of VDD and 20 of VSS at 21.6 um   17 of VDD and 18 of VSS at 21.6 um
+Power density over the die      2.61 W/mm2 at 159.5 mW on the        3.27 W/mm2 at the same power
+                                workload (estimate)                  (estimate)
+Static IR drop                  1.61%                                1.40% (record run R30)
+Clock insertion, routed, SS     307.8 ps, skew 50.8 ps               289.0 ps, skew 30.9 ps
+Spare cells                     703 in 37 clusters, 13 used by the   836 in 44 clusters,
+                                release 1.5 fix                      none used
+Netlist, SPEF, Liberty, SDC,    release 1.5's                        the release's own, from its own
+GDS                                                                  layout
+=============================== ==================================== ====================================
+
+The clock pin stays at the southwest corner beside the clock generator, and
+the port budgets, the period, the modes and the constraints by mode are
+those of sections 2.2, 2.3 and 3. The SDC files of each mode and corner
+resolve their port budgets against the release's own reference register
+(section 2.3).
+
+A chip built for release 1.5 must change its floorplan to take release 3.0.
+The die loses 45.414 um of length and 15.120 um of height, and every signal
+pin moves along its edge, so the FFT's outputs on the west edge, the
+precoder's channel on the east edge and the routes to the south and north
+pins must follow the new pin table. The bit order of every bus stays that of
+release 1.5. The chip's grid connects to M9 straps at the same pitch, two
+fewer of each rail (counted on the routed 3.0-flow layout). The power per
+unit area rises by about a quarter, and the block's 3% of IR drop is counted
+from its own M9 pins as in section 4, so the chip's grid must leave the
+block that share at the higher current density. The chip's clock tree to the
+FFT and the precoder must be balanced again to the new insertion, because
+the port budgets count from the clock at the block's registers.
+
+9.2 Pins
+--------
+
+The pins of the compact floorplan are listed below in the order of section
+2.1, with release 1.5's positions beside them. They were placed by the
+floorplan stage of 3.0-flow on the floorplan of trial 5 (specification,
+section 17.5), which fixes them, and every later stage keeps them. Positions
+are the centres of the pin shapes along the edge, as in section 2.1, and
+were read from the routed 3.0-flow layout.
+
+===== ======================== ===== ===== ================== ================== =========
+Edge  Pins                     Layer Count Release 1.5 (um)   Release 3.0 (um)   Order
+===== ======================== ===== ===== ================== ================== =========
+West  rst_n                    M4    1     3.852              3.852              1
+West  clk                      M4    1     3.948              3.948              2
+West  pilot_valid              M4    1     60.204             52.044             3
+West  pilot_subband[0] to [4]  M4    5     60.300 to 60.684   52.140 to 52.524   4 to 8
+West  pilot_data[0] to [255]   M4    256   60.780 to 85.260   52.620 to 77.100   9 to 264
+South cfg_in_valid             M5    1     222.252            187.596            1
+South cfg_in_ready             M5    1     222.348            187.692            2
+South cfg_in_data[0] to [31]   M5    32    222.444 to 225.420 187.788 to 190.764 3 to 34
+South cfg_out_valid            M5    1     225.516            190.860            35
+South cfg_out_ready            M5    1     225.612            190.956            36
+South cfg_out_data[0] to [31]  M5    32    225.708 to 228.684 191.052 to 194.028 37 to 68
+South beam_strobe              M5    1     376.524            331.068            69
+South beam_index[0] to [2]     M5    3     376.620 to 376.812 331.164 to 331.356 70 to 72
+East  weight_valid             M4    1     52.140             53.436             1
+East  weight_beam[0] to [2]    M4    3     52.236 to 52.428   53.532 to 53.724   2 to 4
+East  weight_subband[0] to [4] M4    5     52.524 to 52.908   53.820 to 54.204   5 to 9
+East  weight_data[0] to [223]  M4    224   53.004 to 74.412   54.300 to 75.708   10 to 233
+North scan_in[0]               M5    1     3.180              3.084              1
+North scan_out[0]              M5    1     53.580             48.060             2
+North scan_in[1]               M5    1     55.692             49.932             3
+North scan_out[1]              M5    1     105.228            94.092             4
+North scan_in[2]               M5    1     108.108            96.684             5
+North scan_out[2]              M5    1     154.668            138.204            6
+North scan_in[3]               M5    1     160.524            143.388            7
+North scan_en                  M5    1     204.492            182.604            8
+North scan_out[3]              M5    1     210.732            188.172            9
+North scan_out[4]              M5    1     213.036            190.236            10
+North scan_in[4]               M5    1     213.132            190.332            11
+North scan_out[5]              M5    1     265.452            236.988            12
+North scan_in[5]               M5    1     265.548            237.084            13
+North scan_out[6]              M5    1     317.964            283.788            14
+North scan_in[6]               M5    1     318.060            283.884            15
+North scan_in[7]               M5    1     370.380            330.540            16
+North scan_out[7]              M5    1     371.052            331.164            17
+===== ======================== ===== ===== ================== ================== =========
+
+The buses are packed 0.096 um apart. The pilot pins are centred on the
+core's middle, the weight pins between the history rows, the configuration
+pins between the capture and factor spans, and the beam pins below the
+history channel. The scan pins keep release 1.5's share of the north edge,
+so the pins of chain k stand above the k-th eighth of the block.
+
+9.3 Macro placement
+-------------------
+
+The 21 macros of the compact floorplan are placed as listed below, with the
+lower left corner of each bounding box in um from the die origin. Masters
+and orientations are those of release 1.5 (section 6.4). Each macro stands
+less than 48 nm west of its column's nominal place, so that its pin column
+lies midway between two M5 tracks (specification, section 17.3).
+
+==== ================== ======= ====== ===========
+Name Master             x       y      Orientation
+==== ================== ======= ====== ===========
+C0   fakeram7_64x256    4.292   2.160  MY
+C1   fakeram7_64x256    4.292   80.088 R180
+C2   fakeram7_64x256    56.466  2.160  R0
+C3   fakeram7_64x256    56.466  80.088 MX
+C4   fakeram7_64x256    94.004  2.160  MY
+C5   fakeram7_64x256    94.004  80.088 R180
+C6   fakeram7_64x256    146.178 2.160  R0
+C7   fakeram7_64x256    146.178 80.088 MX
+D0   fakeregfile_128x64 235.096 2.160  MY
+D1   fakeregfile_128x64 253.176 2.160  R0
+H0   fakeram7_64x256    295.748 2.160  MY
+H1   fakeram7_64x256    295.748 80.088 R180
+H2   fakeram7_64x256    343.074 2.160  R0
+H3   fakeram7_64x256    343.074 80.088 MX
+R0   fakeregfile_128x64 202.120 93.288 R180
+R1   fakeregfile_128x64 220.200 93.288 MX
+R2   fakeregfile_128x64 235.096 93.288 R180
+R3   fakeregfile_128x64 253.176 93.288 MX
+R4   fakeregfile_128x64 202.120 2.160  MY
+R5   fakeregfile_128x64 220.200 2.160  R0
+R6   fakeregfile_128x64 268.072 93.288 R180
+==== ================== ======= ====== ===========
+
+9.4 Views against release 1.5
+-----------------------------
+
+``make RELEASE=3.0 view-changes`` builds the views of both releases and
+compares them. The pin table must hold the same pins on the same edges in
+the same order, and the positions are free. The LEF comparison
+(``scripts/lef_changes.py``) fails when a port, its direction, its layer or
+its edge differs, or on a line that it cannot parse, and it reports the
+size, the shift of the pins on each edge and the obstructions. Both checks
+were seen failing on release 1.5's views with a pin changed, swapped or
+removed. The netlist, SPEF, Liberty, SDC and GDS differ by design. The
+record run R30 gave::
+
+    PASS pin order of nulling_engine_pins.csv: 586 pins compared, same direction, edge and order
+    PASS 588 ports in both, with the same direction, layer and edge
+
+The LEF comparison of R30 reports the new size (378.540 x 129.060 um
+against 423.954 x 144.180 um), 262 of the 264 west pins moved (``clk`` and
+``rst_n`` keep their places) by at most 8.16 um, every east pin by at most
+1.30 um, and the south and north pins by at most 45.46 and 39.89 um. The
+M9 supply pins are 17 of VDD and 18 of VSS, and the one obstruction a layer
+covers the new outline. No other statement differs.

@@ -1923,3 +1923,402 @@ Power scales with the clock at the same activity per cycle, so release
 current, from 1.61% to about 1.9% against the limit of 3%. The sign-off
 measured 181.08 mW and 1.88% (13.2 mV) on the workload (record run R26), and both
 rest on the typical-only SRAM views, so they are estimates.
+
+17. Compact outline (release 3.0)
+=================================
+
+17.1 Targets
+------------
+
+Release 3.0 is release 1.5's nulling engine on a smaller die. It keeps the
+RTL, function, ports, pin order, clock pin corner and 21 macros of release
+1.5 at 1.1 GHz, and is synthesized, placed and routed anew on a 3:1 outline
+of at most 80% of release 1.5's die area. Every limit of this specification
+holds as for release 1.5, with the die-area goal lowered as listed below.
+The release's limits file equals the specification's item by item but for
+that goal, which ``make limits-compare`` shows.
+
+=================================== ============================== ==============================
+Item                                Release 1.5                    Release 3.0
+=================================== ============================== ==============================
+Die area, sign-off goal             at most 61,126 um2             at most 48,900 um2
+Outline                             3:1, from 50% starting         3:1, core fixed by size
+                                    utilization                    (section 17.2)
+Setup at SS after the swap          15 ps, held by the swap floor  15 ps, held by the swap floor
+                                                                   and by the sign-off goal
+                                                                   ``setup_slack_func_SS_ns``
+                                                                   of at least 0.015
+=================================== ============================== ==============================
+
+The period, uncertainty, corners, port budgets, scan shift, clock insertion
+and skew limits, routing layers, SLVT share, IR-drop limit with its SRAM
+estimates, cycle bounds and cell ceiling are unchanged. The sign-off
+configuration freezes the ports and the pin order against release 1.5's
+final DEF, since the outline, the pin positions and the macro positions
+change by design.
+
+17.2 Size
+---------
+
+Synthesis of release 1.5's RTL at 909 ps gives release 1.5's netlist again,
+52,936 cells with 7,983 um2 of cell area, and the 21 macros take 21,201 um2.
+The core is fixed by size and not by a utilization, because the floorplan
+rounds a utilization up to whole row pairs. It is the largest 3:1 core of
+whole row pairs whose die, with release 1.5's margin of 2.16 um, stays
+within the goal. With 231 row pairs of 0.54 um the core is 124.74 um high
+and 374.22 um long, exactly 6,930 sites of 0.054 um. One row pair more gives
+a die of 380.16 um by 129.60 um (49,269 um2), over the goal. The sizes of
+both releases are listed below.
+
+=================================== ======================== ========================
+Item                                Release 1.5              Release 3.0
+=================================== ======================== ========================
+Standard cells after synthesis      52,936                   52,936
+Cell area after synthesis           7,983 um2                7,983 um2
+12 ``fakeram7_64x256``              18,673 um2               18,673 um2
+9 ``fakeregfile_128x64``            2,528 um2                2,528 um2
+Core                                419.634 x 139.860 um     374.220 x 124.740 um
+Core area                           58,690 um2               46,680 um2
+Row pairs of 0.54 um                259                      231
+Sites of 0.054 um in a row          7,771                    6,930
+Die                                 423.954 x 144.180 um     378.540 x 129.060 um
+Die area                            61,126 um2               48,854 um2
+Starting utilization                49.7%                    62.5%
+Utilization after placement         52.2%                    65.6%
+Final utilization                   53.89%                   67.45%
+Standard cells at the end           67,793                   66,518
+=================================== ======================== ========================
+
+Utilization counts cells, taps and macros over the core. The placed figures
+are the target check's (``make checks``) on release 1.0's placement and on
+the placement of 3.0-flow. The routed 3.0-flow layout holds 31,379 um2
+(67.2%) before the swap and the spare cells. The die is 79.9% of release
+1.5's.
+
+17.3 Macro columns and regions
+------------------------------
+
+The macros keep their groups, their west-to-east order, their rows against
+the north and south core edges and their orientations (section 8.3). Their
+spans are set in um from the core's west edge instead of shares of the
+length, as listed below.
+
+======== ============= ============== ================= =================================
+Group    Macros        Columns        Span (um)         Gaps
+======== ============= ============== ================= =================================
+Capture  C0 to C7      4 of 33.25 um  2.16 to 177.28    18.9 um channels between facing
+                                                        columns, 4.32 um between the backs
+                                                        of the C2 and C4 columns
+Factor   R0 to R6,     5 of 8.36 um   200.00 to 284.00  9.72 um channels, 6.52 um between
+         D0, D1                                         backs, as in release 1.5
+History  H0 to H3      2 of 33.25 um  293.63 to 374.17  14.04 um channel, east column
+                                                        50 nm inside the core's east edge
+======== ============= ============== ================= =================================
+
+Each macro is then moved west by less than one M5 pitch (48 nm), so that the
+M4 pin column at its edge lies midway between two M5 tracks. Release 1.5
+moved only macros whose pins face east, and only where a track ran through
+the pin column. Section 17.4 gives the reason. The capture columns start
+2.16 um from the core's west edge, so release 1.5's west strip of 16 um is
+not kept, and the pilot input registers were placed at the west end of the
+capture spine (x 9.2 to 20.7 um).
+
+The placeable area of each region, without the macros and their 1.08 um
+halos, and the cell area that the placement of trial 5 put there are listed
+below (``make RELEASE=3.0-flow floorplan-trial``). Boxes are in die
+coordinates. The last column gives the density of release 1.0's placement on
+release 1.5's floorplan, from the same script.
+
+=============== =========================== =========== ========== ========= ===========
+Region          Box (um)                    Placeable   Cells      Density   Release 1.5
+                                            (um2)       (um2)                floorplan
+=============== =========================== =========== ========== ========= ===========
+West strip      2.2 to 4.3 x full height    163         3          1.6%      0.8%
+Capture         4.3 to 179.4 x full height  8,488       3,572      42.1%     28.9%
+Capture spine   4.3 to 179.4 x 49.0 to 80.1 5,150       2,606      50.6%     38.0%
+Processing      179.4 to 295.7 x full       11,019      4,641      42.1%     29.3%
+                height
+Factor spine    179.4 to 295.7 x 35.8 to    6,528       3,323      50.9%     39.2%
+                93.3
+History         295.7 to 376.4 x full       3,477       992        28.5%     20.5%
+                height
+Block           2.2 to 376.4 x 2.2 to 126.9 23,146      9,207      39.8%     26.2%
+=============== =========================== =========== ========== ========= ===========
+
+The processing region holds the scheduler, the PEs, the factor store and the
+flush unit. The plan counted about 6,500 um2 of cells there, which would
+have filled about 57% of its placeable area, near the placement density of
+0.62. The placement put 4,641 um2 there (5,125 um2 on release 1.5's
+floorplan) and 475 um2 more than on release 1.5's floorplan into the capture
+region. The processing region therefore stands at 42.1% and its spine at
+50.9%, and the fallback of the plan (the scheduler in the capture spine) was
+not needed. The spines between the macro rows are 31.1 um high in the
+capture and history regions and 57.5 um between the register-file rows.
+
+17.4 Floorplan trials
+---------------------
+
+The channel widths were chosen from five trials, each placed by the flow of
+3.0-flow (``make RELEASE=3.0-flow place path-classes floorplan-trial``) and,
+from trial 2 on, routed. A trial was judged on the placed setup slack of the
+PE arithmetic, which was the worst path class in every trial, on the gcell
+edges over the global router's adjusted capacity after its last pass, and on
+the detailed router's violations. The trials are listed below, with spans in
+um from the core's west edge.
+
+===== ========== =============== ================= ========= ========== ======== ===========
+Trial Capture    Capture span    Factor span       PE worst  Endpoints  Edges    Route
+      channels                   (backs)           slack ps  below 0 ps over     violations
+===== ========== =============== ================= ========= ========== ======== ===========
+1     16.2       4.32 to 174.04  204 to 282 (3.52) +11.5     0          108      not routed
+2     21.6       2.16 to 182.68  208 to 284 (2.52) -15.0     6          98       819
+3     21.6       2.16 to 182.68  198 to 282 (6.52) -49.5     52         363      0
+4     18.9       2.16 to 177.28  200 to 284 (6.52) -0.8      3          127      577
+5     18.9       2.16 to 177.28  200 to 284 (6.52) -9.3      2          67       0
+===== ========== =============== ================= ========= ========== ======== ===========
+
+With release 1.5's capture channels of 16.2 um (trial 1) the overflow
+gathered at the mouths of the capture channels in the spine and at the pin
+edge of C4 and C5. Channels of 21.6 um cleared the mouths but took the room
+that the processing region's placed slack needed, and with the register-file
+backs at release 1.5's 6.52 um (trial 3) ten endpoints fell below -40 ps.
+Channels of 18.9 um kept the mouths clear with the factor span of release
+1.5's gaps (trial 4). No trial overflowed an edge without free tracks.
+
+Trials 2 and 4 left 819 and 577 violations after the detailed router's last
+pass, all at the pins of register-file columns (two in trial 2, one in trial
+4), mostly spacing and shorts on M4 and end-of-line rules on M4 and M5. In
+each of those columns an M5 track ran through the middle of the pins (the
+pin 24 nm wide, the track 12 nm in from its edge). The router dropped vias
+onto the pins from that track, and their enclosures broke the end-of-line
+rules against the macro's own M4 supply stripes 24 nm away. Release 1.5's
+west-facing columns lay 6 and 11 nm off a track and routed clean. Trial 5 is
+trial 4 with the pin column of every macro centred between two M5 tracks.
+
+Trial 5 was chosen. It leaves two endpoints of the PE arithmetic below 0 ps
+at placement under ideal clocks, none below -40 ps, and its global route
+overflows 67 gcell edges (28 for release 1.0's placement on release 1.5's
+floorplan). Of these, 65 are horizontal and 51 on M6. Sixty lie at the pin
+edge of C4 and C5, where the wide write-data bus turns over the SRAMs on M6,
+and seven at the pin edge of C2 and C3 in the spine. The detailed router
+left no violation, and the routed layout has +20.3 ps of setup slack and
++10.0 ps of hold slack in the flow (section 17.9).
+
+The congestion maps of the first and the chosen floorplan are shown below,
+drawn from the global router's congestion report by
+``scripts/congestion_map.py`` (``python3 scripts/congestion_map.py
+build/release-3.0-flow/place/place.def
+build/release-3.0-flow/checks/floorplan_trial_congestion.rpt PICTURE --lef
+MACRO_LEFS``), with the macros in grey, horizontal overflow in red and
+vertical overflow in blue.
+
+.. figure:: congestion_trial1.png
+   :alt: Global-route congestion of trial 1
+
+   Trial 1: 108 gcell edges over the adjusted capacity, at the mouths of the
+   capture channels and along the pin edge of C4 and C5.
+
+.. figure:: congestion_trial5.png
+   :alt: Global-route congestion of trial 5
+
+   Trial 5, chosen: 67 gcell edges, 60 of them along the pin edge of C4 and
+   C5.
+
+17.5 Pins
+---------
+
+Release 1.5's east and north pins lie outside the new die, so the pins
+cannot be copied from its layout. The floorplan stage reads the order of
+every edge from release 1.5's final DEF and places each edge as one ordered
+run on the same layer, with the pins of a bus packed two tracks apart (0.096
+um). It then reads the order of every edge back from the database and fails
+if it differs. The edges are listed below, with positions in die coordinates
+along the edge, and the Nulling engine integration notes, section 9.2, give
+every pin.
+
+====== ========================================= ===== ===== ===================== ==============================
+Edge   Ports                                     Pins  Layer Span (um)             Position
+====== ========================================= ===== ===== ===================== ==============================
+West   ``rst_n``, ``clk``                        2     M4    3.852 and 3.948       As in release 1.5
+West   ``pilot_valid``, ``pilot_subband``,       262   M4    52.044 to 77.100      Centred on the core's middle
+       ``pilot_data``
+East   ``weight_valid``, ``weight_beam``,        233   M4    53.436 to 75.708      Centred between the history
+       ``weight_subband``, ``weight_data``                                         rows
+South  ``cfg_in_*``, ``cfg_out_*``               68    M5    187.596 to 194.028    Centred between the capture
+                                                                                   and factor spans
+South  ``beam_strobe``, ``beam_index``           4     M5    331.068 to 331.356    From 2 um east of the west
+                                                                                   history column
+North  ``scan_in[k]``, ``scan_out[k]``,          17    M5    3.084 to 331.164      Release 1.5's share of the
+       ``scan_en``                                                                 edge
+====== ========================================= ===== ===== ===================== ==============================
+
+The pilot pins take 25.1 um of the 129.06 um west edge, and the weight pins
+22.3 um of the east edge.
+
+17.6 Power grid and IR drop
+---------------------------
+
+The grid keeps release 1.5's layers and straps: M1 and M2 rails, M5 and M6
+straps at 5.4 um, M7 and M8 at 10.8 um, M9 at 21.6 um and M5 at 2.7 um over
+every macro. The power stays that of release 1.5 on 80% of its die area, so
+the density rises from 2.61 to 3.27 W/mm2 at release 1.5's 159.5 mW on the
+workload.
+
+``make ir-trial`` (``scripts/ir_trial.tcl``) estimates the static drop of a
+placed database at the typical corner (0.70 V), fed at the M9 pins. The
+macros draw their Liberty power plus the SRAM estimates of section 10.1, and
+the standard cells take one toggle rate scaled so that the block draws
+release 1.5's 159.51 mW. The estimates are listed below.
+
+=================================================== ========== ======
+Placement                                           Drop       Rail
+=================================================== ========== ======
+Release 1.0's placement on release 1.5's floorplan  2.02%      VSS
+Trial 1                                             2.50%      VDD
+Trial 2                                             2.42%      VDD
+Trial 5                                             2.36%      VDD
+Trial 1 with M6 straps at 3.24 um                   1.54%      VDD
+=================================================== ========== ======
+
+The worst drop of trial 5 lies at R2, a register file of the factor store
+between M7 strap pairs. M6 straps at 3.24 um would take 20.7% of M6 instead
+of 12.4%, and M6 carries most of the global route's overflow (section 17.4),
+so the pitch stays 5.4 um. On release 1.0's placement the estimate reads
+0.41 points above release 1.5's sign-off (1.61%), so the sign-off of trial
+5's layout is expected near 1.9 to 2.0%, against the limit of 3%. The
+sign-off of record run R30 measured 1.40% (9.83 mV), below both, since the
+estimate takes one toggle rate for every net. Both figures rest on the
+typical-only SRAM views, so they are estimates.
+
+17.7 Clocking
+-------------
+
+The clock pin stays at the southwest corner and the tree is built as for
+release 1.5 (section 9). The trunk runs north from the pin on M7 into the
+spine and east along it on M6. The farthest register is a weight output
+register at the east end of the spine (``u_weight_history.weight_data[207]``
+at x 373.4 um, y 72.4 um in the 3.0-flow placement), 442 um from the pin in
+Manhattan distance, and the die's far corner is 507.6 um from it. With about
+70 um less trunk than release 1.5's 510 um, the sum of section 13.6 loses
+about 5 ps of trunk wire, and 28 ps more if the trunk needs one repeater
+fewer. The estimate therefore lies between about 300 and 325 ps with the
+derate, against the limit of 350 ps.
+
+The clock report of the flow measured the placed tree of 3.0-flow at each
+corner as listed below, with release 1.5's trees for comparison (placed tree
+of run R7, routed tree of release 1.5's final layout, DEF e1b67aba). Columns
+are as in section 13.6.
+
+=================== ========= ========= ========= =========== ======== =============== ============
+Tree                Corner    Early ps  Mean ps   Latest ps   Skew ps  Port spread ps  Macros ps
+=================== ========= ========= ========= =========== ======== =============== ============
+3.0-flow, placed    Slow      235.9     270.6     305.8       28.7     14.0            -36 to -1
+3.0-flow, placed    Typical   182.5     210.2     239.9       25.8     11.5            -29 to -2
+3.0-flow, placed    Fast      155.2     179.2     206.8       25.2     10.2            -26 to -4
+Release 1.5, placed Slow      240.7     276.8     323.8       41.3     13.3            -19 to 16
+Release 1.5, routed Slow      217.6     256.2     307.8       50.8     13.7            -16 to 22
+=================== ========= ========= ========= =========== ======== =============== ============
+
+The routed trunk of 3.0-flow has 151.3 um on M6 and 61.5 um on M7 at the
+wide rule (``scripts/trunk_layers.py``), against 198.7 um and 57.6 um in
+release 1.5. The routed tree of release 3.0 reaches 289.0 ps of
+insertion with 30.9 ps of skew at the slow corner
+(``make RELEASE=3.0 clock-final``, record run).
+
+17.8 Buses
+----------
+
+The RTL, and so the stations of every bus, are release 1.5's (Nulling engine
+bus plan, sections 2 to 5). The read-modify-write therefore stays at 8
+cycles, the restore at 3 and the re-estimate at 20,861 on the RTL. The buses
+are shorter or longer with their regions. The estimates below scale the
+median routed lengths of run R7, which release 1.5's layout keeps outside
+its ECO nets, by the length of the region that each bus runs through. The
+capture span grows from 172 to 175 um, the processing region shrinks from
+147 to 116 um and the history from 84 to 81 um. The scaling leaves out the
+lower core (124.74 against 139.86 um), which shortens the north-south
+segments.
+
+================ =========== ============ ======= ========= ========= ============ ============
+Bus              Segments    Region       Scale   R7 um     Estimate  Routed       Routed
+                                                            um        median um    longest um
+================ =========== ============ ======= ========= ========= ============ ============
+Pilot write bus  P1+P2+P3    Capture      1.017   170.6     174       159.7        819.3
+Capture read bus C1+C2+C3    Capture      1.017   134.1     136       135.5        264.6
+Crossbar         X3+X4 R5    Processing   0.789   165.6     131       183.0        243.1
+Weight bus       H1+H2+H3+H4 History      0.964   174.1     168       163.0        293.5
+================ =========== ============ ======= ========= ========= ============ ============
+
+A third of the block is 126 um, and every bus stays longer than that, so the
+bus plan covers all four. The routed figures are those of
+``make RELEASE=3.0 bus-slack`` on the record run. The routed crossbar is
+longer than the scaled estimate, so the scaling by region length does not
+hold for it. Every segment keeps positive slack (Nulling engine bus plan,
+section 9).
+
+17.9 Layout steps
+-----------------
+
+The release is built as release 2.0 is (section 16.7), from its own
+synthesis at 909 ps. Placement, clock tree, routing and the ECO stage run on
+the compact floorplan (``RELEASE=3.0-flow``), the threshold-voltage swap of
+section 10.8 runs on the routed layout (``RELEASE=3.0-swap``), and the spare
+cells of section 14 are added to the swapped layout (``RELEASE=3.0``).
+
+The swap's setup floor is the 15 ps bar plus the guard band measured on the
+compact layout, and never below release 1.5's 19.1 ps.
+``make RELEASE=3.0-swap guard-signoff`` runs the sign-off's slack check on
+the routed 3.0-flow layout (setup +32.5 ps at SS, hold +13.4 ps at FF), and
+``make RELEASE=3.0-swap guard-band`` compares the flow with it as section
+10.7 describes. The differences, flow minus sign-off, are listed below in
+ps.
+
+===================== ===================== =============== ===============
+Check                 Endpoints             Least           Most
+===================== ===================== =============== ===============
+Setup at SS           20                    -3.756          -0.064
+Hold at FF            20                    -0.010          +0.027
+===================== ===================== =============== ===============
+
+The largest setup difference of either sign is 3.756 ps, and 15 ps plus
+3.756 ps lies below 19.1 ps, so the setup floor stays 19.1 ps. The hold
+floor stays release 1.5's 11.7 ps.
+
+The flow's worst slack after each step is listed below, on the placement's
+estimate, then the tree's, the router's extraction and, from the swap on,
+the extraction as the sign-off makes it.
+
+================================ ============ ===========
+Step                             Setup ps     Hold ps
+================================ ============ ===========
+Placement (ideal clocks)         -9.3         -6.4
+Clock tree                       +20.9        +9.8
+Routing                          +20.3        +10.0
+ECO on the routed layout         +21.7        +13.8
+Threshold-voltage swap           +19.1        +13.2
+Spare cells                      +18.7        +13.2
+================================ ============ ===========
+
+The sign-off of record run R30 measured +19.17 ps of setup slack at SS,
+against its goal of 15 ps.
+
+17.10 Spare cells
+-----------------
+
+The clusters hold release 1.4's mix of 19 cells (section 14.2) and are
+chosen again on the swapped compact layout. The free placeable area is about
+13,900 um2 at placement, against about 25,950 um2 for release 1.0's
+placement on release 1.5's floorplan (section 17.3), so the clusters find
+less room beside the macros. The cluster centres are chosen for 24 um of
+reach, a packing margin of 6 um, which is the spread of the 1.25 GHz grade's
+clusters beside the capture SRAMs (14 and 24 um of row at a margin of 2 um,
+section 16.7). No spare stage ran on a compact trial before the record run,
+so the margin was not measured on this layout.
+
+Every register and clock gate must lie within 30 um of a complete cluster.
+The release's list of exceptions, ``flow/spare_far_3.0.tsv``, holds only its
+header, so ``make RELEASE=3.0 spare-reach`` fails on any register beyond
+reach. The stage placed 44 clusters of 836 cells (1.27% of the placed
+cells). Packing moved the centres by up to 5.4 um, within the margin, and
+the largest distance from a register or clock gate to a complete cluster
+was 29.40 um, with none listed.

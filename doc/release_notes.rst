@@ -2,18 +2,87 @@
 Nulling engine release notes
 ============================
 
-The nulling engine (``nulling_engine``) has had seven releases, each signed
+The nulling engine (``nulling_engine``) has had eight releases, each signed
 off on its own layout. Release 1.0 was laid out by the whole flow, from
 synthesis to routing. Releases 1.1 and 1.2 are functional ECOs, release 1.3
 is a threshold-voltage swap, release 1.4 adds spare cells and release 1.5 is
 a metal-only fix on them, each made on the signed-off layout of the release
 before. Release 2.0 is the 1.25 GHz grade of release 1.5, laid out anew on
-its outline, pins and macro placement. The releases are described below,
+its outline, pins and macro placement. Release 3.0 is release 1.5 at 1.1 GHz
+laid out anew on a compact outline. The releases are described below,
 newest first, with the runs that signed them off and the items that each
 closed and left open. The last section records the RTL freeze, after which
 every RTL change was made as an ECO.
 
-1. Release 2.0
+1. Release 3.0
+==============
+
+**Record run passed, release run to follow.** Record run R30 (``make
+RELEASE=3.0 signoff SIGNOFF_OPTIONS=--record`` at commit a2d6fea, 71
+minutes) gave SIGNOFF PASS with 30 checks passing, the goals 5 of 5 and
+the three planted faults caught, and every own check passed in the same
+run.
+
+Release 3.0 is the nulling engine for a cost-down chip at 1.1 GHz. It has
+the function, RTL, ports, pin order on every edge, clock pin corner and 21
+macros of release 1.5, laid out anew on a 3:1 outline of 378.54 um by
+129.06 um (48,854 um2, 80% of release 1.5's die), with its own synthesis
+and layout at 909 ps (specification, section 17).
+
+- Limits: ``signoff/nulling_engine_compact.limits.toml`` equals the
+  specification's limits item by item but for the die-area goal (at most
+  48,900 um2), which ``make limits-compare`` shows in CI for both derived
+  products. It was seen failing on a copy with the cell ceiling changed as
+  well. The sign-off configuration holds release 1.5's ports and pin order
+  frozen and has a goal of at least 15 ps of setup slack at SS (design
+  review CO1). The target check is set per release to the core size and the
+  die-area limit, and was seen failing on release 1.5's outline (CO3).
+- Floorplan: the core is fixed by size (374.22 x 124.74 um, 231 row pairs,
+  6,930 sites), and the macro spans are set in um. Five trials were judged
+  at placement and global route (specification, section 17.4). The capture
+  channels are 18.9 um, and every macro's pin column is centred between two
+  M5 tracks, since a track through the middle of a register file's pins
+  left 577 to 819 router violations. The processing region stands at 42% of
+  its placeable area, so the plan's fallback was not needed (CO4).
+- Pins: each edge is placed as one ordered run in the order read from
+  release 1.5's final DEF and read back by the floorplan stage (CO2).
+- Layout: placement, clock tree, routing and the ECO stage, then release
+  1.3's threshold-voltage swap with a setup floor of 19.1 ps, since the flow
+  read no endpoint above the sign-off on the routed layout (10,218 cells,
+  SLVT from 11.5% to 3.8%), and release 1.4's spare cells, 44 clusters of
+  836 cells chosen with a margin of 6 um, every register and clock gate
+  within 29.40 um of a complete cluster and none listed (CO5).
+- GDS: every release's stream is now written without time stamps and with
+  its own library name, so that one final DEF gives one file. The dates of
+  the library and structure headers were the only difference between two
+  writes, and every layer of releases 1.5 and 2.0 compared unchanged
+  (``runs/gds_checksums.rst``).
+- Sign-off: R30 measured setup +19.17 ps at SS (goal at least 15 ps),
+  hold +13.24 ps at FF, clock insertion 289.0 ps and skew 30.9 ps at SS,
+  158.89 mW and 1.40% IR drop on the workload (estimates), SLVT 3.8%,
+  66,518 cells, 67.45% utilization, standard-cell leakage 719.9 uW at SS.
+  The bench passes on the RTL and both netlists with read-modify-write 8,
+  restore 3 and re-estimate 20,861 cycles.
+
+Closed in release 3.0: the compact outline of 48,854 um2 with SIGNOFF PASS
+in the record run, release 1.5's ports and pin order on every edge, the
+setup bar of 15 ps after the swap, the spare reach within 30 um with none
+listed, a GDS that one DEF writes to the same bytes, and design review rows
+CO1 to CO5.
+
+Open after release 3.0:
+
+- The global route of the compact floorplan overflows the router's
+  adjusted capacity at the pin edge of C4 and C5 (67 gcell edges at
+  placement, all with free tracks); the layout routes with no violation.
+- The spare clusters' packing margin was taken from release 2.0 and
+  measured on the record layout only (5.4 um of 6).
+- Release 3.0's spare clusters are its own, so a metal-only fix must be
+  planned for each product.
+- Carried over from release 1.5: the items listed in section 3 but its own
+  spare reach list and M1 frozen item.
+
+2. Release 2.0
 ==============
 
 **Signed off and released.** Release run R27 (``make RELEASE=2.0 signoff
@@ -81,10 +150,10 @@ Open after release 2.0:
   RELEASE=2.0 guard-band``), within 0.5 ps at the 20 worst endpoints.
 - Release 2.0's spare clusters are not those of release 1.5, so a
   metal-only fix must be planned for each grade.
-- Carried over from release 1.5: the items listed in section 2 but its own
+- Carried over from release 1.5: the items listed in section 3 but its own
   spare reach list and M1 frozen item, which belong to release 1.5's layout.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 **Signed off and released.** Release run R24 (``make signoff
@@ -179,7 +248,7 @@ Releases 1.0 to 1.4 are built by ``make`` in ``build/release-1.0`` to
 signs one off. Their benches now hold the release 1.5 cases, and their
 ``clear_collision`` runs are listed in ``tb/pending``.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 **Signed off and released.** Release run R21 (``make signoff
@@ -410,7 +479,7 @@ Open items:
   clock-leaf taper, five surviving mutants without formal proof and
   INTERNAL_PES = 2 tested only in a unit bench.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 **Signed off and released, with the leakage target open.** Release run R17
@@ -543,7 +612,7 @@ Open items:
   proof, INTERNAL_PES = 2 tested only in a unit bench, and the processing
   element's path class, which the swap now fills to the floor.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 **Signed off and released.** Release run R13 (``make signoff
@@ -647,7 +716,7 @@ Open items:
 - The gap count's own paths keep +29.8 ps of setup slack at SS in the flow
   (release 1.1).
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release run R10 (``make signoff SIGNOFF_OPTIONS=--release`` at commit 9e80a11)
@@ -663,7 +732,7 @@ fails the run ``held_strobe``, which is listed in ``tb/pending``. Its hand-off
 SDC is written as it was released, from the mean clock arrival
 (``SDC_REFERENCE = mean``).
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release run R8 (``make signoff SIGNOFF_OPTIONS=--release`` at commit f782d1b)
@@ -682,7 +751,7 @@ of runs R9 and R10. ``make RELEASE=1.0 signoff`` runs its sign-off
 (``signoff/nulling_engine.toml``), whose bench fails ``gap_wrap`` and
 ``held_strobe``, both listed in ``tb/pending``.
 
-8. RTL freeze
+9. RTL freeze
 =============
 
 RTL freeze is declared at commit 1fe8ac2 (no RTL change since commit dfb881f).

@@ -132,6 +132,11 @@ LEF comparison                       Release 1.5's LEF with ``weight_valid`` an 
                                      input                                        exit 1
 LEF comparison                       Release 1.5's LEF with the shape of          ``FAIL pin pilot_valid edge west -> east``, exit 1
                                      ``pilot_valid`` moved to the east edge
+Keep-outs of the target check,       3.0-flow's placed database with the halo     ``FAIL keep-outs 6340 cells inside a macro halo of``
+compared in database units           set to 1.2 um in x                           ``1.2 x 1.08 um``, ``FAIL 1 targets missed``, exit 1
+Edge order of the pin placement      A copy of the floorplan scripts that places  ``Error: floorplan.tcl, 67 pins: the west edge's``
+(``flow/pins.tcl``)                  ``clk`` and ``rst_n`` in each other's places ``order differs from build/final/nulling_engine.def``,
+                                     after the edges are placed                   exit 2
 ==================================== ============================================ ==========================================================
 
 The scratch copies are not kept in the repository. The three hand-off trials
@@ -183,3 +188,12 @@ settings that make gives ``RELEASE=3.0-flow`` (``CORE_SIZE`` 374.220 124.740,
 ``DIE_AREA_MAX`` 48900, ``SPAN_UNIT`` um). With the settings of
 ``RELEASE=1.0`` the same database passed every target, and so did release
 2.0's placed database with the settings of ``RELEASE=2.0-flow``.
+
+The pin-order and LEF trials ran in ``/tmp`` on copies of release 1.5's
+views at commit 87cc621 with the working tree of that time. The keep-out
+trial ran at commit 69f3ca7. Before that commit the keep-out check compared
+micrometres as floating-point numbers and counted 356 end caps that abut a
+halo of the compact floorplan as inside it. The edge-order trial ran the
+floorplan stage of ``RELEASE=3.0-flow`` at commit a2d6fea from a copy of
+``flow/`` in ``/tmp``, with two ``place_pin`` lines added after the edges
+are placed.

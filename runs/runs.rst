@@ -28,7 +28,12 @@ extraction. An ECO routes only the touched nets, so the global router's
 overflow does not apply. R25 and later are the 1.25 GHz grade (release 2.0),
 laid out anew from synthesis at 800 ps; their slacks are at 800 ps. R25's
 row is the sign-off's slack check alone on the routed layout of 2.0-flow,
-before the swap and the spare cells, and its area is that layout's.
+before the swap and the spare cells, and its area is that layout's. R29
+and later are the compact outline (release 3.0) at 909 ps. R29's row is
+likewise the sign-off's slack check on the routed layout of 3.0-flow, after
+five floorplan trials. Overflow counts edges without free tracks, so the
+edges over the router's adjusted capacity, all with free tracks, are in
+the records.
 
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
 Run   Commit    Stage reached           WNS     TNS    Hold   Overflow DRC   Area um2   Util % Record
@@ -79,4 +84,9 @@ R27   94074dc   SIGNOFF PASS, release   +3.6    0      +12.2  0        0     31,
                 2.0
 R28   94074dc   SIGNOFF PASS, release   +19.1   0      +11.8  n/a      0     31,627     53.9   ``r25_speed_grade.rst``
                 bars on 1.5 again
+R29   69f3ca7   compact outline, five   +32.5   0      +13.4  0        0     31,379     67.2   ``r29_compact.rst``
+                trials, slack check of
+                3.0-flow
+R30   a2d6fea   SIGNOFF PASS, record    +19.2   0      +13.2  0        0     31,487     67.5   ``r29_compact.rst``
+                3.0
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
