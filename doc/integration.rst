@@ -510,8 +510,10 @@ other cell, macros and clock tree are those of release 1.0. ``make
 view-changes`` builds the views of both releases and compares them by SHA-256
 (``scripts/view_changes.py``). It fails if the LEF, the pin table or the macro
 table differ. The result of release run R10 is given below, with the first 16
-hex digits of each checksum. A GDS file carries the date of its writing in its
-headers, so its checksum changes at every build.
+hex digits of each checksum. Until release 3.0 a GDS file carried the date
+of its writing in its headers, so its checksum changed at every build. The
+GDS of every release is now written without dates, and one final DEF gives
+one file (``runs/gds_checksums.rst``).
 
 ==================================== ================ ================ =========
 View                                 Release 1.0      Release 1.1      Result
@@ -935,8 +937,9 @@ resolves its port budgets against the grade's own reference register
 (section 2.3). The hand-off SDC passes the comparison of section 2.3 in
 every mode and corner. Release 1.5's GDS in this table was written again by
 this machine's build. Its checksum differs from the one in section 6.9
-(859aa52b1a10cbb9), though its final DEF is e1b67aba in both; the
-difference was not traced.
+(859aa52b1a10cbb9), though its final DEF is e1b67aba in both. The
+difference was later traced to the dates in the GDS headers, and every
+layer compared unchanged (``runs/gds_checksums.rst``).
 
 9. Compact outline (release 3.0)
 ================================

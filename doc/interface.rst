@@ -15,8 +15,10 @@ edges of ``clk``.
 
 The block comes in two speed grades with the same RTL, ports, registers and
 cycle behaviour: release 1.5 at 1.1 GHz (909 ps) and release 2.0 at 1.25 GHz
-(800 ps). Every bound of this datasheet is given in edges and holds for
-both. Times in ns follow from the grade's period (section 9).
+(800 ps). Release 3.0 is release 1.5's grade on a smaller outline, with the
+same ports, port order and cycle behaviour. Every bound of this datasheet is
+given in edges and holds for all three. Times in ns follow from the grade's
+period (section 9).
 
 An input is *sampled at edge e* when the rising edge e loads it into its input
 register. An output is *presented after edge e* when edge e loads its output
@@ -38,8 +40,8 @@ inputs, output delay for outputs) in mode ``func``.
 ============== ===== ===== ================ ======== ===============================================
 Port           Dir   Width Edge             Budget   Meaning
 ============== ===== ===== ================ ======== ===============================================
-clk            in    1     southwest corner          Clock in ``func``: 909 ps (release 1.5) or
-                                                         800 ps (release 2.0); 10 ns in ``shift``
+clk            in    1     southwest corner          Clock in ``func``: 909 ps (releases 1.5, 3.0)
+                                                         or 800 ps (release 2.0); 10 ns in ``shift``
 rst_n          in    1     southwest corner          Reset, asserted low, asynchronous at the pin
 pilot_valid    in    1     west             364 ps   A snapshot is present
 pilot_subband  in    5     west             364 ps   Subband of the snapshot
@@ -596,7 +598,9 @@ sign-off's report folder) and from its run ``strobe_race``::
 Release 2.0 runs the same RTL at 800 ps. Its record run R26 gave the same
 figures on the RTL and on both netlists as the table above, and every line
 that the bench prints in its runs is the same at both periods but the
-period itself. The figures in time at each grade's period are listed below.
+period itself. Release 3.0's record run R30 gave the figures of release 1.5
+on the RTL and on both netlists at 909 ps. The figures in time at each
+grade's period are listed below.
 
 ========================================= =========== ================ ================
 Figure                                    Cycles      Release 1.5      Release 2.0

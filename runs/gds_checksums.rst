@@ -99,21 +99,26 @@ Release    DEF      Old GDS          New GDS (SHA-256)                          
 2.0-flow   37ff6d38 756b7921d4e9bccf cc158dd347e6a791527779ab0a7a078cceeb04096063856754213fc9035f5dbb 112,410,202
 2.0-swap   214daf37 0b4efbfa69061019 085f9b76ce70c5f57ea246bb7511d290d436c2c1fe1e8e03ba991bff20075e5c 112,404,886
 2.0        e5f23ead 82819b74458d1d74 88d2588add5914d606f5d73f9869711ba56b29730ccf7e8b8732558283e2351d 112,855,434
+3.0-flow   b90f3b8f -                e48312ed7a14f32832dcd61e9542c2f3c1855c85d3057aceb4ceb250dbae3e8f 108,297,872
+3.0-swap   0a436190 -                567598b123920f13a6edb85fd23b68ab5dbd3a38ea34a8a0cd6d2e17b5f3bc0b 108,295,124
+3.0        a6a73554 -                eac8213fc28b836ae546db54beaecd963d411bbb2c69103a5cd4150fc2b43d7a 108,780,302
 ========== ======== ================ ================================================================ ===========
 
 4. Not checked
 ==============
 
-- The sign-off's DRC and LVS did not run on the new streams. Only KLayout
-  read them, and no other reader was tried with zeroed dates.
+- The sign-off's DRC and LVS did not run on the new streams of releases 1.0
+  to 2.0 when this record was written. Only KLayout read them, and no other
+  reader was tried with zeroed dates.
 - The layer comparison ran for releases 1.5 and 2.0 only. The other seven
   layouts were compared record by record alone.
 - The GDS checksums in the integration notes, sections 6.5 to 6.9 and 8.2,
   belong to streams with dates and cannot be written again. The statement in
   section 6.5 that a GDS checksum changes at every build does not hold for
   the new script.
-- The script is an input of the finish stage's hash in the Makefile, so the
-  next build of each release runs its finish stage again before the GDS is
-  written, though the DEF does not change. No release's build folder was
-  rewritten in this run.
-- Release 3.0 has no final DEF yet, so no stream of it was written.
+- The finish stage's hash took in the script when this record was written.
+  The Makefile now makes the script an input of the GDS rule alone, so a
+  change to it writes each GDS again without running the finish stage.
+- Release 3.0's streams were written by the new script in the build of
+  record run R30 and are listed above. The sign-off's DRC and LVS passed on
+  release 3.0's stream in R30.

@@ -222,6 +222,7 @@ this commit found the same four registers (``eco_diff: 4 changed points of
 - The clock figures of the partial sign-off of 2.0-flow in R25 are not used
   (its folder was rewritten while it ran).
 - Release 1.5's GDS written by this build has another checksum than the one
-  handed off in R23, with the same final DEF; the difference was not traced.
+  handed off in R23, with the same final DEF; the difference was traced
+  later to the dates in the GDS headers (``runs/gds_checksums.rst``).
 - Release 1.5's sign-off at the new head ran in the development build, not
   from a fresh clone (section 5).
