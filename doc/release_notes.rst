@@ -17,11 +17,19 @@ every RTL change was made as an ECO.
 1. Release 3.0
 ==============
 
-**Record run passed, release run to follow.** Record run R30 (``make
-RELEASE=3.0 signoff SIGNOFF_OPTIONS=--record`` at commit a2d6fea, 71
-minutes) gave SIGNOFF PASS with 30 checks passing, the goals 5 of 5 and
-the three planted faults caught, and every own check passed in the same
-run.
+**Signed off and released.** Release run R31 (``make RELEASE=3.0 signoff
+SIGNOFF_OPTIONS=--release`` in a fresh clone with an empty build folder at
+commit 062adff, 91 minutes) gave SIGNOFF PASS with the release bars
+applied, 31 checks passed, ``frozen`` 2 of 2, ``goals`` 5 of 5, ``record``
+18 of 18 and the three planted faults caught, and every own check passed in
+the same run. It rebuilt releases 1.0 to 1.5 with their known final DEFs
+and release 3.0 with the final DEF of record run R30 (a6a73554), and every
+figure but the RTL simulation time equals R30's. R30 (``make RELEASE=3.0
+signoff SIGNOFF_OPTIONS=--record`` at commit a2d6fea, 71 minutes) gave
+SIGNOFF PASS with 30 checks passing. Releases 2.0 and 1.5 passed their
+release bars again at commit a2d6fea from a fresh clone (runs R32 and R33,
+final DEFs e5f23ead and e1b67aba). CI passed at commit 062adff in 14.2
+minutes.
 
 Release 3.0 is the nulling engine for a cost-down chip at 1.1 GHz. It has
 the function, RTL, ports, pin order on every edge, clock pin corner and 21

@@ -108,8 +108,10 @@ Release    DEF      Old GDS          New GDS (SHA-256)                          
 ==============
 
 - The sign-off's DRC and LVS did not run on the new streams of releases 1.0
-  to 2.0 when this record was written. Only KLayout read them, and no other
-  reader was tried with zeroed dates.
+  to 2.0 when this record was written. They passed later on release 2.0's
+  new stream in run R32 and on release 1.5's in run R33 (runs record of
+  release 3.0). No reader but KLayout and the sign-off's decks was tried
+  with zeroed dates.
 - The layer comparison ran for releases 1.5 and 2.0 only. The other seven
   layouts were compared record by record alone.
 - The GDS checksums in the integration notes, sections 6.5 to 6.9 and 8.2,
@@ -122,3 +124,6 @@ Release    DEF      Old GDS          New GDS (SHA-256)                          
 - Release 3.0's streams were written by the new script in the build of
   record run R30 and are listed above. The sign-off's DRC and LVS passed on
   release 3.0's stream in R30.
+- Runs R31 and R32 built releases 1.0 to 1.5, 2.0 and 3.0 again in fresh
+  clones with empty build folders, and every stream had the checksum of the
+  table above.

@@ -11,7 +11,8 @@ of release 1.5's die. Run R29 is the development of the floorplan on this
 machine's build of releases 1.0 to 1.5, whose final DEFs equal the known
 ones (ab56d4bb, 9389a07c, ce3d5d99, 81f888dd, 8ac6a92a, e1b67aba): five
 floorplan trials, the routed layout of 3.0-flow and the sign-off's slack
-check on it. R30 is the record run and R31 the release run of release 3.0.
+check on it. R30 is the record run and R31 the release run of release 3.0, and R32 and
+R33 run the release bars of releases 2.0 and 1.5 again from a fresh clone.
 Release 1.5's figures below are those of its record run R23.
 
 1. Floorplan trials
@@ -181,7 +182,47 @@ the worst (``make RELEASE=3.0 guard-band`` on R30)::
     guard_band: setup at SS, 1108 endpoints from 19.168 ps, flow minus sign-off from -17.229 to +0.278 ps, mean -0.928 ps
     guard_band: hold at FF, 20567 endpoints from 13.241 ps, flow minus sign-off from -18.823 to +2.285 ps, mean -0.069 ps
 
-4. Not checked
+4. Release runs R31 to R33
+==========================
+
+Release run R31 (``make RELEASE=3.0 signoff SIGNOFF_OPTIONS=--release`` in
+a fresh clone with an empty build folder at commit 062adff, 8 threads, 91
+minutes, beside R33 and CI) rebuilt releases 1.0 to 1.5 with their known
+final DEFs and release 3.0's steps with the DEFs of R30 (3.0-flow b90f3b8f,
+3.0-swap 0a436190, release 3.0 a6a73554), each GDS with R30's checksum, ran
+every own check and the whole sign-off with the release bars::
+
+    PASS  frozen       2 of 2 items passed, 195 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 141 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nulling_engine_compact: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure of its report equals R30's but ``rtl_simulation_s``.
+
+Run R32 (``make RELEASE=2.0 signoff SIGNOFF_OPTIONS=--release`` in a fresh
+clone with an empty build folder at commit a2d6fea, 99 minutes) rebuilt
+releases 1.0 to 1.5 and 2.0 to their known final DEFs (2.0 e5f23ead) and the
+GDS checksums of ``runs/gds_checksums.rst``, and gave::
+
+    PASS  frozen       4 of 4 items passed, 194 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nulling_engine_1g25: 31 passed; not applicable: antenna, rebuilt, levels
+
+Run R33 (``make RELEASE=1.5 signoff SIGNOFF_OPTIONS=--release`` in R32's
+clone after R32, 48 minutes) signed off release 1.5 on its final DEF
+e1b67aba again::
+
+    PASS  frozen       15 of 15 items passed, 228 s
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nulling_engine_eco5: 31 passed; not applicable: antenna, rebuilt, levels
+
+The commits after a2d6fea and 062adff add records and documents only. CI
+(``.ci/run`` in a clean clone with an empty home folder) passed at 062adff
+in 14.2 minutes with 14 steps, beside R31 and R32.
+
+5. Not checked
 ==============
 
 - The packing margin of the spare clusters (6 um) was taken from release
@@ -194,4 +235,4 @@ the worst (``make RELEASE=3.0 guard-band`` on R30)::
   release 1.5 and 0.96 points above it on release 3.0; it serves to compare
   grids, not to predict the sign-off's figure.
 - The record run ran in the development build, with the documents of this
-  record uncommitted.
+  record uncommitted; the release run R31 repeated it from a fresh clone.

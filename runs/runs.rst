@@ -89,4 +89,10 @@ R29   69f3ca7   compact outline, five   +32.5   0      +13.4  0        0     31,
                 3.0-flow
 R30   a2d6fea   SIGNOFF PASS, record    +19.2   0      +13.2  0        0     31,487     67.5   ``r29_compact.rst``
                 3.0
+R31   062adff   SIGNOFF PASS, release   +19.2   0      +13.2  0        0     31,487     67.5   ``r29_compact.rst``
+                3.0
+R32   a2d6fea   SIGNOFF PASS, release   +3.6    0      +12.2  0        0     31,705     54.0   ``r29_compact.rst``
+                2.0 again
+R33   a2d6fea   SIGNOFF PASS, release   +19.1   0      +11.8  n/a      0     31,627     53.9   ``r29_compact.rst``
+                1.5 again
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================

@@ -57,12 +57,17 @@ read paths rest on typical-only SRAM views and are estimates.
 
 ## Status
 
-Release 3.0 passed its record run R30 with SIGNOFF PASS (30 passed, the
-die-area goal at 48,854 um2 and setup +19.2 ps against its goal of 15 ps);
-its release run from a fresh clone with an empty build folder (R31) is the
-next step. Releases 1.5 and 2.0 stay the released products (release runs
-R24 and R27). Every figure of release 3.0 is listed with its run in
-`runs/r29_compact.rst`.
+Release 3.0 is signed off and released: record run R30 gave SIGNOFF PASS
+with 30 passed, and release run R31 (`make RELEASE=3.0 signoff
+SIGNOFF_OPTIONS=--release` in a fresh clone with an empty build folder at
+commit 062adff, 91 minutes) gave SIGNOFF PASS with the release bars, 31
+passed, `frozen` 2 of 2, `goals` 5 of 5 and `record` 18 of 18, every figure
+equal to R30's but the RTL simulation time. It rebuilt releases 1.0 to 1.5
+to their known final DEFs and release 3.0 to R30's (a6a73554), with the
+same GDS checksums. Releases 2.0 and 1.5 passed their release bars again at
+commit a2d6fea from a fresh clone (R32, DEF e5f23ead; R33, DEF e1b67aba).
+The commits after 062adff add records and documents only. Every figure of
+release 3.0 is listed with its run in `runs/r29_compact.rst`.
 
 | Item | State | Reason or figure |
 |---|---|---|
@@ -87,8 +92,9 @@ R24 and R27). Every figure of release 3.0 is listed with its run in
 limits comparison of both derived products, the benches of releases 2.0,
 1.4, 1.1 and 1.0, the lock and design checks of release 3.0, the frozen flow
 through placement with its equivalence and early sign-off, and the own
-simulations). It took 12.8 minutes at commit b3089ec,
-before the steps of release 3.0 were added.
+simulations). It passed at commit 062adff in 14.2 minutes
+("ci: 14 passed, 0 failed"), in a clean clone with an empty home folder,
+beside two running sign-offs.
 
 `make signoff` signs off release 1.5, `make RELEASE=2.0 signoff` release 2.0
 and `make RELEASE=3.0 signoff` release 3.0. Each builds what it needs from a
