@@ -1282,8 +1282,9 @@ Boundary row-to-row latency         22 cycles       28          re-estimate bit-
 Period, slow corner                 909 ps          909 ps      sign-off timing
 Clock insertion, slow corner        about 330 ps    350 ps      clock report at each corner 
 Clock skew                          under 60 ps     80 ps       clock report, sign-off timing
-Standard cells                      about 52,000    104,000     synthesis, sign-off placement
-                                                    (ceiling)
+Standard cells                      about 52,000    78,000      synthesis, sign-off placement
+                                                    (1.5 times
+                                                    the plan)
 SLVT cells                          under 25%       35%         cell report of the routed netlist
 Static IR drop per rail             under 14 mV     21 mV       sign-off power grid check
 Power                               81 to 101 mW                sign-off power on the workload run
@@ -1744,9 +1745,9 @@ SRAM estimate, ``fakeregfile_128x64`` 1.2 mW           1.37 mW
 The cycle bounds stay in cycles (re-estimate 24,000, read-modify-write 10,
 restore 5, boundary row-to-row latency 28). Uncertainty, derates, corners,
 port budgets in ps, the scan shift at 100 MHz, the clock insertion and skew
-limits, the SLVT share and the cell ceiling are unchanged. The port budgets
-keep their absolute values, which leaves the block 109 ps less inside each
-port path.
+limits, the SLVT share and the planned cell count are unchanged. The port
+budgets keep their absolute values, which leaves the block 109 ps less inside
+each port path.
 
 16.2 Stage budget
 -----------------
@@ -1952,7 +1953,7 @@ Setup at SS after the swap          15 ps, held by the swap floor  15 ps, held b
 
 The period, uncertainty, corners, port budgets, scan shift, clock insertion
 and skew limits, routing layers, SLVT share, IR-drop limit with its SRAM
-estimates, cycle bounds and cell ceiling are unchanged. The sign-off
+estimates, cycle bounds and planned cell count are unchanged. The sign-off
 configuration freezes the ports and the pin order against release 1.5's
 final DEF, since the outline, the pin positions and the macro positions
 change by design.

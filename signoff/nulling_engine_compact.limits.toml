@@ -3,8 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size is about 52,000 cells; this is the ceiling, twice that.
-cells = 104000
+# Planned size, about 52,000 cells; synthesis may hold 1.5 times that
+cells = 52000
 
 [limits]
 ir_drop_pct = 3

@@ -45,7 +45,7 @@ from R30 (`make RELEASE=3.0 signoff SIGNOFF_OPTIONS=--record` at a2d6fea).
 | Static IR drop (estimate) | at most 3% per rail | 1.61% | 1.88% | 1.40% |
 | SLVT share | at most 35% of cells | 4.4% | 6.6% | 3.8% |
 | Standard-cell leakage at SS | reported | 786.6 uW | 942.3 uW | 719.9 uW |
-| Standard cells | ceiling 104,000 | 52,936 synthesized, 67,793 placed | 55,346, 68,183 | 52,936, 66,518 |
+| Standard cells | planned 52,000; at most 78,000 synthesized | 52,936 synthesized, 67,793 placed | 55,346, 68,183 | 52,936, 66,518 |
 | Utilization of the core | | 53.89% | 54.02% | 67.45% |
 | Re-estimate, read-modify-write, restore | at most 24,000, 10, 5 cycles | 20,861, 8, 3 | 20,861, 8, 3 | 20,861, 8, 3 |
 | Spare reach, every register and clock gate | within 30 um of a complete cluster | 493 listed | all within 28.05 um | all within 29.40 um, none listed |
