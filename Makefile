@@ -128,6 +128,11 @@ else
 $(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 2.0, 2.0-swap, 2.0-flow, 3.0, 3.0-swap or 3.0-flow)
 endif
 
+# Release 1.5's pins as the derived products read them: the header, die area
+# and PINS section of its final DEF, kept in the repository (make pin-file
+# writes it, make pin-file-check compares it with the built DEF).
+PIN_FILE_1.5 = flow/pins_1.5.def
+
 # Products derived from release 1.5 have their own synthesis and placement
 # for their three layout steps, and settings of their own in flow/config.mk.
 # The 1.25 GHz grade keeps release 1.5's core and pins at its own clock.
@@ -139,7 +144,7 @@ PRODUCT_SDC_FUNC   = constraints/func_1g25.sdc
 export CORE_SIZE   = 419.634 139.860
 FLOW_RELEASE       = 2.0-flow
 PRODUCT_SYNTH_DIR  = $(RELEASE_BUILD_2.0-flow)/synth
-export PIN_SOURCE_DEF = $(RELEASE_BUILD_1.5)/final/$(DESIGN_TOP).def
+export PIN_SOURCE_DEF = $(PIN_FILE_1.5)
 export PIN_ORDER_DEF  =
 else ifeq ($(PRODUCT),compact)
 SIGNOFF_CONFIG     = signoff/$(DESIGN_TOP)_compact.toml
@@ -148,7 +153,7 @@ export CORE_SIZE   = 374.220 124.740
 FLOW_RELEASE       = 3.0-flow
 PRODUCT_SYNTH_DIR  = $(RELEASE_BUILD_3.0-flow)/synth
 export PIN_SOURCE_DEF =
-export PIN_ORDER_DEF  = $(RELEASE_BUILD_1.5)/final/$(DESIGN_TOP).def
+export PIN_ORDER_DEF  = $(PIN_FILE_1.5)
 else
 PRODUCT_SDC_FUNC   = constraints/func.sdc
 export CORE_SIZE   =
@@ -287,12 +292,21 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tc
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) $(PIN_SOURCE_DEF) $(PIN_ORDER_DEF) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(FLOORPLAN_SETTINGS))
 
-# A derived product's pins, or their order, come from release 1.5's final
-# layout, which is built first.
-ifneq ($(PIN_SOURCE_DEF)$(PIN_ORDER_DEF),)
-$(PIN_SOURCE_DEF) $(PIN_ORDER_DEF): FORCE
+# A derived product's pins, or their order, come from the pin file of
+# release 1.5. Its own checks build release 1.5's final layout and compare
+# the file with it.
+RELEASE_1.5_DEF = $(RELEASE_BUILD_1.5)/final/$(DESIGN_TOP).def
+ifneq ($(PRODUCT),)
+$(RELEASE_1.5_DEF): FORCE
 	$(MAKE) --no-print-directory RELEASE=1.5 BUILD=$(RELEASE_BUILD_1.5) finish
 endif
+
+.PHONY: pin-file pin-file-check
+pin-file: $(RELEASE_1.5_DEF) scripts/pin_def.py
+	python3 scripts/pin_def.py $(RELEASE_1.5_DEF) --out $(PIN_FILE_1.5)
+
+pin-file-check: $(RELEASE_1.5_DEF) scripts/pin_def.py
+	python3 scripts/pin_def.py $(RELEASE_1.5_DEF) --check $(PIN_FILE_1.5)
 
 $(FLOORPLAN): $(FLOORPLAN_DIR)/inputs.sha
 	STAGE_DIR=$(FLOORPLAN_DIR) $(PNR_RUN) $(PNR_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
@@ -1121,7 +1135,8 @@ LAYOUT_CHECKS_spares = $(CHECK_DIR)/clock_base.rpt leakage picture-spares spare-
 LAYOUT_CHECKS_metal_eco = $(CHECK_DIR)/clock_base.rpt leakage picture-metal-eco spare-reach start-nets mask-changes
 LAYOUT_CHECKS        = $(LAYOUT_CHECKS_$(LAYOUT))
 
-own-checks: $(GDS) checks clock-final bus-slack worst-paths utilization equiv-final $(LAYOUT_CHECKS)
+own-checks: $(GDS) checks clock-final bus-slack worst-paths utilization equiv-final $(LAYOUT_CHECKS) \
+            $(if $(PRODUCT),pin-file-check)
 	python3 scripts/four_state.py --no-rtl --netlist $(FINISH_DIR)/$(DESIGN_TOP).v --build $(BUILD)/checks_own/four_state_final
 	python3 scripts/scan_shift.py $(FINISH_DIR)/$(DESIGN_TOP).v --chains $(SCAN_CHAINS) --build $(BUILD)/checks_own/scan_final
 	python3 scripts/cell_share.py $(FINISH_DIR)/$(DESIGN_TOP).v --max-slvt $(SLVT_MAX_SHARE)
