@@ -63,10 +63,16 @@ output_ns = [0.0, 0.409]
 # such as g_pe[0].u_internal_pe.s_xj_im_3, were reported as differing. The
 # groups below are those arrays. The equivalence tool proves the placed and
 # the final netlist equal to the RTL (make equiv in CI, make signoff).
+# Each pattern names one array and ends at its index, so that no plain
+# register of the same stem (such as the scheduler's boundary_valid) is
+# listed.
 [[retimed]]
-registers = ["g_pe[0].u_internal_pe.xr_*_2*", "g_pe[0].u_internal_pe.s_*_xj_*_2*",
-             "u_scheduler.operation*", "u_scheduler.jobs*", "u_scheduler.boundary*",
-             "u_flush_unit.tag_delay*"]
+registers = ["g_pe[0].u_internal_pe.xr_re_r_re_2[*", "g_pe[0].u_internal_pe.xr_im_r_im_2[*",
+             "g_pe[0].u_internal_pe.xr_re_r_im_2[*", "g_pe[0].u_internal_pe.xr_im_r_re_2[*",
+             "g_pe[0].u_internal_pe.s_re_xj_re_2[*", "g_pe[0].u_internal_pe.s_im_xj_im_2[*",
+             "g_pe[0].u_internal_pe.s_re_xj_im_2[*", "g_pe[0].u_internal_pe.s_im_xj_re_2[*",
+             "u_scheduler.operation[*", "u_scheduler.jobs[*", "u_scheduler.boundary[*",
+             "u_flush_unit.tag_delay[*"]
 reason    = "synthesis names the bits of these unpacked arrays by element, the RTL reading counts them over the whole array; the netlists are proved equal to the RTL by the equivalence tool"
 
 # ----------------------------------------------------------------------------
