@@ -354,8 +354,8 @@ $(ROUTED): $(ROUTE_DIR)/inputs.sha
 
 eco: $(ECOED)
 
-$(ECO_DIR)/inputs.sha: $(ROUTED) flow/eco.tcl $(FLOW_COMMON) FORCE
-	$(call input_hash,$(COMMON_SETTINGS) $(CTS_SETTINGS))
+$(ECO_DIR)/inputs.sha: $(ROUTED) flow/eco.tcl $(FLOW_COMMON) $(if $(SCAN_ENABLE_BEHIND_TREE),flow/scan_enable_sinks.tcl) FORCE
+	$(call input_hash,$(COMMON_SETTINGS) $(CTS_SETTINGS) $(if $(SCAN_ENABLE_BEHIND_TREE),SCAN_ENABLE_BEHIND_TREE))
 
 $(ECOED): $(ECO_DIR)/inputs.sha
 	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTED) $(PNR_RUN) $(PNR_LOG) $(ECO_DIR)/eco.log flow/eco.tcl
@@ -527,7 +527,7 @@ $(METAL_ECO_DIR)/points.txt: $(BASE_V) $(NETLIST) $(ECO_DIFF_RUN)
 	@mkdir -p $(@D)
 	$(ECO_DIFF_RUN) $(BASE_V) $(NETLIST) $(METAL_ECO_DIR)/points $@
 
-$(METAL_ECO_DIR)/inputs.sha: $(BASE_FINAL) $(METAL_ECO_TABLE) flow/metal_eco.tcl flow/metal_eco_routes.tcl \
+$(METAL_ECO_DIR)/inputs.sha: $(BASE_FINAL) $(METAL_ECO_TABLE) $(METAL_ECO_TRIM) $(METAL_ECO_WAIVED) flow/metal_eco.tcl flow/metal_eco_routes.tcl \
                              flow/metal_eco_wires.tcl $(ROUTE_CHECK_HOOK) flow/extract.tcl flow/stage_report.tcl \
                              $(FLOW_COMMON) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(METAL_ECO_SETTINGS))
@@ -542,7 +542,7 @@ $(METAL_ECOED): $(METAL_ECO_DIR)/inputs.sha | $(NETLIST)
 	  METAL_ECO_WIRES=$(METAL_ECO_DIR)/wires.txt \
 	  $(PNR_RUN) $(PNR_LOG) $(METAL_ECO_DIR)/metal_eco_routes.log flow/metal_eco_routes.tcl
 	STAGE_DIR=$(METAL_ECO_DIR) INPUT_DB=$(METAL_ECO_DIR)/edited.odb METAL_ECO_NETS=$(METAL_ECO_DIR)/changed_nets.txt \
-	  METAL_ECO_WIRES=$(METAL_ECO_DIR)/wires.txt \
+	  METAL_ECO_WIRES=$(METAL_ECO_DIR)/wires.txt ROUTE_CHECK_WAIVED=$(METAL_ECO_WAIVED) \
 	  $(PNR_RUN) $(PNR_LOG) $(METAL_ECO_DIR)/metal_eco_wires.log flow/metal_eco_wires.tcl
 	$(call extract_spef,$(METAL_ECO_DIR)/metal_eco.def,$(METAL_ECO_DIR)/metal_eco.spef,$(METAL_ECO_DIR)/extract.log)
 	STAGE_DIR=$(METAL_ECO_DIR) INPUT_DB=$@ INPUT_SPEF=$(METAL_ECO_DIR)/metal_eco.spef REPORT_NAME=metal_eco \

@@ -15,9 +15,13 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Every scan flop takes its scan input and every clock gate is forced open by
-# its test enable, so the chains shift on each clock edge.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high while the chains shift, where every scan flop takes its
+# scan input and every clock gate is forced open by its test enable, and low
+# at the capture edge. It is not held by case analysis here: both values are
+# timed at the shift clock, and scan_en itself gets its port budget below,
+# from the pin through its buffer tree to every scan enable and clock-gate
+# test enable, so that it settles between the last shift edge and the capture
+# edge.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -50,8 +54,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Scan chains, north edge
-set scan_inputs  [get_ports scan_in[*]]
+# Scan chains and their enable, north edge
+set scan_inputs  [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports scan_out[*]]
 set_input_delay  {*}$outside -min 0    $scan_inputs
 set_input_delay  {*}$outside -max 4000 $scan_inputs

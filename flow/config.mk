@@ -200,13 +200,29 @@ export SPARE_REGIONS        = west 0 middle 120 crossbar 240 east 320
 export SPARE_CLEARANCE      = 0.036
 
 # ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# The ECO stage moves the scan enables that the repair left on the scan_en
+# port net onto the tree (flow/scan_enable_sinks.tcl). Set by product, and
+# not with ?=, for the reason given at DIE_AREA_MAX below. Release 1.0's layout,
+# from which releases 1.1 to 1.5 start, is rebuilt without it; release 1.5
+# moves its one such scan enable in its metal-only ECO.
+export SCAN_ENABLE_BEHIND_TREE = $(SCAN_ENABLE_BEHIND_TREE_$(PRODUCT))
+SCAN_ENABLE_BEHIND_TREE_1g25    = 1
+SCAN_ENABLE_BEHIND_TREE_compact = 1
+
+# ----------------------------------------------------------------------------
 # Metal-only ECO on the spare cells
 # ----------------------------------------------------------------------------
 
-# The fix table of the plan and the nets that it may rewire, routed on M2
-# to M6
+# The fix table of the plan, the nets that it may rewire, routed on M2 to
+# M6, the pieces cut from the wires of nets that only lose loads, and the
+# route check's findings at what those cuts leave
 export METAL_ECO_TABLE  = flow/metal_eco.tsv
 export METAL_ECO_LISTED = flow/metal_eco_nets.tsv
+export METAL_ECO_TRIM   = flow/metal_eco_trim.tsv
+export METAL_ECO_WAIVED = flow/metal_eco_waived.tsv
 export METAL_ECO_LAYERS = M2-M6
 
 # ----------------------------------------------------------------------------

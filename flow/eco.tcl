@@ -44,6 +44,14 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Where SCAN_ENABLE_BEHIND_TREE is set, the scan enables that this repair
+# left on the port net join the tree, which times them in mode shift.
+set scan_enable_nets {}
+if {[info exists ::env(SCAN_ENABLE_BEHIND_TREE)] && $::env(SCAN_ENABLE_BEHIND_TREE) eq "1"} {
+  source flow/scan_enable_sinks.tcl
+  set scan_enable_nets [move_scan_enable_sinks $block]
+}
 if {[worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
@@ -76,6 +84,7 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+foreach net $scan_enable_nets { dict set touched [$net getName] $net }
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

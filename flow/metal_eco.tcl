@@ -109,21 +109,113 @@ foreach edit $edits {
 }
 
 # ----------------------------------------------------------------------------
-# Wires of the changed nets removed, open drivers listed
+# Trim table: wire pieces of a net that only loses loads
 # ----------------------------------------------------------------------------
 
+# A net whose wire reaches layers above the plan's keeps its wire, less the
+# pieces that led to the pins moved off it, so that those layers stay as
+# they are. Each piece is written as the decoder reads it, with its
+# replacement or a dash.
+set trims [dict create]
+set table [open $::env(METAL_ECO_TRIM)]
+while {[gets $table line] >= 0} {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  set fields [split $line \t]
+  if {[llength $fields] != 4} { error "metal_eco: unparsed trim line $line" }
+  lassign $fields name layer piece replacement
+  dict lappend trims $name [list "$layer $piece" $replacement]
+}
+close $table
+
+proc wire_pieces {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set pieces {}
+  set piece ""
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 {
+        if {$piece ne ""} { lappend pieces $piece }
+        set piece [list [[$decoder getLayer] getName] [$decoder getWireType]]
+      }
+      4       { lappend piece {*}[$decoder getPoint] }
+      7       { lappend piece VIA [[$decoder getTechVia] getName] }
+      8       { lappend piece RECT {*}[$decoder getRect] }
+      12      break
+      default { error "metal_eco: wire step $op, which the trim does not read" }
+    }
+  }
+  if {$piece ne ""} { lappend pieces $piece }
+  return $pieces
+}
+
+proc trim_wire {net rows} {
+  set pieces [wire_pieces [$net getWire]]
+  foreach row $rows {
+    lassign $row wanted replacement
+    set found [lsearch -all -exact [lmap piece $pieces { concat [lindex $piece 0] [lrange $piece 2 end] }] $wanted]
+    if {[llength $found] != 1} { error "metal_eco: [$net getName] has [llength $found] pieces $wanted" }
+    set index [lindex $found 0]
+    if {$replacement eq "-"} {
+      set pieces [lreplace $pieces $index $index]
+    } else {
+      lset pieces $index [concat [lrange [lindex $pieces $index] 0 1] $replacement]
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach piece $pieces {
+    set items [lassign $piece layer type]
+    $encoder newPath [$::tech findLayer $layer] $type
+    while {[llength $items] > 0} {
+      switch -- [lindex $items 0] {
+        VIA {
+          $encoder addTechVia [$::tech findVia [lindex $items 1]]
+          set items [lrange $items 2 end]
+        }
+        RECT {
+          $encoder addRect {*}[lrange $items 1 4]
+          set items [lrange $items 5 end]
+        }
+        default {
+          $encoder addPoint [lindex $items 0] [lindex $items 1]
+          set items [lrange $items 2 end]
+        }
+      }
+    }
+  }
+  $encoder end
+  puts "metal_eco: [$net getName] trimmed by [llength $rows] pieces, [llength $pieces] kept"
+}
+
+# ----------------------------------------------------------------------------
+# Wires of the changed nets removed or trimmed, open drivers listed
+# ----------------------------------------------------------------------------
+
+set tech [ord::get_db_tech]
 set listing [open $stage_dir/changed_nets.txt w]
 set open_drivers 0
 dict for {name kind} $changed {
   set net [$block findNet $name]
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {[dict exists $trims $name]} {
+    if {$kind ne "existing"} { error "metal_eco: $name is new and has no wire to trim" }
+    trim_wire $net [dict get $trims $name]
+    set kind trimmed
+  } elseif {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
   set drivers 0
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
   }
-  incr loads [llength [$net getBTerms]]
+  # An input port drives its net, an output port is a load.
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+  }
   if {$drivers != 1 && ![string match spare_* $name]} { error "metal_eco: $name has $drivers drivers" }
   if {$loads == 0} {
     puts "metal_eco: $name no longer drives a load; its driver stays in place"

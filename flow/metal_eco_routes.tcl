@@ -22,6 +22,7 @@ set tech [ord::get_db_tech]
 set eco_nets {}
 set listing [open $::env(METAL_ECO_NETS)]
 while {[gets $listing line] >= 0} {
+  if {[lindex [split $line \t] 1] eq "trimmed"} continue
   set net [$block findNet [lindex [split $line \t] 0]]
   if {$net eq "NULL"} { error "metal_eco_routes: no net [lindex [split $line \t] 0]" }
   if {[$net getWire] ne "NULL"} { error "metal_eco_routes: [$net getName] still has a wire" }
