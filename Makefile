@@ -759,6 +759,13 @@ VIEW_SDC     = $(VIEW_WORK)/$(DESIGN_TOP)_func_model.sdc
 FINAL_SPEF   = $(FINISH_DIR)/$(DESIGN_TOP).spef
 FINAL_DEF    = $(FINISH_DIR)/$(DESIGN_TOP).def
 
+# Each mode's hand-off SDC is written from the product's constraints of that
+# mode, and read back against the clock periods of the product's limits.
+VIEW_MODE_SDC_func  = $(SDC_FUNC)
+VIEW_MODE_SDC_shift = $(SDC_SHIFT)
+VIEW_LIMITS         = signoff/$(DESIGN_TOP)$(if $(PRODUCT),_$(PRODUCT)).limits.toml
+view_mode           = $(firstword $(subst _, ,$(1)))
+
 VIEW_MODE_CORNERS = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 STANDALONE_SDC    = $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(name).sdc)
 VIEW_TABLES       = $(VIEW_DIR)/$(DESIGN_TOP)_pins.csv $(VIEW_DIR)/$(DESIGN_TOP)_macros.csv
@@ -872,7 +879,7 @@ $(VIEW_DIR)/$(DESIGN_TOP).%: $(FINISH_DIR)/$(DESIGN_TOP).%
 $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_WORK)/flow_slack_%.csv: $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_DEF) $(REFERENCE_SPEF) \
                    scripts/standalone_sdc.tcl scripts/port_slack.tcl
 	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)
-	MODE_SDC=constraints/$(firstword $(subst _, ,$*)).sdc VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	MODE_SDC=$(VIEW_MODE_SDC_$(call view_mode,$*)) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	  OUTPUT_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_$*.sdc FLOW_SLACK=$(VIEW_WORK)/flow_slack_$*.csv SDC_REFERENCE=$(SDC_REFERENCE) \
 	  INPUT_DEF=$(FINAL_DEF) INPUT_SPEF=$(REFERENCE_SPEF) \
 	  $(OPENROAD) -threads $(THREADS) -no_init -exit scripts/standalone_sdc.tcl \
@@ -882,12 +889,15 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_WORK)/flow_slack_%.csv: $(SDC_FUNC) $(SDC
 	  echo "FAIL standalone_$*: warnings in the timer session"; exit 1; fi
 
 # Each standalone SDC is read back in a fresh session on the netlist and SPEF
-# of the views. The log stays in the work folder, also when the check fails.
+# of the views, and each clock's period as read is held to the period that
+# the product's limits give its mode. The log stays in the work folder, also
+# when the check fails.
 $(VIEW_WORK)/readback_%.rpt $(VIEW_WORK)/handoff_slack_%.csv: $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc $(VIEW_DIR)/$(DESIGN_TOP).v \
                              $(VIEW_DIR)/$(DESIGN_TOP).spef scripts/sdc_readback.tcl scripts/sdc_readback.py \
-                             scripts/port_slack.tcl
+                             scripts/port_slack.tcl $(VIEW_LIMITS)
 	python3 scripts/sdc_readback.py --timer "$(OPENROAD) -threads $(THREADS) -no_init -exit" --sdc $< \
-	  --corner $(lastword $(subst _, ,$*)) --views $(VIEW_DIR) --log $(VIEW_WORK)/readback_$*.log \
+	  --corner $(lastword $(subst _, ,$*)) --mode $(call view_mode,$*) --limits $(VIEW_LIMITS) \
+	  --views $(VIEW_DIR) --log $(VIEW_WORK)/readback_$*.log \
 	  --port-slack $(VIEW_WORK)/handoff_slack_$*.csv > $(VIEW_WORK)/readback_$*.rpt; \
 	  status=$$?; cat $(VIEW_WORK)/readback_$*.rpt; exit $$status
 

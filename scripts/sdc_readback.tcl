@@ -34,6 +34,11 @@ if {[catch {read_sdc $::env(SDC_FILE)} message]} {
 }
 puts "sdc_readback: end"
 
+# Each clock's period as read, for the comparison with the limits
+foreach clock [all_clocks] {
+  puts [format "sdc_readback: clock %s period %.3f ps" [get_name $clock] [get_property $clock period]]
+}
+
 # ----------------------------------------------------------------------------
 # Port paths, for the record
 # ----------------------------------------------------------------------------
