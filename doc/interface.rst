@@ -58,7 +58,7 @@ cfg_out_ready  in    1     south            409 ps   Receiver accepts the respon
 cfg_out_data   out   32    south            409 ps   Response word
 beam_strobe    in    1     south, east end  409 ps   Switch to a beam and restore its weights
 beam_index     in    3     south, east end  409 ps   Beam selected by the strobe
-scan_en        in    1     north            4 ns     Scan shift enable, held 0 in ``func``
+scan_en        in    1     north            4 ns     Scan enable, held 0 in ``func``, timed in ``shift``
 scan_in        in    8     north            4 ns     Scan chain inputs (mode ``shift``)
 scan_out       out   8     north            4 ns     Scan chain outputs (mode ``shift``)
 ============== ===== ===== ================ ======== ===============================================
@@ -94,8 +94,9 @@ and R is the first edge that samples it high again.
 Edge       Event
 ========== ===========================================================================
 F+2        ``reset_port`` asserted after this edge
-F+3        Port registers cleared: ``cfg_in_ready``, ``weight_valid`` and
-           ``cfg_out_valid`` low after this edge, input registers empty
+F+3        Port registers cleared: ``cfg_in_ready``, ``weight_valid``,
+           ``cfg_out_valid``, ``weight_beam``, ``weight_subband`` and
+           ``cfg_out_data`` 0 after this edge, input registers empty
 F+4        Logic cleared by ``reset_core``
 R+2        ``reset_core`` released after this edge, the logic runs from edge R+3
 R+3        ``reset_port`` released after this edge
@@ -181,10 +182,16 @@ starts the re-estimate, and the snapshot counts are cleared.
 
 From the burst close until the last flush job of the re-estimate has been
 issued, the capture buffer is in its quiet time (STATUS.QUIET). Every snapshot
-sampled in this time is dropped and counted in EARLY_DROPS. The quiet time is
-set by the job stream of the re-estimate. At one internal PE it lasts about
-20,620 cycles from the close, which is the least spacing of two bursts. The
-first snapshot sampled after the quiet time opens the next burst.
+sampled in this time is dropped and counted in EARLY_DROPS. The re-estimate
+issues 23 jobs for each estimated subband, one a beat, and a beat is 28 cycles
+at one internal PE and 14 at two. When a burst with n estimated subbands
+closes at edge X (defined below) while no re-estimate runs, the snapshots
+sampled at edges X to X + 23 n beats + 10 are early at one internal PE, and
+those sampled at edges X to X + 23 n beats + 24 at two. For a full burst that
+is 20,619 edges at one internal PE and 10,329 at two, which is the least
+spacing of two bursts. A burst that closes while a re-estimate still runs
+starts its own when that one ends, and its quiet time is longer by the wait.
+The first snapshot sampled after the quiet time opens the next burst.
 
 Each snapshot that is not accepted is counted in exactly one counter, chosen
 in the order of the table below.
@@ -204,9 +211,12 @@ burst at edge e, a snapshot sampled at edge e+1 is counted as surplus and
 snapshots from edge e+2 on are early. The gap close fires when the last
 snapshot of an open burst was sampled at edge e and none is sampled at edges
 e+1 to e+BURST_GAP. A snapshot sampled at edge e+BURST_GAP+1 is then early, or
-opens a new burst if the old one was discarded. Every sampled snapshot restarts
-the gap count, whether it is accepted, surplus or ignored because capture is
-disabled. Clearing CAPTURE_ENABLE does not close a burst.
+opens a new burst if the old one was discarded. A burst closes, or is
+discarded, at the edge after which STATUS.BURST_OPEN falls: edge e+2 after a
+full burst completed at edge e, edge e+BURST_GAP+1 at a gap close. Every
+sampled snapshot restarts the gap count, whether it is accepted, surplus or
+ignored because capture is disabled. Clearing CAPTURE_ENABLE does not close a
+burst.
 
 5. Weight port
 ==============
@@ -230,9 +240,9 @@ There are two kinds of stream:
   ``beam_strobe`` high started a restore, so a strobe held high kept H0 busy
   and could hold a flush write back for longer than two cycles.
 * An *update* stream starts after a re-estimate for the active beam (EST_BEAM
-  copy equal to the active beam) has written its last history word. It sends
-  all 32 words of that beam, including words that the re-estimate did not
-  change.
+  copy equal to the active beam) has ended. It sends all 32 words of that
+  beam, including words that the re-estimate did not change. It also follows
+  a re-estimate whose subbands all overflowed, so that it wrote no word.
 
 A re-estimate for a beam other than the active one sends no stream. Its words
 are sent when a strobe later selects that beam.
@@ -246,9 +256,9 @@ A restore is never delayed. No word is presented after edges E+1 and E+2, so a
 stream that was running when the strobe arrived ends with the word presented
 after edge E.
 
-An update stream starts a few cycles after the last history write of the
-re-estimate has reached the memory, and normally sends its 32 words on
-consecutive cycles. It can pause for one cycle when a flush write takes its
+An update stream starts a few cycles after the re-estimate's last history
+write, if it made one, has reached the memory, and normally sends its 32 words
+on consecutive cycles. It can pause for one cycle when a flush write takes its
 memory bank (section 8).
 
 5.3 Valid bits
@@ -268,12 +278,13 @@ history write, so they keep their old word and their old valid bit.
 
 Configuration comes as packets of 32-bit words on ``cfg_in_*``, and each packet
 is answered by one response on ``cfg_out_*``. Packets are executed one at a
-time and in order. ``cfg_in_ready`` falls for at least one cycle after every
-transferred word, and it stays low from the last word of a packet until the
-packet's response has been taken on the return link. Back-pressure on the
-return link therefore stops the input link, and no packet or response is
-dropped or reordered. ``cfg_out_valid`` stays high and ``cfg_out_data`` stays
-unchanged until the word is taken.
+time and in order. ``cfg_in_ready`` is low for exactly one cycle after the edge
+that transfers a write packet's header. After the last word of a packet it
+stays low until the edge that transfers the last word of the response, and it
+is high after that edge. Back-pressure on the return link therefore stops the
+input link, and no packet or response is dropped or reordered.
+``cfg_out_valid`` stays high and ``cfg_out_data`` stays unchanged until the
+word is taken.
 
 6.2 Packets
 -----------
@@ -323,21 +334,30 @@ Cause Meaning
 6.4 Response time
 -----------------
 
-The table below gives the latest edge at which the response header is
-presented, counted from the edge that transfers the last word of the packet,
-while the return link is ready.
+The table below gives the latest edge after which the response header is
+presented, counted from the edge L that transfers the last word of the packet.
+The bounds hold whatever ``cfg_out_ready`` does, because no earlier response is
+outstanding when a packet ends.
 
 ============================= ================================================
 Access                        Response header presented after edge
 ============================= ================================================
-Register read or write, error L+2
+Error, of any cause           L+2
+Register read or write        L+2
 HISTORY_DATA                  L+11
-FACTOR_DATA                   L+12 while STATUS.BUSY is low, otherwise after
-                              the end of the re-estimate
+FACTOR_DATA                   L+12 if STATUS.BUSY is low after edge L+3,
+                              otherwise after the running re-estimate ends
 ============================= ================================================
 
-A read response's data word follows its header on the next cycle at which the
-return link is ready.
+A FACTOR_DATA read with FACTOR_SELECT.BANK above 8 is an error and takes the
+error row, also during a re-estimate. STATUS.BUSY is high after edge L+3 when a
+burst has closed at edge L+2 or earlier (section 4.2) and its re-estimate has
+not ended, so a read whose last word is transferred at edge L with a close at
+edge L+2 waits for the whole re-estimate. The read is then served when the
+running re-estimate ends, ahead of a closed burst that waits for it.
+
+A read response's data word is presented after the edge that transfers its
+header.
 
 The datasheets of releases 1.0 to 1.4 gave L+10 for HISTORY_DATA, for the
 same engine. L+11 is reached when restores and a flush write hold the read's
@@ -378,8 +398,12 @@ Address Name              Access Reset          Contents
 ======= ================= ====== ============== ===========================================
 
 Every other address is unknown and answered with an error. Bit n of a mask
-register stands for subband n. REESTIMATE_CYCLES counts from the burst close to
-the last history write of the re-estimate.
+register stands for subband n. REESTIMATE_CYCLES counts from the burst close
+(section 4.2) until the flush unit has handed the last word of the re-estimate
+to the history, so a flush write that a restore holds back does not lengthen
+it. For a burst with n estimated subbands that closes while no re-estimate
+runs it reads 23 n beats + 215 cycles, and 23 n beats + 214 when the last
+subband's flush overflows.
 
 7.2 CONTROL
 -----------
@@ -392,7 +416,9 @@ discard left DISCARDED at 0.
 
 Every write to CONTROL also sets CAPTURE_ENABLE from bit 0, so a write of a
 clear bit alone (0x100, for example) stops capture, and a clear that must
-leave capture running is written with bit 0 set.
+leave capture running is written with bit 0 set. When a CONTROL write's
+response is presented after edge W, a snapshot sampled at edge W is judged by
+the new CAPTURE_ENABLE and one sampled at edge W-1 by the old.
 
 ===== ================= ===== ======================================================
 Bit   Field             Reset Meaning
@@ -412,11 +438,11 @@ code is legal: F = 0 gives 2^-16 and F = 0xFFFF gives exactly 1, which is the
 reset value. DIAG_INIT holds the diagonal value d that every subband's first
 update job takes in each re-estimate, as an unsigned Q8.32 number. It must not
 be zero. The reset value is 2^-16. The engine copies FORGET,
-DIAG_INIT and EST_BEAM at the burst close, so a write during a re-estimate
-applies to the next burst. DIAG_INIT is written in two packets, and a burst
-that closes between them copies one new and one old half. The sender should
-write both halves in the quiet time, or while CAPTURE_ENABLE is 0 and no burst
-is open.
+DIAG_INIT and EST_BEAM at the burst close (section 8), so a write during a
+re-estimate applies to the next burst. DIAG_INIT is written in two packets,
+and a burst that closes between them copies one new and one old half. The
+sender should write both halves in the quiet time, or while CAPTURE_ENABLE is
+0 and no burst is open.
 
 7.4 STATUS
 ----------
@@ -514,8 +540,9 @@ runs                               word, then sends all 32 words.
 Strobe and end of a re-estimate    The strobe goes first and the update stream is decided for the
 in one cycle                       new active beam. It follows the restore if the strobe selects
                                    the estimated beam and is not sent otherwise.
-EST_BEAM, FORGET, DIAG_INIT        Copied at the burst close. A write during a re-estimate
-written during a re-estimate       applies to the next burst.
+EST_BEAM, FORGET, DIAG_INIT        Copied at the burst close (section 4.2). A write whose response
+written near a burst close         is presented after the close edge or earlier applies to the
+                                   closing burst, a later one to the next.
 BURST_GAP written during a burst   Applies to the running gap count. When the write's response is
                                    presented after edge W, a burst that has been idle for
                                    BURST_GAP cycles or more closes at edge W+2, however long it
@@ -537,7 +564,7 @@ at one edge                        and EARLY_DROPS reads 1.
 CLEAR_DISABLED and a disabled      As for CLEAR_SURPLUS. A snapshot sampled at edge W while
 snapshot at one edge               CAPTURE_ENABLE is 0 is kept and DISABLED_DROPS reads 1.
 CLEAR_DISCARDED and a discard at   When the CONTROL write's response is presented after edge W, a
-one edge                           discard whose last idle edge (e+BURST_GAP in section 4.1) is W-1
+one edge                           discard whose last idle edge (e+BURST_GAP in section 4.2) is W-1
                                    or earlier is cleared. A burst discarded with edge W as its last
                                    idle edge, so with its last snapshot sampled at edge
                                    W-BURST_GAP, is kept and DISCARDED reads 1.
@@ -608,7 +635,7 @@ Figure                                    Cycles      Release 1.5      Release 2
 ========================================= =========== ================ ================
 reestimate_cycles                         20,861      18.96 us         16.69 us
 Limit of the re-estimate                  24,000      21.82 us         19.20 us
-Quiet time after a burst close            20,620      18.74 us         16.50 us
+Quiet time after a burst close            20,619      18.74 us         16.50 us
 rmw_cycles                                8           7.27 ns          6.40 ns
 restore_cycles                            3           2.73 ns          2.40 ns
 ========================================= =========== ================ ================

@@ -221,7 +221,7 @@ for delta = 0, and delta = 1 is the code ``24'h020000``.
 
 The rotation bundle from the boundary PE to the internal PEs holds c in bits
 17:0, the I and Q mantissas of s in bits 35:18 and 53:36, and the s exponent k
-in bits 60:54. The value of s is S 2^(k - 17) for the mantissa code S.
+in bits 60:54. The value of s is S 2^(k - 14) for the mantissa code S.
 
 4.3 Rounding
 ------------
@@ -472,8 +472,9 @@ close the burst.
 -------------------
 
 At the close the scheduler copies FORGET, DIAG_INIT and EST_BEAM and uses the
-copies until the last history write of the re-estimate. A register write during
-a re-estimate applies to the next burst.
+copies until the re-estimate ends. A register write during a re-estimate
+applies to the next burst. Which burst takes a write near the close is given
+in the interface datasheet, section 8.
 
 6.3 Quiet time
 --------------
@@ -495,9 +496,10 @@ idle. Its REESTIMATE_CYCLES count starts at its close.
 ------------------------
 
 Each estimated subband's word is written into the history at (EST_BEAM copy,
-subband), unless its flush overflowed (section 3.5). After the last history
-write the flush unit pulses ``estimate_done``, BUSY falls, and
-REESTIMATE_CYCLES, OVERFLOW_MASK and ESTIMATED_MASK describe the re-estimate.
+subband), unless its flush overflowed (section 3.5). When the flush unit has
+handed the last subband's word to the history, or has dropped it for overflow,
+it pulses ``estimate_done``, BUSY falls, and REESTIMATE_CYCLES, OVERFLOW_MASK
+and ESTIMATED_MASK describe the re-estimate.
 
 6.5 Valid bits
 --------------
@@ -1080,8 +1082,9 @@ issue an internal operation in each cycle of the stream. One idle cycle in
 each of the 743 beats would cost 743 cycles.
 
 The quiet time runs from the burst close until the last flush job is issued,
-which is the start-up and one beat for each update and flush job: about
-20,610 cycles at one internal PE and 10,330 at two.
+which is the start-up and one beat for each update and flush job. For a full
+burst it covers the snapshots of 20,619 edges at one internal PE and 10,329 at
+two, counted in the interface datasheet, section 4.2.
 
 13.2 Factor read-modify-write
 -----------------------------
