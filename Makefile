@@ -1174,8 +1174,11 @@ model:
 # the RTL of release 1.5, the limits of both derived products, the 1.25 GHz
 # grade's bench, the compact outline's configuration and design (its bench
 # is release 1.5's), the benches of releases 1.4, 1.1 and 1.0 with their
-# listed misses, the frozen flow through placement with its checks, both own
-# simulations and the model. The summary counts the steps that ran.
+# listed misses, the flow through placement with its checks on the shipped
+# RTL for both products (2.0-flow, then 3.0-flow) and on release 1.0's RTL
+# for the frozen flow, the four-state simulation, the scan shift on each
+# placed netlist and the model. Each step line gives the time since the
+# start, and the summary counts the steps that ran.
 CI_STEPS = "$(MAKE) model" \
            "signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci" \
            "$(MAKE) --no-print-directory limits-compare" \
@@ -1187,17 +1190,23 @@ CI_STEPS = "$(MAKE) model" \
            "signoff run signoff/$(DESIGN_TOP)_eco.toml --only bench --out $(BUILD)/signoff/ci-release-1.1" \
            "$(MAKE) --no-print-directory RELEASE=1.0 rtl" \
            "signoff run signoff/$(DESIGN_TOP).toml --only bench --out $(BUILD)/signoff/ci-release-1.0" \
+           "RELEASE=2.0-flow BUILD=$(RELEASE_BUILD_2.0-flow) bash scripts/ci_flow.sh" \
+           "RELEASE=3.0-flow BUILD=$(RELEASE_BUILD_3.0-flow) bash scripts/ci_flow.sh" \
            "RELEASE=1.0 BUILD=$(RELEASE_BUILD_1.0) bash scripts/ci_flow.sh" \
            "$(MAKE) four-state" \
-           "$(MAKE) --no-print-directory RELEASE=1.0 scan-shift"
+           "$(MAKE) --no-print-directory RELEASE=2.0-flow BUILD=$(RELEASE_BUILD_2.0-flow) scan-shift" \
+           "$(MAKE) --no-print-directory RELEASE=3.0-flow BUILD=$(RELEASE_BUILD_3.0-flow) scan-shift" \
+           "$(MAKE) --no-print-directory RELEASE=1.0 BUILD=$(RELEASE_BUILD_1.0) scan-shift"
 
 ci: rtl
-	@passed=0; for step in $(CI_STEPS); do \
-	  echo "ci: step $$((passed + 1)): $$step"; \
-	  if ! eval "$$step"; then echo "ci: $$passed passed, 1 failed: $$step"; exit 1; fi; \
+	@passed=0; start=$$(date +%s); \
+	elapsed() { seconds=$$(($$(date +%s) - start)); printf '%d:%02d' $$((seconds / 60)) $$((seconds % 60)); }; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$((passed + 1)) at $$(elapsed): $$step"; \
+	  if ! eval "$$step"; then echo "ci: $$passed passed, 1 failed at $$(elapsed): $$step"; exit 1; fi; \
 	  passed=$$((passed + 1)); \
 	done; \
-	echo "ci: $$passed passed, 0 failed"
+	echo "ci: $$passed passed, 0 failed in $$(elapsed)"
 
 # A full rebuild to GDS, the own checks, then the whole sign-off run.
 # SIGNOFF_OPTIONS passes --record or --release to the sign-off.

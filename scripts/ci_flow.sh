@@ -10,7 +10,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
-threads=${THREADS:-4}
 failed=()
 passed=0
 
@@ -27,13 +26,13 @@ step() {
   fi
 }
 
-step synthesis   make BUILD="$build" THREADS="$threads" synth
-step floorplan   make BUILD="$build" THREADS="$threads" floorplan
-step placement   make BUILD="$build" THREADS="$threads" place
-step equivalence make BUILD="$build" THREADS="$threads" equiv
-step targets     make BUILD="$build" THREADS="$threads" "$build/checks/targets.rpt"
-step constrained make BUILD="$build" THREADS="$threads" "$build/checks/constrained.rpt"
-step early       make BUILD="$build" THREADS="$threads" early
+step synthesis   make BUILD="$build" synth
+step floorplan   make BUILD="$build" floorplan
+step placement   make BUILD="$build" place
+step equivalence make BUILD="$build" equiv
+step targets     make BUILD="$build" "$build/checks/targets.rpt"
+step constrained make BUILD="$build" "$build/checks/constrained.rpt"
+step early       make BUILD="$build" early
 
 [ ${#failed[@]} -gt 0 ] && echo "failed steps: ${failed[*]}"
 echo "flow: $passed passed, ${#failed[@]} failed"

@@ -90,11 +90,23 @@ release 3.0 is listed with its run in `runs/r29_compact.rst`.
 `make ci` is the test command, and `.ci/run` runs it from a clean clone
 (model cases, the sign-off's function checks on release 1.5's RTL, the
 limits comparison of both derived products, the benches of releases 2.0,
-1.4, 1.1 and 1.0, the lock and design checks of release 3.0, the frozen flow
-through placement with its equivalence and early sign-off, and the own
-simulations). It passed at commit 062adff in 14.2 minutes
-("ci: 14 passed, 0 failed"), in a clean clone with an empty home folder,
-beside two running sign-offs.
+1.4, 1.1 and 1.0, the lock and design checks of release 3.0, the layout
+flow through placement and the own simulations). CI places the RTL that
+ships in releases 1.5, 2.0 and 3.0 with the constraints and floorplan of
+each product: the 1.25 GHz grade at 800 ps on release 1.5's core and pins
+(`RELEASE=2.0-flow`) and the compact outline at 909 ps (`RELEASE=3.0-flow`).
+It also places release 1.0's RTL on release 1.0's floorplan with the frozen
+flow, on whose layout releases 1.1 to 1.5 are built as ECOs. Release 1.5's
+own layout is built only by `make signoff`. Each placement starts from
+synthesis, with the scan swap in the floorplan and the scan stitch in
+placement. CI then proves the placed netlist equal to the RTL, checks the
+floorplan and scan targets, that every constraint matches an object and
+that every endpoint is timed in the functional or the shift mode, runs the
+early sign-off on the placed DEF and simulates the scan shift through every
+chain. With these steps CI passed in 18.2 minutes ("ci: 18 passed, 0
+failed in 18:04"), in a clean clone with an empty home folder, beside other
+layout and sign-off runs. The flows of releases 2.0, 3.0 and 1.0 took 3.0,
+3.2 and 2.7 minutes of it.
 
 `make signoff` signs off release 1.5, `make RELEASE=2.0 signoff` release 2.0
 and `make RELEASE=3.0 signoff` release 3.0. Each builds what it needs from a
