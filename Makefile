@@ -264,6 +264,22 @@ endef
 
 FLOW_COMMON = flow/common.tcl
 
+# A derived product's pins, or their order, come from the pin file of
+# release 1.5. Its own checks build release 1.5's final layout and compare
+# the file with it.
+RELEASE_1.5_DEF = $(RELEASE_BUILD_1.5)/final/$(DESIGN_TOP).def
+ifneq ($(PRODUCT),)
+$(RELEASE_1.5_DEF): FORCE
+	$(MAKE) --no-print-directory RELEASE=1.5 BUILD=$(RELEASE_BUILD_1.5) finish
+endif
+
+.PHONY: pin-file pin-file-check
+pin-file: $(RELEASE_1.5_DEF) scripts/pin_def.py
+	python3 scripts/pin_def.py $(RELEASE_1.5_DEF) --out $(PIN_FILE_1.5)
+
+pin-file-check: $(RELEASE_1.5_DEF) scripts/pin_def.py
+	python3 scripts/pin_def.py $(RELEASE_1.5_DEF) --check $(PIN_FILE_1.5)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -291,22 +307,6 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tc
 
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) $(PIN_SOURCE_DEF) $(PIN_ORDER_DEF) FORCE
 	$(call input_hash,$(COMMON_SETTINGS) $(FLOORPLAN_SETTINGS))
-
-# A derived product's pins, or their order, come from the pin file of
-# release 1.5. Its own checks build release 1.5's final layout and compare
-# the file with it.
-RELEASE_1.5_DEF = $(RELEASE_BUILD_1.5)/final/$(DESIGN_TOP).def
-ifneq ($(PRODUCT),)
-$(RELEASE_1.5_DEF): FORCE
-	$(MAKE) --no-print-directory RELEASE=1.5 BUILD=$(RELEASE_BUILD_1.5) finish
-endif
-
-.PHONY: pin-file pin-file-check
-pin-file: $(RELEASE_1.5_DEF) scripts/pin_def.py
-	python3 scripts/pin_def.py $(RELEASE_1.5_DEF) --out $(PIN_FILE_1.5)
-
-pin-file-check: $(RELEASE_1.5_DEF) scripts/pin_def.py
-	python3 scripts/pin_def.py $(RELEASE_1.5_DEF) --check $(PIN_FILE_1.5)
 
 $(FLOORPLAN): $(FLOORPLAN_DIR)/inputs.sha
 	STAGE_DIR=$(FLOORPLAN_DIR) $(PNR_RUN) $(PNR_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
