@@ -1042,7 +1042,7 @@ The modes are listed below.
 Mode   Period   ``scan_en``   Use
 ====== ======== ============= =================================================
 func   909 ps   0             Normal operation
-shift  10 ns    1             Scan shift at 100 MHz
+shift  10 ns    1, 0          Scan shift at 100 MHz, and capture
 ====== ======== ============= =================================================
 
 Both modes have 30 ps setup and 8 ps hold uncertainty. Scan replaces all
@@ -1052,6 +1052,13 @@ east and has its ports on the north edge above it. Chain lengths differ by at
 most one flop, and no chain ends on the first stage of ``reset_sync``.
 ``scan_en`` gets a buffer tree. ``scan_out`` is tied low in the RTL and driven by
 the last flop of each chain in the layout.
+
+The shift constraints do not hold ``scan_en``, so both of its values are timed
+at 10 ns, and it has the scan ports' 4 ns budget from the pin through its tree
+to every scan enable and clock-gate test enable. A scan enable that the
+tree's repair leaves on the port net has no tree delay and misses hold, so
+the products' ECO stage moves each such pin onto the tree net of its nearest
+neighbour. Release 1.5 moves its one such pin in its metal-only fix.
 
 13. Sizes and margins
 =====================
@@ -1652,10 +1659,14 @@ and holds M7 to M9, V0 and V6 to V9. The nets that change are listed in
   ``pilot_valid_q``, the valid, enable and quiet AND3, ``count_now[4]``,
   ``pilot_early`` and ``discard_now``);
 - the four ``D14`` nets, which move from the D pins to the fix;
-- the four tie nets of clusters 027 and 030, whose inputs move off.
+- the four tie nets of clusters 027 and 030, whose inputs move off;
+- ``scan_en``, whose one scan enable on the port net moves to the tree net
+  ``net161`` of its neighbours (section 12), and ``net161``.
 
-These 34 nets are the ``nets_rerouted`` goal. Each changed start net loses
-its wire and is routed whole again.
+These 36 nets are the ``nets_rerouted`` goal. Each changed start net loses
+its wire and is routed whole again, but ``scan_en``, whose trunk runs on M7.
+It keeps its wire less the branch to the moved pin, cut below its M6-M7 via
+(``flow/metal_eco_trim.tsv``).
 
 15.6 Stage
 ----------
@@ -1690,7 +1701,7 @@ Figure                      Bound           Derivation
 ``cells_removed``           0
 ``cells_moved``             0
 ``cells_resized``           0
-``nets_rerouted``           34 exactly      section 15.5
+``nets_rerouted``           36 exactly      section 15.5
 ``setup_slack_func_SS_ns``  at least 0.015  release 1.4's bar
 ``hold_slack_ns``           at least        release 1.4's floor
                             0.011665

@@ -82,5 +82,5 @@ reason    = "synthesis names the bits of these unpacked arrays by element, the R
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-modes  = ["func"]
-reason = "asserted asynchronously at the pin and taken through a two-flop synchroniser"
+modes  = ["func", "shift"]
+reason = "asserted asynchronously at the pin and taken through a two-flop synchroniser; with scan_en low at a capture edge mode shift reaches the synchroniser too"

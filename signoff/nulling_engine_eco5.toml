@@ -51,12 +51,13 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The plan's list of changed nets: 13 new, 17 tapped or cut start nets and
-# four tie nets (specification, section 15)
+# The plan's list of changed nets: 13 new, 17 tapped or cut start nets,
+# four tie nets, and scan_en with the tree net that takes its one scan
+# enable (specification, section 15)
 [[goal]]
 figure = "nets_rerouted"
-min    = 34
-max    = 34
+min    = 36
+max    = 36
 
 [[goal]]
 figure = "power_mw"
