@@ -293,3 +293,50 @@ CO5  Spare reach of 30 um on about half the free    moderate  Packing margin of 
                                                               spare stage ran on a compact trial.
 ==== ============================================== ========= ======================================== ==============================
 
+7. Review of the hand-off and checks
+====================================
+
+The constraints, checks and hand-off files of the three products that ship
+were compared with the requirements and the project's own documents. Five
+were found weaker than stated, none hiding a known functional failure. Each
+was mended at its cause and all three products were signed off again (runs
+R34 to R38, ``runs/r34_handoff.rst``).
+
+==== ============================================== ========= ======================================== ==============================
+Id   Failing case                                   Severity  Fix                                      Covered by
+==== ============================================== ========= ======================================== ==============================
+HC1  Release 2.0's hand-off SDC at 909 ps. The      serious   Each mode's SDC is written from the      The read-back of make views,
+     standalone SDC rule took the mode's file from            product's own constraints of that mode,  seen failing on release 2.0's
+     the target's name, so the three functional SDC           and the read-back holds each clock's     functional SDC as the old rule
+     files of the 1.25 GHz grade named                        period to the product's limits for the   wrote it (909 ps against 800
+     constraints/func.sdc's period, and the flow's            mode (integration notes, sections 6.2    ps); record run R37 of release
+     port slack that the comparison reads came from           and 8.2).                                2.0.
+     the same file. A chip timed with them gives
+     every boundary path 109 ps that it does not
+     have.
+HC2  scan_en had a 4 ns budget in the datasheet and serious   Mode shift times both values of scan_en  The sign-off's slack and
+     no timing. Both modes held it by case                    with the scan ports' budget. Scan        electrical checks in mode
+     analysis, so no mode timed its tree from the             enables that the tree's repair leaves on shift in record runs R35 to
+     pin to the scan enables and clock-gate test              the port net join the tree: in the ECO   R37; the frozen check of
+     enables. Timed, it showed a scan enable on the           stage of the products' flow, and in      release 1.5 (M7 and V6
+     port net itself, which missed hold by 44.5 ps            release 1.5's metal-only fix, which cuts unchanged).
+     at SS, and a port that drove logic with no               scan_en's branch below its M6-M7 via
+     buffer.                                                  (integration notes, sections 5 and 7.3).
+HC3  Size bar at twice the plan. The limits set     moderate  cells = 52000 in all three limits files, The sign-off's size check in
+     cells = 104000, so synthesis could hold                  so the bar is 78,000 synthesized cells   R35 to R37 (52,936 and 55,346
+     156,000 cells, three times the planned 52,000,           (specification, section 13).             cells); make limits-compare in
+     and logic that doubled would pass.                                                                CI.
+HC4  A register list wider than its reason. The     moderate  Each pattern names one array up to its   The sign-off's rtl check in
+     pattern u_scheduler.boundary* also listed the            index (u_scheduler.boundary[* and the    R34 and R35 to R37; none of
+     scheduler's plain registers boundary_valid,              like).                                   the scheduler's registers is
+     boundary_update, boundary_init,                                                                   among its undecided points.
+     boundary_xr_re, boundary_xr_im and
+     boundary_delta (75 bits), whose loads then
+     rested on random runs.
+HC5  CI placed and proved only release 1.0's RTL,   moderate  CI runs the flow through placement with  CI runs of R34 and R38.
+     so an unmatched constraint, an unconstrained             its checks, proof and early sign-off for
+     endpoint or a differing netlist on the shipped           2.0-flow and 3.0-flow, which read
+     RTL, the 1.25 GHz constraints or the compact             release 1.5's pins from a committed pin
+     floorplan passed CI.                                     file, and keeps release 1.0's.
+==== ============================================== ========= ======================================== ==============================
+

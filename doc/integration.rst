@@ -108,6 +108,9 @@ Ports                            Mode   Input delay  Output delay  Driver       
 
 The lower figure of each range is the least external delay that the hold
 check allows. An input may therefore change right at the clock edge.
+``scan_en`` is held at 0 in mode ``func``. In mode ``shift`` it has the scan
+ports' budget, timed from the pin through its buffer tree to every scan
+enable and clock-gate test enable.
 
 2.3 Port delays in the hand-off SDC
 -----------------------------------
@@ -162,10 +165,9 @@ that writes the SDC. The hand-off slack is taken in the read-back of section
 6.2. For each port the worst setup and the worst hold path are compared. The
 check fails where the hand-off slack exceeds the flow's by more than 1 ps,
 where a port is listed or timed on one side only, and where a table can't be
-read. Ports that neither side times are listed. These are ``clk``,
-``scan_en`` (held by case analysis) and the hold check of ``rst_n``, and in
-mode ``shift`` also every functional port whose register takes its scan
-input, which leaves 17 setup and 16 hold checks timed there.
+read. Ports that neither side times are listed. These are ``clk``, the hold
+check of ``rst_n`` and, in mode ``func`` only, ``scan_en``, which is held by
+case analysis there.
 
 The table below gives the largest difference, hand-off minus flow, over all
 ports of each mode and corner on the layout of release 1.1 (ps). It compares
@@ -310,11 +312,14 @@ must leave the block its 3%.
 5. Modes and scan
 =================
 
-In mode ``func`` the chip holds ``scan_en`` at 0. In mode ``shift`` it holds
-``scan_en`` at 1 and shifts at 100 MHz through eight chains, ``scan_in[k]`` to
-``scan_out[k]``, whose lengths differ by at most one flop. ``scan_en`` also
-enables every clock gate of the block, so the chains shift with all clocks
-running. The chains are stitched in the layout. In the RTL ``scan_out`` is tied
+In mode ``func`` the chip holds ``scan_en`` at 0. In mode ``shift`` the clock
+runs at 100 MHz. The chip raises ``scan_en`` to shift through eight chains,
+``scan_in[k]`` to ``scan_out[k]``, whose lengths differ by at most one flop,
+and lowers it for a capture edge. ``scan_en`` also enables every clock gate
+of the block, so the chains shift with all clocks running. The shift
+constraints time both values of ``scan_en`` and give it a 4 ns budget, so it
+may change up to 4 ns after a clock edge and settles in the block before the
+next one. The chains are stitched in the layout. In the RTL ``scan_out`` is tied
 low, and a chip simulation on the RTL sees zeros there.
 
 6. Hand-off views
@@ -377,8 +382,10 @@ delays. A chip that derates the block's checks again counts them twice.
 loads only the kit's LEF and its Liberty of that corner (cells and macros), the
 hand-off netlist and the hand-off SPEF (``scripts/sdc_readback.py`` with
 ``scripts/sdc_readback.tcl``). The check fails on any error or warning printed
-while the SDC is read, on a crash, and on a session that ends before its port
-reports. It then reports the worst slack over all path groups of the paths
+while the SDC is read, on a crash, on a session that ends before its port
+reports, and on a clock whose period as read differs from the period that the
+product's limits give the mode (909 ps or 800 ps in ``func``, 10 ns in
+``shift``). It then reports the worst slack over all path groups of the paths
 from the inputs and to the outputs, and writes the worst setup and hold slack
 of every signal port for the comparison of section 2.3. The log of each
 session stays in ``build/views_work/readback_MODE_CORNER.log`` and the
@@ -726,10 +733,11 @@ netlist, SPEF, GDS and Liberty views.
 --------------------------
 
 Release 1.5 is release 1.4's layout with 13 spare cells rewired into four
-registers of the capture buffer, in metal alone (section 7.3). No cell was
-added, moved, resized or removed. ``make view-changes`` builds the views of
-releases 1.4 and 1.5 and compares them. The result of record run R23 at
-commit ec4a2aa is given below.
+registers of the capture buffer and one scan enable moved onto the
+``scan_en`` tree, in metal alone (section 7.3). No cell was added, moved,
+resized or removed. ``make view-changes`` builds the views of releases 1.4
+and 1.5 and compares them. The result of record run R35 at commit 7cab5f6 is
+given below.
 
 ==================================== ================ ================ =========
 View                                 Release 1.4      Release 1.5      Result
@@ -740,34 +748,32 @@ View                                 Release 1.4      Release 1.5      Result
 ``nulling_engine_func_slow.sdc``     5a058a276ad58098 26468e0b2d21c69f changed
 ``nulling_engine_func_typical.sdc``  4ff18d1db7099c75 fda0e80bbad1e4d3 changed
 ``nulling_engine_func_fast.sdc``     be47d3ca16c96f77 3b45acb459dfde97 changed
-``nulling_engine_shift_slow.sdc``    67332362a7990637 b69988329e50c88b changed
-``nulling_engine_shift_typical.sdc`` a46b1ae5860574b2 30b8be6eee86c31c changed
-``nulling_engine_shift_fast.sdc``    4d75eb777da0f9a5 2a37dfe9a44bad46 changed
-``nulling_engine_slow.lib``          8ab927165788fef3 845d18d3dea978e2 changed
-``nulling_engine_typical.lib``       86c40d30ec60a90c 7ddf7e0f9aa5b1a9 changed
-``nulling_engine_fast.lib``          88faa55f5e56589a e3c1924c2f0efb74 changed
-``nulling_engine.v``                 fc25e569bd5fe523 61272c460d984f30 changed
-``nulling_engine.spef``              ad607ba35ea0087a e8681d3d1c59f7d1 changed
-``nulling_engine.gds``               9134f624fabde208 859aa52b1a10cbb9 changed
+``nulling_engine_shift_slow.sdc``    d5806f89a1d41811 ecba52bbd94d5b59 changed
+``nulling_engine_shift_typical.sdc`` c96af7192e72dddf c33b8485337b2c23 changed
+``nulling_engine_shift_fast.sdc``    cd1216d63a6999dc ff701bc494be0ca2 changed
+``nulling_engine_slow.lib``          8ab927165788fef3 ac777a649ed7d587 changed
+``nulling_engine_typical.lib``       86c40d30ec60a90c 7978380bcfdc9dc4 changed
+``nulling_engine_fast.lib``          88faa55f5e56589a 107eb075817eaf46 changed
+``nulling_engine.v``                 fc25e569bd5fe523 d1ceee8ca77fb0e2 changed
+``nulling_engine.spef``              ad607ba35ea0087a dd859cd6f732bdb4 changed
+``nulling_engine.gds``               a670595c6fac5f7e 2073c6cae288ac1f changed
 ``nulling_engine_spares.csv``        d74953a73fcb1673 ba00d67b8827fdb7 changed
 ==================================== ================ ================ =========
 
 The LEF, the pin order and the macro placement are identical. The netlist
-holds the new connections and the SPEF the 34 changed nets and their
+holds the new connections and the SPEF the 36 changed nets and their
 coupling. The GDS changes on M2 to M6 and V1 to V5 only (section 7.3). The
 Liberty views are written on the new SPEF. Each standalone SDC resolves its
-port budgets against the register nearest the mean clock arrival. With the
-arrivals moved by fractions of a ps, all six files changed. In ``func`` at
-SS the reference is now ``u_factor_store.g_dbank[1].station[33]`` in place
-of ``u_boundary_pe.inverse_9[18]``, and the port delays moved by about
-1.2 ps. The hand-off SDC passes the comparison of section 2.3 in every mode
-and corner (largest gain +0.00 ps setup, hold -0.04 to +0.00 ps). The spare
-table gains a column that marks each spare as used or unused with the signal
-nets on its pins, and release 1.4's table in this comparison was written by
-the same script, so it differs from the one handed off with release 1.4 by
-that column alone. A chip that has taken release 1.4 keeps its floorplan,
-pin assignment and timing budgets, takes the new netlist, SPEF, Liberty and
-SDC views, and remakes the ten masks of section 7.3.
+port budgets against the register nearest the mean clock arrival on its own
+layout, so the files of the two releases differ. In ``func`` at SS the
+reference is ``u_factor_store.g_dbank[1].station[33]`` in release 1.5 and
+``u_boundary_pe.inverse_9[18]`` in release 1.4, and the port delays differ by
+about 1.2 ps. The shift files of both releases give ``scan_en`` its budget
+(section 2.2). The hand-off SDC passes the comparison of section 2.3 in
+every mode and corner. The spare table marks each spare as used or unused
+with the signal nets on its pins. A chip that has taken release 1.4 keeps
+its floorplan, pin assignment and timing budgets, takes the new netlist,
+SPEF, Liberty and SDC views, and remakes the ten masks of section 7.3.
 
 7. Spare cells
 ==============
@@ -839,6 +845,14 @@ in ``flow/spare_far_1.5.tsv``. ``make spare-reach`` gives, for every
 register of the capture buffer, the distance to the nearest unused spare of
 each kind.
 
+The same change moves the scan enable of
+``g_pe[0].u_internal_pe.s_xj_re_3[30]``, which release 1.0's layout had left
+on the ``scan_en`` port net, to the tree net ``net161`` of its neighbours, so
+that the port drives its buffer tree alone and the pin meets hold in mode
+``shift`` (section 5). The wire of ``scan_en`` keeps its M7 trunk and loses
+the branch to that pin below the M6-M7 via at (203.536, 104.464), where
+0.2 um of M6 is left (``flow/metal_eco_trim.tsv``).
+
 The fix changes only metal and via layers. ``make mask-changes`` compares
 the final GDS with release 1.4's layer by layer and fails on any layer
 outside the plan's list. A chip that has taken release 1.4 remakes the ten
@@ -847,7 +861,7 @@ masks below and keeps every other.
 ============ ======= ==========================================
 Layer        GDS     Change
 ============ ======= ==========================================
-M2           20/0    wires of the 34 changed nets
+M2           20/0    wires of the 36 changed nets
 V1           21/0    vias onto the pins of the changed nets
 M3           30/0    wires
 V2           25/0    vias
@@ -905,7 +919,8 @@ be read again by the chip like release 1.5's (section 6.7).
 -----------------------------
 
 ``make RELEASE=2.0 view-changes`` builds the views of both releases and
-compares them. The result of record run R26 is given below.
+compares them. The result of record run R37 (a fresh clone at commit
+7cab5f6) is given below.
 
 ==================================== ================ ================ =========
 View                                 Release 1.5      Release 2.0      Result
@@ -913,18 +928,18 @@ View                                 Release 1.5      Release 2.0      Result
 ``nulling_engine.lef``               7e857258578a2173 7e857258578a2173 identical
 ``nulling_engine_pins.csv``          a4fb0eebbdcb1d91 a4fb0eebbdcb1d91 identical
 ``nulling_engine_macros.csv``        932d99afe44038ad 932d99afe44038ad identical
-``nulling_engine_func_slow.sdc``     26468e0b2d21c69f 2a295291a8882130 changed
-``nulling_engine_func_typical.sdc``  fda0e80bbad1e4d3 001f7cee2539c9fd changed
-``nulling_engine_func_fast.sdc``     3b45acb459dfde97 32dc267100afa62f changed
-``nulling_engine_shift_slow.sdc``    b69988329e50c88b 46447999f875a5d3 changed
-``nulling_engine_shift_typical.sdc`` 30b8be6eee86c31c 2302932b8198a171 changed
-``nulling_engine_shift_fast.sdc``    2a37dfe9a44bad46 4a51b95d7f44a0d3 changed
-``nulling_engine_slow.lib``          845d18d3dea978e2 ff4ca18997deff10 changed
-``nulling_engine_typical.lib``       7ddf7e0f9aa5b1a9 32d73d96097817b4 changed
-``nulling_engine_fast.lib``          e3c1924c2f0efb74 9aec25ca0cc535e4 changed
-``nulling_engine.v``                 61272c460d984f30 17bfc015d0331aab changed
-``nulling_engine.spef``              e8681d3d1c59f7d1 7ebfe18dc683582f changed
-``nulling_engine.gds``               0f398dc5dc7fe313 82819b74458d1d74 changed
+``nulling_engine_func_slow.sdc``     26468e0b2d21c69f 107f97dc480011ee changed
+``nulling_engine_func_typical.sdc``  fda0e80bbad1e4d3 2fe1b694603e174e changed
+``nulling_engine_func_fast.sdc``     3b45acb459dfde97 f68cef2270adf161 changed
+``nulling_engine_shift_slow.sdc``    ecba52bbd94d5b59 19f8678c0d4a564a changed
+``nulling_engine_shift_typical.sdc`` c33b8485337b2c23 c4e6a6bf45f77b54 changed
+``nulling_engine_shift_fast.sdc``    ff701bc494be0ca2 f28fcc0540098a36 changed
+``nulling_engine_slow.lib``          ac777a649ed7d587 41cb1526d4677383 changed
+``nulling_engine_typical.lib``       7978380bcfdc9dc4 d7f5e542328a190d changed
+``nulling_engine_fast.lib``          107eb075817eaf46 ef75e30f01cdcfad changed
+``nulling_engine.v``                 d1ceee8ca77fb0e2 a20237f23cf1bee7 changed
+``nulling_engine.spef``              dd859cd6f732bdb4 457d902a425d53b9 changed
+``nulling_engine.gds``               2073c6cae288ac1f 8b2e269a6c1dcd02 changed
 ``nulling_engine_spares.csv``        ba00d67b8827fdb7 d239741f2988ee09 changed
 ==================================== ================ ================ =========
 
@@ -932,14 +947,13 @@ The LEF, the pin order and the macro placement are identical, because the
 grade's floorplan takes the core size and every pin from release 1.5's
 final layout and places the macros by the same script. The LEF holds the
 outline, the pins and whole-layer obstructions, so the new routing inside
-does not show in it. The SDC files name the grade's period, and each
-resolves its port budgets against the grade's own reference register
-(section 2.3). The hand-off SDC passes the comparison of section 2.3 in
-every mode and corner. Release 1.5's GDS in this table was written again by
-this machine's build. Its checksum differs from the one in section 6.9
-(859aa52b1a10cbb9), though its final DEF is e1b67aba in both. The
-difference was later traced to the dates in the GDS headers, and every
-layer compared unchanged (``runs/gds_checksums.rst``).
+does not show in it. The three functional SDC files are written from the
+grade's own constraints and name its 800 ps period, which the read-back of
+section 6.2 holds to the grade's limits. The SDC files handed off with
+release 2.0 before run R37 named 909 ps and must be replaced by the six
+above. Each resolves its port budgets against the grade's own reference
+register (section 2.3), and the hand-off SDC passes the comparison of
+section 2.3 in every mode and corner.
 
 9. Compact outline (release 3.0)
 ================================
@@ -966,7 +980,7 @@ LEF                             outline, pins and obstructions of    the new out
 M9 supply straps                19 of VDD and 20 of VSS at 21.6 um   17 of VDD and 18 of VSS at 21.6 um
 Power density over the die      2.61 W/mm2 at 159.5 mW on the        3.27 W/mm2 at the same power
                                 workload (estimate)                  (estimate)
-Static IR drop                  1.61%                                1.40% (record run R30)
+Static IR drop                  1.61%                                1.40% (record runs R30 and R36)
 Clock insertion, routed, SS     307.8 ps, skew 50.8 ps               289.0 ps, skew 30.9 ps
 Spare cells                     703 in 37 clusters, 13 used by the   836 in 44 clusters,
                                 release 1.5 fix                      none used
@@ -1094,12 +1108,12 @@ its edge differs, or on a line that it cannot parse, and it reports the
 size, the shift of the pins on each edge and the obstructions. Both checks
 were seen failing on release 1.5's views with a pin changed, swapped or
 removed. The netlist, SPEF, Liberty, SDC and GDS differ by design. The
-record run R30 gave::
+record runs R30 and R36 gave::
 
     PASS pin order of nulling_engine_pins.csv: 586 pins compared, same direction, edge and order
     PASS 588 ports in both, with the same direction, layer and edge
 
-The LEF comparison of R30 reports the new size (378.540 x 129.060 um
+The LEF comparison of R30 and R36 reports the new size (378.540 x 129.060 um
 against 423.954 x 144.180 um), 262 of the 264 west pins moved (``clk`` and
 ``rst_n`` keep their places) by at most 8.16 um, every east pin by at most
 1.30 um, and the south and north pins by at most 45.46 and 39.89 um. The

@@ -11,10 +11,51 @@ before. Release 2.0 is the 1.25 GHz grade of release 1.5, laid out anew on
 its outline, pins and macro placement. Release 3.0 is release 1.5 at 1.1 GHz
 laid out anew on a compact outline. The releases are described below,
 newest first, with the runs that signed them off and the items that each
-closed and left open. The last section records the RTL freeze, after which
+closed and left open, after the hand-off and check fixes that apply to the
+three products that ship. The last section records the RTL freeze, after which
 every RTL change was made as an ECO.
 
-1. Release 3.0
+1. Hand-off and checks of releases 1.5, 2.0 and 3.0
+===================================================
+
+**Signed off again.** Record runs R35 (release 1.5, ``make signoff
+SIGNOFF_OPTIONS=--record`` in the development build), R36 (release 3.0) and
+R37 (release 2.0), each ``make RELEASE=... signoff SIGNOFF_OPTIONS=--record``
+in a fresh clone with an empty build folder, ran at commit 7cab5f6 with the
+limits and constraints below and gave SIGNOFF PASS with 30 checks passing
+each. The fresh clones rebuilt releases 1.0 to 1.4 to their known final
+DEFs and release 1.5 to the same final DEF as the development build
+(fa25af3f). CI passed at commit 7cab5f6 in 23.4 minutes (run R38).
+
+The three products keep their function, RTL, ports, pins, outlines and
+macro placement. The hand-off views of all three are written again, and a
+chip takes them whole.
+
+- Release 2.0's SDC: the functional SDC files of the 1.25 GHz grade named
+  909 ps, because the rule that writes them took the 1.1 GHz constraints.
+  They are written from the grade's constraints and name 800 ps, and the
+  read-back of the views fails on a clock period that differs from the
+  product's limits. It was seen failing on the old file.
+- ``scan_en``: mode ``shift`` times both values of ``scan_en`` with the scan
+  ports' 4 ns budget, and the hand-off SDC of mode ``shift`` carries it. One
+  scan enable (eight in release 2.0) sat on the port net, where it missed
+  hold by up to 44.5 ps. It now hangs on the buffer tree: in the products'
+  ECO stage, and in release 1.5's metal-only fix, which keeps M7 and V6 of
+  release 1.4. The reset crossing is listed in mode ``shift`` as well.
+- Size bar: the limits of all three products set 52,000 planned cells, so
+  synthesis may hold 78,000 (52,936 and 55,346).
+- Register comparison: the list of arrays whose bits synthesis names by
+  element no longer takes in the scheduler's plain boundary registers.
+- CI places and proves the shipped RTL with both products' constraints and
+  floorplans (2.0-flow and 3.0-flow, which read release 1.5's pins from
+  ``flow/pins_1.5.def``), beside release 1.0's flow.
+- Open: releases 1.0 to 1.4 keep the scan enable on the port net and are not
+  signed off again. No product ran with the release bars after
+  these changes. CI took 23.4 minutes, over its 20-minute aim, beside the
+  three record runs. Every other open item of releases 1.5, 2.0 and 3.0
+  stands as listed below. The run record is ``runs/r34_handoff.rst``.
+
+2. Release 3.0
 ==============
 
 **Signed off and released.** Release run R31 (``make RELEASE=3.0 signoff
@@ -87,10 +128,10 @@ Open after release 3.0:
   measured on the record layout only (5.4 um of 6).
 - Release 3.0's spare clusters are its own, so a metal-only fix must be
   planned for each product.
-- Carried over from release 1.5: the items listed in section 3 but its own
+- Carried over from release 1.5: the items listed in section 4 but its own
   spare reach list and M1 frozen item.
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
 **Signed off and released.** Release run R27 (``make RELEASE=2.0 signoff
@@ -158,10 +199,10 @@ Open after release 2.0:
   RELEASE=2.0 guard-band``), within 0.5 ps at the 20 worst endpoints.
 - Release 2.0's spare clusters are not those of release 1.5, so a
   metal-only fix must be planned for each grade.
-- Carried over from release 1.5: the items listed in section 3 but its own
+- Carried over from release 1.5: the items listed in section 4 but its own
   spare reach list and M1 frozen item, which belong to release 1.5's layout.
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
 **Signed off and released.** Release run R24 (``make signoff
@@ -256,7 +297,7 @@ Releases 1.0 to 1.4 are built by ``make`` in ``build/release-1.0`` to
 signs one off. Their benches now hold the release 1.5 cases, and their
 ``clear_collision`` runs are listed in ``tb/pending``.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
 **Signed off and released.** Release run R21 (``make signoff
@@ -487,7 +528,7 @@ Open items:
   clock-leaf taper, five surviving mutants without formal proof and
   INTERNAL_PES = 2 tested only in a unit bench.
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 **Signed off and released, with the leakage target open.** Release run R17
@@ -620,7 +661,7 @@ Open items:
   proof, INTERNAL_PES = 2 tested only in a unit bench, and the processing
   element's path class, which the swap now fills to the floor.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 **Signed off and released.** Release run R13 (``make signoff
@@ -724,7 +765,7 @@ Open items:
 - The gap count's own paths keep +29.8 ps of setup slack at SS in the flow
   (release 1.1).
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release run R10 (``make signoff SIGNOFF_OPTIONS=--release`` at commit 9e80a11)
@@ -740,7 +781,7 @@ fails the run ``held_strobe``, which is listed in ``tb/pending``. Its hand-off
 SDC is written as it was released, from the mean clock arrival
 (``SDC_REFERENCE = mean``).
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release run R8 (``make signoff SIGNOFF_OPTIONS=--release`` at commit f782d1b)
@@ -759,8 +800,8 @@ of runs R9 and R10. ``make RELEASE=1.0 signoff`` runs its sign-off
 (``signoff/nulling_engine.toml``), whose bench fails ``gap_wrap`` and
 ``held_strobe``, both listed in ``tb/pending``.
 
-9. RTL freeze
-=============
+10. RTL freeze
+==============
 
 RTL freeze is declared at commit 1fe8ac2 (no RTL change since commit dfb881f).
 The outline is fixed from 50% starting utilization as a 3:1 rectangle with the

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =========================================
-GDS checksums of releases 1.0 to 2.0
+GDS checksums of releases 1.0 to 3.0
 =========================================
 
 Release 1.5's GDS written by the development build has the SHA-256
@@ -127,3 +127,25 @@ Release    DEF      Old GDS          New GDS (SHA-256)                          
 - Runs R31 and R32 built releases 1.0 to 1.5, 2.0 and 3.0 again in fresh
   clones with empty build folders, and every stream had the checksum of the
   table above.
+
+5. Checksums after the scan enable fix
+======================================
+
+The scan enable fix of runs R34 to R38 (``runs/r34_handoff.rst``) changed the
+final layouts of releases 1.5, 2.0 and 3.0 and of their layout steps. Each
+stream below was written in the development build of R34 and again in the
+fresh clones of record runs R36 and R37 from the same final DEF, and all
+three builds gave the checksums of the table. Releases 1.0 to 1.4 keep the
+checksums of section 3.
+
+========== ======== ================================================================ ===========
+Release    DEF      GDS (SHA-256)                                                    Bytes
+========== ======== ================================================================ ===========
+1.5        fa25af3f 2073c6cae288ac1fa6398f68ed13668ac7515fadc7a1cc46c2f65cca9b059760 110,317,484
+2.0-flow   cf15243f b558e7d7e324562c446e37aa0e13b21113164774a169d5abf8a6519fce053572 112,408,614
+2.0-swap   e0566d53 e9bdc0c1e173b2a2940c0af7e547cf0f9e0026be59494bdaeaf524e8f6b8f814 112,403,298
+2.0        7f28a374 8b2e269a6c1dcd020c486f50a7ae9cacbbb149cd1ea16558316615f8927e460a 112,853,846
+3.0-flow   3b01ee3c f05c2f311822d4775a280401cb1cb3d09ecc7268f3d6ed5fd8e4f34945ad95f1 108,297,184
+3.0-swap   484b6e58 0035c8c0bb3f7d0b9c1bdfb2961bdadd9482c44a843fccbbb4cc3aa0520cfcce 108,294,436
+3.0        89b35a1d ecba079dc5018296bf6322816d884aea0ee0f46ae41b665791c4a5d10c58b7c6 108,779,614
+========== ======== ================================================================ ===========

@@ -33,7 +33,10 @@ and later are the compact outline (release 3.0) at 909 ps. R29's row is
 likewise the sign-off's slack check on the routed layout of 3.0-flow, after
 five floorplan trials. Overflow counts edges without free tracks, so the
 edges over the router's adjusted capacity, all with free tracks, are in
-the records.
+the records. R34 is the development of the hand-off and check fixes across
+several commits, and its row is release 1.5's partial sign-off after the
+scan enable fix. R35 to R37 are the record runs of releases 1.5, 3.0 and
+2.0 with those fixes, and R38 is CI.
 
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
 Run   Commit    Stage reached           WNS     TNS    Hold   Overflow DRC   Area um2   Util % Record
@@ -95,4 +98,13 @@ R32   a2d6fea   SIGNOFF PASS, release   +3.6    0      +12.2  0        0     31,
                 2.0 again
 R33   a2d6fea   SIGNOFF PASS, release   +19.1   0      +11.8  n/a      0     31,627     53.9   ``r29_compact.rst``
                 1.5 again
+R34   7a34494   scan_en timed, partial  +19.1   0      +11.8  0        0     31,627     53.9   ``r34_handoff.rst``
+                sign-offs of 1.5, CI
+R35   7cab5f6   SIGNOFF PASS, record    +19.1   0      +11.8  n/a      0     31,627     53.9   ``r34_handoff.rst``
+                1.5
+R36   7cab5f6   SIGNOFF PASS, record    +19.2   0      +13.2  0        0     31,487     67.5   ``r34_handoff.rst``
+                3.0, fresh clone
+R37   7cab5f6   SIGNOFF PASS, record    +3.6    0      +12.2  0        0     31,705     54.0   ``r34_handoff.rst``
+                2.0, fresh clone
+R38   7cab5f6   CI, 18 steps passed     n/a     n/a    n/a    n/a      n/a   n/a        n/a    ``r34_handoff.rst``
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================

@@ -22,15 +22,15 @@ nulling_engine_1g25,cell_area_um2,10248.7
 nulling_engine_1g25,core_area_um2,58690
 nulling_engine_1g25,die_area_um2,61125.7
 nulling_engine_1g25,excepted_endpoints,4
-nulling_engine_1g25,exceptions,6
+nulling_engine_1g25,exceptions,5
 nulling_engine_1g25,hold_slack_ns,0.012163
 nulling_engine_1g25,max_delays_ns,0.5
 nulling_engine_1g25,period_ns,0.8
 nulling_engine_1g25,power_mw,181.079
 nulling_engine_1g25,setup_slack_ns,0.003554
 nulling_engine_1g25,synth_cells,55346
-nulling_engine_1g25,timed_endpoints,55716
-nulling_engine_1g25,wire_length_um,799080
+nulling_engine_1g25,timed_endpoints,67852
+nulling_engine_1g25,wire_length_um,799076
 nulling_engine_compact,bench_reestimate_cycles,20861
 nulling_engine_compact,bench_restore_cycles,3
 nulling_engine_compact,bench_rmw_cycles,8
@@ -38,15 +38,15 @@ nulling_engine_compact,cell_area_um2,10057.9
 nulling_engine_compact,core_area_um2,46680.2
 nulling_engine_compact,die_area_um2,48854.4
 nulling_engine_compact,excepted_endpoints,4
-nulling_engine_compact,exceptions,6
+nulling_engine_compact,exceptions,5
 nulling_engine_compact,hold_slack_ns,0.013241
 nulling_engine_compact,max_delays_ns,0.5
 nulling_engine_compact,period_ns,0.909
-nulling_engine_compact,power_mw,158.892
+nulling_engine_compact,power_mw,158.891
 nulling_engine_compact,setup_slack_ns,0.019168
 nulling_engine_compact,synth_cells,52936
-nulling_engine_compact,timed_endpoints,55716
-nulling_engine_compact,wire_length_um,761307
+nulling_engine_compact,timed_endpoints,67852
+nulling_engine_compact,wire_length_um,761271
 nulling_engine_eco,bench_reestimate_cycles,20861
 nulling_engine_eco,bench_restore_cycles,3
 nulling_engine_eco,bench_rmw_cycles,8
@@ -118,12 +118,12 @@ nulling_engine_eco5,cell_area_um2,10171.2
 nulling_engine_eco5,core_area_um2,58690
 nulling_engine_eco5,die_area_um2,61125.7
 nulling_engine_eco5,excepted_endpoints,4
-nulling_engine_eco5,exceptions,6
+nulling_engine_eco5,exceptions,5
 nulling_engine_eco5,hold_slack_ns,0.011757
 nulling_engine_eco5,max_delays_ns,0.5
 nulling_engine_eco5,period_ns,0.909
 nulling_engine_eco5,power_mw,159.509
 nulling_engine_eco5,setup_slack_ns,0.019149
 nulling_engine_eco5,synth_cells,52936
-nulling_engine_eco5,timed_endpoints,55716
-nulling_engine_eco5,wire_length_um,784726
+nulling_engine_eco5,timed_endpoints,67852
+nulling_engine_eco5,wire_length_um,784679

@@ -27,16 +27,17 @@ of releases 1.5 and 2.0 are `doc/layout_1.5.png` and `doc/layout_2.0.png`.
 
 The targets and the measured results of the three products are given
 below, from each product's record run and the sign-off's report unless a
-make target is named: release 1.5 from R23 (`make signoff
-SIGNOFF_OPTIONS=--record` at commit ec4a2aa), release 2.0 from R26 (`make
-RELEASE=2.0 signoff SIGNOFF_OPTIONS=--record` at d360bef) and release 3.0
-from R30 (`make RELEASE=3.0 signoff SIGNOFF_OPTIONS=--record` at a2d6fea).
+make target is named. All three ran at commit 7cab5f6: release 1.5 in R35
+(`make signoff SIGNOFF_OPTIONS=--record`, development build), release 2.0
+in R37 and release 3.0 in R36 (`make RELEASE=2.0 signoff` and `make
+RELEASE=3.0 signoff` with `SIGNOFF_OPTIONS=--record`, each in a fresh clone
+with an empty build folder).
 
-| Target | Limit | 1.5 (R23) | 2.0 (R26) | 3.0 (R30) |
+| Target | Limit | 1.5 (R35) | 2.0 (R37) | 3.0 (R36) |
 |---|---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, mode `func` | 909 ps, at least 15 ps kept (1.5, 3.0); 800 ps (2.0) | +19.1 ps | +3.6 ps | +19.2 ps |
 | Hold at SS and FF, both modes | 8 ps uncertainty | +11.8 ps | +12.2 ps | +13.2 ps |
-| Setup, mode `shift` | 10 ns | +282.7 ps | +284.4 ps | +287.8 ps |
+| Setup, mode `shift` (`scan_en` budget 4 ns) | 10 ns | +282.7 ps | +284.4 ps | +287.8 ps |
 | Clock insertion and skew, routed, SS | at most 350 and 80 ps | 307.8, 50.8 ps | 308.7, 39.9 ps | 289.0, 30.9 ps |
 | Port budgets (pilot 364, weight 455, configuration and strobe 409 ps) | met | met | met | met |
 | Die area | at most 61,126 um2 (1.5, 2.0), 48,900 um2 (3.0) | 61,126 um2 | 61,126 um2 | 48,854 um2 |
@@ -57,20 +58,28 @@ read paths rest on typical-only SRAM views and are estimates.
 
 ## Status
 
-Release 3.0 is signed off and released: record run R30 gave SIGNOFF PASS
-with 30 passed, and release run R31 (`make RELEASE=3.0 signoff
-SIGNOFF_OPTIONS=--release` in a fresh clone with an empty build folder at
-commit 062adff, 91 minutes) gave SIGNOFF PASS with the release bars, 31
-passed, `frozen` 2 of 2, `goals` 5 of 5 and `record` 18 of 18, every figure
-equal to R30's but the RTL simulation time. It rebuilt releases 1.0 to 1.5
-to their known final DEFs and release 3.0 to R30's (a6a73554), with the
-same GDS checksums. Releases 2.0 and 1.5 passed their release bars again at
-commit a2d6fea from a fresh clone (R32, DEF e5f23ead; R33, DEF e1b67aba).
-The commits after 062adff add records and documents only. Every figure of
-release 3.0 is listed with its run in `runs/r29_compact.rst`.
+All three products are signed off with the locked limits (52,000 planned
+cells), `scan_en` timed in mode `shift` and the hand-off SDC of each mode
+written from the product's own constraints: record runs R35 (release 1.5),
+R36 (release 3.0) and R37 (release 2.0) at commit 7cab5f6 each gave SIGNOFF
+PASS with 30 checks passed. R36 and R37 ran in fresh clones, which rebuilt
+releases 1.0 to 1.5 to the development build's final DEFs and every GDS to
+the same checksum. The final DEFs are now fa25af3f (1.5), 7f28a374 (2.0)
+and 89b35a1d (3.0): one scan enable in releases 1.5 and 3.0, and eight in
+release 2.0, moved from the `scan_en` port net onto its buffer tree, release
+1.5's by its metal-only fix. Release 2.0's functional SDC files name 800 ps
+and replace the earlier ones, which named 909 ps. The commits after 7cab5f6
+add records and documents only. The runs and what changed are in
+`runs/r34_handoff.rst`.
+
+The earlier release runs (R31 for release 3.0, R32 for 2.0 and R33 for 1.5,
+at a2d6fea and 062adff) passed the release bars on the layouts before this
+fix. No product has run with the release bars since.
 
 | Item | State | Reason or figure |
 |---|---|---|
+| Release bars after the `scan_en` fix | open | R35 to R37 are record runs; no `--release` run since, and R35 ran in the development build |
+| Releases 1.0 to 1.4 | not signed off again | their layouts keep a scan enable on the `scan_en` port net, which misses hold in mode `shift` |
 | Setup margin of release 2.0 | open, thin | +3.6 ps at SS and 800 ps |
 | Spare reach after release 1.5's fix | open, listed | 493 registers and clock gates beyond 30 um, `flow/spare_far_1.5.tsv` |
 | HISTORY_DATA bound L+11 | open, not proved | reasoning and one swept strobe pattern |
@@ -103,10 +112,12 @@ placement. CI then proves the placed netlist equal to the RTL, checks the
 floorplan and scan targets, that every constraint matches an object and
 that every endpoint is timed in the functional or the shift mode, runs the
 early sign-off on the placed DEF and simulates the scan shift through every
-chain. With these steps CI passed in 18.2 minutes ("ci: 18 passed, 0
-failed in 18:04"), in a clean clone with an empty home folder, beside other
-layout and sign-off runs. The flows of releases 2.0, 3.0 and 1.0 took 3.0,
-3.2 and 2.7 minutes of it.
+chain. With these steps CI passed at commit 7cab5f6 in 23.4 minutes ("ci:
+18 passed, 0 failed in 23:26", run R38), in a clean clone with an empty
+home folder, beside the three record runs, which is over its 20-minute aim.
+In R34, beside two layout builds, the same steps took 18.2 minutes, the
+flows of releases 2.0, 3.0 and 1.0 taking 3.0, 3.2 and 2.7 of them.
+Release 1.0's flow is the step to drop if CI stays over its aim.
 
 `make signoff` signs off release 1.5, `make RELEASE=2.0 signoff` release 2.0
 and `make RELEASE=3.0 signoff` release 3.0. Each builds what it needs from a
