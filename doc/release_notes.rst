@@ -18,14 +18,17 @@ every RTL change was made as an ECO.
 1. Hand-off and checks of releases 1.5, 2.0 and 3.0
 ===================================================
 
-**Signed off again.** Record runs R35 (release 1.5, ``make signoff
+**Signed off and released again.** Record runs R35 (release 1.5, ``make signoff
 SIGNOFF_OPTIONS=--record`` in the development build), R36 (release 3.0) and
 R37 (release 2.0), each ``make RELEASE=... signoff SIGNOFF_OPTIONS=--record``
 in a fresh clone with an empty build folder, ran at commit 7cab5f6 with the
 limits and constraints below and gave SIGNOFF PASS with 30 checks passing
 each. The fresh clones rebuilt releases 1.0 to 1.4 to their known final
 DEFs and release 1.5 to the same final DEF as the development build
-(fa25af3f). CI passed at commit 7cab5f6 in 23.4 minutes (run R38).
+(fa25af3f). Release runs R39 (release 1.5, development build), R40 (3.0) and
+R41 (2.0, both in those clones) at commit b3115af, which adds records and
+documents alone, gave SIGNOFF PASS with the release bars, 31 checks passed
+each. CI passed at commit 7cab5f6 in 23.4 minutes (run R38).
 
 The three products keep their function, RTL, ports, pins, outlines and
 macro placement. The hand-off views of all three are written again, and a
@@ -50,8 +53,7 @@ chip takes them whole.
   floorplans (2.0-flow and 3.0-flow, which read release 1.5's pins from
   ``flow/pins_1.5.def``), beside release 1.0's flow.
 - Open: releases 1.0 to 1.4 keep the scan enable on the port net and are not
-  signed off again. No product ran with the release bars after
-  these changes. CI took 23.4 minutes, over its 20-minute aim, beside the
+  signed off again. CI took 23.4 minutes, over its 20-minute aim, beside the
   three record runs. Every other open item of releases 1.5, 2.0 and 3.0
   stands as listed below. The run record is ``runs/r34_handoff.rst``.
 

@@ -131,7 +131,7 @@ Release    DEF      Old GDS          New GDS (SHA-256)                          
 5. Checksums after the scan enable fix
 ======================================
 
-The scan enable fix of runs R34 to R38 (``runs/r34_handoff.rst``) changed the
+The scan enable fix of runs R34 to R41 (``runs/r34_handoff.rst``) changed the
 final layouts of releases 1.5, 2.0 and 3.0 and of their layout steps. Each
 stream below was written in the development build of R34 and again in the
 fresh clones of record runs R36 and R37 from the same final DEF, and all

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. r34_handoff.rst : hand-off SDC, scan enable and checks, runs R34 to R38
+.. r34_handoff.rst : hand-off SDC, scan enable and checks, runs R34 to R41
 .. ============================================================================
 
 =================================================================
-R34 to R38: hand-off SDC, scan enable timing and sign-off checks
+R34 to R41: hand-off SDC, scan enable timing and sign-off checks
 =================================================================
 
 Five constraints, checks and hand-off files were weaker than the
@@ -12,7 +12,8 @@ new machine, where releases 1.0 to 1.5 were first rebuilt at commit 04de259
 to their known final DEFs (ab56d4bb, 9389a07c, ce3d5d99, 81f888dd, 8ac6a92a,
 e1b67aba), and 2.0-flow and 3.0-flow to theirs (37ff6d38, b90f3b8f). R35 to
 R37 are the record runs of releases 1.5, 3.0 and 2.0 with the new limits and
-constraints, and R38 is CI on the landed commit.
+constraints, R38 is CI, and R39 to R41 run the release bars of the three
+products.
 
 1. Release 2.0's hand-off SDC
 =============================
@@ -153,6 +154,17 @@ constraints on the final DEF and the reference SPEF, is +20.0 ps at FF and
 release 2.0. Release 3.0's was not read that way, and its sign-off hold in
 mode ``shift`` is +13.2 ps over all paths.
 
+R39 to R41 ran the release bars at commit b3115af, which adds only the
+records and documents to 7cab5f6, side by side: R39 (release 1.5, ``make
+signoff SIGNOFF_OPTIONS="--release -j 5"``) in the development build, R40
+(release 3.0) and R41 (release 2.0) in the clones of R36 and R37 brought to
+b3115af. Each gave SIGNOFF PASS with 31 checks passed and ``record`` 18 of
+18, every figure equal to its record run's::
+
+    SIGNOFF PASS nulling_engine_eco5: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS nulling_engine_compact: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS nulling_engine_1g25: 31 passed; not applicable: antenna, rebuilt, levels
+
 R38 is CI at commit 7cab5f6 in a clean clone with an empty home folder,
 beside the three record runs: ``ci: 18 passed, 0 failed in 23:26``, 23.4
 minutes against the aim of 20. The same steps took 18.2 minutes in R34
@@ -170,5 +182,5 @@ beside two layout builds.
 - CI took 23.4 minutes in R38, over its 20-minute aim, with the record runs
   on the same machine. Release 1.0's flow step (about 2.7 minutes) is the
   one to drop if it stays over.
-- No product was run with the release bars (``--release``) after this
-  change, and release 1.5's record run R35 ran in the development build.
+- Release 1.5's runs R35 and R39 ran in the development build. Its final
+  DEF was reproduced in both fresh clones.

@@ -62,7 +62,9 @@ All three products are signed off with the locked limits (52,000 planned
 cells), `scan_en` timed in mode `shift` and the hand-off SDC of each mode
 written from the product's own constraints: record runs R35 (release 1.5),
 R36 (release 3.0) and R37 (release 2.0) at commit 7cab5f6 each gave SIGNOFF
-PASS with 30 checks passed. R36 and R37 ran in fresh clones, which rebuilt
+PASS with 30 checks passed, and release runs R39 (1.5), R40 (3.0) and R41
+(2.0) at commit b3115af gave SIGNOFF PASS with the release bars, 31 checks
+passed and `record` 18 of 18 each. R36 and R37 ran in fresh clones, which rebuilt
 releases 1.0 to 1.5 to the development build's final DEFs and every GDS to
 the same checksum. The final DEFs are now fa25af3f (1.5), 7f28a374 (2.0)
 and 89b35a1d (3.0): one scan enable in releases 1.5 and 3.0, and eight in
@@ -72,13 +74,9 @@ and replace the earlier ones, which named 909 ps. The commits after 7cab5f6
 add records and documents only. The runs and what changed are in
 `runs/r34_handoff.rst`.
 
-The earlier release runs (R31 for release 3.0, R32 for 2.0 and R33 for 1.5,
-at a2d6fea and 062adff) passed the release bars on the layouts before this
-fix. No product has run with the release bars since.
-
 | Item | State | Reason or figure |
 |---|---|---|
-| Release bars after the `scan_en` fix | open | R35 to R37 are record runs; no `--release` run since, and R35 ran in the development build |
+| Release 1.5's runs | noted | R35 and R39 ran in the development build; its final DEF was reproduced in both fresh clones |
 | Releases 1.0 to 1.4 | not signed off again | their layouts keep a scan enable on the `scan_en` port net, which misses hold in mode `shift` |
 | Setup margin of release 2.0 | open, thin | +3.6 ps at SS and 800 ps |
 | Spare reach after release 1.5's fix | open, listed | 493 registers and clock gates beyond 30 um, `flow/spare_far_1.5.tsv` |
