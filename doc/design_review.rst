@@ -300,7 +300,7 @@ The constraints, checks and hand-off files of the three products that ship
 were compared with the requirements and the project's own documents. Five
 were found weaker than stated, none hiding a known functional failure. Each
 was mended at its cause and all three products were signed off again (runs
-R34 to R41, ``runs/r34_handoff.rst``).
+R34 to R42, ``runs/r34_handoff.rst``).
 
 ==== ============================================== ========= ======================================== ==============================
 Id   Failing case                                   Severity  Fix                                      Covered by

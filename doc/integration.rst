@@ -737,7 +737,8 @@ registers of the capture buffer and one scan enable moved onto the
 ``scan_en`` tree, in metal alone (section 7.3). No cell was added, moved,
 resized or removed. ``make view-changes`` builds the views of releases 1.4
 and 1.5 and compares them. The result of record run R35 at commit 7cab5f6 is
-given below.
+given below. Release run R42, in a fresh clone at commit a736da4, wrote
+every view of both releases with the same checksums.
 
 ==================================== ================ ================ =========
 View                                 Release 1.4      Release 1.5      Result

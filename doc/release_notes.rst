@@ -18,17 +18,19 @@ every RTL change was made as an ECO.
 1. Hand-off and checks of releases 1.5, 2.0 and 3.0
 ===================================================
 
-**Signed off and released again.** Record runs R35 (release 1.5, ``make signoff
-SIGNOFF_OPTIONS=--record`` in the development build), R36 (release 3.0) and
-R37 (release 2.0), each ``make RELEASE=... signoff SIGNOFF_OPTIONS=--record``
-in a fresh clone with an empty build folder, ran at commit 7cab5f6 with the
-limits and constraints below and gave SIGNOFF PASS with 30 checks passing
-each. The fresh clones rebuilt releases 1.0 to 1.4 to their known final
-DEFs and release 1.5 to the same final DEF as the development build
-(fa25af3f). Release runs R39 (release 1.5, development build), R40 (3.0) and
-R41 (2.0, both in those clones) at commit b3115af, which adds records and
-documents alone, gave SIGNOFF PASS with the release bars, 31 checks passed
-each. CI passed at commit 7cab5f6 in 23.4 minutes (run R38).
+**Signed off and released again.** Each product is signed off in a fresh
+clone with an empty build folder, with the limits and constraints below.
+Release 1.5: release run R42 (``make signoff SIGNOFF_OPTIONS=--release`` at
+commit a736da4) gave SIGNOFF PASS with the release bars, 31 checks passed,
+on final DEF fa25af3f; its record run R35 at commit 7cab5f6 ran in the
+development build. Releases 3.0 and 2.0: record runs R36 and R37 (``make
+RELEASE=... signoff SIGNOFF_OPTIONS=--record`` at commit 7cab5f6) gave
+SIGNOFF PASS with 30 checks passing each, and release runs R40 and R41 in
+the same clones brought to commit b3115af SIGNOFF PASS with the release bars, 31
+checks passed each. Every clone rebuilt releases 1.0 to 1.4 to their known
+final DEFs and release 1.5 to fa25af3f. The commits after 7cab5f6 add
+records and documents alone. CI passed at commit 7cab5f6 in 23.4 minutes
+(run R38).
 
 The three products keep their function, RTL, ports, pins, outlines and
 macro placement. The hand-off views of all three are written again, and a

@@ -136,7 +136,9 @@ final layouts of releases 1.5, 2.0 and 3.0 and of their layout steps. Each
 stream below was written in the development build of R34 and again in the
 fresh clones of record runs R36 and R37 from the same final DEF, and all
 three builds gave the checksums of the table. Releases 1.0 to 1.4 keep the
-checksums of section 3.
+checksums of section 3. Release run R42, in a fresh clone at commit
+a736da4, wrote the streams of releases 1.0 to 1.5 once more, with the
+checksums of section 3 and of release 1.5's row below.
 
 ========== ======== ================================================================ ===========
 Release    DEF      GDS (SHA-256)                                                    Bytes

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. r34_handoff.rst : hand-off SDC, scan enable and checks, runs R34 to R41
+.. r34_handoff.rst : hand-off SDC, scan enable and checks, runs R34 to R42
 .. ============================================================================
 
 =================================================================
-R34 to R41: hand-off SDC, scan enable timing and sign-off checks
+R34 to R42: hand-off SDC, scan enable timing and sign-off checks
 =================================================================
 
 Five constraints, checks and hand-off files were weaker than the
@@ -13,7 +13,7 @@ to their known final DEFs (ab56d4bb, 9389a07c, ce3d5d99, 81f888dd, 8ac6a92a,
 e1b67aba), and 2.0-flow and 3.0-flow to theirs (37ff6d38, b90f3b8f). R35 to
 R37 are the record runs of releases 1.5, 3.0 and 2.0 with the new limits and
 constraints, R38 is CI, and R39 to R41 run the release bars of the three
-products.
+products. R42 runs the release bars of release 1.5 in a fresh clone.
 
 1. Release 2.0's hand-off SDC
 =============================
@@ -170,7 +170,66 @@ beside the three record runs: ``ci: 18 passed, 0 failed in 23:26``, 23.4
 minutes against the aim of 20. The same steps took 18.2 minutes in R34
 beside two layout builds.
 
-6. Open
+6. Release 1.5 from a clean checkout
+====================================
+
+R42 ran ``make signoff SIGNOFF_OPTIONS=--release`` for release 1.5 at
+commit a736da4, in a fresh clone of main with an empty build folder, with 8
+threads and no other run on the machine (84 minutes). It rebuilt releases
+1.0 to 1.4 to their known final DEFs (ab56d4bb, 9389a07c, ce3d5d99,
+81f888dd, 8ac6a92a) and GDS checksums (``runs/gds_checksums.rst``, section
+3), and release 1.5's metal-only fix to final DEF fa25af3f and GDS
+2073c6cae288ac1f, then ran the project's own checks, the hand-off views,
+the pictures and the sign-off. Every own check passed in the same make
+run. The sign-off's summary (its notes and figures line left out)::
+
+    signoff 1.6d: nulling_engine_eco5 (block, asap7); logs in build/signoff/nulling_engine_eco5
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  size         2 of 2 items passed, 61 s
+    PASS  structure    6 of 6 items passed, 71 s
+    PASS  grid         7 of 7 items passed, 82 s
+    PASS  design       14 of 14 items passed, 100 s
+    PASS  crossings    5 of 5 items passed, 138 s
+    PASS  bench        15 of 15 items passed, 139 s
+    PASS  macros       11 of 11 items passed, 148 s
+    PASS  coverage     3 of 3 items passed, 179 s
+    PASS  equiv        6 of 6 items passed, 193 s
+    PASS  parasitics   3 of 3 items passed, 198 s
+    PASS  electrical   13 of 13 items passed, 199 s
+    PASS  slack        36 of 36 items passed, 204 s
+    PASS  corners      11 of 11 items passed, 206 s
+    PASS  frozen       15 of 15 items passed, 248 s
+    PASS  lvs          7 of 7 items passed, 370 s
+    PASS  routing      6 of 6 items passed, 457 s
+    PASS  exceptions   3 of 3 items passed, 583 s
+    PASS  clocks       10 of 10 items passed, 583 s
+    PASS  constrained  19 of 19 items passed, 583 s
+    PASS  sdc          20 of 20 items passed, 584 s
+    PASS  gatesim      24 of 24 items passed, 604 s
+    PASS  power        3 of 3 items passed, 631 s
+    PASS  ir           2 of 2 items passed, 778 s
+    PASS  drc          3 of 3 items passed, 795 s
+    PASS  mutants      2 of 2 items passed, 840 s
+    PASS  rtl          7 of 7 items passed, 1578 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 171 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nulling_engine_eco5: 31 passed; not applicable: antenna, rebuilt, levels
+
+The make rule ran ``signoff run signoff/nulling_engine_eco5.toml
+--release``. Its 95 figures in ``report.json`` are equal to those of
+R39, the development build's release run, but for the RTL simulation time
+(8.07 against 6.32 s): setup +19.1 ps at SS, hold +11.8 ps at FF, power
+159.51 mW, IR drop 1.61%, 67,852 timed endpoints and 5 exceptions. The
+views of releases 1.4 and 1.5 that ``make view-changes`` wrote in R42 have
+the same checksums as the development build's (integration notes, section
+6.9).
+
+7. Open
 =======
 
 - No ECO script or patch became unused. Release 1.5 is still release 1.4's
@@ -182,5 +241,6 @@ beside two layout builds.
 - CI took 23.4 minutes in R38, over its 20-minute aim, with the record runs
   on the same machine. Release 1.0's flow step (about 2.7 minutes) is the
   one to drop if it stays over.
-- Release 1.5's runs R35 and R39 ran in the development build. Its final
-  DEF was reproduced in both fresh clones.
+- Release 1.5's record run R35 ran in the development build. It wrote the
+  16 figures in ``runs/signoff.csv`` that R42's ``record`` check compared,
+  each equal.

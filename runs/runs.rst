@@ -37,7 +37,8 @@ the records. R34 is the development of the hand-off and check fixes across
 several commits, and its row is release 1.5's partial sign-off after the
 scan enable fix. R35 to R37 are the record runs of releases 1.5, 3.0 and
 2.0 with those fixes, R38 is CI, and R39 to R41 run the release bars of
-the three products.
+the three products. R42 runs the release bars of release 1.5 in a fresh
+clone.
 
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================
 Run   Commit    Stage reached           WNS     TNS    Hold   Overflow DRC   Area um2   Util % Record
@@ -114,4 +115,6 @@ R40   b3115af   SIGNOFF PASS, release   +19.2   0      +13.2  0        0     31,
                 3.0
 R41   b3115af   SIGNOFF PASS, release   +3.6    0      +12.2  0        0     31,705     54.0   ``r34_handoff.rst``
                 2.0
+R42   a736da4   SIGNOFF PASS, release   +19.1   0      +11.8  n/a      0     31,627     53.9   ``r34_handoff.rst``
+                1.5, fresh clone
 ===== ========= ======================= ======= ====== ====== ======== ===== ========== ====== ================================

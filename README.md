@@ -26,14 +26,14 @@ of releases 1.5 and 2.0 are `doc/layout_1.5.png` and `doc/layout_2.0.png`.
 ## Targets and results
 
 The targets and the measured results of the three products are given
-below, from each product's record run and the sign-off's report unless a
-make target is named. All three ran at commit 7cab5f6: release 1.5 in R35
-(`make signoff SIGNOFF_OPTIONS=--record`, development build), release 2.0
-in R37 and release 3.0 in R36 (`make RELEASE=2.0 signoff` and `make
-RELEASE=3.0 signoff` with `SIGNOFF_OPTIONS=--record`, each in a fresh clone
-with an empty build folder).
+below, from the sign-off's report of each product's run unless a make
+target is named. Release 1.5's are from release run R42 (`make signoff
+SIGNOFF_OPTIONS=--release` at commit a736da4), release 2.0's from record
+run R37 and release 3.0's from record run R36 (`make RELEASE=2.0 signoff`
+and `make RELEASE=3.0 signoff` with `SIGNOFF_OPTIONS=--record` at commit
+7cab5f6). Each ran in a fresh clone with an empty build folder.
 
-| Target | Limit | 1.5 (R35) | 2.0 (R37) | 3.0 (R36) |
+| Target | Limit | 1.5 (R42) | 2.0 (R37) | 3.0 (R36) |
 |---|---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, mode `func` | 909 ps, at least 15 ps kept (1.5, 3.0); 800 ps (2.0) | +19.1 ps | +3.6 ps | +19.2 ps |
 | Hold at SS and FF, both modes | 8 ps uncertainty | +11.8 ps | +12.2 ps | +13.2 ps |
@@ -58,25 +58,27 @@ read paths rest on typical-only SRAM views and are estimates.
 
 ## Status
 
-All three products are signed off with the locked limits (52,000 planned
-cells), `scan_en` timed in mode `shift` and the hand-off SDC of each mode
-written from the product's own constraints: record runs R35 (release 1.5),
-R36 (release 3.0) and R37 (release 2.0) at commit 7cab5f6 each gave SIGNOFF
-PASS with 30 checks passed, and release runs R39 (1.5), R40 (3.0) and R41
-(2.0) at commit b3115af gave SIGNOFF PASS with the release bars, 31 checks
-passed and `record` 18 of 18 each. R36 and R37 ran in fresh clones, which rebuilt
-releases 1.0 to 1.5 to the development build's final DEFs and every GDS to
+All three products are signed off from a clean checkout with the locked
+limits (52,000 planned cells), `scan_en` timed in mode `shift` and the
+hand-off SDC of each mode written from the product's own constraints, by
+runs in fresh clones with empty build folders. Release 1.5: release run
+R42 at commit a736da4 gave SIGNOFF PASS with the release bars, 31 checks
+passed and `record` 18 of 18. Releases 3.0 and 2.0: record runs R36 and R37
+at commit 7cab5f6 each gave SIGNOFF PASS with 30 checks passed, and release
+runs R40 and R41, in the same clones brought to commit b3115af, SIGNOFF
+PASS with the release bars, 31 checks passed and `record` 18 of 18. Each
+fresh clone rebuilt releases 1.0 to 1.5 to the same final DEFs and every GDS to
 the same checksum. The final DEFs are now fa25af3f (1.5), 7f28a374 (2.0)
 and 89b35a1d (3.0): one scan enable in releases 1.5 and 3.0, and eight in
 release 2.0, moved from the `scan_en` port net onto its buffer tree, release
 1.5's by its metal-only fix. Release 2.0's functional SDC files name 800 ps
 and replace the earlier ones, which named 909 ps. The commits after 7cab5f6
-add records and documents only. The runs and what changed are in
-`runs/r34_handoff.rst`.
+add records and documents only. Release 1.5's GDS has the SHA-256
+2073c6cae288ac1f (first 16 hex digits, `runs/gds_checksums.rst`, section
+5). The runs and what changed are in `runs/r34_handoff.rst`.
 
 | Item | State | Reason or figure |
 |---|---|---|
-| Release 1.5's runs | noted | R35 and R39 ran in the development build; its final DEF was reproduced in both fresh clones |
 | Releases 1.0 to 1.4 | not signed off again | their layouts keep a scan enable on the `scan_en` port net, which misses hold in mode `shift` |
 | Setup margin of release 2.0 | open, thin | +3.6 ps at SS and 800 ps |
 | Spare reach after release 1.5's fix | open, listed | 493 registers and clock gates beyond 30 um, `flow/spare_far_1.5.tsv` |
